@@ -28,14 +28,14 @@ SRAMs.
 All clocks are asynchronous to each other. The table gives the fastest period
 of each clock, which is the period that timing uses.
 
-============================  =========  ==========  ==========================================
-Clock                         Frequency  Period      Domain
-============================  =========  ==========  ==========================================
-``core_clk``                  1000 MHz   1.000 ns    row pipelines, SRAMs, core side of links
-``p{P}_rx_clk{L}``            830.08 MHz 1.2045 ns   lane input register, deskew FIFO write side
-``p{P}_tx_clk``               830.08 MHz 1.2045 ns   framer, scramblers, transmit gearboxes
-``ring_clk``                  100 MHz    10.0 ns     register ring node
-============================  =========  ==========  ==========================================
+==================  ====================  ===========================================  ========================================
+Clock               Frequency             Period                                       Domain
+==================  ====================  ===========================================  ========================================
+``core_clk``        1000 MHz              1.000 ns                                     row pipelines, SRAMs, core side of links
+``p{P}_rx_clk{L}``  830.08 MHz 1.2045 ns  lane input register, deskew FIFO write side
+``p{P}_tx_clk``     830.08 MHz 1.2045 ns  framer, scramblers, transmit gearboxes
+``ring_clk``        100 MHz               10.0 ns                                      register ring node
+==================  ====================  ===========================================  ========================================
 
 Each lane clock may run up to 100 ppm from 830.08 MHz. The PHY keeps every lane
 and transmit clock running during a reset, on its reference clock while unlocked.
@@ -50,39 +50,39 @@ In scan shift mode every clock runs at 10 ns.
 The ports of ``shuf`` are listed below. ``{P}`` is 0 to 7 and ``{L}`` is 0 to 3.
 Resets are active low and asynchronous at the pin.
 
-==============================  ===  =======  =========  ======================================
-Port                            Dir  Width    Clock      Description
-==============================  ===  =======  =========  ======================================
-``core_clk``                    in   1                   core clock
-``core_rst_n``                  in   1        async      core reset
-``s_row_tdata``                 in   128      core_clk   row input data (section 4)
-``s_row_tvalid``                in   1        core_clk   row input valid
-``s_row_tready``                out  1        core_clk   row input ready
-``s_row_tlast``                 in   1        core_clk   last beat of a stream
-``m_distinct_tdata``            out  128      core_clk   distinct output data
-``m_distinct_tvalid``           out  1        core_clk   distinct output valid
-``m_distinct_tready``           in   1        core_clk   distinct output ready
-``m_distinct_tlast``            out  1        core_clk   end of a stream's distinct keys
-``m_spill_tdata``               out  128      core_clk   spill output data
-``m_spill_tvalid``              out  1        core_clk   spill output valid
-``m_spill_tready``              in   1        core_clk   spill output ready
-``m_spill_tlast``               out  1        core_clk   end of a stream's spilled keys
-``p{P}_rx_clk{L}``              in   1                   recovered lane clock
-``p{P}_rx_data{L}``             in   32       rx_clk     lane receive word
-``p{P}_rx_valid{L}``            in   1        rx_clk     lane receive word valid
-``p{P}_tx_clk``                 in   1                   transmit clock of the link
-``p{P}_tx_data{L}``             out  32       tx_clk     lane transmit word
-``p{P}_rx_rst_n``               in   1        async      link receive reset
-``p{P}_tx_rst_n``               in   1        async      link transmit reset
-``ring_clk``                    in   1                   register ring clock
-``ring_rst_n``                  in   1        async      register ring reset
-``ring_in``                     in   8        ring_clk   ring bytes from the west
-``ring_out``                    out  8        ring_clk   ring bytes to the east
-``scan_en``                     in   1                   scan shift enable
-``scan_mode``                   in   1                   scan test mode
-``scan_in``                     in   51                  scan chain inputs
-``scan_out``                    out  51                  scan chain outputs
-==============================  ===  =======  =========  ======================================
+=====================  ===  =====  ==========================  ===============================
+Port                   Dir  Width  Clock                       Description
+=====================  ===  =====  ==========================  ===============================
+``core_clk``           in   1      core clock
+``core_rst_n``         in   1      async                       core reset
+``s_row_tdata``        in   128    core_clk                    row input data (section 4)
+``s_row_tvalid``       in   1      core_clk                    row input valid
+``s_row_tready``       out  1      core_clk                    row input ready
+``s_row_tlast``        in   1      core_clk                    last beat of a stream
+``m_distinct_tdata``   out  128    core_clk                    distinct output data
+``m_distinct_tvalid``  out  1      core_clk                    distinct output valid
+``m_distinct_tready``  in   1      core_clk                    distinct output ready
+``m_distinct_tlast``   out  1      core_clk                    end of a stream's distinct keys
+``m_spill_tdata``      out  128    core_clk                    spill output data
+``m_spill_tvalid``     out  1      core_clk                    spill output valid
+``m_spill_tready``     in   1      core_clk                    spill output ready
+``m_spill_tlast``      out  1      core_clk                    end of a stream's spilled keys
+``p{P}_rx_clk{L}``     in   1      recovered lane clock
+``p{P}_rx_data{L}``    in   32     rx_clk                      lane receive word
+``p{P}_rx_valid{L}``   in   1      rx_clk                      lane receive word valid
+``p{P}_tx_clk``        in   1      transmit clock of the link
+``p{P}_tx_data{L}``    out  32     tx_clk                      lane transmit word
+``p{P}_rx_rst_n``      in   1      async                       link receive reset
+``p{P}_tx_rst_n``      in   1      async                       link transmit reset
+``ring_clk``           in   1      register ring clock
+``ring_rst_n``         in   1      async                       register ring reset
+``ring_in``            in   8      ring_clk                    ring bytes from the west
+``ring_out``           out  8      ring_clk                    ring bytes to the east
+``scan_en``            in   1      scan shift enable
+``scan_mode``          in   1      scan test mode
+``scan_in``            in   51     scan chain inputs
+``scan_out``           out  51     scan chain outputs
+=====================  ===  =====  ==========================  ===============================
 
 Scan chains 6P to 6P+5 belong to partition P (chain order within a partition is
 given in 3.2). Chains 48 and 49 are the top's ``core_clk`` chains and chain 50
@@ -95,38 +95,38 @@ is its ``ring_clk`` chain.
 the south ports below. Its parameter ``DESKEW_DEPTH`` (default 16, a power of
 two) sets the depth of each lane's deskew FIFO.
 
-==============================  ===  =======  =========  ======================================
-Port                            Dir  Width    Clock      Description
-==============================  ===  =======  =========  ======================================
-``rx_clk0`` .. ``rx_clk3``      in   1                   recovered lane clocks
-``rx_data0`` .. ``rx_data3``    in   32       rx_clkL    lane receive words
-``rx_valid0`` .. ``rx_valid3``  in   1        rx_clkL    lane receive word valid
-``tx_clk``                      in   1                   transmit clock
-``tx_data0`` .. ``tx_data3``    out  32       tx_clk     lane transmit words
-``rx_rst_n``                    in   1        async      link receive reset
-``tx_rst_n``                    in   1        async      link transmit reset
-``core_clk``                    in   1                   core clock
-``core_rst_n``                  in   1        core_clk   core reset, already synchronised
-``txq_data``                    in   128      core_clk   row to transmit
-``txq_valid``                   in   1        core_clk   row to transmit valid
-``txq_ready``                   out  1        core_clk   partition accepts a row
-``rxq_data``                    out  128      core_clk   received row
-``rxq_valid``                   out  1        core_clk   write one row into the receive buffer
-``rxq_commit``                  out  1        core_clk   commit the open frame's rows
-``rxq_abort``                   out  1        core_clk   discard the open frame's rows
-``rxq_release``                 in   1        core_clk   one row read out of the receive buffer
-``rxq_free``                    in   9        core_clk   free rows in the receive buffer (0 to 256)
-``cfg_link_enable``             in   1        core_clk   allow the link to come up
-``cfg_error_clear``             in   1        core_clk   clear ``stat_error`` (one-cycle pulse)
-``stat_link_up``                out  1        core_clk   link is up
-``stat_aligned``                out  1        core_clk   all four lanes locked and aligned
-``stat_error``                  out  1        core_clk   sticky link error
-``stat_crc_error``              out  1        core_clk   one-cycle pulse for each discarded frame
-``scan_en``                     in   1                   scan shift enable
-``scan_mode``                   in   1                   scan test mode
-``scan_in``                     in   6                   scan chain inputs
-``scan_out``                    out  6                   scan chain outputs
-==============================  ===  =======  =========  ======================================
+==============================  ===  =====  =====================  ==========================================
+Port                            Dir  Width  Clock                  Description
+==============================  ===  =====  =====================  ==========================================
+``rx_clk0`` .. ``rx_clk3``      in   1      recovered lane clocks
+``rx_data0`` .. ``rx_data3``    in   32     rx_clkL                lane receive words
+``rx_valid0`` .. ``rx_valid3``  in   1      rx_clkL                lane receive word valid
+``tx_clk``                      in   1      transmit clock
+``tx_data0`` .. ``tx_data3``    out  32     tx_clk                 lane transmit words
+``rx_rst_n``                    in   1      async                  link receive reset
+``tx_rst_n``                    in   1      async                  link transmit reset
+``core_clk``                    in   1      core clock
+``core_rst_n``                  in   1      core_clk               core reset, already synchronised
+``txq_data``                    in   128    core_clk               row to transmit
+``txq_valid``                   in   1      core_clk               row to transmit valid
+``txq_ready``                   out  1      core_clk               partition accepts a row
+``rxq_data``                    out  128    core_clk               received row
+``rxq_valid``                   out  1      core_clk               write one row into the receive buffer
+``rxq_commit``                  out  1      core_clk               commit the open frame's rows
+``rxq_abort``                   out  1      core_clk               discard the open frame's rows
+``rxq_release``                 in   1      core_clk               one row read out of the receive buffer
+``rxq_free``                    in   9      core_clk               free rows in the receive buffer (0 to 256)
+``cfg_link_enable``             in   1      core_clk               allow the link to come up
+``cfg_error_clear``             in   1      core_clk               clear ``stat_error`` (one-cycle pulse)
+``stat_link_up``                out  1      core_clk               link is up
+``stat_aligned``                out  1      core_clk               all four lanes locked and aligned
+``stat_error``                  out  1      core_clk               sticky link error
+``stat_crc_error``              out  1      core_clk               one-cycle pulse for each discarded frame
+``scan_en``                     in   1      scan shift enable
+``scan_mode``                   in   1      scan test mode
+``scan_in``                     in   6      scan chain inputs
+``scan_out``                    out  6      scan chain outputs
+==============================  ===  =====  =====================  ==========================================
 
 The partition's chains are, in order: 0 ``core_clk``, 1 ``tx_clk``, 2 to 5
 ``rx_clk0`` to ``rx_clk3``. In the RTL the scan outputs are driven low and the
@@ -166,13 +166,13 @@ the buffer by up to 4 cycles. A lag only makes the partition's credit smaller.
 Every row on the input, on both outputs, in the buffers and on the links has
 the format below.
 
-========  ==========  ======================================================
-Bits      Name        Description
-========  ==========  ======================================================
-119:0     ``key``     the key; only these bits are compared
-126:120   ``flags``   carried with the key, never compared
-127       ``nokey``   the beat carries no key (end of stream only)
-========  ==========  ======================================================
+=======  =========  ============================================
+Bits     Name       Description
+=======  =========  ============================================
+119:0    ``key``    the key; only these bits are compared
+126:120  ``flags``  carried with the key, never compared
+127      ``nokey``  the beat carries no key (end of stream only)
+=======  =========  ============================================
 
 A beat with ``nokey`` set carries no key, and its other bits are zero on the
 outputs. Inside the block such a beat is an end marker.
@@ -238,55 +238,55 @@ spill stream is empty, apart from keys spilled because a write queue was full
 The cases in which two requests meet on one key, set or buffer have these
 outcomes.
 
-=====================================  ==================================================
-Case                                   Outcome
-=====================================  ==================================================
-Same key in consecutive input rows     The local set drops the second row when it still
-                                       holds the first (also before the first's insert
-                                       reaches the SRAM). If the local write queue was
-                                       full, both rows may survive. The final set then
-                                       emits the key once.
-Same key from two sources              The first granted row misses and is emitted, the
-                                       later one hits and is dropped.
-New keys in one final-set set          Hit test and way choice see the SRAM words and
-in consecutive grants                  every pending write to that set, so two new keys
-                                       never take the same way, and each key that is
-                                       overwritten is spilled exactly once.
-Final-set write queue full             The new key is emitted on ``m_distinct`` and on
-                                       ``m_spill`` in the same decision, as if inserted
-                                       and evicted at once. The merge never stalls for a
-                                       bank conflict.
-Local-set write queue full             The insert is dropped. Only the filter weakens.
-Link write and merge read on one       The write has priority. The merge does not grant
-receive buffer                         that link in the cycle of the write.
-Router write and partition read on     The write has priority. The read waits for a free
-one transmit buffer                    cycle.
-No credit on a link                    ``txq_ready`` falls. The transmit buffer fills, and
-                                       the input stops accepting once a buffer cannot take
-                                       every row that may still be in flight toward it.
-Output not ready                       The merge stops granting while the output queues
-                                       cannot hold every row in flight. No row is lost.
-End marker of one source               The merge grants nothing more from that source
-                                       until the markers of all nine sources are granted,
-                                       the final set has decided every row and has been
-                                       cleared.
-Register write to the routing tables   Takes effect for rows accepted later. Changing the
-during a stream                        tables inside a stream breaks rule 1 of 4.4, so
-                                       the host changes them only between streams.
-=====================================  ==================================================
+====================================  ===================================================
+Case                                  Outcome
+====================================  ===================================================
+Same key in consecutive input rows    The local set drops the second row when it still
+                                      holds the first (also before the first's insert
+                                      reaches the SRAM). If the local write queue was
+                                      full, both rows may survive. The final set then
+                                      emits the key once.
+Same key from two sources             The first granted row misses and is emitted, the
+                                      later one hits and is dropped.
+New keys in one final-set set         Hit test and way choice see the SRAM words and
+in consecutive grants                 every pending write to that set, so two new keys
+                                      never take the same way, and each key that is
+                                      overwritten is spilled exactly once.
+Final-set write queue full            The new key is emitted on ``m_distinct`` and on
+                                      ``m_spill`` in the same decision, as if inserted
+                                      and evicted at once. The merge never stalls for a
+                                      bank conflict.
+Local-set write queue full            The insert is dropped. Only the filter weakens.
+Link write and merge read on one      The write has priority. The merge does not grant
+receive buffer                        that link in the cycle of the write.
+Router write and partition read on    The write has priority. The read waits for a free
+one transmit buffer                   cycle.
+No credit on a link                   ``txq_ready`` falls. The transmit buffer fills, and
+                                      the input stops accepting once a buffer cannot take
+                                      every row that may still be in flight toward it.
+Output not ready                      The merge stops granting while the output queues
+                                      cannot hold every row in flight. No row is lost.
+End marker of one source              The merge grants nothing more from that source
+                                      until the markers of all nine sources are granted,
+                                      the final set has decided every row and has been
+                                      cleared.
+Register write to the routing tables  Takes effect for rows accepted later. Changing the
+during a stream                       tables inside a stream breaks rule 1 of 4.4, so
+                                      the host changes them only between streams.
+====================================  ===================================================
 
 4.6 Hash and routing
 --------------------
 
 Every node uses the same hash. From the key ``k`` it forms three values by XOR:
 
-==========  =====  ==============================================================
-Value       Bits   Formula
-==========  =====  ==============================================================
-``route``   16     ``k[15:0] ^ k[55:40] ^ k[95:80]``
-``lidx``    10     ``k[25:16] ^ k[65:56] ^ k[105:96]``
-``fidx``    10     ``k[35:26] ^ k[75:66] ^ k[115:106] ^ {6'b0, k[39:36] ^ k[79:76] ^ k[119:116]}``
-==========  =====  ==============================================================
+=========  ====  ===============================================================================
+Value      Bits  Formula
+=========  ====  ===============================================================================
+``route``  16    ``k[15:0] ^ k[55:40] ^ k[95:80]``
+``lidx``   10    ``k[25:16] ^ k[65:56] ^ k[105:96]``
+``fidx``   10    ``k[35:26] ^ k[75:66] ^ k[115:106] ^ {6'b0, k[39:36] ^ k[79:76] ^ k[119:116]}``
+=========  ====  ===============================================================================
 
 The local set uses bank ``lidx[9:8]`` and index ``lidx[7:0]``. The final set
 uses bank ``fidx[9:8]`` and set ``fidx[7:0]``. ``route`` uses key bits that the
@@ -336,26 +336,26 @@ whose payload bytes 0 to 7 are ``0xC1 0x68 0x21 L 0x3E 0x97 0xDE ~L``, where
 Byte 0 of a control block's payload gives its type. The receiver ignores a
 control block of any other type and counts it as a framing error (5.8).
 
-======  ===========  ===============================================================
-Type    Name         Fields (payload bits)
-======  ===========  ===============================================================
-0x1E    status       [9:8] state, [31:16] limit, [47:32] seq, [55:48] ends, [63:56] check
-0x78    start        [23:8] seq of the frame's first row, [63:24] zero
-0x87    terminate    [12:8] row count (1 to 16), [63:32] CRC-32
-0xC1    marker       section 5.2
-======  ===========  ===============================================================
+====  =========  ====================================================================
+Type  Name       Fields (payload bits)
+====  =========  ====================================================================
+0x1E  status     [9:8] state, [31:16] limit, [47:32] seq, [55:48] ends, [63:56] check
+0x78  start      [23:8] seq of the frame's first row, [63:24] zero
+0x87  terminate  [12:8] row count (1 to 16), [63:32] CRC-32
+0xC1  marker     section 5.2
+====  =========  ====================================================================
 
 The fields of a status block are:
 
-=========  ==============================================================================
-Field      Meaning
-=========  ==============================================================================
-state      sender's link state: 0 down, 1 aligned, 2 up
-limit      credit limit: the sender of this block accepts rows with ``seq < limit``
-seq        sequence number of the next row that the sender will send in this session
-ends       number of end markers that the sender has sent since its core reset, modulo 256
-check      CRC-8 (polynomial ``x^8 + x^2 + x + 1``, preset zero) of payload bits 55:0
-=========  ==============================================================================
+=====  ===============================================================================
+Field  Meaning
+=====  ===============================================================================
+state  sender's link state: 0 down, 1 aligned, 2 up
+limit  credit limit: the sender of this block accepts rows with ``seq < limit``
+seq    sequence number of the next row that the sender will send in this session
+ends   number of end markers that the sender has sent since its core reset, modulo 256
+check  CRC-8 (polynomial ``x^8 + x^2 + x + 1``, preset zero) of payload bits 55:0
+=====  ===============================================================================
 
 A status block whose check fails is ignored and counted as a framing error. The
 same fields arrive again in the next status block, so a lost or corrupted status
@@ -401,13 +401,13 @@ deskew FIFOs absorb up to ``DESKEW_DEPTH`` minus 8 words of skew between lanes
 Each end keeps one link state in the core domain and sends it in every status
 block.
 
-========  =====================================================================
-State     Meaning
-========  =====================================================================
-down      not aligned, or a restart is in progress; no frames are sent
-aligned   the local receiver is aligned, the link is not up
-up        frames may be sent and are accepted
-========  =====================================================================
+=======  ============================================================
+State    Meaning
+=======  ============================================================
+down     not aligned, or a restart is in progress; no frames are sent
+aligned  the local receiver is aligned, the link is not up
+up       frames may be sent and are accepted
+=======  ============================================================
 
 An end goes down when its receiver loses alignment, when either of its link
 resets or the core reset is asserted, when ``cfg_link_enable`` is low, and when
@@ -499,15 +499,15 @@ result is not complete. The link has no retransmission.
 The ring passes bytes from ``ring_in`` to ``ring_out`` through every node in a
 chain. The byte ``0x00`` is idle. A packet is seven consecutive bytes:
 
-======  ==========  ===========================================================
-Byte    Name        Contents
-======  ==========  ===========================================================
-0       header      [7] 1 (start), [6] write, [5] response, [4:0] hop count
-1       address     register address
-2 to 5  data        32-bit data, most significant byte first
-6       status      0x00 in a request; in a response 0x01 done, 0x02 error,
-                    0x03 no such register
-======  ==========  ===========================================================
+======  =======  =======================================================
+Byte    Name     Contents
+======  =======  =======================================================
+0       header   [7] 1 (start), [6] write, [5] response, [4:0] hop count
+1       address  register address
+2 to 5  data     32-bit data, most significant byte first
+6       status   0x00 in a request; in a response 0x01 done, 0x02 error,
+                 0x03 no such register
+======  =======  =======================================================
 
 A byte with bit 7 set that arrives outside a packet starts a packet. Every byte
 leaves the node 8 ``ring_clk`` cycles after it entered. A request with a hop
@@ -527,26 +527,26 @@ write has not been applied.
 The registers are 32 bits wide and live in the core domain. A core reset sets
 them to their reset values. A ring reset does not change them.
 
-=======  =================  ====  ===========  ================================================
-Addr     Name               Type  Reset        Description
-=======  =================  ====  ===========  ================================================
-0x00     ``ID``             RO    0x53485546   block identifier
-0x04     ``SCRATCH``        RW    0x00000000   no function
-0x08     ``LINK_ENABLE``    RW    0x000000FF   [7:0] ``cfg_link_enable`` of each link
-0x0C     ``LINK_STATUS``    RO    0x00000000   [7:0] link up, [15:8] link aligned
-0x10     ``LINK_ERROR``     W1C   0x00000000   [7:0] sticky error of each link
-0x14     ``CRC_ERRORS``     RO    0x00000000   4-bit saturating count of aborted frames
-                                               for each link ([4P+3:4P]); a write clears all
-0x18     ``BOUND01``        RW    0x38E41C72   [15:0] ``BOUND0``, [31:16] ``BOUND1``
-0x1C     ``BOUND23``        RW    0x71C85556   [15:0] ``BOUND2``, [31:16] ``BOUND3``
-0x20     ``BOUND45``        RW    0xAAAB8E39   [15:0] ``BOUND4``, [31:16] ``BOUND5``
-0x24     ``BOUND67``        RW    0xE38FC71D   [15:0] ``BOUND6``, [31:16] ``BOUND7``
-0x28     ``DEST0``          RW    0x76543210   destination of ranges 0 to 7 ([4R+3:4R])
-0x2C     ``DEST1``          RW    0x00000008   [3:0] destination of range 8
-0x30     ``ROWS_IN``        RO    0x00000000   rows with a key accepted at the input
-0x34     ``ROWS_DISTINCT``  RO    0x00000000   beats with a key sent on ``m_distinct``
-0x38     ``ROWS_SPILL``     RO    0x00000000   beats with a key sent on ``m_spill``
-=======  =================  ====  ===========  ================================================
+====  =================  ====  ==========  =============================================
+Addr  Name               Type  Reset       Description
+====  =================  ====  ==========  =============================================
+0x00  ``ID``             RO    0x53485546  block identifier
+0x04  ``SCRATCH``        RW    0x00000000  no function
+0x08  ``LINK_ENABLE``    RW    0x000000FF  [7:0] ``cfg_link_enable`` of each link
+0x0C  ``LINK_STATUS``    RO    0x00000000  [7:0] link up, [15:8] link aligned
+0x10  ``LINK_ERROR``     W1C   0x00000000  [7:0] sticky error of each link
+0x14  ``CRC_ERRORS``     RO    0x00000000  4-bit saturating count of aborted frames
+                                           for each link ([4P+3:4P]); a write clears all
+0x18  ``BOUND01``        RW    0x38E41C72  [15:0] ``BOUND0``, [31:16] ``BOUND1``
+0x1C  ``BOUND23``        RW    0x71C85556  [15:0] ``BOUND2``, [31:16] ``BOUND3``
+0x20  ``BOUND45``        RW    0xAAAB8E39  [15:0] ``BOUND4``, [31:16] ``BOUND5``
+0x24  ``BOUND67``        RW    0xE38FC71D  [15:0] ``BOUND6``, [31:16] ``BOUND7``
+0x28  ``DEST0``          RW    0x76543210  destination of ranges 0 to 7 ([4R+3:4R])
+0x2C  ``DEST1``          RW    0x00000008  [3:0] destination of range 8
+0x30  ``ROWS_IN``        RO    0x00000000  rows with a key accepted at the input
+0x34  ``ROWS_DISTINCT``  RO    0x00000000  beats with a key sent on ``m_distinct``
+0x38  ``ROWS_SPILL``     RO    0x00000000  beats with a key sent on ``m_spill``
+====  =================  ====  ==========  =============================================
 
 The reset bounds cut the 16-bit ``route`` into nine nearly equal ranges, and
 the reset destinations send range R to link R and range 8 to the local input.
@@ -566,21 +566,21 @@ reset. A core reset also clears the lane and transmit domains of every link, bec
 they hold FIFO sides. Each reset must be held for at least 16 cycles of the
 slowest clock that it clears.
 
-==============  ===================================================  ===================
-Reset           Clears                                               Minimum length
-==============  ===================================================  ===================
-``core_rst_n``  all core-domain logic of the top and the partitions, 16 ``ring_clk``
-                both sides of every FIFO between clocks, both sides  cycles (160 ns)
-                of the ring handshake, both sets (by a sweep after
-                release), the registers, every link (goes down)
-``p{P}_rx_rst_n``  the lane input registers, both sides of the four  16 ``rx_clk`` cycles
-                deskew FIFOs, block lock, alignment and the frame    (19.3 ns)
-                decoder of link P; link P goes down
-``p{P}_tx_rst_n``  the framer, scramblers and gearboxes of link P,   16 ``tx_clk`` cycles
-                both sides of its transmit FIFO; link P goes down    (19.3 ns)
-``ring_rst_n``  the ring node and both sides of the ring handshake   16 ``ring_clk``
-                                                                     cycles (160 ns)
-==============  ===================================================  ===================
+=================  ====================================================================  ====================
+Reset              Clears                                                                Minimum length
+=================  ====================================================================  ====================
+``core_rst_n``     all core-domain logic of the top and the partitions,                  16 ``ring_clk``
+                   both sides of every FIFO between clocks, both sides                   cycles (160 ns)
+                   of the ring handshake, both sets (by a sweep after
+                   release), the registers, every link (goes down)
+``p{P}_rx_rst_n``  the lane input registers, both sides of the four                      16 ``rx_clk`` cycles
+                   deskew FIFOs, block lock, alignment and the frame                     (19.3 ns)
+                   decoder of link P; link P goes down
+``p{P}_tx_rst_n``  the framer, scramblers and gearboxes of link P,                       16 ``tx_clk`` cycles
+                   both sides of its transmit FIFO; link P goes down                     (19.3 ns)
+``ring_rst_n``     the ring node and both sides of the ring handshake                    16 ``ring_clk``
+                                                                                         cycles (160 ns)
+=================  ====================================================================  ====================
 
 7.2 Behaviour during and after reset
 ------------------------------------

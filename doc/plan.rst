@@ -1,0 +1,313 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Design plan: sizes, budgets, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+==========================
+Llanrwst-SHUF design plan
+==========================
+
+1 Design
+========
+
+Llanrwst-SHUF removes repeated keys from a distributed query before they reach
+the host. Each of the nine nodes of a pod filters its own rows in a local set,
+sends every survivor to the node that owns the key's range, and decides in its
+final set whether the key has been seen. The block runs at 1.0 GHz in ASAP7 and
+holds about 228,000 placed cells and 28 SRAMs. The ports, formats, registers
+and resets are specified in the interface specification (Llanrwst-SHUF
+interface specification). This document derives the sizes and budgets behind
+them and gives the floorplan and clocking.
+
+The design has two levels. Eight instances of the port partition ``shuf_port``
+stand in a row along the north edge, one for each peer link. The top ``shuf``
+holds the row pipelines, the merge, the register ring node and all SRAMs.
+
+2 Row path
+==========
+
+2.1 Ingress and router
+----------------------
+
+The row path from the input to a transmit buffer has a fixed latency and never
+stalls. The input accepts a row only while every destination can take all rows
+that may be in flight behind it. The cycles are listed below. Cycle 0 is the
+cycle in which the named register is loaded.
+
+======  ===========================================================
+Cycle   Work
+======  ===========================================================
+0       row input register
+1       hash, local-set bank and index, SRAM address register
+2       local-set SRAM read
+3       compare with the SRAM word, the write queue and older rows,
+        range compare
+4       destination decoded, row on the router bus
+5 to 7  router bus register stages, east and west
+8       transmit buffer write, local merge queue push
+======  ===========================================================
+
+At most eight rows are in flight between admission and a buffer write, so a
+transmit buffer admits a row while it has room for nine, and the local merge
+queue of 16 rows leaves seven rows of slack for the grant loop.
+
+2.2 Merge and final set
+-----------------------
+
+The merge grants one row a cycle. The final set decides it six cycles later,
+whatever the bank of the previous rows.
+
+=====  ============================================================
+Cycle  Work
+=====  ============================================================
+G0     grant register
+G1     receive buffer read (buffers stand beside the merge)
+G2     read data registered at the merge
+G3     final-set hash, bank select, SRAM address register
+G4     both ways of the bank read
+G5     compare with the SRAM words, the write queue and older rows,
+       victim choice
+G6     hit or miss registered, outputs and write-queue push
+=====  ============================================================
+
+2.3 Cycle budget at the slow corner
+-----------------------------------
+
+Every cycle has 1,000 ps. The budget of a register-to-register path is 1,000 ps
+less the setup uncertainty (30 ps), less 5% derate on cells and wires (about
+45 ps on a full path), less the flop's setup and clock-to-output. The SRAM
+cycles are the tightest, and their budget is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Item (ps)
+     - After a read
+     - Ahead of an SRAM input
+     - Source
+   * - Period
+     - 1,000
+     - 1,000
+     -
+   * - Setup uncertainty
+     - -30
+     - -30
+     - the specification's
+   * - Derate on the path (5%)
+     - -35
+     - -35
+     -
+   * - SRAM clock-to-output, 218 ps + 10%
+     - -240
+     -
+     - typical-only model, estimate
+   * - Flop clock-to-output
+     -
+     - -45
+     - ASAP7 DFFHQN at SS
+   * - Flop setup
+     - -25
+     -
+     - ASAP7 DFFHQN at SS
+   * - SRAM input setup, 50 ps + 10%
+     -
+     - -55
+     - typical-only model, estimate
+   * - Hold buffers, 2 to 5
+     -
+     - -60 to -150
+     -
+   * - Left for logic and wires
+     - 670
+     - 685 to 775
+     -
+
+The read data is therefore registered before any wide compare, and every SRAM
+input is driven straight from a register, with room for its hold buffers.
+
+3 Link
+======
+
+3.1 Rate
+--------
+
+A lane carries 26.5625 Gb/s. After 64b/66b coding the four lanes carry
+103.03 Gb/s. One block in 512 on each lane is an alignment marker. A frame of
+16 rows takes 34 blocks and is followed by at least one status block, so 32
+data blocks travel in 35. The link therefore carries
+
+    103.03 Gb/s x 511/512 x 32/35 / 128 bit = 0.734 rows per ns
+
+against a sustained need of 1/9 row per core cycle (0.111) for each link when
+the ranges are even. The peak write rate into a receive buffer, with back to
+back frames, is 0.80 rows per core cycle.
+
+3.2 Credits and buffers
+-----------------------
+
+The credit loop runs from a release in the receive buffer to the sender's core
+side. Its length at the slow corner is estimated below.
+
+=============================================  ==================================
+Step                                           ns
+=============================================  ==================================
+Release through the register stages            4
+Limit moves one Gray step, synchroniser        4
+Wait for the next status block (35 blocks) 22
+Gearbox, scrambler, striping, PHY, cable       30 (assumed for the PHY and cable)
+Deskew FIFO, gearbox, decoder                  20
+Peer's transmit core side                      3
+Total                                          83
+=============================================  ==================================
+
+At 0.734 rows per ns a full-rate link needs about 61 rows of credit to cover
+the loop, so the 256-row receive buffer sustains full rate with a large margin
+for the fluctuation of the merge, and one link can run at full rate while the
+merge serves the others.
+
+A transmit buffer of 256 rows covers the same fluctuation on the sending side.
+
+3.3 Deskew margin
+-----------------
+
+The deskew FIFO of each lane holds ``DESKEW_DEPTH`` words (16). The skew that it
+absorbs between the earliest and latest lane of a link is the depth less a
+fixed margin of 8 words, so 8 words (9.6 ns) at a depth of 16. The margin
+covers the items below, in words of the lane clock.
+
+=========================================  ================================
+Item                                       Words
+=========================================  ================================
+Write pointer synchronisation to the core  3
+Read pointer synchronisation to the lane   included in the FIFO's full test
+Gearbox: a block spans up to three words   2
+Marker detection and all-lane decision     2
+rx_valid wander between lanes              1
+Total                                      8
+=========================================  ================================
+
+The depth is a power of two because the pointers are Gray-coded. Within the
+accepted range of 12 to 24 words that leaves 16.
+
+4 Size
+======
+
+The cell counts are the estimates of the plan until the first synthesis and
+are corrected from it, never met by padding or cutting.
+
+=========  ============  ===============================================
+Level      Cells (plan)  Main contents
+=========  ============  ===============================================
+shuf_port  26,000        four deskew FIFOs and gearboxes, two CRC-32
+                         engines, transmit FIFO and framer
+shuf own   20,000        hash, set pipelines and write queues, router,
+                         merge, buffer control, ring node
+SRAM hold  up to 10,000  2 to 5 buffers on each of about 140 SRAM inputs
+Total      228,000       eight partitions and the top
+=========  ============  ===============================================
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+A partition of 26,000 cells takes about 3,900 um2 after synthesis. Scan, clock
+trees and repair add 8 to 24%, and the utilisation of 58% is measured on the
+final partition, so its core is about 8,000 um2. The first outline is
+150 x 54 um. Eight partitions and seven channels of at most 12 um need
+8 x 150 + 7 x 12 = 1,284 um, so the top is about 1,300 um wide and, at 6:1,
+217 um tall. The heights add up as follows.
+
+======================================  ======
+Band                                    Height
+======================================  ======
+Port buffer strip                       4 um
+Partitions                              54 um
+North band (clock spine, router bus)    30 um
+SRAM band (84 um macros)                90 um
+South band (ingress, merge, final set)  35 um
+Total                                   213 um
+======================================  ======
+
+5.2 Top
+-------
+
+The SRAMs stand upright in one row, in pairs facing each other pins to pins
+(one mirrored) around a channel of about 20 um that holds their address and
+data registers and the hold buffers. From west to east the row holds
+TX0 to TX3, RX0 to RX3, LS0 and LS1, FS0 to FS7, LS2 and LS3, RX4 to RX7, and
+TX4 to TX7. The final set, the local set and the receive buffers sit at the
+centre beside the merge, where the ingress and egress pins are. The transmit
+buffers stand toward the ends, below their partitions.
+
+The router bus to the transmit buffers and the partitions' write streams to the
+receive buffers are the only long paths. They run east and west on M6 and M7
+with a register stage about every 250 um, since a repeated wire in ASAP7 costs
+about 1 ps/um at the slow corner.
+
+5.3 Partition
+-------------
+
+The north pins of a partition are placed lane by lane under the matching top
+pins. Each lane's receive logic and deskew FIFO sit under that lane's pins, the
+transmit lane logic beside them, and the core-clock logic along the south edge
+facing the top.
+
+5.4 Layers and supply
+---------------------
+
+Partitions route and supply on M1 to M5, with supply pins on M5. The top routes
+on M2 to M7, and its M6 and M7 straps cross the partitions and join their M5
+straps. The static drop limit of 2% of 0.63 V is shared: 0.5% (3.2 mV) inside a
+partition and 1.5% (9.5 mV) at the top, with each SRAM drawing 4 mW.
+
+6 Clocks
+========
+
+6.1 Core clock
+--------------
+
+``core_clk`` enters on the south edge. At the top it is built as a
+one-dimensional H-tree along the north band that reaches the eight partition
+pins with equal wire length, on M6 and M7 with large low-Vt buffers. The
+insertion budget is 300 ps to a partition pin and 220 ps inside a partition,
+which leaves 80 ps of the 600 ps limit. The top's registers and the 28 SRAM
+clock pins are balanced to the partitions' registers, so that the skew across
+the hierarchy stays within 100 ps.
+
+6.2 Lane and transmit clocks
+----------------------------
+
+Each ``rx_clk`` and ``tx_clk`` tree is built inside its partition from its pin
+on the north edge, within 350 ps of insertion and 80 ps of skew. A lane clock
+drives only that lane's input register and the write side of its deskew FIFO.
+
+6.3 Crossings
+-------------
+
+Every Gray-coded or synchronised bus is held to 800 ps from the launch flop to
+the first synchroniser flop, and to 200 ps of spread across its bits, clock
+arrival included. The constraints bound each crossing with a maximum delay that
+ignores clock latency and remove its hold check. The crossings are listed
+below.
+
+=============================  ===========================================  ============
+Crossing                       Content                                      Scheme
+=============================  ===========================================  ============
+``rx_clk{L}`` to ``core_clk``  deskew write pointer (Gray) and FIFO words   qualified
+``core_clk`` to ``rx_clk{L}``  deskew read pointer (Gray)                   synchroniser
+``core_clk`` and ``tx_clk``    transmit FIFO pointers (Gray) and rows       qualified
+``core_clk`` to ``tx_clk``     credit limit (Gray), link state bits         synchroniser
+``core_clk`` to ``tx_clk``     accepted end-marker count during reset       qualified
+``ring_clk`` and ``core_clk``  register request and acknowledge, held data  qualified
+reset inputs                   reset synchronisers                          reset
+=============================  ===========================================  ============
+
+7 Modes
+=======
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns,
+``scan_en`` and ``scan_mode`` are 1, and the chains never mix clock domains.
+Each partition has six chains (``core_clk``, ``tx_clk`` and the four lane
+clocks) and the top has three (two on ``core_clk``, one on ``ring_clk``).

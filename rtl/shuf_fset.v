@@ -1,0 +1,268 @@
+// ----------------------------------------------------------------------------
+// shuf_fset.v  Final set: lookup pipeline G3 to G6 and sweep
+// ----------------------------------------------------------------------------
+module shuf_fset (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         row_valid,
+    input  wire [126:0] row_data,
+    input  wire [2:0]   row_tag,
+    input  wire         sweep_start,
+    output wire         busy,
+    output reg          sweep_busy,
+    output reg          decision_valid,
+    output reg          decision_spill,
+    output reg          decision_same,
+    output reg  [126:0] decision_row,
+    output reg  [126:0] decision_victim
+);
+
+    localparam QUEUE_DEPTH = 3'd6;
+    localparam CANDIDATES  = 7;
+
+    reg  [7:0]   sweep_addr;
+    reg  [15:0]  lfsr;
+    reg  [2:0]   stamp;
+
+    reg          g3_valid;
+    reg  [1:0]   g3_bank;
+    reg  [7:0]   g3_set;
+    reg  [126:0] g3_row;
+    reg  [2:0]   g3_tag;
+    reg          g4_valid;
+    reg  [1:0]   g4_bank;
+    reg  [7:0]   g4_set;
+    reg  [126:0] g4_row;
+    reg  [2:0]   g4_tag;
+    reg          g5_valid;
+    reg  [1:0]   g5_bank;
+    reg  [7:0]   g5_set;
+    reg  [126:0] g5_row;
+    reg  [2:0]   g5_tag;
+    reg  [1:0]   g5_present;
+    reg  [1:0]   g5_equal;
+    reg  [126:0] g5_word0;
+    reg  [126:0] g5_word1;
+    reg          g5_prev_equal;
+    reg          g5_prev_same;
+    reg          g6_valid;
+    reg          g6_push;
+    reg          g6_way;
+
+    integer j;
+
+    // Clear sweep
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_busy <= 1'b1;
+            sweep_addr <= 8'd0;
+        end else if (sweep_start) begin
+            sweep_busy <= 1'b1;
+            sweep_addr <= 8'd0;
+        end else if (sweep_busy) begin
+            sweep_addr <= sweep_addr + 8'd1;
+            if (sweep_addr == 8'd255)
+                sweep_busy <= 1'b0;
+        end
+    end
+
+    // G3: hash, bank select, SRAM address
+    wire [9:0] fidx;
+
+    shuf_hash u_hash (
+        .key   (row_data[119:0]),
+        .route (),
+        .lidx  (),
+        .fidx  (fidx)
+    );
+
+    wire [3:0] bank_read = {4{row_valid}} & (4'b0001 << fidx[9:8]);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            g3_valid <= 1'b0;
+        else
+            g3_valid <= row_valid;
+        if (row_valid) begin
+            g3_bank <= fidx[9:8];
+            g3_set  <= fidx[7:0];
+            g3_row  <= row_data;
+        end
+        g3_tag <= row_tag;
+    end
+
+    // Banks
+    wire [3:0]   bank_push;
+    wire         push_way;
+    wire [127:0] way0_data [0:3];
+    wire [127:0] way1_data [0:3];
+    wire [2:0]   bank_count [0:3];
+    wire [958:0] bank_pending [0:3];
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            shuf_fset_bank u_bank (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .read       (bank_read[b]),
+                .read_set   (fidx[7:0]),
+                .sweep      (sweep_busy),
+                .sweep_addr (sweep_addr),
+                .clear      (sweep_start),
+                .push       (bank_push[b]),
+                .push_set   (g5_set),
+                .push_way   (push_way),
+                .push_word  (g5_row),
+                .way0_data  (way0_data[b]),
+                .way1_data  (way1_data[b]),
+                .count      (bank_count[b]),
+                .pending    (bank_pending[b])
+            );
+        end
+    endgenerate
+
+    // G4: both ways of the bank read
+    always @(posedge clk) begin
+        if (!rst_n)
+            g4_valid <= 1'b0;
+        else
+            g4_valid <= g3_valid;
+        if (g3_valid) begin
+            g4_bank <= g3_bank;
+            g4_set  <= g3_set;
+            g4_row  <= g3_row;
+        end
+        g4_tag <= g3_tag;
+    end
+
+    // G5: SRAM words overlaid with the pending writes of the set
+    // The pending writes are those not yet in the array when the read was
+    // made: the bank's queue and the write held in its SRAM input registers.
+    // The youngest write to a way gives that way's word.
+    wire [127:0] sram0   = way0_data[g4_bank];
+    wire [127:0] sram1   = way1_data[g4_bank];
+    wire [958:0] pending = bank_pending[g4_bank];
+
+    reg  [CANDIDATES-1:0] match0;
+    reg  [CANDIDATES-1:0] match1;
+    reg  [CANDIDATES-1:0] key_equal;
+    reg  [CANDIDATES-1:0] select0;
+    reg  [CANDIDATES-1:0] select1;
+    reg  [CANDIDATES-1:0] younger0;
+    reg  [CANDIDATES-1:0] younger1;
+    reg  [126:0]          queued0;
+    reg  [126:0]          queued1;
+
+    always @(*) begin
+        for (j = 0; j < CANDIDATES; j = j + 1) begin
+            match0[j]    = pending[137*j+136] & (pending[137*j+128 +: 8] == g4_set) & ~pending[137*j+127];
+            match1[j]    = pending[137*j+136] & (pending[137*j+128 +: 8] == g4_set) & pending[137*j+127];
+            key_equal[j] = (pending[137*j +: 120] == g4_row[119:0]);
+        end
+        younger0[CANDIDATES-1] = 1'b0;
+        younger1[CANDIDATES-1] = 1'b0;
+        for (j = CANDIDATES - 2; j >= 0; j = j - 1) begin
+            younger0[j] = younger0[j+1] | match0[j+1];
+            younger1[j] = younger1[j+1] | match1[j+1];
+        end
+        select0 = match0 & ~younger0;
+        select1 = match1 & ~younger1;
+        queued0 = 127'd0;
+        queued1 = 127'd0;
+        for (j = 0; j < CANDIDATES; j = j + 1) begin
+            queued0 = queued0 | ({127{select0[j]}} & pending[137*j +: 127]);
+            queued1 = queued1 | ({127{select1[j]}} & pending[137*j +: 127]);
+        end
+    end
+
+    wire queue_hit0 = |match0;
+    wire queue_hit1 = |match1;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            g5_valid <= 1'b0;
+        else
+            g5_valid <= g4_valid;
+        if (g4_valid) begin
+            g5_bank       <= g4_bank;
+            g5_set        <= g4_set;
+            g5_row        <= g4_row;
+            g5_present[0] <= queue_hit0 | sram0[127];
+            g5_present[1] <= queue_hit1 | sram1[127];
+            g5_equal[0]   <= queue_hit0 ? |(select0 & key_equal) : (sram0[119:0] == g4_row[119:0]);
+            g5_equal[1]   <= queue_hit1 ? |(select1 & key_equal) : (sram1[119:0] == g4_row[119:0]);
+            g5_word0      <= queue_hit0 ? queued0 : sram0[126:0];
+            g5_word1      <= queue_hit1 ? queued1 : sram1[126:0];
+            g5_prev_equal <= (g4_row[119:0] == g5_row[119:0]);
+            g5_prev_same  <= g5_valid & (g4_bank == g5_bank) & (g4_set == g5_set);
+        end
+        g5_tag <= g4_tag;
+    end
+
+    // G6: the previous row's insert, hit test, victim and outputs
+    wire [1:0] bypass = {2{g6_push & g5_prev_same}} & {g6_way, ~g6_way};
+    wire [1:0] present = g5_present | bypass;
+    wire [1:0] equal   = (bypass & {2{g5_prev_equal}}) | (~bypass & g5_equal);
+    wire [126:0] word0 = bypass[0] ? decision_row : g5_word0;
+    wire [126:0] word1 = bypass[1] ? decision_row : g5_word1;
+
+    wire hit    = |(present & equal);
+    wire victim = ~present[0] ? 1'b0 : (~present[1] ? 1'b1 : lfsr[0]);
+    wire full   = (bank_count[g5_bank] == QUEUE_DEPTH);
+    wire miss   = g5_valid & ~hit;
+    wire insert = miss & ~full;
+    wire evict  = victim ? present[1] : present[0];
+
+    assign bank_push = {4{insert}} & (4'b0001 << g5_bank);
+    assign push_way  = victim;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            g6_valid       <= 1'b0;
+            g6_push        <= 1'b0;
+            decision_valid <= 1'b0;
+            decision_spill <= 1'b0;
+            decision_same  <= 1'b0;
+        end else begin
+            g6_valid       <= g5_valid;
+            g6_push        <= insert;
+            decision_valid <= miss;
+            decision_spill <= miss & (full | evict);
+            decision_same  <= miss & full;
+        end
+        if (g5_valid) begin
+            g6_way          <= victim;
+            decision_row    <= g5_row;
+            decision_victim <= full ? g5_row : (victim ? word1 : word0);
+        end
+    end
+
+    // Victim choice
+    always @(posedge clk) begin
+        if (!rst_n)
+            lfsr <= 16'hACE1;
+        else
+            lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    end
+
+    assign busy = g3_valid | g4_valid | g5_valid | g6_valid;
+
+    // Decision latency: registered exactly 6 cycles after the grant
+    always @(posedge clk) begin
+        if (!rst_n)
+            stamp <= 3'd0;
+        else
+            stamp <= stamp + 3'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (g5_valid)
+                assert (stamp - g5_tag == 3'd6);
+            assert (!(row_valid && sweep_busy));
+            assert (!(sweep_start && busy));
+        end
+    end
+
+endmodule

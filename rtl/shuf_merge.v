@@ -1,0 +1,189 @@
+// ----------------------------------------------------------------------------
+// shuf_merge.v  Nine-way merge arbiter and end-of-stream barrier
+// ----------------------------------------------------------------------------
+module shuf_merge (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire [80:0]   source_added,
+    input  wire [7:0]    write_busy,
+    input  wire [1151:0] source_data,
+    input  wire          final_busy,
+    input  wire          sweep_busy,
+    input  wire          output_room,
+    input  wire          output_end_room,
+    input  wire          output_idle,
+    output wire [8:0]    grant,
+    output wire [8:0]    consume,
+    output wire [8:0]    rewind,
+    output wire          row_valid,
+    output wire [126:0]  row_data,
+    output wire [2:0]    row_tag,
+    output wire          sweep_start,
+    output wire          end_push
+);
+
+    localparam LOCAL = 8;
+
+    reg [8:0]   count [0:8];
+    reg [8:0]   nonzero;
+    reg [7:0]   rotate_mask;
+    reg [8:0]   end_seen;
+    reg         ending;
+    reg [8:0]   g0_source;
+    reg [8:0]   g1_source;
+    reg [8:0]   g2_source;
+    reg         g2_valid;
+    reg [127:0] g2_data;
+    reg [2:0]   stamp;
+    reg [2:0]   g0_tag;
+    reg [2:0]   g1_tag;
+    reg [2:0]   g2_tag;
+
+    integer s;
+
+    // End marker at the merge register
+    // Rows of the same source granted behind the marker are still in G0 and
+    // G1. They are dropped and their buffer rewinds its read pointer.
+    wire       g2_marker = g2_valid & g2_data[127];
+    wire [8:0] marker    = {9{g2_marker}} & g2_source;
+
+    // Requests
+    wire [8:0] request = nonzero & ~end_seen & ~marker & ~{1'b0, write_busy};
+    wire       enable  = output_room & ~sweep_busy & ~ending;
+
+    // Local input first, then round robin over the links
+    wire       local_grant  = enable & request[LOCAL];
+    wire [7:0] link_request = {8{enable & ~request[LOCAL]}} & request[7:0];
+    wire [7:0] masked       = link_request & rotate_mask;
+    wire [7:0] candidates   = (|masked) ? masked : link_request;
+    reg  [7:0] below;
+    reg  [7:0] above_grant;
+
+    always @(*) begin
+        below[0] = 1'b0;
+        for (s = 1; s < 8; s = s + 1)
+            below[s] = below[s-1] | candidates[s-1];
+    end
+
+    wire [7:0] link_grant = candidates & ~below;
+
+    always @(*) begin
+        above_grant[0] = 1'b0;
+        for (s = 1; s < 8; s = s + 1)
+            above_grant[s] = above_grant[s-1] | link_grant[s-1];
+    end
+
+    assign grant = {local_grant, link_grant};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            rotate_mask <= 8'd0;
+        else if (|link_grant)
+            rotate_mask <= above_grant;
+    end
+
+    // Committed rows not yet granted
+    // The next count and its flag are formed for both outcomes of the grant,
+    // so that only a select follows the arbitration.
+    genvar i;
+    generate
+        for (i = 0; i < 9; i = i + 1) begin : g_count
+            wire [8:0] sum  = count[i] + source_added[9*i +: 9];
+            wire [8:0] less = sum - 9'd1;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    count[i]   <= 9'd0;
+                    nonzero[i] <= 1'b0;
+                end else if (grant[i]) begin
+                    count[i]   <= less;
+                    nonzero[i] <= (sum > 9'd1);
+                end else begin
+                    count[i]   <= sum;
+                    nonzero[i] <= (sum != 9'd0);
+                end
+            end
+        end
+    endgenerate
+
+    // G0 to G2
+    reg [127:0] picked;
+
+    always @(*) begin
+        picked = 128'd0;
+        for (s = 0; s < 9; s = s + 1) begin
+            if (g1_source[s])
+                picked = picked | source_data[128*s +: 128];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            g0_source <= 9'd0;
+            g1_source <= 9'd0;
+            g2_source <= 9'd0;
+            g2_valid  <= 1'b0;
+        end else begin
+            g0_source <= grant;
+            g1_source <= g0_source & ~marker;
+            g2_source <= g1_source & ~marker;
+            g2_valid  <= |(g1_source & ~marker);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|g1_source)
+            g2_data <= picked;
+    end
+
+    assign consume   = g2_source;
+    assign rewind    = marker;
+    assign row_valid = g2_valid & ~g2_data[127];
+    assign row_data  = g2_data[126:0];
+
+    // End-of-stream barrier
+    // A source whose marker has reached the merge register waits until all
+    // nine markers are in, every row is decided, both tlast beats are sent
+    // and the final set has been swept.
+    wire pipe_empty = ~(|g0_source) & ~(|g1_source) & ~g2_valid & ~final_busy;
+
+    assign end_push    = ~ending & (&end_seen) & pipe_empty & output_end_room;
+    assign sweep_start = end_push;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            end_seen <= 9'd0;
+            ending   <= 1'b0;
+        end else if (end_push) begin
+            ending <= 1'b1;
+        end else if (ending & ~sweep_busy & output_idle) begin
+            ending   <= 1'b0;
+            end_seen <= 9'd0;
+        end else begin
+            end_seen <= end_seen | marker;
+        end
+    end
+
+    // Grant stamps, for the latency check in the final set
+    always @(posedge clk) begin
+        if (!rst_n)
+            stamp <= 3'd0;
+        else
+            stamp <= stamp + 3'd1;
+        g0_tag <= stamp;
+        g1_tag <= g0_tag;
+        g2_tag <= g1_tag;
+    end
+
+    assign row_tag = g2_tag;
+
+    // Protocol checks
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(|(grant & end_seen)));
+            assert (!(|(grant & marker)));
+            assert (!(ending && (|grant)));
+        end
+    end
+
+endmodule

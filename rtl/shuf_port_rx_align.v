@@ -1,0 +1,140 @@
+// ----------------------------------------------------------------------------
+// shuf_port_rx_align.v  Lane alignment on markers, stripe register
+// ----------------------------------------------------------------------------
+module shuf_port_rx_align #(
+    parameter ADDR  = 4,
+    parameter GUARD = 4
+) (
+    input  wire                  clk,
+    input  wire                  rst_n,
+
+    input  wire [3:0]            lane_locked,
+    input  wire [3:0]            lane_valid,
+    input  wire [3:0]            lane_marker,
+    input  wire [3:0]            lane_control,
+    input  wire [3:0]            lane_bad,
+    input  wire [255:0]          lane_payload,
+    input  wire [4*ADDR+3:0]     lane_level,
+    output reg  [3:0]            lane_take,
+
+    output reg                   aligned,
+    output reg                   stripe_valid,
+    output reg  [255:0]          stripe_payload,
+    output reg  [3:0]            stripe_data,
+    output reg  [3:0]            stripe_start,
+    output reg  [3:0]            stripe_term,
+    output reg  [3:0]            stripe_status,
+    input  wire                  stripe_take
+);
+
+    localparam [ADDR:0] LIMIT = (1 << ADDR) - GUARD;
+
+    localparam [7:0] TYPE_STATUS = 8'h1E;
+    localparam [7:0] TYPE_START  = 8'h78;
+    localparam [7:0] TYPE_TERM   = 8'h87;
+
+    // ------------------------------------------------------------------------
+    // Block types
+    // ------------------------------------------------------------------------
+
+    wire [31:0] status_check;
+    reg  [3:0]  is_data;
+    reg  [3:0]  is_start;
+    reg  [3:0]  is_term;
+    reg  [3:0]  is_status;
+    reg  [3:0]  guard;
+    integer     lane;
+
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : g_check
+            shuf_crc8_d56 u_status_check (
+                .data (lane_payload[64*lane_index +: 56]),
+                .crc  (status_check[8*lane_index +: 8])
+            );
+        end
+    endgenerate
+
+    always @(*) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            is_data[lane]   = !lane_bad[lane] && !lane_control[lane];
+            is_start[lane]  = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_START;
+            is_term[lane]   = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_TERM;
+            is_status[lane] = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_STATUS
+                              && lane_payload[64*lane+56 +: 8] == status_check[8*lane +: 8];
+            guard[lane]     = lane_level[(ADDR+1)*lane +: ADDR+1] >= LIMIT;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Alignment
+    // ------------------------------------------------------------------------
+
+    wire [3:0] marker_ready = lane_valid & lane_marker;
+    wire       all_locked   = &lane_locked;
+    wire       all_valid    = &lane_valid;
+    wire       all_marker   = &marker_ready;
+    wire       any_marker   = |marker_ready;
+    wire       stripe_free  = !stripe_valid || stripe_take;
+
+    // A waiting lane gives up its marker before its FIFO can overflow
+    wire [3:0] hold = marker_ready & lane_locked & ~guard;
+
+    reg        stripe_load;
+    reg        aligned_next;
+
+    always @(*) begin
+        lane_take    = 4'b0000;
+        stripe_load  = 1'b0;
+        aligned_next = aligned;
+        if (!aligned) begin
+            if (all_locked && all_marker) begin
+                lane_take    = 4'b1111;
+                aligned_next = 1'b1;
+            end else begin
+                lane_take = lane_valid & ~hold;
+            end
+        end else if (!all_locked) begin
+            aligned_next = 1'b0;
+        end else if (all_valid) begin
+            if (all_marker) begin
+                lane_take = 4'b1111;
+            end else if (any_marker) begin
+                aligned_next = 1'b0;
+            end else if (stripe_free) begin
+                lane_take   = 4'b1111;
+                stripe_load = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            aligned      <= 1'b0;
+            stripe_valid <= 1'b0;
+        end else begin
+            aligned <= aligned_next;
+            if (stripe_load)
+                stripe_valid <= 1'b1;
+            else if (stripe_take)
+                stripe_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (stripe_load) begin
+            stripe_payload <= lane_payload;
+            stripe_data    <= is_data;
+            stripe_start   <= is_start;
+            stripe_term    <= is_term;
+            stripe_status  <= is_status;
+        end
+    end
+
+    // Checks
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!stripe_take || stripe_valid);
+    end
+
+endmodule

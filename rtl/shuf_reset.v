@@ -1,0 +1,74 @@
+// ----------------------------------------------------------------------------
+// shuf_reset.v  Reset synchronisers and core reset distribution
+// ----------------------------------------------------------------------------
+module shuf_reset #(
+    parameter STAGES = 3
+) (
+    input  wire       core_clk,
+    input  wire       core_rst_n,
+    input  wire       ring_clk,
+    input  wire       ring_rst_n,
+    output wire [7:0] port_rst_n,
+    output wire [3:0] top_rst_n,
+    output wire       ring_node_rst_n,
+    output wire       ring_handshake_rst_n,
+    output wire       core_handshake_rst_n
+);
+
+    // core reset, synchronised once
+    wire core_synced;
+
+    shuf_sync_reset u_sync_core (
+        .clk         (core_clk),
+        .rst_n_async (core_rst_n),
+        .rst_n       (core_synced)
+    );
+
+    // Every copy runs through its own chain of equal length, so the partitions
+    // and the top leave reset in the same cycle. The chains carry no reset of
+    // their own because they span the strip.
+    wire [11:0] delivered;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 12; copy = copy + 1) begin : g_delivery
+            reg [STAGES-1:0] chain;
+
+            always @(posedge core_clk) begin
+                chain <= {chain[STAGES-2:0], core_synced};
+            end
+
+            assign delivered[copy] = chain[STAGES-1];
+        end
+    endgenerate
+
+    assign port_rst_n = delivered[7:0];
+    assign top_rst_n  = delivered[11:8];
+
+    // ring node
+    shuf_sync_reset u_sync_ring (
+        .clk         (ring_clk),
+        .rst_n_async (ring_rst_n),
+        .rst_n       (ring_node_rst_n)
+    );
+
+    // register handshake, both sides from the union of both resets
+    wire union_rst_n = core_rst_n & ring_rst_n;
+    wire core_handshake_synced;
+
+    shuf_sync_reset u_sync_ring_handshake (
+        .clk         (ring_clk),
+        .rst_n_async (union_rst_n),
+        .rst_n       (ring_handshake_rst_n)
+    );
+
+    shuf_sync_reset u_sync_core_handshake (
+        .clk         (core_clk),
+        .rst_n_async (union_rst_n),
+        .rst_n       (core_handshake_synced)
+    );
+
+    // The core side also waits for the registers behind it.
+    assign core_handshake_rst_n = core_handshake_synced & delivered[10];
+
+endmodule

@@ -1,0 +1,129 @@
+// ----------------------------------------------------------------------------
+// shuf_rxbuf.v  Receive buffer: one SRAM, commit and abort pointers
+// ----------------------------------------------------------------------------
+module shuf_rxbuf (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         wr_valid,
+    input  wire         wr_commit,
+    input  wire         wr_abort,
+    input  wire [127:0] wr_data,
+    input  wire         grant,
+    input  wire         consume,
+    input  wire         rewind,
+    output wire [127:0] rd_data,
+    output reg  [8:0]   added,
+    output reg          release_pulse,
+    output reg  [8:0]   free
+);
+
+    reg [8:0]   write_ptr;
+    reg [8:0]   commit_ptr;
+    reg [8:0]   read_ptr;
+    reg [8:0]   consume_ptr;
+    reg         ram_ce;
+    reg         ram_we;
+    reg [7:0]   ram_addr;
+    reg [127:0] ram_wdata;
+
+    wire [8:0] held         = write_ptr - consume_ptr;
+    wire [8:0] consume_next = consume_ptr + {8'd0, consume};
+    wire [8:0] committed    = write_ptr - commit_ptr;
+    wire [8:0] restored     = read_ptr - consume_next;
+
+    // SRAM input registers
+    // The write stream has priority; the arbiter never grants this buffer in
+    // the cycle in which the last link stage holds a write.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ram_ce <= 1'b0;
+            ram_we <= 1'b0;
+        end else begin
+            ram_ce <= wr_valid | grant;
+            ram_we <= wr_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (wr_valid)
+            ram_addr <= write_ptr[7:0];
+        else if (grant)
+            ram_addr <= read_ptr[7:0];
+        if (wr_valid)
+            ram_wdata <= wr_data;
+    end
+
+    sram_256x128 u_rxbuf_ram (
+        .clk   (clk),
+        .ce    (ram_ce),
+        .we    (ram_we),
+        .addr  (ram_addr),
+        .wdata (ram_wdata),
+        .rdata (rd_data)
+    );
+
+    // Write and commit pointers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_ptr  <= 9'd0;
+            commit_ptr <= 9'd0;
+        end else begin
+            if (wr_valid)
+                write_ptr <= write_ptr + 9'd1;
+            else if (wr_abort)
+                write_ptr <= commit_ptr;
+            if (wr_commit)
+                commit_ptr <= write_ptr;
+        end
+    end
+
+    // Read pointers
+    // A granted row is consumed when it reaches the merge register. Rows
+    // granted behind an end marker are dropped there, so the read pointer
+    // returns to the row after the marker.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_ptr    <= 9'd0;
+            consume_ptr <= 9'd0;
+        end else begin
+            if (rewind)
+                read_ptr <= consume_next;
+            else if (grant)
+                read_ptr <= read_ptr + 9'd1;
+            consume_ptr <= consume_next;
+        end
+    end
+
+    // Rows made available to the arbiter
+    always @(posedge clk) begin
+        if (!rst_n)
+            added <= 9'd0;
+        else
+            added <= (wr_commit ? committed : 9'd0) + (rewind ? restored : 9'd0);
+    end
+
+    // Credit return
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_pulse <= 1'b0;
+            free          <= 9'd256;
+        end else begin
+            release_pulse <= consume;
+            free          <= 9'd256 - held;
+        end
+    end
+
+    // Protocol checks
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (wr_valid)
+                assert (held != 9'd256);
+            assert (!(wr_valid && (wr_commit || wr_abort)));
+            assert (!(grant && wr_valid));
+            assert (!(grant && rewind));
+            if (grant)
+                assert (read_ptr != commit_ptr);
+        end
+    end
+
+endmodule
