@@ -154,8 +154,11 @@ write always finds room.
 
 ``rxq_release`` pulses once for every row (data or end marker) that the merge
 reads out of the receive buffer. ``rxq_free`` is 256 minus the rows that the
-buffer holds, committed or not. Both arrive through register stages and may lag
-the buffer by up to 4 cycles. A lag only makes the partition's credit smaller.
+buffer holds, committed or not. Both pass through the same number of register
+stages and lag the buffer by 3 cycles. A late release only makes the
+partition's credit smaller. A write reaches the buffer 3 cycles after the pins,
+so ``rxq_free`` can read high just after writes, and the partition takes it only
+at a link restart, when no frame is in flight.
 
 4 Rows and streams
 ==================
@@ -196,7 +199,10 @@ row accepted belongs to the next stream.
 
 Both outputs follow AXI4-Stream: a beat moves in each cycle with ``tvalid`` and
 ``tready`` high, and ``tdata`` and ``tlast`` hold while ``tvalid`` is high and
-``tready`` low. Each miss of the final set gives one beat on
+``tready`` low. Both outputs leave in decision order: the beats of a decision
+are offered only after every beat of earlier decisions has been sent, so
+back-pressure on one output also holds the other. A spill beat that goes with
+a distinct beat of the same decision follows it by at least one cycle. Each miss of the final set gives one beat on
 ``m_distinct`` with the row's key and flags. Each eviction gives one beat on
 ``m_spill`` with the evicted key and its flags.
 
@@ -318,8 +324,10 @@ Each lane's payload bits are scrambled by the self-synchronising scrambler
 ``1 + x^39 + x^58``. The header and alignment markers are not scrambled, and an
 alignment marker does not advance the scrambler.
 
-The transmit gearbox packs 16 blocks into 33 words, so the framer supplies a
-block on 32 of every 33 ``tx_clk`` cycles of each lane.
+The transmit gearbox of each lane packs 16 blocks into 33 words. The framer
+supplies blocks in pairs (lanes 0 and 1, then lanes 2 and 3) and pauses in one
+``tx_clk`` cycle of every 33. The first stripe after a transmit reset is an
+alignment marker.
 
 5.2 Alignment markers
 ---------------------
@@ -339,28 +347,36 @@ control block of any other type and counts it as a framing error (5.8).
 ====  =========  ====================================================================
 Type  Name       Fields (payload bits)
 ====  =========  ====================================================================
-0x1E  status     [9:8] state, [31:16] limit, [47:32] seq, [55:48] ends, [63:56] check
-0x78  start      [23:8] seq of the frame's first row, [63:24] zero
+0x1E  status     [9:8] state, [15:10] ends, [31:16] limit, [47:32] seq,
+                 [51:48] epoch, [55:52] echo, [63:56] check
+0x78  start      [15:10] ends, [47:32] seq, [51:48] epoch, [63:56] check,
+                 all other bits of [55:8] zero
 0x87  terminate  [12:8] row count (1 to 16), [63:32] CRC-32
 0xC1  marker     section 5.2
 ====  =========  ====================================================================
 
-The fields of a status block are:
+The fields of a status block are listed below. The start block uses the same
+positions for the fields that it carries.
 
 =====  ===============================================================================
 Field  Meaning
 =====  ===============================================================================
 state  sender's link state: 0 down, 1 aligned, 2 up
-limit  credit limit: the sender of this block accepts rows with ``seq < limit``
-seq    sequence number of the next row that the sender will send in this session
-ends   number of end markers that the sender has sent since its core reset, modulo 256
+ends   number of end markers that the sender has sent since its core reset, modulo 64
+limit  credit limit: the sender accepts rows with ``seq < limit``; 0 unless state is up
+seq    sequence number of the next row that the sender will send in this session;
+       in a start block, the sequence number of the frame's first row; 0 unless the
+       sender is up
+epoch  sender's epoch, the count of its restarts modulo 16 (5.6)
+echo   epoch field of the last status block that the sender received with a good check
 check  CRC-8 (polynomial ``x^8 + x^2 + x + 1``, preset zero) of payload bits 55:0
 =====  ===============================================================================
 
-A status block whose check fails is ignored and counted as a framing error. The
-same fields arrive again in the next status block, so a lost or corrupted status
-block loses nothing. Sequence numbers and limits are 16-bit and are compared
-modulo 2^16.
+A status block or start block whose check fails is treated as a control block
+of unknown type. The same fields arrive again in the next status block, so a lost
+or corrupted status block loses nothing. Sequence numbers and limits are 16-bit
+and are compared modulo 2^16. End counts are compared modulo 64, and a count
+ahead by 1 to 31 is larger.
 
 CRC bit order. Both CRCs shift the message in from its highest bit down to bit
 0, with the register's top bit as feedback. The CRC-8 message is payload bits
@@ -398,97 +414,160 @@ deskew FIFOs absorb up to ``DESKEW_DEPTH`` minus 8 words of skew between lanes
 5.6 Link states and bring-up
 ----------------------------
 
-Each end keeps one link state in the core domain and sends it in every status
-block.
+Each end keeps a link state, an epoch and a peer epoch in the core domain. The
+state, the epoch and the peer epoch (as ``echo``) go out in every status block.
 
 =======  ============================================================
 State    Meaning
 =======  ============================================================
 down     not aligned, or a restart is in progress; no frames are sent
-aligned  the local receiver is aligned, the link is not up
+aligned  ready to go up, waiting for the peer
 up       frames may be sent and are accepted
 =======  ============================================================
 
+The epoch is a 4-bit count that is incremented each time the end goes down from
+aligned or up. The peer epoch is the ``epoch`` field of the last status block
+received with a good check. A pair of epochs names one session, and a status
+block shows by its ``echo`` whether the sender has heard the receiver's current
+epoch.
+
+An end goes from down to aligned when its receiver is aligned, its link resets
+and the core reset are released, ``cfg_link_enable`` is high, and it has been
+down for at least 64 core cycles with its transmit side out of reset, long
+enough for a status block with state down to leave.
+
+An end goes from aligned to up when it receives a status block with state
+aligned or up whose ``echo`` equals its own epoch, and no end marker of the
+peer is missing (5.9). The block's ``epoch`` becomes the session's peer epoch.
+
 An end goes down when its receiver loses alignment, when either of its link
-resets or the core reset is asserted, when ``cfg_link_enable`` is low, and when
-it is up and receives a status block whose state is not up. An end goes from
-down to up when all of these hold: its receiver is aligned, it has been down for
-at least 64 core cycles with its transmit side out of reset (long enough for a
-status block with state down to leave), it has received a status block with
-state down or aligned since it went down, and the latest status block received
-has state aligned or up. Status blocks received before the first one with state
-down or aligned are ignored. Because the lanes deliver blocks in order, every
-status block with state up that arrives after that point belongs to the new
-session.
+resets or the core reset is asserted, and when ``cfg_link_enable`` is low. An
+end that is up also goes down when it receives a status block with state down,
+a status block whose ``epoch`` differs from the session's peer epoch, or a
+sequence number behind ``accounted`` (5.8), and when it has received no status
+block with a good check for 256 core cycles. A status block with state aligned
+and the session's peer epoch is ignored, because the peer sends aligned until it
+has heard this end.
+
+While an end is up, it takes ``seq``, ``ends`` and ``limit`` only from status
+blocks with state up, the session's peer epoch and an ``echo`` equal to its own
+epoch. Other status blocks carry no information for the session.
 
 When an end goes up, the sequence numbers of both directions restart at 0. Its
-transmitter starts with no credit and takes the limit only from status blocks
-with state up received after it went up. Its receiver expects sequence number 0
-and advertises a limit equal to the receive buffer's free space
-(``rxq_free``), never a fresh 256.
+transmitter starts with no credit. Its receiver expects sequence number 0, and
+its advertised limit rises from 0 as section 5.7 describes.
+
+The epoch is compared modulo 16. A copy of an epoch in a block on the link is at
+most one restart old, because an end stays down for 64 core cycles, which is
+longer than a block takes from framer to decoder. A copy held as the peer epoch
+of an end that is up is refreshed by every status block of the peer, so the
+256-cycle timeout bounds its age to 4 restarts of the peer.
 
 5.7 Credits
 -----------
 
 The receiver counts, for the session, ``accounted``: the rows that the sender
 has sent and that have been written or are known to be lost. The receive buffer
-holds ``held`` rows, committed or not. The limit that it advertises is
+holds ``held`` rows, committed or not. ``reserved`` is 1 from an aborted frame
+until the next marker check (5.9) and 0 otherwise. The limit that it advertises
+moves toward
 
-    limit = accounted + 256 - held
+    accounted + 256 - held - reserved
 
 computed from its own count of writes, aborts and ``rxq_release`` pulses, so a
-late ``rxq_free`` or release only lowers it. The advertised limit never falls.
-It crosses to ``tx_clk`` as a Gray count that moves at most one step in each core
-cycle toward the computed value, so a jump of several credits (after a
-discarded frame) is returned over several cycles.
+late ``rxq_free`` or release only lowers it. The reserved row keeps room for the
+end marker that may be inserted in place of the aborted frame's marker.
 
-The transmitter accepts a row from ``txq`` (data or end marker) only while the
-number of rows accepted in this session is less than the peer's latest limit.
+The advertised limit is 0 while the end is not up. It is set to 0 when the end
+goes down and moves only while the end is up, at most one step in each core
+cycle, and it never falls during a session. It crosses to ``tx_clk`` as a Gray
+count. The jump to 0 at going down is not a single step, so the transmit domain
+uses the synchronised count only while the state that it has received is up,
+which is at least 64 core cycles after the jump. Status blocks that are not up
+carry limit 0.
+
+The transmitter accepts a row from ``txq`` (data or end marker) only while it is
+up and the number of rows accepted in this session is less than the peer's
+latest limit.
 
 5.8 Frame errors and lost rows
 ------------------------------
 
 The receiver writes a frame's rows to ``rxq`` as they arrive and commits them at
 a terminate block whose row count and CRC-32 match. It aborts the open frame on
-a CRC or count mismatch, on a start block while a frame is open, on a data
-block outside a frame, on a control block of unknown type inside a frame, and
-when the link goes down. An aborted frame pulses ``stat_crc_error`` and sets
-``stat_error``.
+a CRC or count mismatch, on a start block or status block while a frame is open,
+on a control block of unknown type inside a frame, and when the link goes down.
+A start block ends the open frame and then opens its own. An aborted frame
+pulses ``stat_crc_error`` and sets ``stat_error``.
 
-A start block or status block whose sequence number is ahead of ``accounted``
-shows that rows were lost. The receiver adds them to ``accounted``, so their
-credit returns, and sets ``stat_error``. A sequence number behind ``accounted``
-is a protocol error: the receiver sets ``stat_error`` and takes the link down.
+A data block outside a frame is ignored and sets ``stat_error``. A terminate
+block or a control block of unknown type outside a frame is ignored. Each of
+these is counted as a framing error.
+
+A start block whose ``epoch`` differs from the session's peer epoch belongs to
+another session. The receiver ignores it and sets ``stat_error``, so the frame's
+data blocks fall outside a frame. A start block received while the end is not
+up is ignored in the same way.
+
+A start block or status block of the session whose sequence number is ahead of
+``accounted`` shows that rows were lost. The receiver adds them to
+``accounted``, so their credit returns, and sets ``stat_error``. A sequence
+number behind ``accounted`` is a protocol error: the receiver sets ``stat_error``
+and takes the link down.
 
 5.9 End markers on the link
 ---------------------------
 
-The ``ends`` field of the status block lets the receiver replace an end marker
-that was lost with its frame. The receiver keeps the number of end markers that
-it has written since its own core reset. When a status block whose ``seq``
-equals ``accounted`` (after any lost rows have been added) carries a larger
-``ends`` count, the missing markers are
-written and committed as frames of one row, one for each status block, and
-``stat_error`` is set. The inserted marker takes a buffer row that the lost
-frame's credit had reserved, so the limit is not raised for it.
+The ``ends`` field lets the receiver replace an end marker that was lost with
+its frame, or flushed from the transmit FIFO by a restart. The receiver keeps
+the number of end markers that it has written since its own core reset. A
+marker check compares that number with a received ``ends`` field, and each
+missing marker is written and committed as a frame of one row, with
+``stat_error`` set.
 
-The framer counts the end markers that it takes from the transmit FIFO, and
-sends that count. Markers that a link restart flushes from the FIFO are counted
-as sent, so the peer inserts them. The core domain also counts the markers that
-it accepts from ``txq``, and while the transmit side is in reset the framer's
-count is loaded from it, so markers dropped by a transmit reset are counted too.
-A core reset of either node restarts the counts, so a core reset during a
-stream breaks that stream on every node of the pod, and the host then resets
-every node before the next stream.
+While the end is up, the check runs on every start block and on every status
+block from which the end takes ``seq`` (5.6), after any lost rows have been added
+to ``accounted`` and before a start block opens its frame. It inserts at most
+one marker, into the row kept by ``reserved`` or given back by the lost rows'
+credit, and then clears ``reserved``. A frame holds at most one marker, so one
+row is enough.
+
+While the end is not up, the check runs on every status block. Every frame that
+the peer sent before that block has arrived, and none was taken while the end
+was down, so a marker still missing was lost. The receiver inserts one missing
+marker for each such status block, into a free row of the receive buffer, and
+waits for the merge when the buffer is full. It does not go up while a marker
+is missing, so the limit of the next session counts the inserted rows.
+
+The framer counts the end markers that it takes from the transmit FIFO and sends
+that count. A link restart flushes the transmit FIFO and abandons an open frame
+without a terminate block. Flushed markers are counted as sent, so the peer
+inserts them. The core domain also counts the markers that it accepts from
+``txq``, and while the transmit side is in reset the framer's count is loaded
+from it, so markers dropped by a transmit reset are counted too. A core reset of
+either node restarts the counts and the epochs, so a core reset during a stream
+breaks that stream on every node of the pod, and the host then resets every
+node before the next stream.
 
 5.10 Errors
 -----------
 
-``stat_error`` is sticky until ``cfg_error_clear``. It is set when a frame is
-aborted, when rows are lost, when a marker is inserted, when the link goes down
-with rows in its transmit FIFO or an open receive frame, and when a frame
-arrives while the link is down. It tells the host that the current stream's
-result is not complete. The link has no retransmission.
+``stat_error`` is sticky until ``cfg_error_clear``. It tells the host that the
+current stream's result may not be complete. The link has no retransmission.
+It is set when:
+
+- a frame is aborted,
+- rows are lost (a sequence number ahead of ``accounted``),
+- an end marker is inserted,
+- the link goes down from up,
+- a frame, a start block or a data block arrives that is not taken (the end is
+  not up, another session's epoch, or outside a frame),
+- a sequence number is behind ``accounted``.
+
+Going down from up sets ``stat_error`` at both ends, because rows of the ended
+session may be lost on the wire or in the deskew FIFOs without any other sign.
+A transmit reset sets only the local flag, so the host reads ``LINK_ERROR`` of
+both nodes of a link to know whether a stream is complete.
 
 6 Register ring
 ===============
@@ -516,6 +595,9 @@ zero is served by this node and leaves as a response: a read carries the
 register's value in its data bytes, and a write carries its own data. Responses
 pass unchanged.
 
+An address that is not a multiple of 4 or lies above 0x38 is answered with
+status 0x03 by the ring node itself, without a core access. A read is issued to
+the core domain after its address byte and a write after its last data byte.
 A register access completes in the core domain through a toggle handshake with
 synchronisers. When the core domain is in reset, or the access does not
 complete in time for its response, the response carries status 0x02 and a
@@ -550,7 +632,10 @@ Addr  Name               Type  Reset       Description
 
 The reset bounds cut the 16-bit ``route`` into nine nearly equal ranges, and
 the reset destinations send range R to link R and range 8 to the local input.
-Writing 1 to a bit of ``LINK_ERROR`` clears it. The counters wrap.
+Writing 1 to a bit of ``LINK_ERROR`` clears it. A write to ``CRC_ERRORS``
+clears every count, but an error in the same cycle still counts. Writes to
+read-only registers are ignored and answered with status 0x01. Bits not listed
+read 0. The counters wrap, and they lag the ports by 2 cycles.
 
 7 Resets
 ========
@@ -596,9 +681,11 @@ No port accepts a transfer while the logic behind it is in reset.
   in its receive buffer stay there and are merged. The open receive frame is
   aborted. Rows in the transmit FIFO are dropped, and ``stat_error`` is set if
   there were any. ``txq_ready`` of the partition is low until the link is up
-  again. The link's transmit lanes carry zeros during a transmit reset.
+  again. It can stay high for up to 4 core cycles after ``p{P}_tx_rst_n``
+  falls, and rows taken then are counted as dropped. The link's transmit lanes carry zeros during a transmit reset.
 - A ring reset makes ``ring_out`` idle (0x00) and cuts off any register access
-  in progress, which completes on neither side. Traffic continues.
+  in progress. A write whose request had already reached the core domain may
+  have been applied. Traffic continues.
 - A core reset during a register access cuts it off. The ring node answers
   with status 0x02 and the write is not applied.
 

@@ -311,3 +311,150 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns,
 ``scan_en`` and ``scan_mode`` are 1, and the chains never mix clock domains.
 Each partition has six chains (``core_clk``, ``tx_clk`` and the four lane
 clocks) and the top has three (two on ``core_clk``, one on ``ring_clk``).
+
+8 Protocol models
+=================
+
+Two Murphi models are checked with rumur before the RTL of the final set and of
+the link is written. ``make model`` generates each verifier with
+``--threads 2``, compiles it with ``-O2 -mcx16`` and runs it with a limit of
+five minutes. A model that finds an error, fails to build or runs out of time
+fails the target. Each known-bad variant of the final-set model must give an
+error trace, so that the checks are seen to fail.
+
+8.1 Final-set pipeline
+----------------------
+
+The model ``formal/fset.m`` follows the final set cycle by cycle from G4 to G6.
+G0 to G3 only carry the row, so a row (or a bubble) enters at the G3 register in
+every cycle. At G4 both ways of the bank are read. At G5 the row is compared
+with the words read, overlaid with the entries of the bank's write queue and
+with the decision at G6, and the victim way is chosen. At G6 the decision is
+emitted and the insert is pushed. The queue writes one entry in each cycle in
+which no row is at G4 of that bank. A choice between two valid ways is free in
+the model, which covers every LFSR sequence.
+
+The model checks in every state that no key is held in two ways of a set, that
+a key is emitted again only after it was spilled, that every spilled key was
+emitted and not yet spilled, that the keys emitted and not spilled are exactly
+the keys held (so nothing is overwritten without a spill), that no queue
+overflows and that no write falls in a cycle that reads the bank. The cycle
+step is always enabled, so the pipeline never stalls.
+
+The runs are listed below.
+
+=================================================  ==========  ======  ========
+Configuration                                      States      Time    Result
+=================================================  ==========  ======  ========
+2 banks of 1 set, 4 keys, queue of 2               21,720      1.4 s   pass
+1 bank of 2 sets, 4 keys, queue of 2               23,310      1.5 s   pass
+2 banks of 2 sets, 5 keys, queue of 2              102,060     11 s    pass
+2 banks of 1 set, 4 keys, queue of 2, exact full   21,360      1.6 s   pass
+No bypass from G6                                  125         0 s     error
+Oldest queue entry wins                            3,150       0.1 s   error
+Full test ignores the push at G6                   505         0 s     error
+Compare drops the entry written in its cycle       200         0 s     error
+=================================================  ==========  ======  ========
+
+The model decided the following rules for the RTL. The row at G6 is the only
+older row that is bypassed, and it is applied last. Queue entries of the same
+set are applied oldest first, so the youngest write to a way wins, and entries
+are never merged. The compare uses the queue as it stood at the start of the G5
+cycle, including the entry that is written to the SRAM in that cycle, because
+the row read the SRAM one cycle earlier. The queue is full for a row at G5 when
+its count plus the push at G6 reaches the depth. A full-queue row is emitted
+and spilled in one decision and pushes nothing. The victim is the lowest
+invalid way of the combined view, otherwise the LFSR way.
+
+The model leaves out the receive buffers, the merge arbitration (any pattern of
+grants and bubbles is allowed), the end-of-stream sweep, flags and the SRAM
+timing. The queue depth is 2 instead of 6 and the alphabet 4 or 5 keys, which is
+the smallest size at which a third key meets two ways and a full queue.
+
+8.2 Link protocol
+-----------------
+
+The model ``formal/link.m`` covers one direction of rows, from end A to end B,
+with status blocks in both directions and the state machine of section 5.6 at
+both ends. Blocks travel in order, 2 deep in each direction. A offers 2 or 3
+rows, each a data row or an end marker. The receive buffer holds 2 rows, the
+transmit FIFO 2 rows, a frame 1 or 2 rows, and sequence numbers and limits are
+taken modulo 8. Until faults stop, at most 2 or 3 faults occur: a receive or
+transmit reset of either end (asserted, and released at any later time), a
+loss of lane alignment at either end, or a corrupted block. The limit reaches
+B's transmit domain later than B's state does.
+
+An epoch is held in the model as the number of restarts of its owner since the
+copy was taken, saturating at 3. A copy in a block on the link is never more
+than 2 restarts old, because an end sends a status block with state down in
+each epoch before it can restart again and a channel holds 2 blocks, and the
+model asserts this. Equality of two copies is therefore exact, and the model
+checks the protocol as if the epoch never wrapped. A plain count of 2 bits
+would not be sound, because a peer epoch held in a register can be any number
+of restarts old.
+
+The model checks that the receive buffer never overflows, that committed rows
+are in order and committed once, that a lost row has set the error flag of one
+of the two ends before a later row is committed, that an inserted marker
+replaces a lost one and precedes every later row, that no more markers are
+written than accepted, and that from every state, once faults stop, both ends
+can come up and drain with every marker delivered or inserted and full credit
+returned.
+
+The protocol as first written failed in six ways, each with an error trace.
+An end marker lost with its frame was inserted after the next frame's rows when
+the status block between them was lost. Markers flushed by a restart were
+inserted in the next session into rows already given as credit. An aborted
+frame returned its credit before the marker that replaces it. The limit that
+restarts when the link comes up reached the transmit domain after the state,
+so the first status block with state up carried the old limit. A status block
+with state aligned, sent before the peer came up, took a new session down
+again, and the two ends then used different sessions. With only state down
+ending a session, status blocks of two restart rounds in flight still split
+the sessions. The rows of a frame lost on the wire at a restart were lost
+without an error.
+
+The protocol checked now has these changes. The start block carries the end
+count and gets the marker check. Markers are inserted while the link is not
+up, from every status block, and the link goes up only when none is missing.
+An aborted frame keeps back one row of credit. The limit restarts at zero when
+the link goes down and moves only while it is up. Each end counts its restarts
+as an epoch, and every status block carries the sender's epoch and echoes the
+peer's. An end goes up only on a block that echoes its current epoch, and an
+end that is up goes down on state down or on another peer epoch. Going down
+from up sets the error flag. A status block inside a frame aborts the frame.
+
+The runs below used rumur 2025.02.02 with 2 threads. Each variant with one
+change switched off gives an error trace, except the abort on a status block
+inside a frame, which is a decision (with epochs such a block comes only from
+a peer that went down, so the frame is aborted either way).
+
+=======================================  ====  ======  ==========  ======  ======  ========================
+Configuration                            Rows  Faults  States      Time    Memory  Result
+=======================================  ====  ======  ==========  ======  ======  ========================
+Final, with liveness                     2     2       5,776,436   183 s   0.3 GB  pass
+Final, safety only                       3     2       17,900,632  106 s   1.1 GB  pass
+Final, safety only                       2     3       34,563,890  221 s   1.9 GB  pass
+No epochs (handshake fix instead)        3     3       10,275,571  49 s    0.6 GB  buffer overflow
+No marker check at start blocks          3     2       2,829,940   14 s    0.2 GB  marker after later rows
+No reserved row after an abort           3     2       664,144     3 s     0.1 GB  buffer overflow
+No marker insertion while down           3     2       1,027,900   5 s     0.1 GB  buffer overflow
+Limit not restarted at going down        3     2       914,599     4 s     0.1 GB  buffer overflow
+Going down does not set the error flag   3     2       638,076     3 s     0.1 GB  row lost without error
+Status block inside a frame not abort    2     2       5,776,436   32 s    0.3 GB  pass
+=======================================  ====  ======  ==========  ======  ======  ========================
+
+The fault budget and the row count are the cuts that make a run finish within
+five minutes. With 3 rows and 3 faults the safety run passed 47 million states
+in 300 s without an error but did not finish. rumur's liveness proof is the
+slowest part, so liveness is proven only with 2 rows and 2 faults (with 3 rows
+it had 17.6 million states left to prove after 300 s). With 2 rows the
+three-row cases (a marker and two rows behind it) do not arise, and the
+variants without the reserved row, without insertion while down or without the
+limit restart pass, so the variants are run with 3 rows. The
+model leaves out the host's error clear, ``cfg_link_enable``, the core reset,
+the 64-cycle timer (replaced by one status block with state down having left),
+the 256-cycle status timeout, lane timing, corruption of single fields (a
+corrupted start or terminate block becomes a control block of unknown type,
+which the start block's check makes true) and the CRC arithmetic. The epoch is
+modelled without wrap; the 4-bit width rests on the argument in section 5.6.
