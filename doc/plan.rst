@@ -42,13 +42,16 @@ Cycle   Work
 3       compare with the SRAM word, the write queue and older rows,
         range compare
 4       destination decoded, row on the router bus
-5 to 7  router bus register stages, east and west
-8       transmit buffer write, local merge queue push
+5       drop decided, row loaded on the router bus, local merge queue push
+6 to 7  router bus register stages, east and west
+8       transmit buffer write
 ======  ===========================================================
 
-At most eight rows are in flight between admission and a buffer write, so a
-transmit buffer admits a row while it has room for nine, and the local merge
-queue of 16 rows leaves seven rows of slack for the grant loop.
+Each transmit buffer reports room while it holds fewer than 244 rows, through
+two register stages, so the 12 rows left cover the rows in flight, the lag of
+the report and the end marker that follows a ``tlast`` beat. The local merge
+queue of 16 rows admits while at least 9 are free, and the merge returns a slot
+3 cycles after its grant, when the row reaches the merge register.
 
 2.2 Merge and final set
 -----------------------
@@ -133,10 +136,11 @@ input is driven straight from a register, with room for its hold buffers.
 
 A lane carries 26.5625 Gb/s. After 64b/66b coding the four lanes carry
 103.03 Gb/s. One block in 512 on each lane is an alignment marker. A frame of
-16 rows takes 34 blocks and is followed by at least one status block, so 32
-data blocks travel in 35. The link therefore carries
+16 rows takes 34 blocks. Blocks leave in pairs, so back-to-back frames carry two
+status blocks between them, and 32 data blocks travel in 36. The link therefore
+carries
 
-    103.03 Gb/s x 511/512 x 32/35 / 128 bit = 0.734 rows per ns
+    103.03 Gb/s x 511/512 x 32/36 / 128 bit = 0.714 rows per ns
 
 against a sustained need of 1/9 row per core cycle (0.111) for each link when
 the ranges are even. The peak write rate into a receive buffer, with back to
@@ -160,7 +164,7 @@ Peer's transmit core side                      3
 Total                                          83
 =============================================  ==================================
 
-At 0.734 rows per ns a full-rate link needs about 61 rows of credit to cover
+At 0.714 rows per ns a full-rate link needs about 60 rows of credit to cover
 the loop, so the 256-row receive buffer sustains full rate with a large margin
 for the fluctuation of the merge, and one link can run at full rate while the
 merge serves the others.
@@ -175,16 +179,22 @@ absorbs between the earliest and latest lane of a link is the depth less a
 fixed margin of 8 words, so 8 words (9.6 ns) at a depth of 16. The margin
 covers the items below, in words of the lane clock.
 
-=========================================  ================================
+=========================================  ======
 Item                                       Words
-=========================================  ================================
+=========================================  ======
 Write pointer synchronisation to the core  3
-Read pointer synchronisation to the lane   included in the FIFO's full test
-Gearbox: a block spans up to three words   2
-Marker detection and all-lane decision     2
+Read pointer returned to the full test     3
+Marker detection and all-lane decision     1
 rx_valid wander between lanes              1
 Total                                      8
-=========================================  ================================
+=========================================  ======
+
+The write pointer takes a write register, two core-clock stages and up to one
+cycle of phase (about 2.5 words), and the read pointer takes the same in lane
+clocks on its way back. Every lane's marker path has the same length, so only
+the phase of the block boundary within a word differs between lanes. A lane
+that waits at a marker gives it up when its FIFO reaches ``DESKEW_DEPTH`` less
+4 words.
 
 The depth is a power of two because the pointers are Gray-coded. Within the
 accepted range of 12 to 24 words that leaves 16.
