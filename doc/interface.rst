@@ -324,10 +324,9 @@ Each lane's payload bits are scrambled by the self-synchronising scrambler
 ``1 + x^39 + x^58``. The header and alignment markers are not scrambled, and an
 alignment marker does not advance the scrambler.
 
-The transmit gearbox of each lane packs 16 blocks into 33 words. The framer
-supplies blocks in pairs (lanes 0 and 1, then lanes 2 and 3) and pauses in one
-``tx_clk`` cycle of every 33. The first stripe after a transmit reset is an
-alignment marker.
+The transmit gearbox packs 16 blocks into 33 words of each lane, so the framer
+supplies half a block to each lane on 32 of every 33 ``tx_clk`` cycles. The first
+stripe after a transmit reset is an alignment marker.
 
 5.2 Alignment markers
 ---------------------
@@ -409,7 +408,10 @@ all four lanes hold a marker with their own lane numbers, they are read together
 from then on and the link is aligned. Alignment is lost when the four lanes do
 not all carry a marker in the same stripe, or when any lane loses lock. The
 deskew FIFOs absorb up to ``DESKEW_DEPTH`` minus 8 words of skew between lanes
-(8 words at a depth of 16, which is 9.6 ns).
+(8 words at a depth of 16, which is 9.6 ns), with one word of ``rx_valid``
+wander. The frame decoder takes two blocks in every core cycle without a stall
+in normal traffic, which is 24% more than a lane delivers, so the deskew FIFOs
+hold no backlog from the decoder.
 
 5.6 Link states and bring-up
 ----------------------------
@@ -468,23 +470,24 @@ of an end that is up is refreshed by every status block of the peer, so the
 
 The receiver counts, for the session, ``accounted``: the rows that the sender
 has sent and that have been written or are known to be lost. The receive buffer
-holds ``held`` rows, committed or not. ``reserved`` is 1 from an aborted frame
-until the next marker check (5.9) and 0 otherwise. The limit that it advertises
-moves toward
+holds ``held`` rows, committed or not. The limit that it advertises moves
+toward
 
-    accounted + 256 - held - reserved
+    accounted + 256 - held
 
 computed from its own count of writes, aborts and ``rxq_release`` pulses, so a
-late ``rxq_free`` or release only lowers it. The reserved row keeps room for the
-end marker that may be inserted in place of the aborted frame's marker.
+late ``rxq_free`` or release only lowers it. After an aborted frame or lost rows
+the limit stands still until a marker check (5.9) has found no end marker of
+the peer missing. The rows of the lost or discarded frames then keep room for
+every marker that is inserted in their place.
 
 The advertised limit is 0 while the end is not up. It is set to 0 when the end
 goes down and moves only while the end is up, at most one step in each core
 cycle, and it never falls during a session. It crosses to ``tx_clk`` as a Gray
-count. The jump to 0 at going down is not a single step, so the transmit domain
-uses the synchronised count only while the state that it has received is up,
-which is at least 64 core cycles after the jump. Status blocks that are not up
-carry limit 0.
+count. The jump to 0 at going down is not a single step. It is made 8 core
+cycles after the end goes down, when the transmit domain has received the state
+down and holds its copy of the count at 0, and that copy is used only while the
+received state is up. Status blocks that are not up carry limit 0.
 
 The transmitter accepts a row from ``txq`` (data or end marker) only while it is
 up and the number of rows accepted in this session is less than the peer's
@@ -527,10 +530,15 @@ missing marker is written and committed as a frame of one row, with
 
 While the end is up, the check runs on every start block and on every status
 block from which the end takes ``seq`` (5.6), after any lost rows have been added
-to ``accounted`` and before a start block opens its frame. It inserts at most
-one marker, into the row kept by ``reserved`` or given back by the lost rows'
-credit, and then clears ``reserved``. A frame holds at most one marker, so one
-row is enough.
+to ``accounted`` and before a start block opens its frame. A start block that
+finds one marker missing writes it as the first row of its own frame. A status
+block writes one missing marker as a frame of one row when no row follows it
+closely, and otherwise leaves it to a later check. A start block that finds more
+than one marker missing, because several frames were lost together with their
+start blocks, starts a resynchronisation: the open frame is discarded, its
+remaining blocks are ignored, the next start block waits, and every missing
+marker is written as a frame of one row. No row of a later frame is therefore
+committed ahead of a missing marker.
 
 While the end is not up, the check runs on every status block. Every frame that
 the peer sent before that block has arrived, and none was taken while the end

@@ -108,7 +108,11 @@ module shuf_port #(
     wire        link_up;
     wire        link_up_next;
     wire        link_restart;
-    wire        state_aligned;
+    wire [1:0]  link_state;
+    wire [3:0]  epoch;
+    wire [3:0]  peer_epoch;
+    wire [3:0]  session_epoch;
+    wire        session_lost;
     wire [15:0] peer_limit;
     wire        peer_limit_valid;
 
@@ -118,8 +122,12 @@ module shuf_port #(
     wire [1:0]  rx_status_state;
     wire [15:0] rx_status_limit;
     wire [15:0] rx_status_seq;
-    wire [7:0]  rx_status_ends;
+    wire [5:0]  rx_status_ends;
+    wire [3:0]  rx_status_epoch;
+    wire [3:0]  rx_status_echo;
     wire [15:0] rx_limit_gray;
+    wire        rx_limit_check;
+    wire        rx_markers_missing;
     wire        rx_error;
     wire        rx_crc_error;
     wire        rx_protocol_error;
@@ -144,6 +152,8 @@ module shuf_port #(
         .core_rst_n        (core_rst_n),
         .link_up           (link_up),
         .link_restart      (link_restart),
+        .own_epoch         (epoch),
+        .session_epoch     (session_epoch),
         .rxq_release       (rxq_release),
         .rxq_free          (rxq_free),
         .rxq_data          (rxq_data),
@@ -157,7 +167,11 @@ module shuf_port #(
         .rx_status_limit   (rx_status_limit),
         .rx_status_seq     (rx_status_seq),
         .rx_status_ends    (rx_status_ends),
+        .rx_status_epoch   (rx_status_epoch),
+        .rx_status_echo    (rx_status_echo),
         .rx_limit_gray     (rx_limit_gray),
+        .rx_limit_check    (rx_limit_check),
+        .rx_markers_missing (rx_markers_missing),
         .rx_error          (rx_error),
         .rx_crc_error      (rx_crc_error),
         .rx_protocol_error (rx_protocol_error)
@@ -174,13 +188,20 @@ module shuf_port #(
         .rx_in_reset       (rx_in_reset),
         .tx_in_reset       (~tx_running),
         .rx_protocol_error (rx_protocol_error),
+        .markers_missing   (rx_markers_missing),
         .rx_status_valid   (rx_status_valid),
         .rx_status_state   (rx_status_state),
         .rx_status_limit   (rx_status_limit),
+        .rx_status_epoch   (rx_status_epoch),
+        .rx_status_echo    (rx_status_echo),
         .link_up           (link_up),
         .link_up_next      (link_up_next),
         .link_restart      (link_restart),
-        .state_aligned     (state_aligned),
+        .state             (link_state),
+        .epoch             (epoch),
+        .peer_epoch        (peer_epoch),
+        .session_epoch     (session_epoch),
+        .session_lost      (session_lost),
         .peer_limit        (peer_limit),
         .peer_limit_valid  (peer_limit_valid)
     );
@@ -204,10 +225,11 @@ module shuf_port #(
         .txq_ready          (txq_ready),
         .link_up            (link_up),
         .link_up_next       (link_up_next),
-        .state_aligned      (state_aligned),
+        .status_word        ({peer_epoch, epoch, link_state}),
         .peer_limit         (peer_limit),
         .peer_limit_valid   (peer_limit_valid),
         .rx_limit_gray      (rx_limit_gray),
+        .rx_limit_check     (rx_limit_check),
         .rows_dropped       (rows_dropped),
         .rows_flushed       (rows_flushed),
         .tx_data0           (tx_data0),
@@ -221,7 +243,7 @@ module shuf_port #(
     // ------------------------------------------------------------------------
     reg rows_flushed_last;
 
-    wire error_event = rx_error | rx_protocol_error | rows_dropped | (rows_flushed & ~rows_flushed_last);
+    wire error_event = rx_error | rx_protocol_error | session_lost | rows_dropped | (rows_flushed & ~rows_flushed_last);
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// shuf_port_link.v  Link state, bring-up and peer credit limit
+// shuf_port_link.v  Link state, epochs, bring-up and peer credit limit
 // ----------------------------------------------------------------------------
 module shuf_port_link (
     input  wire        clk,
@@ -10,15 +10,22 @@ module shuf_port_link (
     input  wire        rx_in_reset,
     input  wire        tx_in_reset,
     input  wire        rx_protocol_error,
+    input  wire        markers_missing,
 
     input  wire        rx_status_valid,
     input  wire [1:0]  rx_status_state,
     input  wire [15:0] rx_status_limit,
+    input  wire [3:0]  rx_status_epoch,
+    input  wire [3:0]  rx_status_echo,
 
-    output reg         link_up,
+    output wire        link_up,
     output wire        link_up_next,
     output reg         link_restart,
-    output reg         state_aligned,
+    output reg  [1:0]  state,
+    output reg  [3:0]  epoch,
+    output reg  [3:0]  peer_epoch,
+    output reg  [3:0]  session_epoch,
+    output reg         session_lost,
     output reg  [15:0] peer_limit,
     output reg         peer_limit_valid
 );
@@ -27,77 +34,93 @@ module shuf_port_link (
     localparam [1:0] STATE_ALIGNED = 2'd1;
     localparam [1:0] STATE_UP      = 2'd2;
 
-    // Peer status decode
-    wire status_down     = rx_status_valid & ((rx_status_state == STATE_DOWN) | (rx_status_state == 2'd3));
-    wire status_restart  = rx_status_valid & ((rx_status_state == STATE_DOWN) | (rx_status_state == STATE_ALIGNED));
-    wire status_up       = rx_status_valid & (rx_status_state == STATE_UP);
-    wire status_ready    = (rx_status_state == STATE_ALIGNED) | (rx_status_state == STATE_UP);
+    // ------------------------------------------------------------------------
+    // Peer status
+    // ------------------------------------------------------------------------
+    wire status_down    = rx_status_valid && (rx_status_state == STATE_DOWN || rx_status_state == 2'd3);
+    wire status_ready   = rx_status_valid && (rx_status_state == STATE_ALIGNED || rx_status_state == STATE_UP);
+    wire status_heard   = rx_status_echo == epoch;
+    wire status_session = rx_status_epoch == session_epoch;
+    wire status_take    = rx_status_valid && rx_status_state == STATE_UP && status_session && status_heard;
 
-    // Conditions that hold the link down
-    wire hold_down = ~cfg_link_enable | ~rx_aligned | rx_in_reset | tx_in_reset;
-
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
     reg  [6:0] down_cycles;
-    reg        peer_restarted;
-    reg        peer_ready;
+    reg  [8:0] silent_cycles;
 
+    wire hold_down = !cfg_link_enable || !rx_aligned || rx_in_reset || tx_in_reset;
     wire wait_done = down_cycles[6];
+    wire timeout   = silent_cycles[8];
 
-    // A peer that is up keeps sending aligned blocks until it has seen ours, so
-    // only a down (or unused) state takes an up link down; otherwise bring-up
-    // would never settle.
-    wire go_down = link_up & (hold_down | rx_protocol_error | status_down);
-    wire go_up   = ~link_up & ~hold_down & wait_done & peer_restarted & peer_ready;
+    wire up_lost   = hold_down || rx_protocol_error || status_down || timeout
+                     || (rx_status_valid && !status_session);
+    wire go_down   = (state == STATE_UP && up_lost) || (state == STATE_ALIGNED && hold_down);
+    wire go_ready  = state == STATE_DOWN && !hold_down && wait_done;
+    wire go_up     = state == STATE_ALIGNED && !hold_down && status_ready && status_heard && !markers_missing;
 
-    assign link_up_next = link_up ? ~go_down : go_up;
+    assign link_up      = state == STATE_UP;
+    assign link_up_next = link_up ? !go_down : go_up;
 
-    // Link state
     always @(posedge clk) begin
         if (!rst_n) begin
-            link_up       <= 1'b0;
+            state         <= STATE_DOWN;
+            epoch         <= 4'd0;
+            session_epoch <= 4'd0;
             link_restart  <= 1'b0;
-            state_aligned <= 1'b0;
+            session_lost  <= 1'b0;
         end else begin
-            link_up       <= link_up_next;
-            link_restart  <= go_up;
-            state_aligned <= link_up_next | (~link_up & ~hold_down & wait_done);
+            link_restart <= go_up;
+            session_lost <= state == STATE_UP && up_lost;
+            if (go_down) begin
+                state <= STATE_DOWN;
+                epoch <= epoch + 4'd1;
+            end else if (go_ready) begin
+                state <= STATE_ALIGNED;
+            end else if (go_up) begin
+                state         <= STATE_UP;
+                session_epoch <= rx_status_epoch;
+            end
         end
+    end
+
+    // Every good status block gives the epoch that the next ones echo
+    always @(posedge clk) begin
+        if (!rst_n)
+            peer_epoch <= 4'd0;
+        else if (rx_status_valid)
+            peer_epoch <= rx_status_epoch;
     end
 
     // Minimum time down, counted with the transmit side running
     always @(posedge clk) begin
         if (!rst_n)
             down_cycles <= 7'd0;
-        else if (link_up | tx_in_reset)
+        else if (state != STATE_DOWN || tx_in_reset)
             down_cycles <= 7'd0;
         else if (!wait_done)
             down_cycles <= down_cycles + 7'd1;
     end
 
-    // Peer status since going down
+    // Cycles since the last good status block while up
     always @(posedge clk) begin
-        if (!rst_n) begin
-            peer_restarted <= 1'b0;
-            peer_ready     <= 1'b0;
-        end else if (link_up) begin
-            peer_restarted <= 1'b0;
-            peer_ready     <= 1'b0;
-        end else begin
-            if (status_restart)
-                peer_restarted <= 1'b1;
-            if (status_restart | (rx_status_valid & peer_restarted))
-                peer_ready <= status_ready;
-        end
+        if (!rst_n)
+            silent_cycles <= 9'd0;
+        else if (state != STATE_UP || rx_status_valid)
+            silent_cycles <= 9'd0;
+        else if (!timeout)
+            silent_cycles <= silent_cycles + 9'd1;
     end
 
-    // Peer limit, from up status blocks of this session only
+    // Peer limit, from status blocks of this session only
     always @(posedge clk) begin
         if (!rst_n) begin
             peer_limit       <= 16'd0;
             peer_limit_valid <= 1'b0;
         end else begin
-            if (link_up & status_up)
+            if (link_up && status_take)
                 peer_limit <= rx_status_limit;
-            peer_limit_valid <= link_up_next & (peer_limit_valid | (link_up & status_up));
+            peer_limit_valid <= link_up_next && (peer_limit_valid || (link_up && status_take));
         end
     end
 

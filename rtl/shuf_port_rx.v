@@ -22,6 +22,8 @@ module shuf_port_rx #(
     input  wire         core_rst_n,
     input  wire         link_up,
     input  wire         link_restart,
+    input  wire [3:0]   own_epoch,
+    input  wire [3:0]   session_epoch,
     input  wire         rxq_release,
     input  wire [8:0]   rxq_free,
 
@@ -36,8 +38,12 @@ module shuf_port_rx #(
     output wire [1:0]   rx_status_state,
     output wire [15:0]  rx_status_limit,
     output wire [15:0]  rx_status_seq,
-    output wire [7:0]   rx_status_ends,
+    output wire [5:0]   rx_status_ends,
+    output wire [3:0]   rx_status_epoch,
+    output wire [3:0]   rx_status_echo,
     output wire [15:0]  rx_limit_gray,
+    output wire         rx_limit_check,
+    output wire         rx_markers_missing,
     output reg          rx_error,
     output reg          rx_crc_error,
     output reg          rx_protocol_error
@@ -180,17 +186,21 @@ module shuf_port_rx #(
 
     wire [15:0]  accounted;
     wire         row_accept;
-    wire         lost_set;
+    wire         loss;
     wire         row_write;
     wire [127:0] row_data;
     wire         commit_request;
     wire         abort_request;
-    wire         insert_request;
-    wire [7:0]   insert_ends;
-    wire         next_row;
-    wire         next_control;
-    wire         later_row;
-    wire         frame_while_down;
+    wire         record_control;
+    wire         check_start;
+    wire         check_up;
+    wire         check_down;
+    wire [5:0]   check_distance;
+    wire         later_rows;
+    wire         later_check;
+    wire [5:0]   ends_written;
+    wire         resync;
+    wire         frame_ignored;
     wire         rows_lost;
     wire         protocol_error;
 
@@ -206,24 +216,32 @@ module shuf_port_rx #(
         .stripe_term      (stripe_term),
         .stripe_status    (stripe_status),
         .stripe_take      (stripe_take),
+        .own_epoch        (own_epoch),
+        .session_epoch    (session_epoch),
+        .ends_written     (ends_written),
+        .resync           (resync),
         .accounted        (accounted),
         .row_accept       (row_accept),
-        .lost_set         (lost_set),
+        .loss             (loss),
         .row_write        (row_write),
         .row_data         (row_data),
         .commit_request   (commit_request),
         .abort_request    (abort_request),
-        .insert_request   (insert_request),
-        .insert_ends      (insert_ends),
-        .next_row         (next_row),
-        .next_control     (next_control),
-        .later_row        (later_row),
+        .record_control   (record_control),
+        .check_start      (check_start),
+        .check_up         (check_up),
+        .check_down       (check_down),
+        .check_distance   (check_distance),
+        .later_rows       (later_rows),
+        .later_check      (later_check),
         .status_valid     (rx_status_valid),
         .status_state     (rx_status_state),
         .status_limit     (rx_status_limit),
         .status_seq       (rx_status_seq),
         .status_ends      (rx_status_ends),
-        .frame_while_down (frame_while_down),
+        .status_epoch     (rx_status_epoch),
+        .status_echo      (rx_status_echo),
+        .frame_ignored    (frame_ignored),
         .rows_lost        (rows_lost),
         .protocol_error   (protocol_error)
     );
@@ -244,16 +262,18 @@ module shuf_port_rx #(
         .in_reset        (rx_in_reset),
         .accounted       (accounted),
         .row_accept      (row_accept),
-        .lost_set        (lost_set),
+        .loss            (loss),
         .row_write       (row_write),
         .row_data        (row_data),
         .commit_request  (commit_request),
         .abort_request   (abort_request),
-        .insert_request  (insert_request),
-        .insert_ends     (insert_ends),
-        .next_row        (next_row),
-        .next_control    (next_control),
-        .later_row       (later_row),
+        .record_control  (record_control),
+        .check_start     (check_start),
+        .check_up        (check_up),
+        .check_down      (check_down),
+        .check_distance  (check_distance),
+        .later_rows      (later_rows),
+        .later_check     (later_check),
         .rxq_data        (rxq_data),
         .rxq_valid       (rxq_valid),
         .rxq_commit      (rxq_commit),
@@ -261,6 +281,10 @@ module shuf_port_rx #(
         .rxq_release     (rxq_release),
         .rxq_free        (rxq_free),
         .limit_gray      (rx_limit_gray),
+        .limit_check     (rx_limit_check),
+        .ends_written    (ends_written),
+        .resync          (resync),
+        .markers_missing (rx_markers_missing),
         .frame_aborted   (frame_aborted),
         .marker_inserted (marker_inserted),
         .open_at_down    (open_at_down)
@@ -276,7 +300,7 @@ module shuf_port_rx #(
             rx_crc_error      <= 1'b0;
             rx_protocol_error <= 1'b0;
         end else begin
-            rx_error          <= frame_aborted || marker_inserted || open_at_down || frame_while_down
+            rx_error          <= frame_aborted || marker_inserted || open_at_down || frame_ignored
                                  || rows_lost || protocol_error;
             rx_crc_error      <= frame_aborted;
             rx_protocol_error <= protocol_error;

@@ -58,7 +58,8 @@ module shuf_port_rx_align #(
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             is_data[lane]   = !lane_bad[lane] && !lane_control[lane];
-            is_start[lane]  = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_START;
+            is_start[lane]  = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_START
+                              && lane_payload[64*lane+56 +: 8] == status_check[8*lane +: 8];
             is_term[lane]   = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_TERM;
             is_status[lane] = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_STATUS
                               && lane_payload[64*lane+56 +: 8] == status_check[8*lane +: 8];

@@ -10,16 +10,19 @@ module shuf_port_rx_credit (
 
     input  wire [15:0]  accounted,
     input  wire         row_accept,
-    input  wire         lost_set,
+    input  wire         loss,
+
     input  wire         row_write,
     input  wire [127:0] row_data,
     input  wire         commit_request,
     input  wire         abort_request,
-    input  wire         insert_request,
-    input  wire [7:0]   insert_ends,
-    input  wire         next_row,
-    input  wire         next_control,
-    input  wire         later_row,
+    input  wire         record_control,
+    input  wire         check_start,
+    input  wire         check_up,
+    input  wire         check_down,
+    input  wire [5:0]   check_distance,
+    input  wire         later_rows,
+    input  wire         later_check,
 
     output reg  [127:0] rxq_data,
     output reg          rxq_valid,
@@ -29,6 +32,10 @@ module shuf_port_rx_credit (
     input  wire [8:0]   rxq_free,
 
     output reg  [15:0]  limit_gray,
+    output wire         limit_check,
+    output reg  [5:0]   ends_written,
+    output reg          resync,
+    output reg          markers_missing,
     output reg          frame_aborted,
     output reg          marker_inserted,
     output reg          open_at_down
@@ -36,36 +43,210 @@ module shuf_port_rx_credit (
 
     localparam [127:0] END_MARKER = {1'b1, 127'd0};
 
+    localparam [1:0] EVENT_NONE   = 2'd0;
+    localparam [1:0] EVENT_WRITE  = 2'd1;
+    localparam [1:0] EVENT_COMMIT = 2'd2;
+    localparam [1:0] EVENT_ABORT  = 2'd3;
+
     // ------------------------------------------------------------------------
-    // Queue writes
+    // Open frame and queue events
     // ------------------------------------------------------------------------
 
     reg  [4:0]  open_rows;
-    reg         open_marker;
-    reg  [7:0]  ends_written;
-    reg         insert_pending;
-    reg         reserve;
+    reg  [1:0]  open_ends;
     reg  [8:0]  held;
-    reg  [4:0]  drop_rows;
+    reg  [3:0]  owed;
+    reg  [2:0]  resync_wait;
+    reg         inject_write;
+    reg         inject_status;
+    reg         inject_commit;
+    reg         skid_valid;
+    reg  [1:0]  skid_event;
+    reg  [127:0] skid_data;
 
-    wire [7:0]  ends_distance = insert_ends - ends_written;
-    wire        ends_ahead    = ends_distance != 8'd0 && !ends_distance[7];
+    wire inject_busy  = skid_valid || inject_write || inject_commit;
+    wire quiet        = !row_write && !commit_request && !abort_request && !record_control && !later_rows
+                        && !inject_busy;
 
-    // An inserted marker needs a free write slot now and a free commit slot
-    // in the next cycle, otherwise a later status block inserts it
-    wire insert = insert_request && link_up && (reserve || drop_rows != 5'd0) && ends_ahead
-                  && !next_row && !next_control && !later_row && !insert_pending;
+    // Resynchronisation drops the open frame once the records ahead of the
+    // paused decoder have drained
+    wire resync_ready = resync && resync_wait == 3'd0 && quiet;
+    wire resync_abort = resync_ready && open_rows != 5'd0;
+    wire abort_event  = abort_request || resync_abort;
 
+    // An open frame is dropped when the link goes down, once the decoder and
+    // the injected rows are quiet
     wire down_abort = (!link_up || in_reset) && open_rows != 5'd0
-                      && !row_write && !commit_request && !abort_request && !insert_pending;
+                      && !row_write && !commit_request && !abort_request && !inject_busy && !resync;
 
-    wire write_now  = row_write || insert;
-    wire commit_now = commit_request || insert_pending;
-    wire abort_now  = abort_request || down_abort;
+    wire control_now = commit_request || inject_commit;
+    wire abort_now   = abort_event || down_abort;
+    wire [1:0] writes_now = {1'b0, inject_write} + {1'b0, row_write};
+    wire [1:0] marks_now  = {1'b0, inject_write} + {1'b0, row_write && row_data[127]};
+
+    // Markers committed in this cycle
+    wire [1:0] ends_step = control_now ? open_ends : 2'd0;
 
     always @(posedge clk) begin
-        if (write_now)
-            rxq_data <= insert ? END_MARKER : row_data;
+        if (!rst_n) begin
+            open_rows    <= 5'd0;
+            open_ends    <= 2'd0;
+            ends_written <= 6'd0;
+        end else begin
+            if (control_now || abort_now) begin
+                open_rows <= 5'd0;
+                open_ends <= 2'd0;
+            end else begin
+                open_rows <= open_rows + {3'd0, writes_now};
+                open_ends <= open_ends + marks_now;
+            end
+            ends_written <= ends_written + {4'd0, ends_step};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Marker check
+    // ------------------------------------------------------------------------
+
+    // The distance was taken against ends_written one cycle ago; the markers
+    // committed since then and in this cycle are taken off here, by picking
+    // the matching threshold instead of subtracting. The registered step is
+    // applied first, so that the late commit decision only drives the last
+    // multiplexer.
+    reg  [1:0]  ends_step_last;
+    reg  [6:0]  at_least;
+    reg  [3:0]  after_last;
+    integer     level;
+
+    always @(*) begin
+        for (level = 0; level < 7; level = level + 1)
+            at_least[level] = !check_distance[5] && check_distance >= level[5:0];
+        for (level = 0; level < 4; level = level + 1)
+            after_last[level] = at_least[{1'b0, ends_step_last} + level[2:0] + 3'd1];
+    end
+
+    wire missing_one = ends_step == 2'd0 ? after_last[0] : ends_step == 2'd1 ? after_last[1] : after_last[2];
+    wire missing_two = ends_step == 2'd0 ? after_last[1] : ends_step == 2'd1 ? after_last[2] : after_last[3];
+
+    wire held_full     = held == 9'd256;
+    wire start_check   = check_start && link_up && !resync;
+    wire status_check  = check_up && link_up && !record_control && !resync;
+    wire down_check    = check_down && !link_up && !in_reset;
+    wire check         = start_check || status_check || down_check;
+    wire start_free    = !inject_busy && !record_control;
+    wire status_free   = quiet && !later_check && !held_full;
+    wire insert_start  = start_check && missing_one && !missing_two && start_free;
+    wire insert_status = (status_check || down_check) && missing_one && status_free;
+    wire resync_start  = start_check && missing_one && !insert_start;
+    wire insert_resync = resync_ready && open_rows == 5'd0 && owed != 4'd0 && !held_full;
+    wire insert        = insert_start || insert_status || insert_resync;
+    wire can_insert    = (start_check && start_free) || ((status_check || down_check) && status_free);
+    wire still_missing = missing_two || (missing_one && !can_insert);
+
+    // The count for a resynchronisation is taken from registers a cycle later
+    reg  [5:0]  distance_last;
+    reg  [2:0]  committed_last;
+    reg         resync_load;
+    wire [5:0]  missing = distance_last - {3'd0, committed_last};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ends_step_last  <= 2'd0;
+            inject_write    <= 1'b0;
+            inject_status   <= 1'b0;
+            inject_commit   <= 1'b0;
+            resync          <= 1'b0;
+            resync_load     <= 1'b0;
+            owed            <= 4'd0;
+            resync_wait     <= 3'd4;
+            markers_missing <= 1'b1;
+        end else begin
+            ends_step_last <= ends_step;
+            inject_write   <= insert;
+            inject_status  <= insert_status || insert_resync;
+            inject_commit  <= inject_write && inject_status;
+
+            // Resynchronisation
+            distance_last  <= check_distance;
+            committed_last <= {1'b0, ends_step_last} + {1'b0, ends_step};
+            resync_load    <= resync_start;
+            if (!resync)
+                resync_wait <= 3'd4;
+            else if (resync_wait != 3'd0)
+                resync_wait <= resync_wait - 3'd1;
+            if (!link_up) begin
+                resync <= 1'b0;
+                owed   <= 4'd0;
+            end else if (resync_start) begin
+                resync <= 1'b1;
+            end else if (resync_load) begin
+                owed <= missing[5] ? 4'd0 : missing[4] ? 4'd15 : missing[3:0];
+            end else if (resync) begin
+                if (resync_abort)
+                    owed <= owed + {2'd0, open_ends};
+                else if (insert_resync)
+                    owed <= owed - 4'd1;
+                else if (resync_ready && owed == 4'd0)
+                    resync <= 1'b0;
+            end
+            if (link_up)
+                markers_missing <= 1'b1;
+            else if (down_check)
+                markers_missing <= still_missing;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue outputs
+    // ------------------------------------------------------------------------
+
+    // An injected event goes ahead of the decoder's event of the same cycle,
+    // which waits in the skid register until the decoder leaves a gap
+    reg  [1:0]   event_kind;
+    reg  [1:0]   out_kind;
+    reg  [127:0] out_data;
+
+    always @(*) begin
+        if (row_write)
+            event_kind = EVENT_WRITE;
+        else if (commit_request)
+            event_kind = EVENT_COMMIT;
+        else if (abort_now)
+            event_kind = EVENT_ABORT;
+        else
+            event_kind = EVENT_NONE;
+
+        if (skid_valid) begin
+            out_kind = skid_event;
+            out_data = skid_data;
+        end else if (inject_write) begin
+            out_kind = EVENT_WRITE;
+            out_data = END_MARKER;
+        end else if (inject_commit) begin
+            out_kind = EVENT_COMMIT;
+            out_data = row_data;
+        end else begin
+            out_kind = event_kind;
+            out_data = row_data;
+        end
+    end
+
+    wire skid_load = (skid_valid || inject_write || inject_commit) && event_kind != EVENT_NONE;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            skid_event <= EVENT_NONE;
+        end else begin
+            skid_valid <= skid_load;
+            skid_event <= event_kind;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (skid_load)
+            skid_data <= row_data;
+        rxq_data <= out_data;
     end
 
     always @(posedge clk) begin
@@ -73,66 +254,48 @@ module shuf_port_rx_credit (
             rxq_valid       <= 1'b0;
             rxq_commit      <= 1'b0;
             rxq_abort       <= 1'b0;
-            insert_pending  <= 1'b0;
-            open_rows       <= 5'd0;
-            open_marker     <= 1'b0;
-            ends_written    <= 8'd0;
             frame_aborted   <= 1'b0;
             marker_inserted <= 1'b0;
             open_at_down    <= 1'b0;
         end else begin
-            rxq_valid       <= write_now;
-            rxq_commit      <= commit_now;
-            rxq_abort       <= abort_now;
-            insert_pending  <= insert;
+            rxq_valid       <= out_kind == EVENT_WRITE;
+            rxq_commit      <= out_kind == EVENT_COMMIT;
+            rxq_abort       <= out_kind == EVENT_ABORT;
             frame_aborted   <= abort_now;
             marker_inserted <= insert;
             open_at_down    <= down_abort;
-            if (commit_now || abort_now) begin
-                open_rows   <= 5'd0;
-                open_marker <= 1'b0;
-            end else if (write_now) begin
-                open_rows   <= open_rows + 5'd1;
-                open_marker <= insert || row_data[127];
-            end
-            if (commit_now && open_marker)
-                ends_written <= ends_written + 8'd1;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Held rows and the withheld credit of a lost frame
+    // Held rows and the credit freeze
     // ------------------------------------------------------------------------
 
-    // A lost or discarded frame may have carried an end marker that a later
-    // status block inserts, so one of its credits is withheld until then.
-    // Drops, releases and the inserted row reach the count one cycle late,
-    // which only lowers the limit for that cycle. The inserted row and the
-    // credit it takes move together. A status block that finds no marker
-    // missing clears the withheld credit in its own cycle, so that a loss
-    // found at the same time by a later block keeps it.
+    // After a loss the limit stands still until a marker check has found
+    // every marker of the peer written, because an inserted marker needs a
+    // row that the peer has not been given. Lost and discarded rows leave at
+    // least one free row for each marker that they carried.
     reg        release_delayed;
-    wire       status_clear = insert_request && !ends_ahead;
+    reg  [4:0] drop_rows;
+    reg        frozen;
+
+    wire loss_earlier = abort_now && open_rows != 5'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             held            <= 9'd0;
-            reserve         <= 1'b0;
             drop_rows       <= 5'd0;
             release_delayed <= 1'b0;
+            frozen          <= 1'b0;
         end else begin
             drop_rows       <= abort_now ? open_rows : 5'd0;
             release_delayed <= rxq_release;
-            if (link_restart)
-                held <= 9'd256 - rxq_free;
+            held            <= held + {8'd0, row_accept} + {8'd0, inject_write}
+                               - {8'd0, release_delayed} - {4'd0, drop_rows};
+            if (check)
+                frozen <= still_missing || loss;
             else
-                held <= held + {8'd0, row_accept} + {8'd0, insert_pending} - {8'd0, release_delayed} - {4'd0, drop_rows};
-            if (link_restart)
-                reserve <= 1'b0;
-            else if (lost_set || drop_rows != 5'd0)
-                reserve <= 1'b1;
-            else if (insert_pending || status_clear)
-                reserve <= 1'b0;
+                frozen <= frozen || loss_earlier || loss;
         end
     end
 
@@ -140,28 +303,27 @@ module shuf_port_rx_credit (
     // Advertised limit
     // ------------------------------------------------------------------------
 
+    // The limit restarts at 0 when the link goes down. The jump is delayed
+    // until the transmit side has seen the link down and holds its copy of
+    // the Gray count in reset, because a jump is not a single Gray step. The
+    // Gray register follows the limit one cycle later.
     reg  [15:0] accounted_delayed;
     reg  [9:0]  room;
     reg  [15:0] target;
     reg  [15:0] limit;
     reg  [1:0]  settle;
+    reg         link_up_last;
+    reg  [3:0]  down_wait;
 
-    // Within a session the target never falls and the limit never passes it,
-    // so an inequality is enough to step
-    wire        step = link_up && settle == 2'd0 && target != limit;
+    wire        credit_event   = frozen || loss || abort_now || insert || link_restart;
+    wire        step           = link_up && settle == 2'd0 && target != limit;
     wire [15:0] limit_distance = target - limit;
-    reg  [15:0] limit_next;
+    wire        going_down     = link_up_last && !link_up;
+    wire        jump           = down_wait == 4'd1;
+    wire [15:0] limit_next     = jump ? 16'd0 : step ? limit + 16'd1 : limit;
 
-    always @(*) begin
-        if (link_restart || !link_up)
-            limit_next = {7'd0, rxq_free};
-        else if (step)
-            limit_next = limit + 16'd1;
-        else
-            limit_next = limit;
-    end
+    assign limit_check = link_up || down_wait != 4'd0;
 
-    // The target takes two stages, so stepping waits until it has settled
     always @(posedge clk) begin
         if (!rst_n) begin
             accounted_delayed <= 16'd0;
@@ -170,28 +332,44 @@ module shuf_port_rx_credit (
             limit             <= 16'd0;
             limit_gray        <= 16'd0;
             settle            <= 2'd3;
+            link_up_last      <= 1'b0;
+            down_wait         <= 4'd0;
         end else begin
             accounted_delayed <= accounted;
-            room              <= 10'd256 - {1'b0, held} - {9'd0, reserve};
-            target            <= accounted_delayed + {{6{room[9]}}, room};
+            room              <= 10'd256 - {1'b0, held};
+            target            <= accounted_delayed + {6'd0, room};
             limit             <= limit_next;
-            limit_gray        <= limit_next ^ (limit_next >> 1);
-            if (link_restart)
+            limit_gray        <= limit ^ (limit >> 1);
+            link_up_last      <= link_up;
+            if (credit_event)
                 settle <= 2'd3;
             else if (settle != 2'd0)
                 settle <= settle - 2'd1;
+            if (going_down)
+                down_wait <= 4'd8;
+            else if (down_wait != 4'd0)
+                down_wait <= down_wait - 4'd1;
         end
     end
 
     // Checks
+    // The buffer's own count may exceed held only by a discarded frame that it
+    // has not yet dropped and by the lag of rxq_free
+    wire [9:0] buffer_rows = 10'd256 - {1'b0, rxq_free};
+
     always @(posedge clk) begin
         if (rst_n) begin
+            assert (buffer_rows <= {1'b0, held} + 10'd24);
             assert (!(row_accept && held == 9'd256));
-            assert (!(insert_pending && held == 9'd256));
+            assert (!(inject_write && held == 9'd256));
             assert (!(release_delayed && held == 9'd0));
-            assert (!(write_now && (commit_now || abort_now)));
-            assert (open_rows <= 5'd16);
-            assert (!(link_up && settle == 2'd0 && limit_distance[15]));
+            assert (!(row_write && (commit_request || abort_request)));
+            assert (!(inject_write && (control_now || abort_now)));
+            assert (!(inject_commit && event_kind != EVENT_NONE));
+            assert (!(skid_valid && (inject_write || inject_commit) && event_kind != EVENT_NONE));
+            assert (open_rows <= 5'd17);
+            assert (!(link_restart && limit != 16'd0));
+            assert (!(step && limit_distance[15]));
         end
     end
 

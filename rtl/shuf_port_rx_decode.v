@@ -15,27 +15,36 @@ module shuf_port_rx_decode (
     input  wire [3:0]   stripe_status,
     output wire         stripe_take,
 
+    input  wire [3:0]   own_epoch,
+    input  wire [3:0]   session_epoch,
+    input  wire [5:0]   ends_written,
+    input  wire         resync,
+
     output reg  [15:0]  accounted,
     output wire         row_accept,
-    output wire         lost_set,
+    output wire         loss,
 
     output wire         row_write,
     output wire [127:0] row_data,
     output wire         commit_request,
     output wire         abort_request,
-    output wire         insert_request,
-    output wire [7:0]   insert_ends,
-    output wire         next_row,
-    output wire         next_control,
-    output wire         later_row,
+    output wire         record_control,
+    output wire         check_start,
+    output wire         check_up,
+    output wire         check_down,
+    output wire [5:0]   check_distance,
+    output wire         later_rows,
+    output wire         later_check,
 
     output reg          status_valid,
     output reg  [1:0]   status_state,
     output reg  [15:0]  status_limit,
     output reg  [15:0]  status_seq,
-    output reg  [7:0]   status_ends,
+    output reg  [5:0]   status_ends,
+    output reg  [3:0]   status_epoch,
+    output reg  [3:0]   status_echo,
 
-    output reg          frame_while_down,
+    output reg          frame_ignored,
     output reg          rows_lost,
     output reg          protocol_error
 );
@@ -56,8 +65,6 @@ module shuf_port_rx_decode (
     reg         half;
     reg  [4:0]  rows;
     reg  [63:0] low;
-    reg  [7:0]  ends_last;
-    reg  [1:0]  hold;
 
     wire [63:0] block_payload [0:1];
     wire [1:0]  block_data;
@@ -73,15 +80,21 @@ module shuf_port_rx_decode (
     assign block_term       = part ? stripe_term[3:2]   : stripe_term[1:0];
     assign block_status     = part ? stripe_status[3:2] : stripe_status[1:0];
 
-    // A start or status block right after a data block waits one cycle, so
-    // that a sequence check never shares a cycle with a row. A status block
-    // whose end-marker count moved also gets a record of its own, because it
-    // may insert a marker.
-    wire ends_moved = block_payload[1][55:48] != ends_last;
-    wire active     = stripe_valid && hold == 2'd0;
-    wire split      = active && !skip_first
-                      && ((block_data[0] && (block_start[1] || block_status[1])) || (block_status[1] && ends_moved));
-    assign block_use   = {active && !split, active && !skip_first};
+    // A block that carries a sequence number never shares a record with a
+    // row, and a start block never shares one with a frame's commit or abort,
+    // because its marker check counts the commits ahead of it. Both cases
+    // arise only when a terminate is lost or blocks come in an unusual order,
+    // so the extra cycle costs nothing in normal traffic.
+    // While the receive queue replaces several missing end markers the open
+    // frame is dropped, and the next start block waits until they are in.
+    wire open_now = open && link_up && !resync;
+    wire pause    = resync && (block_start[0] || block_start[1]);
+    wire active   = stripe_valid && !pause;
+    wire split    = stripe_valid && !skip_first
+                    && ((block_data[0] && (block_start[1] || block_status[1]))
+                        || (block_start[1] && !(block_status[0] && !open_now)));
+
+    assign block_use   = {stripe_valid && !pause && !split, stripe_valid && !pause && !skip_first};
     assign stripe_take = active && part && !split;
 
     reg         open_next;
@@ -97,16 +110,18 @@ module shuf_port_rx_decode (
     reg         pair_count_ok;
     reg         pair_seq_valid;
     reg  [15:0] pair_seq;
+    reg         pair_check_start;
+    reg         pair_check_up;
+    reg         pair_check_down;
+    reg  [5:0]  pair_ends;
     reg         pair_status;
     reg  [63:0] pair_status_payload;
-    reg         pair_down_frame;
-    reg         pair_hold;
-    reg  [7:0]  ends_next;
+    reg         pair_ignored;
     reg  [63:0] payload;
     integer     step;
 
     always @(*) begin
-        open_next           = open && link_up;
+        open_next           = open_now;
         half_next           = half;
         rows_next           = rows;
         low_next            = low;
@@ -119,23 +134,27 @@ module shuf_port_rx_decode (
         pair_count_ok       = 1'b0;
         pair_seq_valid      = 1'b0;
         pair_seq            = block_payload[1][23:8];
+        pair_check_start    = 1'b0;
+        pair_check_up       = 1'b0;
+        pair_check_down     = 1'b0;
+        pair_ends           = block_payload[1][15:10];
         pair_status         = 1'b0;
         pair_status_payload = block_payload[1];
-        pair_down_frame     = 1'b0;
-        pair_hold           = 1'b0;
-        ends_next           = ends_last;
+        pair_ignored        = 1'b0;
         for (step = 0; step < 2; step = step + 1) begin
             payload = block_payload[step];
             if (block_use[step]) begin
                 // Data: low half, then high half completes a row
                 if (block_data[step]) begin
-                    if (open_next && !half_next) begin
+                    if (!open_next) begin
+                        pair_ignored = 1'b1;
+                    end else if (!half_next) begin
                         low_next  = payload;
                         half_next = 1'b1;
-                    end else if (open_next && rows_next == 5'd16) begin
+                    end else if (rows_next == 5'd16) begin
                         pair_control = CONTROL_ABORT;
                         open_next    = 1'b0;
-                    end else if (open_next) begin
+                    end else begin
                         pair_row   = 1'b1;
                         pair_high  = payload;
                         pair_low   = low_next;
@@ -153,28 +172,37 @@ module shuf_port_rx_decode (
                         open_next     = 1'b0;
                     end
 
-                // Start
+                // Start: sequence and marker check, then the frame opens;
+                // one of another session, or while down, is dropped
                 end else if (block_start[step]) begin
                     if (open_next)
                         pair_control = CONTROL_ABORT;
-                    if (link_up) begin
-                        open_next      = 1'b1;
-                        half_next      = 1'b0;
-                        rows_next      = 5'd0;
-                        pair_seq_valid = 1'b1;
-                        pair_seq       = payload[23:8];
+                    if (link_up && payload[51:48] == session_epoch) begin
+                        open_next        = 1'b1;
+                        half_next        = 1'b0;
+                        rows_next        = 5'd0;
+                        pair_seq_valid   = 1'b1;
+                        pair_seq         = payload[47:32];
+                        pair_check_start = 1'b1;
+                        pair_check_up    = 1'b0;
+                        pair_check_down  = 1'b0;
+                        pair_ends        = payload[15:10];
                     end else begin
-                        open_next       = 1'b0;
-                        pair_down_frame = 1'b1;
+                        open_next    = 1'b0;
+                        pair_ignored = 1'b1;
                     end
 
                 // Status, which never belongs inside a frame
+                // While up, only status blocks of the session count
                 end else if (block_status[step]) begin
                     pair_status         = 1'b1;
                     pair_status_payload = payload;
-                    pair_hold           = payload[55:48] != ends_next;
-                    ends_next           = payload[55:48];
-                    if (link_up && payload[9:8] == STATE_UP) begin
+                    pair_ends           = payload[15:10];
+                    pair_check_start    = 1'b0;
+                    pair_check_down     = !link_up;
+                    pair_check_up       = link_up && payload[9:8] == STATE_UP
+                                          && payload[51:48] == session_epoch && payload[55:52] == own_epoch;
+                    if (pair_check_up) begin
                         pair_seq_valid = 1'b1;
                         pair_seq       = payload[47:32];
                     end
@@ -199,20 +227,11 @@ module shuf_port_rx_decode (
             open       <= 1'b0;
             half       <= 1'b0;
             rows       <= 5'd0;
-            ends_last  <= 8'd0;
-            hold       <= 2'd0;
         end else begin
-            open      <= open_next;
-            half      <= half_next;
-            rows      <= rows_next;
-            ends_last <= ends_next;
-            // Two empty records after such a status block leave the write
-            // and commit slots of an inserted marker free
-            if (pair_hold)
-                hold <= 2'd2;
-            else if (hold != 2'd0)
-                hold <= hold - 2'd1;
-            if (split) begin
+            open <= open_next;
+            half <= half_next;
+            rows <= rows_next;
+            if (active && split) begin
                 skip_first <= 1'b1;
             end else if (active) begin
                 skip_first <= 1'b0;
@@ -226,7 +245,7 @@ module shuf_port_rx_decode (
     end
 
     // ------------------------------------------------------------------------
-    // Record stage 1
+    // Record stage 1: sequence distance
     // ------------------------------------------------------------------------
 
     reg         record1_row;
@@ -238,22 +257,34 @@ module shuf_port_rx_decode (
     reg         record1_count_ok;
     reg         record1_seq_valid;
     reg  [15:0] record1_seq;
+    reg         record1_check_start;
+    reg         record1_check_up;
+    reg         record1_check_down;
+    reg  [5:0]  record1_ends;
     reg         record1_status;
-    reg  [7:0]  record1_ends;
+    reg  [1:0]  record1_state;
+    reg  [15:0] record1_limit;
+    reg  [7:0]  record1_epochs;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            record1_row       <= 1'b0;
-            record1_control   <= CONTROL_NONE;
-            record1_seq_valid <= 1'b0;
-            record1_status    <= 1'b0;
-            frame_while_down  <= 1'b0;
+            record1_row         <= 1'b0;
+            record1_control     <= CONTROL_NONE;
+            record1_seq_valid   <= 1'b0;
+            record1_check_start <= 1'b0;
+            record1_check_up    <= 1'b0;
+            record1_check_down  <= 1'b0;
+            record1_status      <= 1'b0;
+            frame_ignored       <= 1'b0;
         end else begin
-            record1_row       <= pair_row;
-            record1_control   <= pair_control;
-            record1_seq_valid <= pair_seq_valid;
-            record1_status    <= pair_status;
-            frame_while_down  <= pair_down_frame;
+            record1_row         <= pair_row;
+            record1_control     <= pair_control;
+            record1_seq_valid   <= pair_seq_valid;
+            record1_check_start <= pair_check_start;
+            record1_check_up    <= pair_check_up;
+            record1_check_down  <= pair_check_down;
+            record1_status      <= pair_status;
+            frame_ignored       <= pair_ignored;
         end
     end
 
@@ -264,37 +295,30 @@ module shuf_port_rx_decode (
         record1_crc      <= pair_crc;
         record1_count_ok <= pair_count_ok;
         record1_seq      <= pair_seq;
-        record1_ends     <= pair_status_payload[55:48];
-        status_state     <= pair_status_payload[9:8];
-        status_limit     <= pair_status_payload[31:16];
-        status_seq       <= pair_status_payload[47:32];
-        status_ends      <= pair_status_payload[55:48];
+        record1_ends     <= pair_ends;
+        record1_state    <= pair_status_payload[9:8];
+        record1_limit    <= pair_status_payload[31:16];
+        record1_epochs   <= pair_status_payload[55:48];
     end
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            status_valid <= 1'b0;
-        else
-            status_valid <= pair_status;
-    end
-
-    // ------------------------------------------------------------------------
-    // Record stage 2: sequence check, CRC of the low half
-    // ------------------------------------------------------------------------
-
-    wire [15:0] seq_distance = record1_seq - accounted;
-    wire        seq_ahead    = record1_seq_valid && seq_distance != 16'd0 && !seq_distance[15];
-    wire        seq_behind   = record1_seq_valid && seq_distance[15];
+    // The record ahead may move accounted in this same cycle; its own
+    // sequence number is then the reference, since no row lies between the two
     wire [31:0] low_term;
-
-    assign row_accept = record1_row;
-    assign lost_set   = seq_ahead;
 
     shuf_crc32_d64 u_crc_low (
         .crc_in  (32'd0),
         .data    (record1_low),
         .crc_out (low_term)
     );
+
+    reg  [15:0] record2_seq;
+    reg  [15:0] record2_seq_step;
+    wire [15:0] distance_accounted = record1_seq - accounted;
+    wire [15:0] distance_previous  = record1_seq - record2_seq;
+
+    // ------------------------------------------------------------------------
+    // Record stage 2: lost rows, protocol error, CRC of the low half
+    // ------------------------------------------------------------------------
 
     reg         record2_row;
     reg  [63:0] record2_low;
@@ -304,47 +328,94 @@ module shuf_port_rx_decode (
     reg  [1:0]  record2_control;
     reg  [31:0] record2_crc;
     reg         record2_count_ok;
-    reg         record2_insert;
-    reg  [7:0]  record2_ends;
+    reg         record2_seq_valid;
+    reg  [15:0] record2_distance_accounted;
+    reg  [15:0] record2_distance_previous;
+    reg         record2_follows_jump;
+    reg         record2_check_start;
+    reg         record2_check_up;
+    reg         record2_check_down;
+    reg  [5:0]  record2_ends;
+    reg         record2_status;
+    reg  [1:0]  record2_state;
+    reg  [15:0] record2_limit;
+    reg  [7:0]  record2_epochs;
+
+    wire        ahead_accounted = record2_distance_accounted != 16'd0 && !record2_distance_accounted[15];
+    wire        ahead_previous  = record2_distance_previous != 16'd0 && !record2_distance_previous[15];
+    wire        seq_ahead       = record2_seq_valid && (record2_follows_jump ? ahead_previous : ahead_accounted);
+    wire        seq_behind      = record2_seq_valid && (record2_follows_jump ? record2_distance_previous[15]
+                                                                             : record2_distance_accounted[15]);
+    wire [31:0] row_term_next;
+
+    assign row_accept = record1_row;
+    assign loss       = seq_ahead;
+
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            accounted       <= 16'd0;
-            record2_row     <= 1'b0;
-            record2_control <= CONTROL_NONE;
-            record2_insert  <= 1'b0;
-            rows_lost       <= 1'b0;
-            protocol_error  <= 1'b0;
+            record2_row          <= 1'b0;
+            record2_control      <= CONTROL_NONE;
+            record2_seq_valid    <= 1'b0;
+            record2_follows_jump <= 1'b0;
+            record2_check_start  <= 1'b0;
+            record2_check_up     <= 1'b0;
+            record2_check_down   <= 1'b0;
+            record2_status       <= 1'b0;
         end else begin
-            if (link_restart)
-                accounted <= 16'd0;
-            else if (seq_ahead)
-                accounted <= record1_seq;
-            else if (record1_row)
-                accounted <= accounted + 16'd1;
-            record2_row     <= record1_row;
-            record2_control <= record1_control;
-            record2_insert  <= record1_status && record1_seq_valid && !seq_behind;
-            rows_lost       <= seq_ahead;
-            protocol_error  <= seq_behind;
+            record2_row          <= record1_row;
+            record2_control      <= record1_control;
+            record2_seq_valid    <= record1_seq_valid;
+            record2_follows_jump <= seq_ahead;
+            record2_check_start  <= record1_check_start;
+            record2_check_up     <= record1_check_up;
+            record2_check_down   <= record1_check_down;
+            record2_status       <= record1_status;
         end
     end
 
     always @(posedge clk) begin
-        record2_low      <= record1_low;
-        record2_high     <= record1_high;
-        record2_first    <= record1_first;
-        record2_term     <= low_term;
-        record2_crc      <= record1_crc;
-        record2_count_ok <= record1_count_ok;
-        record2_ends     <= record1_ends;
+        record2_low                <= record1_low;
+        record2_high               <= record1_high;
+        record2_first              <= record1_first;
+        record2_term               <= low_term;
+        record2_crc                <= record1_crc;
+        record2_count_ok           <= record1_count_ok;
+        record2_seq                <= record1_seq;
+        record2_seq_step           <= record1_seq + 16'd1;
+        record2_distance_accounted <= distance_accounted;
+        record2_distance_previous  <= distance_previous;
+        record2_ends               <= record1_ends;
+        record2_state              <= record1_state;
+        record2_limit              <= record1_limit;
+        record2_epochs             <= record1_epochs;
+    end
+
+    // Rows count when they enter stage 1, lost rows when their sequence
+    // number reaches stage 2, which is the earlier of the two in the stream.
+    // Both sums are prepared, so the late lost-row decision only selects.
+    wire [15:0] accounted_step = accounted + 16'd1;
+    wire [15:0] accounted_jump = record1_row ? record2_seq_step : record2_seq;
+    wire [15:0] accounted_keep = record1_row ? accounted_step : accounted;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            accounted      <= 16'd0;
+            rows_lost      <= 1'b0;
+            protocol_error <= 1'b0;
+        end else begin
+            if (link_restart)
+                accounted <= 16'd0;
+            else
+                accounted <= seq_ahead ? accounted_jump : accounted_keep;
+            rows_lost      <= seq_ahead;
+            protocol_error <= seq_behind;
+        end
     end
 
     // ------------------------------------------------------------------------
-    // Record stage 3: CRC term of the whole row
+    // Record stage 3: row write, marker check, CRC term of the whole row
     // ------------------------------------------------------------------------
-
-    wire [31:0] row_term_next;
 
     shuf_crc32_d64 u_crc_row (
         .crc_in  (record2_term),
@@ -360,18 +431,32 @@ module shuf_port_rx_decode (
     reg  [1:0]  record3_control;
     reg  [31:0] record3_crc;
     reg         record3_count_ok;
-    reg         record3_insert;
-    reg  [7:0]  record3_ends;
+    reg         record3_check_start;
+    reg         record3_check_up;
+    reg         record3_check_down;
+    reg  [5:0]  record3_distance;
+    reg         record3_status;
+    reg  [1:0]  record3_state;
+    reg  [15:0] record3_limit;
+    reg  [15:0] record3_seq;
+    reg  [5:0]  record3_ends;
+    reg  [7:0]  record3_epochs;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            record3_row     <= 1'b0;
-            record3_control <= CONTROL_NONE;
-            record3_insert  <= 1'b0;
+            record3_row         <= 1'b0;
+            record3_control     <= CONTROL_NONE;
+            record3_check_start <= 1'b0;
+            record3_check_up    <= 1'b0;
+            record3_check_down  <= 1'b0;
+            record3_status      <= 1'b0;
         end else begin
-            record3_row     <= record2_row;
-            record3_control <= record2_control;
-            record3_insert  <= record2_insert;
+            record3_row         <= record2_row;
+            record3_control     <= record2_control;
+            record3_check_start <= record2_check_start && !seq_behind;
+            record3_check_up    <= record2_check_up && !seq_behind;
+            record3_check_down  <= record2_check_down;
+            record3_status      <= record2_status;
         end
     end
 
@@ -379,10 +464,15 @@ module shuf_port_rx_decode (
         record3_low      <= record2_low;
         record3_high     <= record2_high;
         record3_first    <= record2_first;
-        record3_term     <= row_term_next;
+        record3_term  <= row_term_next;
         record3_crc      <= record2_crc;
         record3_count_ok <= record2_count_ok;
+        record3_distance <= record2_ends - ends_written;
+        record3_state    <= record2_state;
+        record3_limit    <= record2_limit;
+        record3_seq      <= record2_seq;
         record3_ends     <= record2_ends;
+        record3_epochs   <= record2_epochs;
     end
 
     // ------------------------------------------------------------------------
@@ -454,24 +544,18 @@ module shuf_port_rx_decode (
 
     reg  [1:0]  record4_control;
     reg         record4_good;
-    reg         record4_insert;
-    reg  [7:0]  record4_ends;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             record4_control <= CONTROL_NONE;
-            record4_insert  <= 1'b0;
-        end else begin
+        else
             record4_control <= record3_control;
-            record4_insert  <= record3_insert;
-        end
     end
 
-    // The check compares the register's next value, which already holds the
-    // row that shares the record with the terminate block
+    // The check compares the register, which already holds the row that
+    // shares the record with the terminate block
     always @(posedge clk) begin
         record4_good <= record3_count_ok && frame_crc_next == record3_crc;
-        record4_ends <= record3_ends;
     end
 
     wire frame_good = record4_good;
@@ -480,11 +564,30 @@ module shuf_port_rx_decode (
     assign row_data       = {record3_high, record3_low};
     assign commit_request = record4_control == CONTROL_TERM && frame_good;
     assign abort_request  = record4_control == CONTROL_ABORT || (record4_control == CONTROL_TERM && !frame_good);
-    assign insert_request = record4_insert && record4_control == CONTROL_NONE;
-    assign insert_ends    = record4_ends;
-    assign next_row       = record3_row;
-    assign next_control   = record3_control != CONTROL_NONE;
-    assign later_row      = record2_row;
+    assign record_control = record3_control != CONTROL_NONE;
+    assign check_start    = record3_check_start;
+    assign check_up       = record3_check_up;
+    assign check_down     = record3_check_down;
+    assign check_distance = record3_distance;
+    assign later_rows     = record2_row || record2_control != CONTROL_NONE || record1_row;
+    assign later_check    = record2_check_start || record2_check_up || record2_check_down;
+
+    // Status fields for the link state, in the cycle of the marker check
+    always @(posedge clk) begin
+        if (!rst_n)
+            status_valid <= 1'b0;
+        else
+            status_valid <= record3_status;
+    end
+
+    always @(posedge clk) begin
+        status_state <= record3_state;
+        status_limit <= record3_limit;
+        status_seq   <= record3_seq;
+        status_ends  <= record3_ends;
+        status_epoch <= record3_epochs[3:0];
+        status_echo  <= record3_epochs[7:4];
+    end
 
     // Checks
     always @(posedge clk) begin

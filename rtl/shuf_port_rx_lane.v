@@ -77,7 +77,7 @@ module shuf_port_rx_lane #(
         for (option = 0; option < 4; option = option + 1) begin
             buffer_option[option] = buffer >> (32 * option);
             for (slot = 0; slot < 4; slot = slot + 1) begin
-                if (word_take && words == slot + option)
+                if (word_take && {29'd0, words} == slot + option)
                     buffer_option[option][32*slot +: 32] = word;
             end
         end

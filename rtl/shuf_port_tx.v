@@ -17,10 +17,11 @@ module shuf_port_tx (
 
     input  wire         link_up,
     input  wire         link_up_next,
-    input  wire         state_aligned,
+    input  wire [9:0]   status_word,
     input  wire [15:0]  peer_limit,
     input  wire         peer_limit_valid,
     input  wire [15:0]  rx_limit_gray,
+    input  wire         rx_limit_check,
 
     output wire         rows_dropped,
     output wire         rows_flushed,
@@ -45,6 +46,7 @@ module shuf_port_tx (
     wire [15:0]  seq;
     wire [4:0]   frame_rows;
     wire [63:0]  status_payload;
+    wire [63:0]  start_payload;
     wire         rows_flushed_tx;
 
     // Core side and FIFO rows
@@ -72,21 +74,19 @@ module shuf_port_tx (
     );
 
     // Framer
-    // The limit's Gray code jumps to the receive buffer's free space when the
-    // link goes down, so its step check runs only while the link is up.
     shuf_port_tx_framer u_framer (
         .clk            (tx_clk),
         .rst_n          (reader_rst_n),
         .core_clk       (core_clk),
-        .limit_check_n  (core_rst_n & link_up),
+        .limit_check_n  (core_rst_n & rx_limit_check),
         .writer_rst_n   (writer_rst_n),
         .write_gray     (write_gray),
         .read_gray      (read_gray),
         .read_select    (read_select),
         .read_row       (read_row),
         .core_end_count (core_end_count),
-        .state_aligned  (state_aligned),
-        .state_up       (link_up),
+        .core_rst_n     (core_rst_n),
+        .status_word    (status_word),
         .limit_gray     (rx_limit_gray),
         .rows_flushed   (rows_flushed_tx),
         .slot           (slot),
@@ -96,7 +96,8 @@ module shuf_port_tx (
         .pair_row       (pair_row),
         .seq            (seq),
         .frame_rows     (frame_rows),
-        .status_payload (status_payload)
+        .status_payload (status_payload),
+        .start_payload  (start_payload)
     );
 
     // Lanes
@@ -108,9 +109,9 @@ module shuf_port_tx (
         .pair_marker    (pair_marker),
         .pair_type      (pair_type),
         .pair_row       (pair_row),
-        .seq            (seq),
         .frame_rows     (frame_rows),
         .status_payload (status_payload),
+        .start_payload  (start_payload),
         .tx_data0       (tx_data0),
         .tx_data1       (tx_data1),
         .tx_data2       (tx_data2),

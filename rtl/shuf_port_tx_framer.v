@@ -6,6 +6,7 @@ module shuf_port_tx_framer (
     input  wire         rst_n,
 
     input  wire         core_clk,
+    input  wire         core_rst_n,
     input  wire         limit_check_n,
     input  wire         writer_rst_n,
 
@@ -15,8 +16,7 @@ module shuf_port_tx_framer (
     input  wire [127:0] read_row,
 
     input  wire [7:0]   core_end_count,
-    input  wire         state_aligned,
-    input  wire         state_up,
+    input  wire [9:0]   status_word,
     input  wire [15:0]  limit_gray,
 
     output reg          rows_flushed,
@@ -28,7 +28,8 @@ module shuf_port_tx_framer (
     output reg  [127:0] pair_row,
     output reg  [15:0]  seq,
     output reg  [4:0]   frame_rows,
-    output reg  [63:0]  status_payload
+    output reg  [63:0]  status_payload,
+    output reg  [63:0]  start_payload
 );
 
     localparam [1:0] PAIR_IDLE  = 2'd0;
@@ -44,8 +45,6 @@ module shuf_port_tx_framer (
     // ------------------------------------------------------------------------
     wire [3:0]  write_gray_tx;
     wire [15:0] limit_gray_tx;
-    wire        aligned_tx;
-    wire        up_tx;
 
     shuf_sync_gray #(
         .WIDTH     (4)
@@ -58,6 +57,10 @@ module shuf_port_tx_framer (
         .q         (write_gray_tx)
     );
 
+    // The core's limit jumps to 0 some cycles after the link goes down, so
+    // the copy here is held in reset from the moment this side sees down
+    reg link_up;
+
     shuf_sync_gray #(
         .WIDTH     (16)
     ) u_sync_limit (
@@ -65,33 +68,65 @@ module shuf_port_tx_framer (
         .src_rst_n (limit_check_n),
         .d         (limit_gray),
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (rst_n & link_up),
         .q         (limit_gray_tx)
     );
 
-    shuf_sync_bit #(
-        .RESET_VALUE (1'b0)
-    ) u_sync_state_aligned (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (state_aligned),
-        .q     (aligned_tx)
-    );
+    // State, epoch and echo cross as one word under a request and
+    // acknowledge handshake, so a status block never mixes two updates. The
+    // core holds the word until this side has taken it.
+    reg  [9:0] word_hold;
+    reg        request;
+    reg        acknowledge;
+    reg  [9:0] word;
+    wire       acknowledge_core;
+    wire       request_tx;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            word_hold <= 10'd0;
+            request   <= 1'b0;
+        end else if (request == acknowledge_core && word_hold != status_word) begin
+            word_hold <= status_word;
+            request   <= !request;
+        end
+    end
 
     shuf_sync_bit #(
         .RESET_VALUE (1'b0)
-    ) u_sync_state_up (
+    ) u_sync_request (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (state_up),
-        .q     (up_tx)
+        .d     (request),
+        .q     (request_tx)
     );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            word        <= 10'd0;
+            acknowledge <= 1'b0;
+        end else if (request_tx != acknowledge) begin
+            word        <= word_hold;
+            acknowledge <= request_tx;
+        end
+    end
+
+    shuf_sync_bit #(
+        .RESET_VALUE (1'b0)
+    ) u_sync_acknowledge (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (acknowledge),
+        .q     (acknowledge_core)
+    );
+
+    wire [1:0] word_state = word[1:0];
+    wire [3:0] epoch      = word[5:2];
+    wire [3:0] echo       = word[9:6];
 
     // ------------------------------------------------------------------------
     // Link state and credit limit in tx_clk
     // ------------------------------------------------------------------------
-    reg        link_up;
-    reg        link_aligned;
     reg  [2:0] up_age;
     reg  [15:0] limit;
 
@@ -105,27 +140,24 @@ module shuf_port_tx_framer (
             limit_binary[bit_index] = ^(limit_gray_tx >> bit_index);
     end
 
-    // Up needs both bits, so the two-bit change at a link drop never shows up
-    // as up. The limit restarts with the session and its Gray code may jump
-    // then, so status blocks report up only after up_age has run out and the
-    // new limit has settled through its synchroniser.
+    // Status blocks report up only after up_age has run out, once the
+    // limit's synchroniser has left reset and holds the new session's count;
+    // until then they report aligned, which the peer ignores once up.
     always @(posedge clk) begin
         if (!rst_n) begin
-            link_up       <= 1'b0;
-            link_aligned  <= 1'b0;
-            up_age        <= 3'd0;
-            limit         <= 16'd0;
+            link_up <= 1'b0;
+            up_age  <= 3'd0;
+            limit   <= 16'd0;
         end else begin
-            link_up       <= aligned_tx & up_tx;
-            link_aligned  <= aligned_tx;
-            up_age        <= !link_up ? 3'd0 : (&up_age) ? up_age : up_age + 3'd1;
-            limit         <= limit_binary;
+            link_up <= word_state == 2'd2;
+            up_age  <= !link_up ? 3'd0 : (&up_age) ? up_age : up_age + 3'd1;
+            limit   <= limit_binary;
         end
     end
 
-    wire [1:0] status_state = (link_up & (&up_age)) ? 2'd2 :
-                              link_aligned          ? 2'd1 :
-                                                      2'd0;
+    wire       status_up    = link_up & (&up_age);
+    wire [1:0] status_state = status_up ? 2'd2 : link_up ? 2'd1 : word_state;
+    wire [15:0] status_limit = status_up ? limit : 16'd0;
 
     // ------------------------------------------------------------------------
     // Slot schedule
@@ -171,10 +203,12 @@ module shuf_port_tx_framer (
 
     wire row_end       = read_row[127];
     wire frame_go_on   = (frame_rows == 5'd0) |
-                         (~frame_rows[4] & ~frame_ended & row_ready & link_up);
+                         (~frame_rows[4] & ~frame_ended & row_ready);
     wire send_start    = produce_data & ~in_frame & link_up & row_ready;
-    wire send_row      = produce_data & in_frame & frame_go_on;
-    wire send_term     = produce_data & in_frame & ~frame_go_on;
+    wire send_row      = produce_data & in_frame & link_up & frame_go_on;
+    wire send_term     = produce_data & in_frame & link_up & ~frame_go_on;
+    // A frame open when the link goes down is abandoned without a terminate
+    wire abandon       = in_frame & ~link_up;
     // Rows of a new session are written at least four core cycles after the
     // up state leaves the core (a status block with a limit must come first),
     // more than the synchronisers' uncertainty, so they are never flushed
@@ -209,7 +243,7 @@ module shuf_port_tx_framer (
             end else if (send_row) begin
                 frame_ended <= row_end;
                 frame_rows  <= frame_rows + 5'd1;
-            end else if (send_term) begin
+            end else if (send_term | abandon) begin
                 in_frame    <= 1'b0;
             end
 
@@ -278,7 +312,7 @@ module shuf_port_tx_framer (
     // ------------------------------------------------------------------------
     // Status block
     // ------------------------------------------------------------------------
-    wire [55:0] status_body = {end_count, seq, limit, 6'b000000, status_state, 8'h1E};
+    wire [55:0] status_body = {echo, epoch, seq, status_limit, end_count[5:0], status_state, 8'h1E};
     wire [7:0]  status_check;
 
     shuf_crc8_d56 u_status_check (
@@ -291,6 +325,22 @@ module shuf_port_tx_framer (
             status_payload <= 64'd0;
         else
             status_payload <= {status_check, status_body};
+    end
+
+    // Start block, with the same check over its body
+    wire [55:0] start_body = {4'd0, epoch, seq, 16'd0, end_count[5:0], 2'b00, 8'h78};
+    wire [7:0]  start_check;
+
+    shuf_crc8_d56 u_start_check (
+        .data (start_body),
+        .crc  (start_check)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            start_payload <= 64'd0;
+        else
+            start_payload <= {start_check, start_body};
     end
 
 endmodule

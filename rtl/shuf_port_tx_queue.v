@@ -148,7 +148,7 @@ module shuf_port_tx_queue (
     always @(posedge clk) begin
         txq_ready <= ready_next;
         for (write_index = 0; write_index < 8; write_index = write_index + 1)
-            write_select[write_index] <= ready_next & (write_pointer_next[2:0] == write_index);
+            write_select[write_index] <= ready_next & ({29'd0, write_pointer_next[2:0]} == write_index);
     end
 
     // End markers accepted since the core reset

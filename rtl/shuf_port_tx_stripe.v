@@ -10,9 +10,9 @@ module shuf_port_tx_stripe (
     input  wire         pair_marker,
     input  wire [1:0]   pair_type,
     input  wire [127:0] pair_row,
-    input  wire [15:0]  seq,
     input  wire [4:0]   frame_rows,
     input  wire [63:0]  status_payload,
+    input  wire [63:0]  start_payload,
 
     output wire [31:0]  tx_data0,
     output wire [31:0]  tx_data1,
@@ -64,7 +64,6 @@ module shuf_port_tx_stripe (
     // ------------------------------------------------------------------------
     // Block payloads
     // ------------------------------------------------------------------------
-    wire [63:0] start_payload     = {40'd0, seq, 8'h78};
     wire [63:0] terminate_payload = {crc, 19'd0, frame_rows, 8'h87};
     wire        pair_is_row       = (pair_type == PAIR_ROW);
 
