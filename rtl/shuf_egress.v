@@ -28,6 +28,8 @@ module shuf_egress (
     output wire         m_spill_tlast
 );
 
+    // Up to 8 decisions can still arrive after grants stop (G0 to G6 and the
+    // grant of this cycle), so grants continue only while 8 entries are free.
     localparam DEPTH     = 12;
     localparam IN_FLIGHT = 8;
 

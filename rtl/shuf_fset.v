@@ -17,7 +17,7 @@ module shuf_fset (
     output reg  [126:0] decision_victim
 );
 
-    localparam QUEUE_DEPTH = 3'd6;
+    localparam QUEUE_DEPTH = 4'd6;
     localparam CANDIDATES  = 7;
 
     reg  [7:0]   sweep_addr;
@@ -45,9 +45,11 @@ module shuf_fset (
     reg  [126:0] g5_word1;
     reg          g5_prev_equal;
     reg          g5_prev_same;
+    reg  [3:0]   g5_fill;
     reg          g6_valid;
     reg          g6_push;
     reg          g6_way;
+    reg  [1:0]   g6_bank;
 
     integer j;
 
@@ -196,11 +198,15 @@ module shuf_fset (
             g5_word1      <= queue_hit1 ? queued1 : sram1[126:0];
             g5_prev_equal <= (g4_row[119:0] == g5_row[119:0]);
             g5_prev_same  <= g5_valid & (g4_bank == g5_bank) & (g4_set == g5_set);
+            g5_fill       <= {1'b0, bank_count[g4_bank]} + {3'd0, pending[136]};
         end
         g5_tag <= g4_tag;
     end
 
     // G6: the previous row's insert, hit test, victim and outputs
+    // The queue is full when its fill at the start of the compare, the write
+    // then leaving for the SRAM and the previous row's push reach 6. Later
+    // drains are not counted, to keep the outcome of a burst fixed.
     wire [1:0] bypass = {2{g6_push & g5_prev_same}} & {g6_way, ~g6_way};
     wire [1:0] present = g5_present | bypass;
     wire [1:0] equal   = (bypass & {2{g5_prev_equal}}) | (~bypass & g5_equal);
@@ -209,7 +215,7 @@ module shuf_fset (
 
     wire hit    = |(present & equal);
     wire victim = ~present[0] ? 1'b0 : (~present[1] ? 1'b1 : lfsr[0]);
-    wire full   = (bank_count[g5_bank] == QUEUE_DEPTH);
+    wire full   = (g5_fill + {3'd0, g6_push & (g6_bank == g5_bank)} >= QUEUE_DEPTH);
     wire miss   = g5_valid & ~hit;
     wire insert = miss & ~full;
     wire evict  = victim ? present[1] : present[0];
@@ -233,6 +239,7 @@ module shuf_fset (
         end
         if (g5_valid) begin
             g6_way          <= victim;
+            g6_bank         <= g5_bank;
             decision_row    <= g5_row;
             decision_victim <= full ? g5_row : (victim ? word1 : word0);
         end

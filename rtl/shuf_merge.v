@@ -39,7 +39,9 @@ module shuf_merge (
     reg [2:0]   g1_tag;
     reg [2:0]   g2_tag;
 
-    integer s;
+    integer i_below;
+    integer i_above;
+    integer i_pick;
 
     // End marker at the merge register
     // Rows of the same source granted behind the marker are still in G0 and
@@ -61,16 +63,16 @@ module shuf_merge (
 
     always @(*) begin
         below[0] = 1'b0;
-        for (s = 1; s < 8; s = s + 1)
-            below[s] = below[s-1] | candidates[s-1];
+        for (i_below = 1; i_below < 8; i_below = i_below + 1)
+            below[i_below] = below[i_below-1] | candidates[i_below-1];
     end
 
     wire [7:0] link_grant = candidates & ~below;
 
     always @(*) begin
         above_grant[0] = 1'b0;
-        for (s = 1; s < 8; s = s + 1)
-            above_grant[s] = above_grant[s-1] | link_grant[s-1];
+        for (i_above = 1; i_above < 8; i_above = i_above + 1)
+            above_grant[i_above] = above_grant[i_above-1] | link_grant[i_above-1];
     end
 
     assign grant = {local_grant, link_grant};
@@ -111,9 +113,9 @@ module shuf_merge (
 
     always @(*) begin
         picked = 128'd0;
-        for (s = 0; s < 9; s = s + 1) begin
-            if (g1_source[s])
-                picked = picked | source_data[128*s +: 128];
+        for (i_pick = 0; i_pick < 9; i_pick = i_pick + 1) begin
+            if (g1_source[i_pick])
+                picked = picked | source_data[128*i_pick +: 128];
         end
     end
 

@@ -53,11 +53,10 @@ module shuf_rxbuf_link (
         end
     end
 
+    // Data stages load every cycle; the buffer reads them only with valid
     always @(posedge clk) begin
-        if (port_valid)
-            near_data <= port_data;
-        if (near_valid)
-            far_data <= near_data;
+        near_data <= port_data;
+        far_data  <= near_data;
     end
 
     // Release and free space toward the partition
