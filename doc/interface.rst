@@ -37,7 +37,9 @@ Clock               Frequency             Period                                
 ``ring_clk``        100 MHz               10.0 ns                                      register ring node
 ==================  ====================  ===========================================  ========================================
 
-Each lane clock may run up to 100 ppm from 830.08 MHz. The PHY keeps every lane
+Each lane clock may run up to 100 ppm from 830.08 MHz. The PHY drops
+``rx_valid`` only to remove surplus cycles of a lane clock, so the words of two
+lanes of one link wander by at most one word against each other. The PHY keeps every lane
 and transmit clock running during a reset, on its reference clock while unlocked.
 In scan shift mode every clock runs at 10 ns.
 
@@ -199,12 +201,14 @@ row accepted belongs to the next stream.
 
 Both outputs follow AXI4-Stream: a beat moves in each cycle with ``tvalid`` and
 ``tready`` high, and ``tdata`` and ``tlast`` hold while ``tvalid`` is high and
-``tready`` low. Both outputs leave in decision order: the beats of a decision
-are offered only after every beat of earlier decisions has been sent, so
-back-pressure on one output also holds the other. A spill beat that goes with
-a distinct beat of the same decision follows it by at least one cycle. Each miss of the final set gives one beat on
-``m_distinct`` with the row's key and flags. Each eviction gives one beat on
-``m_spill`` with the evicted key and its flags.
+``tready`` low. Each miss of the final set gives one beat on ``m_distinct``
+with the row's key and flags. Each eviction gives one beat on ``m_spill`` with
+the evicted key and its flags, offered in the same cycle as the distinct beat
+of the key that evicted it. A key spilled in its own decision because a write
+queue was full (4.5) is offered on ``m_spill`` only after its distinct beat has
+been sent. Both outputs leave in decision order: the beats of a decision are
+offered only after every beat of earlier decisions has been sent, so
+back-pressure on one output also holds the other.
 
 A stream's result ends when the end markers of all nine sources (eight links
 and the local input) have reached the final set and every row before them has
@@ -224,10 +228,9 @@ each stream, the outputs obey these rules, which the testbench checks:
    ``tlast``, unless a link of this node reported an error during the stream
    (5.10).
 2. A key appears on ``m_distinct`` a second time only after it has appeared on
-   ``m_spill`` since its previous appearance. A spill beat that carries the
-   same key as a distinct beat may come in the same cycle.
-3. Every key on ``m_spill`` has appeared on ``m_distinct`` earlier in the same
-   stream or in the same cycle.
+   ``m_spill`` since its previous appearance.
+3. Every key on ``m_spill`` has appeared on ``m_distinct`` in an earlier cycle
+   of the same stream.
 4. No key appears on either output that did not enter this stream.
 5. No key of a stream appears on either output after that stream's ``tlast``,
    and no key of the next stream appears before it.
@@ -678,7 +681,13 @@ Reset              Clears                                                       
 7.2 Behaviour during and after reset
 ------------------------------------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A reset
+reaches the logic through its synchronisers and distribution stages, so the
+outputs follow it within a few cycles: ``m_distinct_tvalid``, ``m_spill_tvalid``
+and ``s_row_tready`` are low from 16 core cycles after ``core_rst_n`` falls, and
+a link's transmit lanes carry zeros from 5 ``tx_clk`` cycles after
+``p{P}_tx_rst_n`` falls. The ring node takes bytes again from the third
+``ring_clk`` edge after ``ring_rst_n`` rises.
 
 - During a core reset ``s_row_tready``, ``m_distinct_tvalid`` and
   ``m_spill_tvalid`` are low. After release both sets are cleared by a sweep of
