@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the port partition
+# ----------------------------------------------------------------------------
+
+PORT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT   := $(abspath $(PORT_FLOW)/../..)
+COMMON    := $(PROJECT)/flow/common
+RTL_DIR   ?= $(PROJECT)/rtl
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME        = shuf_port
+export DESIGN_NICKNAME    = shuf_port
+export PLATFORM           = asap7
+export VERILOG_FILES      = $(shell tclsh $(COMMON)/rtl_files.tcl $(RTL_DIR) shuf_port)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = DESKEW_DEPTH 16
+export SDC_FILE           = $(PROJECT)/constraints/shuf_port_func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# LVT first gives the flops, ties and clock buffers. SLVT is held to a quarter
+# of the cells by vt_limit.tcl after detailed placement.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES)
+export SLVT_LIMIT_PCT     = 25
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# flow.mk passes DONT_USE_CELLS, ADDER_MAP_FILE and SYNTH_ARGS on the command
+# line, because the platform sets them after this file.
+export SYNTH_SCRIPT         = $(COMMON)/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# A 54 um band under the PHY row, 200 rows high. The width follows the cell
+# area of the first synthesis (4,681 um2), grown by 19% for scan, clock tree
+# and repair, at 58% of the core: 9,600 um2, so 185.22 um of core width.
+export DIE_AREA           = 0 0 187.38 54.0
+export CORE_AREA          = 1.08 1.08 186.30 52.92
+export FOOTPRINT_TCL      = $(PORT_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
+export PDN_TCL            = $(PORT_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M5
+
+# Supply straps on M5, shared by pdn.tcl and pins.tcl
+export PORT_STRAP_WIDTH   = 0.12
+export PORT_STRAP_SPACING = 0.072
+export PORT_STRAP_PITCH   = 2.976
+export PORT_STRAP_OFFSET  = 1.5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.68
+export SCAN_CHAINS                   = core_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+export SCAN_BAND_HEIGHT              = 4.32
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+
+# The stock pin step runs place_pins whenever FOOTPRINT_TCL is unset, and the
+# place stage unsets it, so the floorplan's pins are put back before global
+# placement.
+export PRE_GLOBAL_PLACE_TCL          = $(PORT_FLOW)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON)/vt_limit.tcl

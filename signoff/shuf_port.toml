@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# shuf_port.toml  Sign-off configuration of the port partition
+# ----------------------------------------------------------------------------
+include = "signoff/shuf_port.limits.toml"
+design  = "designs/shuf_port.json"
+
+[files]
+synth = "build/shuf_port/synth.v"
+odb   = "build/shuf_port/final.odb"
+gds   = "build/shuf_port/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The partition holds no SRAM, but the top's bench around it does. The kit's
+# model ORs each write into the old word, so the project's own stands in.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/model/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/shuf_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shuf_port_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# North ports face the PHY and keep the top's budgets, timed at the pin. The
+# south ports meet a register of the top in the north band, about 30 um away,
+# so the partition keeps 300 ps of each 1,000 ps cycle for its own side.
+[[timing.port]]
+name     = "rx_data*"
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.48]
+against  = "pin"
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "rx_valid*"
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.48]
+against  = "pin"
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "tx_data*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.48]
+against   = "pin"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rx_rst_n", "tx_rst_n"]
+reason = "link reset pins in scan shift, where the tester holds them inactive and no reset synchroniser is on a chain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rx_rst_n", "tx_rst_n"]
+reason = "asynchronous link reset pins, each released through a two-stage reset synchroniser in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_deskew.write_gray", "*u_deskew.read_gray"]
+reason = "deskew FIFO write and read pointers, Gray-coded, between each rx_clk and core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_queue.write_gray", "u_tx.u_framer.read_gray"]
+reason = "transmit FIFO write and read pointers, Gray-coded, between core_clk and tx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.u_credit.limit_gray"]
+reason = "credit limit, a Gray count that moves at most one step each core cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link.state_aligned", "u_link.state_up", "u_tx.u_framer.rows_flushed"]
+reason = "link state bits to tx_clk and the flush report back to core_clk, each a level held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_deskew.memory*"]
+reason = "deskew FIFO words, read only after the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx.u_queue.rows*", "u_tx.u_queue.end_count"]
+reason = "transmit FIFO rows, read after their pointer has crossed, and the accepted end-marker count, loaded only while the transmit side is in reset"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis, and the RTL drives the scan outputs low until then"
