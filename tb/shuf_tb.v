@@ -1,0 +1,1559 @@
+// ----------------------------------------------------------------------------
+// shuf_tb.v  Top-level testbench of shuf with lane loopback
+// ----------------------------------------------------------------------------
+module shuf_tb;
+
+    // ------------------------------------------------------------------------
+    // Registers of the ring, section 6.2
+    // ------------------------------------------------------------------------
+    localparam [7:0] ID            = 8'h00;
+    localparam [7:0] SCRATCH       = 8'h04;
+    localparam [7:0] LINK_ENABLE   = 8'h08;
+    localparam [7:0] LINK_STATUS   = 8'h0C;
+    localparam [7:0] LINK_ERROR    = 8'h10;
+    localparam [7:0] CRC_ERRORS    = 8'h14;
+    localparam [7:0] BOUND01       = 8'h18;
+    localparam [7:0] BOUND23       = 8'h1C;
+    localparam [7:0] BOUND45       = 8'h20;
+    localparam [7:0] BOUND67       = 8'h24;
+    localparam [7:0] DEST0         = 8'h28;
+    localparam [7:0] DEST1         = 8'h2C;
+    localparam [7:0] ROWS_IN       = 8'h30;
+    localparam [7:0] ROWS_DISTINCT = 8'h34;
+    localparam [7:0] ROWS_SPILL    = 8'h38;
+
+    // Nominal lane period is 1 / 830.08 MHz
+    localparam real LANE_PERIOD_FS = 1204703.16;
+
+    // Minimum reset lengths of section 7.1, in ns. The link resets add the
+    // 200 ps edge grid below to 16 cycles of a -100 ppm lane clock.
+    localparam real CORE_RESET_NS = 160.0;
+    localparam real RING_RESET_NS = 160.0;
+    localparam real LINK_RESET_NS = 19.5;
+
+    // ------------------------------------------------------------------------
+    // Run options
+    // ------------------------------------------------------------------------
+    reg [8*32-1:0] test;
+    integer        seed;
+    real           period_ns;
+    reg [63:0]     random_state;
+    integer        errors;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    reg  [63:0] core_period_fs;
+    reg  [63:0] core_phase_fs;
+    reg  [63:0] ring_period_fs;
+    reg  [63:0] ring_phase_fs;
+    reg  [63:0] tx_period_fs [0:7];
+    reg  [63:0] tx_phase_fs [0:7];
+    reg  [63:0] lane_period_fs [0:31];
+    reg  [63:0] lane_phase_fs [0:31];
+    wire        core_clk;
+    wire        ring_clk;
+    wire [7:0]  tx_clk;
+    wire [31:0] lane_clk;
+
+    // One process drives every clock. Lane, transmit and ring edges are
+    // placed on a 200 ps grid, rounded up from their exact times, so each
+    // clock keeps its exact mean frequency (and its ppm offset) with up to
+    // 200 ps of jitter. Each distinct edge time costs a full evaluation of
+    // the model, and the grid keeps them to five per nanosecond besides
+    // core_clk, whose edges stay exact.
+    reg  [63:0] grid_fs;
+    reg  [41:0] clocks;
+    reg  [63:0] ideal_fs [0:41];
+    reg  [63:0] due_fs [0:41];
+    reg  [63:0] half_fs [0:41];
+    reg  [63:0] clock_now_fs;
+    reg  [63:0] clock_next_fs;
+    integer     clock_index;
+
+    assign lane_clk = clocks[31:0];
+    assign tx_clk = clocks[39:32];
+    assign ring_clk = clocks[40];
+    assign core_clk = clocks[41];
+
+    task start_clocks;
+        begin
+            for (clock_index = 0; clock_index < 32; clock_index = clock_index + 1) begin
+                ideal_fs[clock_index] = lane_phase_fs[clock_index];
+                half_fs[clock_index] = lane_period_fs[clock_index];
+            end
+            for (clock_index = 0; clock_index < 8; clock_index = clock_index + 1) begin
+                ideal_fs[32 + clock_index] = tx_phase_fs[clock_index];
+                half_fs[32 + clock_index] = tx_period_fs[clock_index];
+            end
+            ideal_fs[40] = ring_phase_fs;
+            half_fs[40] = ring_period_fs;
+            ideal_fs[41] = core_phase_fs;
+            half_fs[41] = core_period_fs;
+            for (clock_index = 0; clock_index < 42; clock_index = clock_index + 1)
+                due_fs[clock_index] = clock_index == 41 ? ideal_fs[41] : (ideal_fs[clock_index] + grid_fs - 1) / grid_fs * grid_fs;
+            clock_now_fs = 64'd0;
+            fork
+                forever begin
+                    clock_next_fs = due_fs[0];
+                    for (clock_index = 1; clock_index < 42; clock_index = clock_index + 1)
+                        if (due_fs[clock_index] < clock_next_fs)
+                            clock_next_fs = due_fs[clock_index];
+                    #((clock_next_fs - clock_now_fs) / 1.0e6);
+                    clock_now_fs = clock_next_fs;
+                    for (clock_index = 0; clock_index < 42; clock_index = clock_index + 1) begin
+                        if (due_fs[clock_index] == clock_now_fs) begin
+                            clocks[clock_index] = ~clocks[clock_index];
+                            if (clocks[clock_index])
+                                ideal_fs[clock_index] = ideal_fs[clock_index] + half_fs[clock_index] / 2;
+                            else
+                                ideal_fs[clock_index] = ideal_fs[clock_index] + half_fs[clock_index] - half_fs[clock_index] / 2;
+                            due_fs[clock_index] = clock_index == 41 ? ideal_fs[41] : (ideal_fs[clock_index] + grid_fs - 1) / grid_fs * grid_fs;
+                        end
+                    end
+                end
+            join_none
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+    reg          core_rst_n;
+    reg          ring_rst_n;
+    reg  [7:0]   rx_rst_n;
+    reg  [7:0]   tx_rst_n;
+    reg  [127:0] s_row_tdata;
+    reg          s_row_tvalid;
+    wire         s_row_tready;
+    reg          s_row_tlast;
+    wire [127:0] m_distinct_tdata;
+    wire         m_distinct_tvalid;
+    reg          m_distinct_tready;
+    wire         m_distinct_tlast;
+    wire [127:0] m_spill_tdata;
+    wire         m_spill_tvalid;
+    reg          m_spill_tready;
+    wire         m_spill_tlast;
+    wire [7:0]   ring_in;
+    wire [7:0]   ring_out;
+    wire [50:0]  scan_out;
+    wire [127:0] rx_data [0:7];
+    wire [3:0]   rx_valid [0:7];
+    wire [127:0] tx_data [0:7];
+
+    shuf dut (
+        .core_clk          (core_clk),
+        .core_rst_n        (core_rst_n),
+        .s_row_tdata       (s_row_tdata),
+        .s_row_tvalid      (s_row_tvalid),
+        .s_row_tready      (s_row_tready),
+        .s_row_tlast       (s_row_tlast),
+        .m_distinct_tdata  (m_distinct_tdata),
+        .m_distinct_tvalid (m_distinct_tvalid),
+        .m_distinct_tready (m_distinct_tready),
+        .m_distinct_tlast  (m_distinct_tlast),
+        .m_spill_tdata     (m_spill_tdata),
+        .m_spill_tvalid    (m_spill_tvalid),
+        .m_spill_tready    (m_spill_tready),
+        .m_spill_tlast     (m_spill_tlast),
+        .p0_rx_clk0         (lane_clk[0]),
+        .p0_rx_clk1         (lane_clk[1]),
+        .p0_rx_clk2         (lane_clk[2]),
+        .p0_rx_clk3         (lane_clk[3]),
+        .p0_rx_data0        (rx_data[0][31:0]),
+        .p0_rx_data1        (rx_data[0][63:32]),
+        .p0_rx_data2        (rx_data[0][95:64]),
+        .p0_rx_data3        (rx_data[0][127:96]),
+        .p0_rx_valid0       (rx_valid[0][0]),
+        .p0_rx_valid1       (rx_valid[0][1]),
+        .p0_rx_valid2       (rx_valid[0][2]),
+        .p0_rx_valid3       (rx_valid[0][3]),
+        .p0_tx_clk           (tx_clk[0]),
+        .p0_tx_data0        (tx_data[0][31:0]),
+        .p0_tx_data1        (tx_data[0][63:32]),
+        .p0_tx_data2        (tx_data[0][95:64]),
+        .p0_tx_data3        (tx_data[0][127:96]),
+        .p0_rx_rst_n         (rx_rst_n[0]),
+        .p0_tx_rst_n         (tx_rst_n[0]),
+        .p1_rx_clk0         (lane_clk[4]),
+        .p1_rx_clk1         (lane_clk[5]),
+        .p1_rx_clk2         (lane_clk[6]),
+        .p1_rx_clk3         (lane_clk[7]),
+        .p1_rx_data0        (rx_data[1][31:0]),
+        .p1_rx_data1        (rx_data[1][63:32]),
+        .p1_rx_data2        (rx_data[1][95:64]),
+        .p1_rx_data3        (rx_data[1][127:96]),
+        .p1_rx_valid0       (rx_valid[1][0]),
+        .p1_rx_valid1       (rx_valid[1][1]),
+        .p1_rx_valid2       (rx_valid[1][2]),
+        .p1_rx_valid3       (rx_valid[1][3]),
+        .p1_tx_clk           (tx_clk[1]),
+        .p1_tx_data0        (tx_data[1][31:0]),
+        .p1_tx_data1        (tx_data[1][63:32]),
+        .p1_tx_data2        (tx_data[1][95:64]),
+        .p1_tx_data3        (tx_data[1][127:96]),
+        .p1_rx_rst_n         (rx_rst_n[1]),
+        .p1_tx_rst_n         (tx_rst_n[1]),
+        .p2_rx_clk0         (lane_clk[8]),
+        .p2_rx_clk1         (lane_clk[9]),
+        .p2_rx_clk2         (lane_clk[10]),
+        .p2_rx_clk3         (lane_clk[11]),
+        .p2_rx_data0        (rx_data[2][31:0]),
+        .p2_rx_data1        (rx_data[2][63:32]),
+        .p2_rx_data2        (rx_data[2][95:64]),
+        .p2_rx_data3        (rx_data[2][127:96]),
+        .p2_rx_valid0       (rx_valid[2][0]),
+        .p2_rx_valid1       (rx_valid[2][1]),
+        .p2_rx_valid2       (rx_valid[2][2]),
+        .p2_rx_valid3       (rx_valid[2][3]),
+        .p2_tx_clk           (tx_clk[2]),
+        .p2_tx_data0        (tx_data[2][31:0]),
+        .p2_tx_data1        (tx_data[2][63:32]),
+        .p2_tx_data2        (tx_data[2][95:64]),
+        .p2_tx_data3        (tx_data[2][127:96]),
+        .p2_rx_rst_n         (rx_rst_n[2]),
+        .p2_tx_rst_n         (tx_rst_n[2]),
+        .p3_rx_clk0         (lane_clk[12]),
+        .p3_rx_clk1         (lane_clk[13]),
+        .p3_rx_clk2         (lane_clk[14]),
+        .p3_rx_clk3         (lane_clk[15]),
+        .p3_rx_data0        (rx_data[3][31:0]),
+        .p3_rx_data1        (rx_data[3][63:32]),
+        .p3_rx_data2        (rx_data[3][95:64]),
+        .p3_rx_data3        (rx_data[3][127:96]),
+        .p3_rx_valid0       (rx_valid[3][0]),
+        .p3_rx_valid1       (rx_valid[3][1]),
+        .p3_rx_valid2       (rx_valid[3][2]),
+        .p3_rx_valid3       (rx_valid[3][3]),
+        .p3_tx_clk           (tx_clk[3]),
+        .p3_tx_data0        (tx_data[3][31:0]),
+        .p3_tx_data1        (tx_data[3][63:32]),
+        .p3_tx_data2        (tx_data[3][95:64]),
+        .p3_tx_data3        (tx_data[3][127:96]),
+        .p3_rx_rst_n         (rx_rst_n[3]),
+        .p3_tx_rst_n         (tx_rst_n[3]),
+        .p4_rx_clk0         (lane_clk[16]),
+        .p4_rx_clk1         (lane_clk[17]),
+        .p4_rx_clk2         (lane_clk[18]),
+        .p4_rx_clk3         (lane_clk[19]),
+        .p4_rx_data0        (rx_data[4][31:0]),
+        .p4_rx_data1        (rx_data[4][63:32]),
+        .p4_rx_data2        (rx_data[4][95:64]),
+        .p4_rx_data3        (rx_data[4][127:96]),
+        .p4_rx_valid0       (rx_valid[4][0]),
+        .p4_rx_valid1       (rx_valid[4][1]),
+        .p4_rx_valid2       (rx_valid[4][2]),
+        .p4_rx_valid3       (rx_valid[4][3]),
+        .p4_tx_clk           (tx_clk[4]),
+        .p4_tx_data0        (tx_data[4][31:0]),
+        .p4_tx_data1        (tx_data[4][63:32]),
+        .p4_tx_data2        (tx_data[4][95:64]),
+        .p4_tx_data3        (tx_data[4][127:96]),
+        .p4_rx_rst_n         (rx_rst_n[4]),
+        .p4_tx_rst_n         (tx_rst_n[4]),
+        .p5_rx_clk0         (lane_clk[20]),
+        .p5_rx_clk1         (lane_clk[21]),
+        .p5_rx_clk2         (lane_clk[22]),
+        .p5_rx_clk3         (lane_clk[23]),
+        .p5_rx_data0        (rx_data[5][31:0]),
+        .p5_rx_data1        (rx_data[5][63:32]),
+        .p5_rx_data2        (rx_data[5][95:64]),
+        .p5_rx_data3        (rx_data[5][127:96]),
+        .p5_rx_valid0       (rx_valid[5][0]),
+        .p5_rx_valid1       (rx_valid[5][1]),
+        .p5_rx_valid2       (rx_valid[5][2]),
+        .p5_rx_valid3       (rx_valid[5][3]),
+        .p5_tx_clk           (tx_clk[5]),
+        .p5_tx_data0        (tx_data[5][31:0]),
+        .p5_tx_data1        (tx_data[5][63:32]),
+        .p5_tx_data2        (tx_data[5][95:64]),
+        .p5_tx_data3        (tx_data[5][127:96]),
+        .p5_rx_rst_n         (rx_rst_n[5]),
+        .p5_tx_rst_n         (tx_rst_n[5]),
+        .p6_rx_clk0         (lane_clk[24]),
+        .p6_rx_clk1         (lane_clk[25]),
+        .p6_rx_clk2         (lane_clk[26]),
+        .p6_rx_clk3         (lane_clk[27]),
+        .p6_rx_data0        (rx_data[6][31:0]),
+        .p6_rx_data1        (rx_data[6][63:32]),
+        .p6_rx_data2        (rx_data[6][95:64]),
+        .p6_rx_data3        (rx_data[6][127:96]),
+        .p6_rx_valid0       (rx_valid[6][0]),
+        .p6_rx_valid1       (rx_valid[6][1]),
+        .p6_rx_valid2       (rx_valid[6][2]),
+        .p6_rx_valid3       (rx_valid[6][3]),
+        .p6_tx_clk           (tx_clk[6]),
+        .p6_tx_data0        (tx_data[6][31:0]),
+        .p6_tx_data1        (tx_data[6][63:32]),
+        .p6_tx_data2        (tx_data[6][95:64]),
+        .p6_tx_data3        (tx_data[6][127:96]),
+        .p6_rx_rst_n         (rx_rst_n[6]),
+        .p6_tx_rst_n         (tx_rst_n[6]),
+        .p7_rx_clk0         (lane_clk[28]),
+        .p7_rx_clk1         (lane_clk[29]),
+        .p7_rx_clk2         (lane_clk[30]),
+        .p7_rx_clk3         (lane_clk[31]),
+        .p7_rx_data0        (rx_data[7][31:0]),
+        .p7_rx_data1        (rx_data[7][63:32]),
+        .p7_rx_data2        (rx_data[7][95:64]),
+        .p7_rx_data3        (rx_data[7][127:96]),
+        .p7_rx_valid0       (rx_valid[7][0]),
+        .p7_rx_valid1       (rx_valid[7][1]),
+        .p7_rx_valid2       (rx_valid[7][2]),
+        .p7_rx_valid3       (rx_valid[7][3]),
+        .p7_tx_clk           (tx_clk[7]),
+        .p7_tx_data0        (tx_data[7][31:0]),
+        .p7_tx_data1        (tx_data[7][63:32]),
+        .p7_tx_data2        (tx_data[7][95:64]),
+        .p7_tx_data3        (tx_data[7][127:96]),
+        .p7_rx_rst_n         (rx_rst_n[7]),
+        .p7_tx_rst_n         (tx_rst_n[7]),
+        .ring_clk          (ring_clk),
+        .ring_rst_n        (ring_rst_n),
+        .ring_in           (ring_in),
+        .ring_out          (ring_out),
+        .scan_en           (1'b0),
+        .scan_mode         (1'b0),
+        .scan_in           (51'd0),
+        .scan_out          (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Lane loopback of every link
+    // ------------------------------------------------------------------------
+    reg  [31:0]  base_delay;
+    reg          gap_enable;
+    reg  [31:0]  extra_delay [0:7];
+    reg  [31:0]  lane_skew [0:7];
+    reg  [7:0]   flip_data_req [0:7];
+    reg  [7:0]   flip_marker_req [0:7];
+    reg  [7:0]   flip_status_req [0:7];
+    reg  [7:0]   flip_random_req [0:7];
+    wire [7:0]   flip_data_done [0:7];
+    wire [7:0]   flip_marker_done [0:7];
+    wire [7:0]   flip_status_done [0:7];
+    wire [7:0]   flip_random_done [0:7];
+    wire [31:0]  link_key_rows [0:7];
+    wire [31:0]  link_end_markers [0:7];
+    wire [31:0]  link_frames [0:7];
+    wire [7:0]   link_frame_open;
+    wire [7:0]   link_aligned;
+    wire [31:0]  link_errors [0:7];
+
+    // shadow of the routing registers
+    reg  [127:0] bounds;
+    reg  [35:0]  dest;
+
+    genvar port_index;
+    generate
+        for (port_index = 0; port_index < 8; port_index = port_index + 1) begin : g_link
+            shuf_tb_link u_link (
+                .port             (port_index[3:0]),
+                .tx_clk           (tx_clk[port_index]),
+                .tx_rst_n         (tx_rst_n[port_index]),
+                .core_rst_n       (core_rst_n),
+                .tx_data          (tx_data[port_index]),
+                .rx_clk           (lane_clk[4*port_index +: 4]),
+                .rx_data          (rx_data[port_index]),
+                .rx_valid         (rx_valid[port_index]),
+                .base_delay       (base_delay),
+                .extra_delay      (extra_delay[port_index]),
+                .skew             (lane_skew[port_index]),
+                .gap_enable       (gap_enable),
+                .bounds           (bounds),
+                .dest             (dest),
+                .flip_data_req    (flip_data_req[port_index]),
+                .flip_marker_req  (flip_marker_req[port_index]),
+                .flip_status_req  (flip_status_req[port_index]),
+                .flip_random_req  (flip_random_req[port_index]),
+                .flip_data_done   (flip_data_done[port_index]),
+                .flip_marker_done (flip_marker_done[port_index]),
+                .flip_status_done (flip_status_done[port_index]),
+                .flip_random_done (flip_random_done[port_index]),
+                .key_rows         (link_key_rows[port_index]),
+                .end_markers      (link_end_markers[port_index]),
+                .frames           (link_frames[port_index]),
+                .frame_open       (link_frame_open[port_index]),
+                .aligned          (link_aligned[port_index]),
+                .errors           (link_errors[port_index])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Ring master and scoreboard
+    // ------------------------------------------------------------------------
+    shuf_tb_ring u_ring (
+        .ring_clk   (ring_clk),
+        .ring_rst_n (ring_rst_n),
+        .ring_in    (ring_in),
+        .ring_out   (ring_out)
+    );
+
+    shuf_tb_score u_score (
+        .clk               (core_clk),
+        .core_rst_n        (core_rst_n),
+        .s_row_tdata       (s_row_tdata),
+        .s_row_tvalid      (s_row_tvalid),
+        .s_row_tready      (s_row_tready),
+        .s_row_tlast       (s_row_tlast),
+        .m_distinct_tdata  (m_distinct_tdata),
+        .m_distinct_tvalid (m_distinct_tvalid),
+        .m_distinct_tready (m_distinct_tready),
+        .m_distinct_tlast  (m_distinct_tlast),
+        .m_spill_tdata     (m_spill_tdata),
+        .m_spill_tvalid    (m_spill_tvalid),
+        .m_spill_tready    (m_spill_tready),
+        .m_spill_tlast     (m_spill_tlast)
+    );
+
+    // ------------------------------------------------------------------------
+    // Random numbers from +seed (xorshift), so that a run repeats exactly
+    // ------------------------------------------------------------------------
+    function [31:0] next_random(input integer unused);
+        begin
+            random_state = random_state ^ (random_state << 13);
+            random_state = random_state ^ (random_state >> 7);
+            random_state = random_state ^ (random_state << 17);
+            next_random = random_state[31:0];
+        end
+    endfunction
+
+    function [119:0] random_key(input integer unused);
+        begin
+            random_key = {next_random(0), next_random(0), next_random(0), next_random(0)};
+        end
+    endfunction
+
+    // Flags follow from the key, so every output beat can be checked
+    function [6:0] key_flags(input [119:0] key);
+        begin
+            key_flags = key[6:0] ^ key[62:56] ^ key[118:112];
+        end
+    endfunction
+
+    function [15:0] route_of(input [119:0] k);
+        begin
+            route_of = k[15:0] ^ k[55:40] ^ k[95:80];
+        end
+    endfunction
+
+    function [3:0] destination_of(input [119:0] key);
+        reg [15:0] route;
+        integer r;
+        integer range_index;
+        begin
+            route = route_of(key);
+            range_index = 0;
+            for (r = 0; r < 8; r = r + 1)
+                if (bounds[16*r +: 16] <= route)
+                    range_index = range_index + 1;
+            destination_of = dest[4*range_index +: 4];
+            if (destination_of > 4'd8)
+                destination_of = 4'd8;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Row source: a queue of {gap[14:0], tlast, row}, then endless random rows
+    // ------------------------------------------------------------------------
+    reg [143:0] row_queue [$];
+    reg         endless;
+    reg         endless_stop;
+    reg         endless_gaps;
+    integer     repeat_percent;
+    reg [119:0] recent_keys [0:63];
+    reg [143:0] next_entry;
+    reg         have_next;
+    reg         presenting;
+    integer     gap_left;
+    reg [63:0]  rows_presented;
+    integer     dest_count [0:8];
+
+    // Inputs change on the falling edge, half a cycle from the edge that
+    // samples them, so that a netlist's clock buffers cannot race them.
+    reg [127:0] row_data_next;
+    reg         row_last_next;
+    reg         row_valid_next;
+    reg         distinct_ready_next;
+    reg         spill_ready_next;
+
+    function [143:0] random_row(input last, input nokey_last);
+        reg [119:0] key;
+        reg [14:0]  gap;
+        begin
+            if (repeat_percent != 0 && next_random(0) % 100 < repeat_percent)
+                key = recent_keys[next_random(0) % 64];
+            else
+                key = random_key(0);
+            recent_keys[next_random(0) % 64] = key;
+            gap = endless_gaps && next_random(0) % 4 == 0 ? next_random(0) % 5 : 0;
+            if (last && nokey_last)
+                random_row = {gap, 1'b1, 1'b1, 127'd0};
+            else
+                random_row = {gap, last, 1'b0, key_flags(key), key};
+        end
+    endfunction
+
+    task queue_random_stream(input integer rows, input nokey_last);
+        integer n;
+        begin
+            for (n = 0; n < rows; n = n + 1)
+                row_queue.push_back(random_row(n == rows - 1, nokey_last));
+        end
+    endtask
+
+    always @(posedge core_clk) begin
+        if (presenting && s_row_tvalid && s_row_tready) begin
+            presenting = 1'b0;
+            if (!s_row_tdata[127])
+                dest_count[destination_of(s_row_tdata[119:0])] = dest_count[destination_of(s_row_tdata[119:0])] + 1;
+        end
+        if (!presenting && !have_next) begin
+            if (row_queue.size() != 0) begin
+                next_entry = row_queue.pop_front();
+                have_next = 1'b1;
+            end else if (endless) begin
+                next_entry = random_row(endless_stop, 1'b0);
+                if (endless_stop) begin
+                    endless = 1'b0;
+                    endless_stop = 1'b0;
+                end
+                have_next = 1'b1;
+            end
+            gap_left = next_entry[143:129];
+        end
+        if (!presenting && have_next) begin
+            if (gap_left > 0) begin
+                gap_left = gap_left - 1;
+            end else begin
+                row_data_next <= next_entry[127:0];
+                row_last_next <= next_entry[128];
+                row_valid_next <= 1'b1;
+                presenting = 1'b1;
+                have_next = 1'b0;
+                rows_presented = rows_presented + 1;
+            end
+        end
+        if (!presenting) begin
+            row_valid_next <= 1'b0;
+            row_last_next <= 1'b0;
+            row_data_next <= {next_random(0), next_random(0), next_random(0), next_random(0)};
+        end
+    end
+
+    always @(negedge core_clk) begin
+        s_row_tdata <= row_data_next;
+        s_row_tlast <= row_last_next;
+        s_row_tvalid <= row_valid_next;
+        m_distinct_tready <= distinct_ready_next;
+        m_spill_tready <= spill_ready_next;
+    end
+
+    task flush_rows;
+        begin
+            row_queue.delete();
+            endless = 1'b0;
+            endless_stop = 1'b0;
+            have_next = 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Output back-pressure
+    // ------------------------------------------------------------------------
+    // 0 always ready, 1 random with stall bursts, 2 never ready
+    reg [1:0] ready_mode;
+    reg       stall_burst;
+
+    always @(posedge core_clk) begin
+        if (next_random(0) % 64 == 0)
+            stall_burst = ~stall_burst;
+        case (ready_mode)
+            2'd0: begin
+                distinct_ready_next <= 1'b1;
+                spill_ready_next <= 1'b1;
+            end
+            2'd1: begin
+                distinct_ready_next <= !stall_burst && next_random(0) % 4 != 0;
+                spill_ready_next <= next_random(0) % 3 != 0 && !(stall_burst && next_random(0) % 2 == 0);
+            end
+            default: begin
+                distinct_ready_next <= 1'b0;
+                spill_ready_next <= 1'b0;
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Reporting
+    // ------------------------------------------------------------------------
+    task fail(input string text);
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("ERROR %0t test %0s: %0s", $time, test, text);
+        end
+    endtask
+
+    task core_cycles(input integer n);
+        begin
+            repeat (n) @(posedge core_clk);
+        end
+    endtask
+
+    // Waits on the ring master's own copy of ring_clk. A clock that reaches
+    // a module through a port changes a delta later, and waiting on the two
+    // copies in turn would return twice at one edge.
+    task ring_cycles(input integer n);
+        begin
+            repeat (n) @(posedge u_ring.ring_clk);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register accesses
+    // ------------------------------------------------------------------------
+    task reg_read(input [7:0] address, output [31:0] value);
+        reg [7:0] status;
+        begin
+            u_ring.access(1'b0, address, 32'd0, status, value);
+            if (status != 8'h01) begin
+                $display("ERROR %0t read of 0x%h gave status 0x%h", $time, address, status);
+                fail("register read not done");
+            end
+        end
+    endtask
+
+    task reg_write(input [7:0] address, input [31:0] value);
+        reg [7:0]  status;
+        reg [31:0] echo;
+        begin
+            u_ring.access(1'b1, address, value, status, echo);
+            if (status != 8'h01) begin
+                $display("ERROR %0t write of 0x%h gave status 0x%h", $time, address, status);
+                fail("register write not done");
+            end
+            if (address == BOUND01) bounds[31:0] = value;
+            if (address == BOUND23) bounds[63:32] = value;
+            if (address == BOUND45) bounds[95:64] = value;
+            if (address == BOUND67) bounds[127:96] = value;
+            if (address == DEST0) dest[31:0] = value;
+            if (address == DEST1) dest[35:32] = value[3:0];
+        end
+    endtask
+
+    task reg_expect(input [7:0] address, input [31:0] mask, input [31:0] expected);
+        reg [31:0] value;
+        begin
+            reg_read(address, value);
+            if ((value & mask) != (expected & mask)) begin
+                $display("ERROR %0t register 0x%h reads 0x%h, expected 0x%h (mask 0x%h)", $time, address, value, expected, mask);
+                fail("register value");
+            end
+        end
+    endtask
+
+    task set_default_routing;
+        begin
+            bounds = {16'hE38F, 16'hC71D, 16'hAAAB, 16'h8E39, 16'h71C8, 16'h5556, 16'h38E4, 16'h1C72};
+            dest = 36'h8_7654_3210;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Link and stream waits
+    // ------------------------------------------------------------------------
+    task wait_links_up(input [7:0] links, input integer timeout_ns);
+        reg [31:0] value;
+        real       start;
+        begin
+            start = $realtime;
+            value = 32'd0;
+            while ((value[7:0] & links) != links && $realtime - start < timeout_ns) begin
+                reg_read(LINK_STATUS, value);
+                if ((value[7:0] & ~value[15:8]) != 8'd0)
+                    fail("LINK_STATUS shows a link up that is not aligned");
+            end
+            if ((value[7:0] & links) != links) begin
+                $display("ERROR %0t links 0x%h not up, LINK_STATUS 0x%h", $time, links, value);
+                fail("links did not come up");
+            end else begin
+                $display("INFO %0t links 0x%h up", $time, links);
+            end
+        end
+    endtask
+
+    task wait_streams(input integer count, input integer timeout_ns);
+        real start;
+        begin
+            start = $realtime;
+            while (u_score.streams_checked < count && $realtime - start < timeout_ns)
+                core_cycles(64);
+            if (u_score.streams_checked < count) begin
+                $display("ERROR %0t %0d of %0d streams ended (rows in %0d, distinct %0d, spill %0d)",
+                         $time, u_score.streams_checked, count, u_score.rows_in, u_score.distinct_beats, u_score.spill_beats);
+                fail("stream did not end in time");
+            end
+        end
+    endtask
+
+    // After a stream ends. Mode 0: missing keys need a link error. Mode 1:
+    // no key may be missing. Mode 2: no key missing and LINK_ERROR clear.
+    // Errors are cleared afterwards.
+    task settle_stream(input integer mode, input [7:0] must_error);
+        reg [31:0] value;
+        reg [7:0]  s;
+        begin
+            s = u_score.distinct_stream - 8'd1;
+            reg_read(LINK_ERROR, value);
+            if (u_score.unsettled_missing != 0 && value[7:0] == 8'd0)
+                fail("rule 1: keys missing on m_distinct and LINK_ERROR is clear");
+            if (u_score.unsettled_missing != 0 && mode != 0)
+                fail("rule 1: keys missing on m_distinct in a stream that must be complete");
+            u_score.unsettled_missing = 32'd0;
+            if (mode == 2 && value[7:0] != 8'd0) begin
+                $display("ERROR %0t LINK_ERROR 0x%h after a stream without faults", $time, value);
+                fail("LINK_ERROR set in a stream without faults");
+            end
+            if ((value[7:0] & must_error) != must_error) begin
+                $display("ERROR %0t LINK_ERROR 0x%h, expected bits 0x%h", $time, value, must_error);
+                fail("LINK_ERROR bit not set after a fault");
+            end
+            if (value[7:0] != 8'd0) begin
+                $display("INFO %0t stream %0d LINK_ERROR 0x%h", $time, s, value[7:0]);
+                reg_write(LINK_ERROR, {24'd0, value[7:0]});
+            end
+        end
+    endtask
+
+    task wait_input_idle(input integer cycles, input integer timeout_ns);
+        reg [63:0] last;
+        real       start;
+        begin
+            start = $realtime;
+            last = u_score.handshakes;
+            while ($realtime - start < timeout_ns) begin
+                core_cycles(cycles);
+                if (u_score.handshakes == last)
+                    break;
+                last = u_score.handshakes;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    task pulse_core_reset(input real length_ns);
+        begin
+            core_rst_n = 1'b0;
+            #(length_ns);
+            core_rst_n = 1'b1;
+        end
+    endtask
+
+    task pulse_ring_reset(input real length_ns);
+        begin
+            ring_rst_n = 1'b0;
+            #(length_ns);
+            ring_rst_n = 1'b1;
+        end
+    endtask
+
+    task automatic pulse_rx_reset(input integer port, input real length_ns);
+        begin
+            rx_rst_n[port] = 1'b0;
+            #(length_ns);
+            rx_rst_n[port] = 1'b1;
+        end
+    endtask
+
+    task automatic pulse_tx_reset(input integer port, input real length_ns);
+        begin
+            tx_rst_n[port] = 1'b0;
+            #(length_ns);
+            tx_rst_n[port] = 1'b1;
+        end
+    endtask
+
+    task automatic delayed_rx_reset(input integer port, input real delay_ns);
+        begin
+            #(delay_ns);
+            pulse_rx_reset(port, LINK_RESET_NS);
+        end
+    endtask
+
+    task automatic delayed_tx_reset(input integer port, input real delay_ns);
+        begin
+            #(delay_ns);
+            pulse_tx_reset(port, LINK_RESET_NS);
+        end
+    endtask
+
+    // The transmit lanes carry zeros during a transmit reset (section 7.2).
+    // The check starts 5 tx_clk cycles after the pin falls, once the
+    // synchroniser and the output register have taken the reset.
+    genvar zero_port;
+    generate
+        for (zero_port = 0; zero_port < 8; zero_port = zero_port + 1) begin : g_tx_zero
+            integer low_cycles = 0;
+            always @(posedge tx_clk[zero_port]) begin
+                if (!tx_rst_n[zero_port]) begin
+                    low_cycles = low_cycles + 1;
+                    if (low_cycles > 5 && tx_data[zero_port] != 128'd0)
+                        fail("transmit lanes not zero during a transmit reset");
+                end else begin
+                    low_cycles = 0;
+                end
+            end
+        end
+    endgenerate
+
+    // A ring access that meets a core reset: done and applied, or error and
+    // not applied. The register is checked afterwards by the caller.
+    reg [7:0]  meet_status;
+    reg [31:0] meet_data;
+
+    task ring_access_meeting_reset(input [31:0] value);
+        begin
+            u_ring.access(1'b1, SCRATCH, value, meet_status, meet_data);
+            if (meet_status != 8'h01 && meet_status != 8'h02) begin
+                $display("ERROR %0t write meeting a core reset gave status 0x%h", $time, meet_status);
+                fail("ring access during a core reset");
+            end
+        end
+    endtask
+
+    task check_scratch_after_meeting(input [31:0] value);
+        begin
+            if (meet_status == 8'h01)
+                reg_expect(SCRATCH, 32'hFFFFFFFF, value);
+            else
+                reg_expect(SCRATCH, 32'hFFFFFFFF, 32'd0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Power-on: clocks from the seed, resets from time zero
+    // ------------------------------------------------------------------------
+    task configure_clocks;
+        integer max_skew;
+        integer p;
+        integer l;
+        integer ppm;
+        begin
+            if (!$value$plusargs("max_skew=%d", max_skew))
+                max_skew = 8;
+            core_period_fs = $rtoi(period_ns * 1.0e6 + 0.5);
+            core_phase_fs = next_random(0) % core_period_fs;
+            ring_period_fs = 64'd10000000;
+            ring_phase_fs = next_random(0) % ring_period_fs;
+            for (p = 0; p < 8; p = p + 1) begin
+                // transmit clocks at the slowest point, -100 ppm
+                tx_period_fs[p] = $rtoi(LANE_PERIOD_FS / (1.0 - 100.0e-6) + 0.5);
+                tx_phase_fs[p] = next_random(0) % tx_period_fs[p];
+                for (l = 0; l < 4; l = l + 1) begin
+                    ppm = -100 + next_random(0) % 201;
+                    lane_period_fs[4*p+l] = $rtoi(LANE_PERIOD_FS / (1.0 + ppm * 1.0e-6) + 0.5);
+                    lane_phase_fs[4*p+l] = next_random(0) % lane_period_fs[4*p+l];
+                end
+
+                // one lane of each link at 0 and one at the largest skew
+                lane_skew[p] = 32'd0;
+                for (l = 0; l < 4; l = l + 1)
+                    lane_skew[p][8*l +: 8] = next_random(0) % (max_skew + 1);
+                l = next_random(0) % 4;
+                lane_skew[p][8*l +: 8] = 8'd0;
+                lane_skew[p][8*((l + 1 + next_random(0) % 3) % 4) +: 8] = max_skew;
+                extra_delay[p] = 32'd0;
+            end
+            base_delay = 32'd6;
+            gap_enable = $test$plusargs("extra_gaps");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // End of run
+    // ------------------------------------------------------------------------
+    task check_counters;
+        begin
+            reg_expect(ROWS_IN, 32'hFFFFFFFF, u_score.rows_in);
+            reg_expect(ROWS_DISTINCT, 32'hFFFFFFFF, u_score.distinct_beats);
+            reg_expect(ROWS_SPILL, 32'hFFFFFFFF, u_score.spill_beats);
+        end
+    endtask
+
+    task finish_run;
+        integer p;
+        integer total;
+        begin
+            total = errors + u_score.errors + u_ring.errors;
+            for (p = 0; p < 8; p = p + 1)
+                total = total + link_errors[p];
+            if (u_score.unsettled_missing != 0) begin
+                $display("ERROR %0t %0d keys missing on m_distinct", $time, u_score.unsettled_missing);
+                total = total + 1;
+            end
+            if (u_score.in_stream != u_score.distinct_stream || u_score.in_stream != u_score.spill_stream) begin
+                $display("ERROR %0t streams open at the end: input %0d, distinct %0d, spill %0d",
+                         $time, u_score.in_stream, u_score.distinct_stream, u_score.spill_stream);
+                total = total + 1;
+            end
+            for (p = 0; p < 8; p = p + 1)
+                $display("INFO link %0d: monitor aligned %0d, %0d frames, %0d key rows, %0d end markers",
+                         p, link_aligned[p], link_frames[p], link_key_rows[p], link_end_markers[p]);
+            $display("INFO %0t %0d rows in, %0d distinct, %0d spill, %0d streams checked",
+                     $time, u_score.rows_in, u_score.distinct_beats, u_score.spill_beats, u_score.streams_checked);
+            $display("INFO spills by the order of their decision's beats: %0d together, %0d spill first, %0d distinct first, %0d queue-full after",
+                     u_score.order_together, u_score.order_spill_first, u_score.order_distinct_first, u_score.order_queue_full);
+            $display("FIGURE cycles %0d", u_score.cycle);
+            if (total == 0)
+                $display("BENCH PASS");
+            else
+                $display("BENCH FAIL");
+            $finish;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case files written by the reference model
+    // ------------------------------------------------------------------------
+    reg [143:0] case_rows [0:16383];
+    reg [159:0] case_expect [0:63];
+    integer     case_row_count;
+    integer     case_stream_count;
+
+    task load_case(input [8*64-1:0] rows_file, input [8*64-1:0] expect_file);
+        integer n;
+        begin
+            for (n = 0; n < 16384; n = n + 1)
+                case_rows[n] = 144'd0;
+            for (n = 0; n < 64; n = n + 1)
+                case_expect[n] = 160'd0;
+            $readmemh(rows_file, case_rows);
+            $readmemh(expect_file, case_expect);
+            case_row_count = 0;
+            while (case_row_count < 16384 && case_rows[case_row_count] != 144'd0)
+                case_row_count = case_row_count + 1;
+            case_stream_count = 0;
+            while (case_stream_count < 32 && case_expect[2*case_stream_count][159:128] != 32'd0)
+                case_stream_count = case_stream_count + 1;
+            if (case_row_count == 0 || case_stream_count == 0)
+                fail("case file missing or empty");
+            for (n = 0; n < case_row_count; n = n + 1)
+                row_queue.push_back(case_rows[n]);
+            $display("INFO case %0s: %0d rows, %0d streams", rows_file, case_row_count, case_stream_count);
+        end
+    endtask
+
+    // Two words for each stream: {stream + 1, keys, exact, 0} and the XOR
+    // of its keys
+    task check_case_stream(input integer index, input [7:0] s);
+        reg [31:0]  keys;
+        reg         exact;
+        reg [119:0] key_xor;
+        begin
+            keys = case_expect[2*index][127:96];
+            exact = case_expect[2*index][88];
+            key_xor = case_expect[2*index+1][119:0];
+            if (u_score.stream_keys[s] != keys || u_score.stream_xor[s] != key_xor || u_score.stream_exact[s] != exact) begin
+                $display("ERROR %0t stream %0d: bench saw %0d keys exact %0d, model %0d keys exact %0d",
+                         $time, s, u_score.stream_keys[s], u_score.stream_exact[s], keys, exact);
+                fail("input stream differs from the reference model");
+            end
+            if (exact && (u_score.stream_distinct[s] != keys || u_score.stream_out_xor[s] != key_xor))
+                fail("stream within capacity did not emit exactly its keys once");
+            if (!exact && u_score.stream_out_xor[s] != key_xor && u_score.stream_missing[s] == 0)
+                fail("emitted keys differ from the reference model");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+    reg [31:0] value;
+    reg [63:0] window_in;
+    reg [63:0] window_final;
+    reg [63:0] window_cycles;
+    real       window_start;
+    integer    streams;
+    integer    p;
+    integer    k;
+
+    task run_workload;
+        begin
+            endless = 1'b1;
+            wait_links_up(8'hFF, 20000);
+            core_cycles(2000);
+
+            // Every key is unique, so every key that the final set decides
+            // misses exactly once and leaves exactly one beat with a key on
+            // m_distinct (a key spilled because its write queue was full
+            // leaves one there too). Distinct key beats therefore count the
+            // final set's decisions; spill beats are evictions of older keys.
+            window_start = $realtime;
+            window_in = u_score.handshakes;
+            window_final = u_score.distinct_beats;
+            window_cycles = u_score.cycle;
+            core_cycles(20000);
+            window_in = u_score.handshakes - window_in;
+            window_final = u_score.distinct_beats - window_final;
+            window_cycles = u_score.cycle - window_cycles;
+            $display("FIGURE rows_in_per_kcycle %0d", (window_in * 1000 + window_cycles / 2) / window_cycles);
+            $display("FIGURE rows_final_per_kcycle %0d", (window_final * 1000 + window_cycles / 2) / window_cycles);
+            $display("FIGURE window_start_ns %0d", $rtoi(window_start));
+            $display("FIGURE window_end_ns %0d", $rtoi($realtime));
+            if (window_in * 1000 < window_cycles * 999 || window_final * 1000 < window_cycles * 999)
+                fail("sustained rate below one row per core cycle");
+
+            endless_stop = 1'b1;
+            wait_streams(1, 20000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    task run_repeats;
+        begin
+            load_case("tests/cases/repeats_rows.hex", "tests/cases/repeats_expect.hex");
+            wait_streams(case_stream_count, 60000);
+            for (k = 0; k < case_stream_count; k = k + 1)
+                check_case_stream(k, k);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    task run_backpressure;
+        begin
+            ready_mode = 2'd1;
+            endless_gaps = 1'b1;
+            repeat_percent = 10;
+            queue_random_stream(3000, 1'b0);
+            queue_random_stream(1200, 1'b1);
+            queue_random_stream(600, 1'b0);
+            wait_streams(3, 60000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    task check_routes(input integer unused);
+        begin
+            for (p = 0; p < 8; p = p + 1) begin
+                if (link_key_rows[p] != dest_count[p]) begin
+                    $display("ERROR %0t link %0d carried %0d key rows, %0d routed to it", $time, p, link_key_rows[p], dest_count[p]);
+                    fail("rows on a link differ from the routing tables");
+                end
+            end
+        end
+    endtask
+
+    task run_local;
+        begin
+            // every range to the local merge input
+            reg_write(DEST0, 32'h88888888);
+            reg_write(DEST1, 32'h00000008);
+            reg_expect(DEST0, 32'hFFFFFFFF, 32'h88888888);
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(2500, 1'b0);
+            wait_streams(1, 30000);
+            settle_stream(2, 8'd0);
+            check_routes(0);
+
+            // destinations 9 to 15 act as 8
+            reg_write(DEST0, 32'hFEDCBA98);
+            reg_write(DEST1, 32'h0000000F);
+            queue_random_stream(1500, 1'b1);
+            wait_streams(2, 30000);
+            settle_stream(2, 8'd0);
+            check_routes(0);
+
+            // uneven bounds and a permuted table
+            reg_write(BOUND01, 32'h30000800);
+            reg_write(BOUND23, 32'h60005000);
+            reg_write(BOUND45, 32'h90007000);
+            reg_write(BOUND67, 32'hF000C000);
+            reg_write(DEST0, 32'h80123456);
+            reg_write(DEST1, 32'h00000007);
+            queue_random_stream(2500, 1'b0);
+            wait_streams(3, 30000);
+            settle_stream(2, 8'd0);
+            check_routes(0);
+            for (p = 0; p < 8; p = p + 1)
+                if (dest_count[p] == 0)
+                    fail("a link carried no rows with the permuted table");
+        end
+    endtask
+
+    task run_streams;
+        real marker_time;
+        begin
+            // link 7 runs 800 words late, so the next stream reaches the
+            // other buffers before link 7 delivers its end marker
+            extra_delay[7] = 32'd800;
+            load_case("tests/cases/streams_rows.hex", "tests/cases/streams_expect.hex");
+            while (link_end_markers[7] == 0)
+                core_cycles(1);
+            marker_time = $realtime + 800 * 1.2047;
+            while (u_score.stream_keys[1] == 0)
+                core_cycles(1);
+            $display("INFO %0t first row of stream 1 accepted, %0.1f ns before link 7 delivers its end marker",
+                     $time, marker_time - $realtime);
+            if (marker_time - $realtime < 400.0)
+                fail("the next stream did not start well before the late link's end marker");
+            wait_streams(case_stream_count, 80000);
+            for (k = 0; k < case_stream_count; k = k + 1)
+                check_case_stream(k, k);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    task run_reset_each;
+        begin
+            wait_links_up(8'hFF, 20000);
+
+            // ring reset in mid-traffic, access at the first edge it is out
+            queue_random_stream(3000, 1'b0);
+            while (!(u_score.rows_in > 800))
+                core_cycles(1);
+            @(posedge ring_clk);
+            #1;
+            pulse_ring_reset(RING_RESET_NS);
+            ring_cycles(ring_release_wait);
+            reg_expect(ID, 32'hFFFFFFFF, 32'h53485546);
+            wait_streams(1, 30000);
+            settle_stream(2, 8'd0);
+
+            // receive reset of link 3
+            queue_random_stream(3000, 1'b0);
+            while (!(u_score.rows_in > 4000))
+                core_cycles(1);
+            pulse_rx_reset(3, LINK_RESET_NS);
+            wait_streams(2, 40000);
+            settle_stream(0, 8'h08);
+            wait_links_up(8'hFF, 20000);
+
+            // transmit reset of link 6
+            queue_random_stream(3000, 1'b0);
+            while (!(u_score.rows_in > 7000))
+                core_cycles(1);
+            pulse_tx_reset(6, LINK_RESET_NS);
+            wait_streams(3, 40000);
+            settle_stream(0, 8'h40);
+            wait_links_up(8'hFF, 20000);
+
+            // core reset, with a register write that meets its release and
+            // rows waiting at the input for the first ready cycle
+            queue_random_stream(3000, 1'b0);
+            while (!(u_score.rows_in > 10000))
+                core_cycles(1);
+            fork
+                pulse_core_reset(CORE_RESET_NS);
+                begin
+                    #(CORE_RESET_NS - 60.0);
+                    ring_access_meeting_reset(32'h0BADF00D);
+                end
+            join
+            flush_rows();
+            queue_random_stream(2000, 1'b1);
+            check_scratch_after_meeting(32'h0BADF00D);
+            wait_streams(4, 40000);
+            settle_stream(1, 8'd0);
+        end
+    endtask
+
+    task run_reset_all;
+        begin
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(1000, 1'b0);
+            wait_streams(1, 30000);
+            settle_stream(2, 8'd0);
+
+            // all resets together at their minimum lengths, 0.13 ns after a
+            // core_clk edge
+            queue_random_stream(3000, 1'b0);
+            while (u_score.rows_in < 1000 + 1500)
+                core_cycles(1);
+            #0.13;
+            fork
+                pulse_core_reset(CORE_RESET_NS);
+                pulse_ring_reset(RING_RESET_NS);
+                begin
+                    rx_rst_n = 8'h00;
+                    tx_rst_n = 8'h00;
+                    #(LINK_RESET_NS);
+                    rx_rst_n = 8'hFF;
+                    tx_rst_n = 8'hFF;
+                end
+            join
+            flush_rows();
+            queue_random_stream(800, 1'b0);
+            wait_streams(2, 30000);
+            settle_stream(1, 8'd0);
+
+            // link resets swept over the phases of the crossings: each link
+            // starts its reset 0.61 ns later than the one before, against
+            // clocks that all keep running
+            queue_random_stream(3000, 1'b0);
+            while (u_score.rows_in < 800 + 600)
+                core_cycles(1);
+            fork
+                delayed_rx_reset(0, 0.00);
+                delayed_rx_reset(1, 0.61);
+                delayed_rx_reset(2, 1.22);
+                delayed_rx_reset(3, 1.83);
+                delayed_rx_reset(4, 2.44);
+                delayed_rx_reset(5, 3.05);
+                delayed_rx_reset(6, 3.66);
+                delayed_rx_reset(7, 4.27);
+            join
+            #(20.0);
+            @(posedge core_clk);
+            fork
+                delayed_tx_reset(0, 0.30);
+                delayed_tx_reset(1, 0.87);
+                delayed_tx_reset(2, 1.44);
+                delayed_tx_reset(3, 2.01);
+                delayed_tx_reset(4, 2.58);
+                delayed_tx_reset(5, 3.15);
+                delayed_tx_reset(6, 3.72);
+                delayed_tx_reset(7, 4.29);
+            join
+            wait_streams(3, 40000);
+            settle_stream(0, 8'hFF);
+
+            // core reset alone, 0.62 ns after a core_clk edge, then ring
+            // resets at four phases of ring_clk
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(2000, 1'b0);
+            core_cycles(700);
+            @(posedge core_clk);
+            #0.62;
+            pulse_core_reset(CORE_RESET_NS);
+            flush_rows();
+            queue_random_stream(400, 1'b1);
+            for (k = 0; k < 4; k = k + 1) begin
+                @(posedge ring_clk);
+                #(0.5 + 2.4 * k);
+                pulse_ring_reset(RING_RESET_NS);
+                ring_cycles(ring_release_wait);
+                reg_expect(ID, 32'hFFFFFFFF, 32'h53485546);
+            end
+            wait_streams(4, 30000);
+            settle_stream(1, 8'd0);
+        end
+    endtask
+
+    task run_reset_full;
+        begin
+            // receive reset with every buffer full: nothing may be lost. No
+            // key goes to the local queue, which would stop the input after
+            // a few rows, and link 1 takes range 8 as well.
+            reg_write(DEST1, 32'h00000001);
+            ready_mode = 2'd2;
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(4000, 1'b0);
+            wait_input_idle(2000, 40000);
+            $display("INFO %0t input stalled at %0d rows with both outputs held", $time, u_score.rows_in);
+            pulse_rx_reset(1, LINK_RESET_NS);
+            wait_links_up(8'h02, 20000);
+            core_cycles(1000);
+            ready_mode = 2'd0;
+            wait_streams(1, 30000);
+            settle_stream(1, 8'h02);
+            reg_write(DEST1, 32'h00000008);
+
+            // transmit reset of link 4 inside a frame
+            queue_random_stream(3000, 1'b0);
+            while (u_score.rows_in < 4000 + 1000)
+                core_cycles(1);
+            while (!link_frame_open[4])
+                @(posedge tx_clk[4]);
+            pulse_tx_reset(4, LINK_RESET_NS);
+            wait_streams(2, 40000);
+            settle_stream(0, 8'h10);
+
+            // and a clean stream afterwards
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(1500, 1'b1);
+            wait_streams(3, 30000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    task run_crc;
+        begin
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(3000, 1'b0);
+
+            // a broken frame on link 2, a lost end marker on link 5, status
+            // blocks on link 6 and random bits on link 1
+            while (!(u_score.rows_in > 800))
+                core_cycles(1);
+            flip_data_req[2] = 8'd2;
+            flip_status_req[6] = 8'd8;
+            flip_random_req[1] = 8'd4;
+            flip_marker_req[5] = 8'd1;
+            wait_streams(1, 40000);
+            if (flip_data_done[2] != 8'd2 || flip_marker_done[5] != 8'd1 || flip_status_done[6] != 8'd8)
+                fail("bit errors were not all injected");
+            settle_stream(0, 8'h24);
+            reg_read(CRC_ERRORS, value);
+            if (value[11:8] < 4'd2 || value[23:20] < 4'd1)
+                fail("CRC_ERRORS did not count the aborted frames");
+            reg_write(CRC_ERRORS, 32'd0);
+            reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'd0);
+
+            // corrupted status blocks on an idle link, then a clean stream
+            flip_status_req[3] = 8'd6;
+            while (!(flip_status_done[3] == 8'd6))
+                core_cycles(1);
+            core_cycles(500);
+            reg_read(LINK_ERROR, value);
+            if (value != 32'd0)
+                reg_write(LINK_ERROR, value);
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(2000, 1'b1);
+            wait_streams(2, 40000);
+            settle_stream(2, 8'd0);
+            reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'd0);
+        end
+    endtask
+
+    task run_ring;
+        reg [7:0]  status;
+        reg [31:0] data;
+        begin
+            // reset values, before any link is up
+            reg_expect(ID, 32'hFFFFFFFF, 32'h53485546);
+            reg_expect(LINK_STATUS, 32'hFFFFFFFF, 32'h00000000);
+            reg_expect(SCRATCH, 32'hFFFFFFFF, 32'h00000000);
+            reg_expect(LINK_ENABLE, 32'hFFFFFFFF, 32'h000000FF);
+            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'h00000000);
+            reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'h00000000);
+            reg_expect(BOUND01, 32'hFFFFFFFF, 32'h38E41C72);
+            reg_expect(BOUND23, 32'hFFFFFFFF, 32'h71C85556);
+            reg_expect(BOUND45, 32'hFFFFFFFF, 32'hAAAB8E39);
+            reg_expect(BOUND67, 32'hFFFFFFFF, 32'hE38FC71D);
+            reg_expect(DEST0, 32'hFFFFFFFF, 32'h76543210);
+            reg_expect(DEST1, 32'hFFFFFFFF, 32'h00000008);
+            reg_expect(ROWS_IN, 32'hFFFFFFFF, 32'h00000000);
+            reg_expect(ROWS_DISTINCT, 32'hFFFFFFFF, 32'h00000000);
+            reg_expect(ROWS_SPILL, 32'hFFFFFFFF, 32'h00000000);
+
+            // read and write
+            reg_write(SCRATCH, 32'hA5C3_0F96);
+            reg_expect(SCRATCH, 32'hFFFFFFFF, 32'hA5C30F96);
+            reg_write(SCRATCH, 32'h5A3C_F069);
+            reg_expect(SCRATCH, 32'hFFFFFFFF, 32'h5A3CF069);
+            reg_write(BOUND01, 32'h38E41C72);
+            reg_expect(ID, 32'hFFFFFFFF, 32'h53485546);
+
+            // no such register
+            u_ring.access(1'b0, 8'h3C, 32'd0, status, data);
+            if (status != 8'h03) fail("read of 0x3C is not answered with no such register");
+            u_ring.access(1'b1, 8'hFC, 32'h12345678, status, data);
+            if (status != 8'h03) fail("write of 0xFC is not answered with no such register");
+            u_ring.access(1'b0, 8'h05, 32'd0, status, data);
+            if (status != 8'h03) fail("read of 0x05 is not answered with no such register");
+
+            // requests for a later node and responses pass with hop count less one
+            ring_pass_check({8'h83, 8'h04, 32'hDEADBEEF, 8'h00}, {8'h82, 8'h04, 32'hDEADBEEF, 8'h00});
+            ring_pass_check({8'hC1, 8'h04, 32'h01020304, 8'h00}, {8'hC0, 8'h04, 32'h01020304, 8'h00});
+            ring_pass_check({8'hA5, 8'h08, 32'h00000011, 8'h01}, {8'hA5, 8'h08, 32'h00000011, 8'h01});
+            ring_pass_check({8'hE0, 8'h04, 32'h00000022, 8'h02}, {8'hE0, 8'h04, 32'h00000022, 8'h02});
+            reg_expect(SCRATCH, 32'hFFFFFFFF, 32'h5A3CF069);
+
+            // traffic, then LINK_ERROR by switching link 5 off under load
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(3000, 1'b0);
+            while (!(u_score.rows_in > 1000))
+                core_cycles(1);
+            reg_write(LINK_ENABLE, 32'h000000DF);
+            core_cycles(300);
+            reg_expect(LINK_STATUS, 32'h00000020, 32'h00000000);
+            reg_write(LINK_ENABLE, 32'h000000FF);
+            wait_streams(1, 40000);
+            reg_read(LINK_ERROR, value);
+            if (value[5] == 1'b0)
+                fail("link 5 went down from up without LINK_ERROR");
+            u_score.unsettled_missing = 32'd0;
+            // W1C: writing zeros clears nothing, writing ones clears
+            if (value != 32'd0) begin
+                reg_write(LINK_ERROR, 32'd0);
+                reg_expect(LINK_ERROR, 32'hFFFFFFFF, value);
+                reg_write(LINK_ERROR, value);
+            end
+            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+
+            // ring reset in the middle of a write, with traffic running
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(3000, 1'b0);
+            while (!(u_score.rows_in > 3000 + 800))
+                core_cycles(1);
+            fork
+                u_ring.send_packet({8'hC0, SCRATCH, 32'h11112222, 8'h00});
+                begin
+                    ring_cycles(4);
+                    #1;
+                    pulse_ring_reset(RING_RESET_NS);
+                end
+            join
+            ring_cycles(ring_release_wait);
+            reg_expect(SCRATCH, 32'hFFFFFFFF, 32'h5A3CF069);
+            reg_expect(LINK_ENABLE, 32'hFFFFFFFF, 32'h000000FF);
+            reg_expect(DEST0, 32'hFFFFFFFF, 32'h76543210);
+            wait_streams(2, 40000);
+            settle_stream(2, 8'd0);
+            check_counters();
+
+            // core reset during a write: error status and nothing written
+            fork
+                u_ring.access(1'b1, SCRATCH, 32'h33334444, status, data);
+                begin
+                    ring_cycles(3);
+                    pulse_core_reset(CORE_RESET_NS);
+                end
+            join
+            if (status != 8'h02) begin
+                $display("ERROR %0t write during a core reset gave status 0x%h", $time, status);
+                fail("write during a core reset not answered with error");
+            end
+            ring_cycles(4);
+            reg_expect(SCRATCH, 32'hFFFFFFFF, 32'h00000000);
+            reg_expect(LINK_ENABLE, 32'hFFFFFFFF, 32'h000000FF);
+            queue_random_stream(500, 1'b1);
+            wait_streams(3, 30000);
+            settle_stream(1, 8'd0);
+        end
+    endtask
+
+    task ring_pass_check(input [55:0] sent, input [55:0] expected);
+        begin
+            u_ring.packet_rd = u_ring.packet_wr;
+            u_ring.send_packet(sent);
+            ring_cycles(12);
+            if (u_ring.packet_rd == u_ring.packet_wr) begin
+                fail("packet for another node did not pass");
+            end else if (u_ring.packet[u_ring.packet_rd % 64] != expected) begin
+                $display("ERROR %0t packet %h left as %h, expected %h", $time, sent, u_ring.packet[u_ring.packet_rd % 64], expected);
+                fail("packet for another node changed");
+            end
+            u_ring.packet_rd = u_ring.packet_wr;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------------
+    real watchdog_ns;
+
+    // The first ring byte after a ring reset is driven after this many
+    // ring_clk edges and so is taken at the edge after: the third edge after
+    // release, the first at which a two-stage synchroniser lets the node run.
+    integer ring_release_wait;
+
+    initial begin
+        $timeformat(-9, 1, " ns", 0);
+        errors = 0;
+        if (!$value$plusargs("test=%s", test))
+            test = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        random_state = 64'h9E3779B97F4A7C15 ^ seed;
+        for (k = 0; k < 8; k = k + 1)
+            void'(next_random(0));
+
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        rx_rst_n = 8'h00;
+        tx_rst_n = 8'h00;
+        s_row_tdata = 128'd0;
+        s_row_tvalid = 1'b0;
+        s_row_tlast = 1'b0;
+        m_distinct_tready = 1'b1;
+        m_spill_tready = 1'b1;
+        row_data_next = 128'd0;
+        row_valid_next = 1'b0;
+        row_last_next = 1'b0;
+        distinct_ready_next = 1'b1;
+        spill_ready_next = 1'b1;
+        ready_mode = 2'd0;
+        stall_burst = 1'b0;
+        endless = 1'b0;
+        endless_stop = 1'b0;
+        endless_gaps = 1'b0;
+        repeat_percent = 0;
+        have_next = 1'b0;
+        presenting = 1'b0;
+        gap_left = 0;
+        rows_presented = 64'd0;
+        next_entry = 144'd0;
+        for (k = 0; k < 64; k = k + 1)
+            recent_keys[k] = 120'd0;
+        for (k = 0; k < 9; k = k + 1)
+            dest_count[k] = 0;
+        for (k = 0; k < 8; k = k + 1) begin
+            flip_data_req[k] = 8'd0;
+            flip_marker_req[k] = 8'd0;
+            flip_status_req[k] = 8'd0;
+            flip_random_req[k] = 8'd0;
+        end
+        if (!$value$plusargs("ring_release_wait=%d", ring_release_wait))
+            ring_release_wait = 1;
+        set_default_routing();
+        clocks = 42'd0;
+        if (!$value$plusargs("grid_ps=%d", k))
+            k = 200;
+        grid_fs = k * 1000;
+        configure_clocks();
+        start_clocks();
+
+        watchdog_ns = test == "workload" ? 45000.0 : 50000.0;
+        fork
+            begin
+                #(watchdog_ns);
+                fail("watchdog");
+                finish_run();
+            end
+        join_none
+
+        // every reset from time zero; run 7 uses exactly the minimum lengths
+        fork
+            begin
+                #(test == "reset_all" ? LINK_RESET_NS : 40.0);
+                rx_rst_n = 8'hFF;
+                tx_rst_n = 8'hFF;
+            end
+            begin
+                #(test == "reset_all" ? CORE_RESET_NS : 200.0);
+                core_rst_n = 1'b1;
+            end
+            begin
+                #(test == "reset_all" ? RING_RESET_NS : 200.0);
+                ring_rst_n = 1'b1;
+            end
+        join
+        ring_cycles(2);
+
+        case (test)
+            "workload":     run_workload();
+            "repeats":      run_repeats();
+            "backpressure": run_backpressure();
+            "local":        run_local();
+            "streams":      run_streams();
+            "reset_each":   run_reset_each();
+            "reset_all":    run_reset_all();
+            "reset_full":   run_reset_full();
+            "crc":          run_crc();
+            "ring":         run_ring();
+            default:        fail("unknown test");
+        endcase
+
+        check_counters();
+        finish_run();
+    end
+
+endmodule

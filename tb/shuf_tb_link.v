@@ -1,0 +1,473 @@
+// ----------------------------------------------------------------------------
+// shuf_tb_link.v  Lane loopback model and transmit monitor of one link
+// ----------------------------------------------------------------------------
+module shuf_tb_link (
+    input  wire [3:0]   port,
+    input  wire         tx_clk,
+    input  wire         tx_rst_n,
+    input  wire         core_rst_n,
+    input  wire [127:0] tx_data,
+    input  wire [3:0]   rx_clk,
+    output wire [127:0] rx_data,
+    output wire [3:0]   rx_valid,
+
+    // lane delays in words
+    input  wire [31:0]  base_delay,
+    input  wire [31:0]  extra_delay,
+    input  wire [31:0]  skew,
+    input  wire         gap_enable,
+
+    // routing tables, for the destination check
+    input  wire [127:0] bounds,
+    input  wire [35:0]  dest,
+
+    // error injection requests, one flip per count step
+    input  wire [7:0]   flip_data_req,
+    input  wire [7:0]   flip_marker_req,
+    input  wire [7:0]   flip_status_req,
+    input  wire [7:0]   flip_random_req,
+    output reg  [7:0]   flip_data_done,
+    output reg  [7:0]   flip_marker_done,
+    output reg  [7:0]   flip_status_done,
+    output reg  [7:0]   flip_random_done,
+
+    // monitor view
+    output reg  [31:0]  key_rows,
+    output reg  [31:0]  end_markers,
+    output reg  [31:0]  frames,
+    output reg          frame_open,
+    output reg          aligned,
+    output reg  [31:0]  errors
+);
+
+    localparam DEPTH = 4096;
+
+    // ------------------------------------------------------------------------
+    // Lane FIFOs
+    // ------------------------------------------------------------------------
+    reg [31:0] fifo [0:4*DEPTH-1];
+    reg [31:0] wr_ptr [0:3];
+    reg [31:0] rd_ptr [0:3];
+
+    integer lane;
+    integer init_index;
+
+    initial begin
+        for (init_index = 0; init_index < 4; init_index = init_index + 1) begin
+            wr_ptr[init_index] = 32'd0;
+            rd_ptr[init_index] = 32'd0;
+        end
+        flip_data_done = 8'd0;
+        flip_marker_done = 8'd0;
+        flip_status_done = 8'd0;
+        flip_random_done = 8'd0;
+        key_rows = 32'd0;
+        end_markers = 32'd0;
+        frames = 32'd0;
+        frame_open = 1'b0;
+        aligned = 1'b0;
+        errors = 32'd0;
+    end
+
+    task report(input string text);
+        begin
+            errors = errors + 1;
+            if (errors <= 10)
+                $display("ERROR %0t link %0d: %0s", $time, port, text);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Receive lanes
+    // ------------------------------------------------------------------------
+    genvar rx_lane;
+    generate
+        for (rx_lane = 0; rx_lane < 4; rx_lane = rx_lane + 1) begin : g_rx
+            wire [31:0] threshold = base_delay + extra_delay + skew[8*rx_lane +: 8];
+            wire [31:0] level = wr_ptr[rx_lane] - rd_ptr[rx_lane];
+            reg  [31:0] lane_data = 32'd0;
+            reg         lane_valid = 1'b0;
+            reg  [31:0] pin_data = 32'd0;
+            reg         pin_valid = 1'b0;
+
+            // words change on the falling edge, away from the edge that
+            // takes them
+            always @(negedge rx_clk[rx_lane]) begin
+                pin_data <= lane_data;
+                pin_valid <= lane_valid;
+            end
+
+            assign rx_data[32*rx_lane +: 32] = pin_data;
+            assign rx_valid[rx_lane] = pin_valid;
+
+            // A lane gives a word whenever it has one beyond its delay, so its
+            // rx_valid gaps come from its own clock's surplus over tx_clk and
+            // fall at different times on each lane, with one word of wander.
+            // With gap_enable a lane that is one word ahead may also skip a
+            // cycle, which gives up to two words of wander.
+            always @(posedge rx_clk[rx_lane]) begin
+                if (level > threshold && !(gap_enable && level == threshold + 1 && $urandom % 8 == 0)) begin
+                    lane_data <= fifo[rx_lane * DEPTH + rd_ptr[rx_lane] % DEPTH];
+                    lane_valid <= 1'b1;
+                    rd_ptr[rx_lane] = rd_ptr[rx_lane] + 1;
+                end else begin
+                    lane_data <= $urandom;
+                    lane_valid <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Transmit monitor state
+    // ------------------------------------------------------------------------
+    reg [127:0] bit_buffer [0:3];
+    integer     bit_count [0:3];
+    reg         locked [0:3];
+    integer     good_run [0:3];
+    integer     window_count [0:3];
+    integer     window_bad [0:3];
+    reg [57:0]  history [0:3];
+
+    // block queues: payload, header, marker flag, word and bit of payload bit 63
+    reg [63:0]  queue_payload [0:3][0:15];
+    reg [1:0]   queue_header [0:3][0:15];
+    reg         queue_marker [0:3][0:15];
+    reg [31:0]  queue_word [0:3][0:15];
+    reg [4:0]   queue_bit [0:3][0:15];
+    integer     queue_wr [0:3];
+    integer     queue_rd [0:3];
+
+    // frame parser
+    reg         parse_sync;
+    reg         in_frame;
+    integer     frame_rows;
+    reg         frame_half;
+    reg [31:0]  frame_crc;
+    reg [63:0]  row_low;
+    reg [127:0] frame_row [0:15];
+    reg [15:0]  frame_seq;
+
+    initial begin
+        for (init_index = 0; init_index < 4; init_index = init_index + 1) begin
+            bit_buffer[init_index] = 128'd0;
+            bit_count[init_index] = 0;
+            locked[init_index] = 1'b0;
+            good_run[init_index] = 0;
+            window_count[init_index] = 0;
+            window_bad[init_index] = 0;
+            history[init_index] = 58'd0;
+            queue_wr[init_index] = 0;
+            queue_rd[init_index] = 0;
+        end
+        parse_sync = 1'b0;
+        in_frame = 1'b0;
+        frame_rows = 0;
+        frame_half = 1'b0;
+        frame_crc = 32'd0;
+        row_low = 64'd0;
+        frame_seq = 16'd0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Coding functions
+    // ------------------------------------------------------------------------
+    function [31:0] crc32_step(input [31:0] crc, input [63:0] data);
+        integer i;
+        reg feedback;
+        begin
+            crc32_step = crc;
+            for (i = 63; i >= 0; i = i - 1) begin
+                feedback = crc32_step[31] ^ data[i];
+                crc32_step = {crc32_step[30:0], 1'b0} ^ (32'h04C11DB7 & {32{feedback}});
+            end
+        end
+    endfunction
+
+    function [7:0] crc8(input [55:0] data);
+        integer i;
+        reg feedback;
+        begin
+            crc8 = 8'd0;
+            for (i = 55; i >= 0; i = i - 1) begin
+                feedback = crc8[7] ^ data[i];
+                crc8 = {crc8[6:0], 1'b0} ^ (8'h07 & {8{feedback}});
+            end
+        end
+    endfunction
+
+    function [63:0] marker_payload(input [1:0] lane_number);
+        begin
+            marker_payload = {~{6'd0, lane_number}, 8'hDE, 8'h97, 8'h3E, {6'd0, lane_number}, 8'h21, 8'h68, 8'hC1};
+        end
+    endfunction
+
+    function [3:0] destination(input [119:0] key);
+        reg [15:0] route;
+        integer r;
+        integer range_index;
+        begin
+            route = key[15:0] ^ key[55:40] ^ key[95:80];
+            range_index = 0;
+            for (r = 0; r < 8; r = r + 1)
+                if (bounds[16*r +: 16] <= route)
+                    range_index = range_index + 1;
+            destination = dest[4*range_index +: 4];
+            if (destination > 4'd8)
+                destination = 4'd8;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Error injection into words still held by a lane FIFO
+    // ------------------------------------------------------------------------
+    function flip_payload(input integer flip_lane, input integer slot, input integer payload_bit);
+        integer position;
+        integer word;
+        begin
+            position = queue_word[flip_lane][slot] * 32 + queue_bit[flip_lane][slot] - (63 - payload_bit);
+            word = position / 32;
+            if (word >= rd_ptr[flip_lane] && word < wr_ptr[flip_lane]) begin
+                fifo[flip_lane * DEPTH + word % DEPTH] = fifo[flip_lane * DEPTH + word % DEPTH] ^ (32'd1 << (position % 32));
+                flip_payload = 1'b1;
+            end else begin
+                flip_payload = 1'b0;
+            end
+        end
+    endfunction
+
+    task parser_reset;
+        begin
+            parse_sync = 1'b0;
+            in_frame = 1'b0;
+            frame_open = 1'b0;
+            frame_half = 1'b0;
+            frame_rows = 0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frame parser, one block at a time in stripe order
+    // ------------------------------------------------------------------------
+    task parse_block(input integer block_lane, input integer slot);
+        reg [63:0] payload;
+        reg [1:0]  header;
+        reg [7:0]  block_type;
+        integer    i;
+        begin
+            payload = queue_payload[block_lane][slot];
+            header = queue_header[block_lane][slot];
+            block_type = payload[7:0];
+            if (header == 2'b10 && block_type == 8'h1E) begin
+                if (crc8(payload[55:0]) != payload[63:56])
+                    report("status block check byte");
+                if (payload[9:8] != 2'd2 && payload[47:16] != 32'd0)
+                    report($sformatf("status block not up with nonzero limit or seq (payload %h)", payload));
+                if (flip_status_req != flip_status_done)
+                    if (flip_payload(block_lane, slot, 20))
+                        flip_status_done = flip_status_done + 1;
+                parse_sync = 1'b1;
+            end else if (header == 2'b10 && block_type == 8'h78) begin
+                if (crc8(payload[55:0]) != payload[63:56])
+                    report("start block check byte");
+                if (payload[55:52] != 4'd0 || payload[31:16] != 16'd0 || payload[9:8] != 2'd0)
+                    report($sformatf("start block with nonzero reserved bits (payload %h)", payload));
+                parse_sync = 1'b1;
+                in_frame = 1'b1;
+                frame_open = 1'b1;
+                frame_rows = 0;
+                frame_half = 1'b0;
+                frame_crc = 32'hFFFFFFFF;
+                frame_seq = payload[47:32];
+            end else if (header == 2'b10 && block_type == 8'h87) begin
+                if (in_frame) begin
+                    if (frame_half || payload[12:8] != frame_rows[4:0] || frame_rows == 0)
+                        report("terminate row count");
+                    else if (payload[63:32] != frame_crc)
+                        report("terminate CRC-32");
+                    else begin
+                        frames = frames + 1;
+                        for (i = 0; i < frame_rows; i = i + 1) begin
+                            if (frame_row[i][127]) begin
+                                end_markers = end_markers + 1;
+                                if (i != frame_rows - 1)
+                                    report("end marker not last in its frame");
+                            end else begin
+                                key_rows = key_rows + 1;
+                                if (destination(frame_row[i][119:0]) != port)
+                                    report("row sent on a link that its route does not select");
+                            end
+                        end
+                    end
+                end else if (parse_sync) begin
+                    report("terminate outside a frame");
+                end
+                in_frame = 1'b0;
+                frame_open = 1'b0;
+                parse_sync = 1'b1;
+            end else if (header == 2'b01) begin
+                if (in_frame) begin
+                    frame_crc = crc32_step(frame_crc, payload);
+                    if (frame_rows >= 16) begin
+                        report("frame longer than 16 rows");
+                        in_frame = 1'b0;
+                    end else if (!frame_half) begin
+                        row_low = payload;
+                        frame_half = 1'b1;
+                        if (flip_data_req != flip_data_done && frame_rows == 0)
+                            if (flip_payload(block_lane, slot, 10))
+                                flip_data_done = flip_data_done + 1;
+                    end else begin
+                        frame_row[frame_rows] = {payload, row_low};
+                        frame_rows = frame_rows + 1;
+                        frame_half = 1'b0;
+                        if (payload[63] && flip_marker_req != flip_marker_done)
+                            if (flip_payload(block_lane, slot, 63))
+                                flip_marker_done = flip_marker_done + 1;
+                    end
+                end else if (parse_sync) begin
+                    report("data block outside a frame");
+                end
+            end else if (header == 2'b10) begin
+                if (parse_sync)
+                    report("control block of unknown type");
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Transmit side: store each word, then decode it
+    // ------------------------------------------------------------------------
+    reg [63:0]  payload_raw;
+    reg [65:0]  block;
+    reg [121:0] scramble_window;
+    reg [63:0]  descrambled;
+    reg         header_valid;
+    reg         all_marker;
+    reg         any_marker;
+    integer     remaining;
+    integer     word_index;
+    integer     slot;
+    integer     random_lane;
+
+    always @(posedge tx_clk) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            word_index = wr_ptr[lane];
+            fifo[lane * DEPTH + word_index % DEPTH] = tx_data[32*lane +: 32];
+            wr_ptr[lane] = wr_ptr[lane] + 1;
+            if (wr_ptr[lane] - rd_ptr[lane] > DEPTH - 8)
+                report("lane FIFO of the loopback model overflows");
+        end
+
+        // random bit errors land in the newest word of a random lane
+        if (flip_random_req != flip_random_done && $urandom % 64 == 0) begin
+            random_lane = $urandom % 4;
+            word_index = wr_ptr[random_lane] - 1;
+            fifo[random_lane * DEPTH + word_index % DEPTH] = fifo[random_lane * DEPTH + word_index % DEPTH] ^ (32'd1 << ($urandom % 32));
+            flip_random_done = flip_random_done + 1;
+        end
+
+        if (!tx_rst_n || !core_rst_n) begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                locked[lane] = 1'b0;
+                good_run[lane] = 0;
+                queue_wr[lane] = 0;
+                queue_rd[lane] = 0;
+            end
+            aligned = 1'b0;
+            parser_reset();
+        end
+
+        // block lock and descrambling
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            bit_buffer[lane] = bit_buffer[lane] | ({96'd0, tx_data[32*lane +: 32]} << bit_count[lane]);
+            bit_count[lane] = bit_count[lane] + 32;
+            // a hunting lane slips one bit at a time through every bit it has
+            while (bit_count[lane] >= 66) begin
+                block = bit_buffer[lane][65:0];
+                header_valid = block[1:0] == 2'b01 || block[1:0] == 2'b10;
+                if (!locked[lane]) begin
+                    if (header_valid) begin
+                        good_run[lane] = good_run[lane] + 1;
+                        bit_buffer[lane] = bit_buffer[lane] >> 66;
+                        bit_count[lane] = bit_count[lane] - 66;
+                        if (good_run[lane] >= 64) begin
+                            locked[lane] = 1'b1;
+                            window_count[lane] = 0;
+                            window_bad[lane] = 0;
+                        end
+                    end else begin
+                        good_run[lane] = 0;
+                        bit_buffer[lane] = bit_buffer[lane] >> 1;
+                        bit_count[lane] = bit_count[lane] - 1;
+                    end
+                end else begin
+                    bit_buffer[lane] = bit_buffer[lane] >> 66;
+                    bit_count[lane] = bit_count[lane] - 66;
+                    remaining = bit_count[lane];
+                    window_count[lane] = window_count[lane] + 1;
+                    if (!header_valid)
+                        window_bad[lane] = window_bad[lane] + 1;
+                    if (window_bad[lane] >= 16) begin
+                        locked[lane] = 1'b0;
+                        good_run[lane] = 0;
+                        aligned = 1'b0;
+                        parser_reset();
+                    end else if (window_count[lane] >= 64) begin
+                        window_count[lane] = 0;
+                        window_bad[lane] = 0;
+                    end
+                    if (locked[lane] && header_valid) begin
+                        payload_raw = block[65:2];
+                        slot = queue_wr[lane] % 16;
+                        queue_header[lane][slot] = block[1:0];
+                        queue_word[lane][slot] = word_index;
+                        queue_bit[lane][slot] = 31 - remaining;
+                        if (block[1:0] == 2'b10 && payload_raw == marker_payload(lane)) begin
+                            queue_marker[lane][slot] = 1'b1;
+                            queue_payload[lane][slot] = payload_raw;
+                        end else begin
+                            scramble_window = {payload_raw, history[lane]};
+                            descrambled = scramble_window[121:58] ^ scramble_window[82:19] ^ scramble_window[63:0];
+                            history[lane] = scramble_window[121:64];
+                            queue_marker[lane][slot] = 1'b0;
+                            queue_payload[lane][slot] = descrambled;
+                        end
+                        if (queue_wr[lane] - queue_rd[lane] < 16)
+                            queue_wr[lane] = queue_wr[lane] + 1;
+                    end
+                end
+            end
+        end
+
+        // stripes: four blocks, aligned on markers
+        while (queue_wr[0] != queue_rd[0] && queue_wr[1] != queue_rd[1] &&
+               queue_wr[2] != queue_rd[2] && queue_wr[3] != queue_rd[3]) begin
+            all_marker = 1'b1;
+            any_marker = 1'b0;
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                all_marker = all_marker & queue_marker[lane][queue_rd[lane] % 16];
+                any_marker = any_marker | queue_marker[lane][queue_rd[lane] % 16];
+            end
+            if (all_marker) begin
+                aligned = 1'b1;
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    queue_rd[lane] = queue_rd[lane] + 1;
+            end else if (any_marker) begin
+                if (aligned)
+                    parser_reset();
+                aligned = 1'b0;
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    if (!queue_marker[lane][queue_rd[lane] % 16])
+                        queue_rd[lane] = queue_rd[lane] + 1;
+            end else begin
+                for (lane = 0; lane < 4; lane = lane + 1) begin
+                    if (aligned)
+                        parse_block(lane, queue_rd[lane] % 16);
+                    queue_rd[lane] = queue_rd[lane] + 1;
+                end
+            end
+        end
+    end
+
+endmodule
