@@ -235,7 +235,9 @@ each stream, the outputs obey these rules, which the testbench checks:
 5. No key of a stream appears on either output after that stream's ``tlast``,
    and no key of the next stream appears before it.
 
-When the keys routed to this node in one stream number at most 2,048 and no
+A miss evicts a key only when both ways of its set hold valid keys, counting
+the writes still pending to that set. When the keys routed to this node in one
+stream number at most 2,048 and no
 more than 512 of them share a final-set bank, and no more than 2 share a set,
 nothing is evicted for capacity. Keys are then emitted exactly once and the
 spill stream is empty, apart from keys spilled because a write queue was full
@@ -263,8 +265,9 @@ in consecutive grants                 every pending write to that set, so two ne
                                       overwritten is spilled exactly once.
 Final-set write queue full            The new key is emitted on ``m_distinct`` and on
                                       ``m_spill`` in the same decision, as if inserted
-                                      and evicted at once. The merge never stalls for a
-                                      bank conflict.
+                                      and evicted at once. No other key is evicted by
+                                      that decision. The merge never stalls for a bank
+                                      conflict.
 Local-set write queue full            The insert is dropped. Only the filter weakens.
 Link write and merge read on one      The write has priority. The merge does not grant
 receive buffer                        that link in the cycle of the write.
