@@ -372,8 +372,13 @@ set are applied oldest first, so the youngest write to a way wins, and entries
 are never merged. The compare uses the queue as it stood at the start of the G5
 cycle, including the entry that is written to the SRAM in that cycle, because
 the row read the SRAM one cycle earlier. The queue is full for a row at G5 when
-its count plus the push at G6 reaches the depth. A full-queue row is emitted
-and spilled in one decision and pushes nothing. The victim is the lowest
+its count plus the push at G6, less an entry written to the SRAM in that cycle,
+reaches the depth. Both this exact rule and a simpler one that ignores the
+write are proven, and the RTL uses the exact rule, because every full-queue
+decision costs an output cycle (its spill beat follows its distinct beat) and
+with the simpler rule the sustained run made 19 full-queue decisions and lost
+25 of 20,000 cycles. A full-queue row is emitted and spilled in one decision
+and pushes nothing. The victim is the lowest
 invalid way of the combined view, otherwise the LFSR way.
 
 The model leaves out the receive buffers, the merge arbitration (any pattern of

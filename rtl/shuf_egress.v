@@ -15,7 +15,9 @@ module shuf_egress (
     input  wire [126:0] push_row,
     input  wire [126:0] push_victim,
     input  wire         end_push,
-    output reg          room,
+    input  wire         granted,
+    output reg          room_granted,
+    output reg          room_idle,
     output reg          end_room,
     output wire         idle,
     output wire [127:0] m_distinct_tdata,
@@ -28,10 +30,11 @@ module shuf_egress (
     output wire         m_spill_tlast
 );
 
-    // Up to 8 decisions can still arrive after grants stop (G0 to G6 and the
-    // grant of this cycle), so grants continue only while 8 entries are free.
-    localparam DEPTH     = 12;
-    localparam IN_FLIGHT = 8;
+    // A decision arrives 7 cycles after its grant. Room for the next grant
+    // counts the stored entries and every grant that may still arrive: the
+    // six known from the merge's G0 register onward, the previous cycle's
+    // grant when the merge made one, and the next grant itself.
+    localparam DEPTH = 12;
 
     // Entry: spill, same, last, row, victim
     reg [256:0] entries [0:DEPTH-1];
@@ -45,6 +48,7 @@ module shuf_egress (
     reg         spill_armed;
     reg         spill_last;
     reg [127:0] spill_data;
+    reg [4:0]   flight;
 
     wire [256:0] incoming = end_push ? {3'b101, 254'd0}
                                      : {push_spill, push_same, 1'b0, push_row, push_victim};
@@ -70,6 +74,18 @@ module shuf_egress (
     wire read  = take & stored;
     wire [4:0] count_next = count + {4'd0, write} - {4'd0, read};
 
+    // Grants in flight
+    wire [2:0] flight_count = {2'd0, granted} + {2'd0, flight[0]} + {2'd0, flight[1]} +
+                              {2'd0, flight[2]} + {2'd0, flight[3]} + {2'd0, flight[4]};
+    wire [4:0] claimed      = count_next + {2'd0, flight_count};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            flight <= 5'd0;
+        else
+            flight <= {flight[3:0], granted};
+    end
+
     always @(posedge clk) begin
         if (write)
             entries[tail] <= incoming;
@@ -77,19 +93,21 @@ module shuf_egress (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            head     <= 4'd0;
-            tail     <= 4'd0;
-            count    <= 5'd0;
-            room     <= 1'b1;
-            end_room <= 1'b1;
+            head         <= 4'd0;
+            tail         <= 4'd0;
+            count        <= 5'd0;
+            room_granted <= 1'b1;
+            room_idle    <= 1'b1;
+            end_room     <= 1'b1;
         end else begin
             if (write)
                 tail <= (tail == DEPTH - 1) ? 4'd0 : tail + 4'd1;
             if (read)
                 head <= (head == DEPTH - 1) ? 4'd0 : head + 4'd1;
-            count    <= count_next;
-            room     <= (count_next <= DEPTH - IN_FLIGHT);
-            end_room <= (count_next != DEPTH);
+            count        <= count_next;
+            room_granted <= (claimed <= DEPTH - 2);
+            room_idle    <= (claimed <= DEPTH - 1);
+            end_room     <= (count_next != DEPTH);
         end
     end
 

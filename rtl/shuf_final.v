@@ -24,6 +24,7 @@ module shuf_final (
 );
 
     wire [8:0]    grant;
+    wire          granted;
     wire [8:0]    consume;
     wire [8:0]    rewind;
     wire [80:0]   source_added;
@@ -95,12 +96,14 @@ module shuf_final (
     // Merge
     wire         row_valid;
     wire [126:0] row_data;
+    wire [1:0]   row_bank;
     wire [2:0]   row_tag;
     wire         sweep_start;
     wire         end_push;
     wire         final_busy;
     wire         sweep_busy;
-    wire         output_room;
+    wire         room_granted;
+    wire         room_idle;
     wire         output_end_room;
     wire         output_idle;
 
@@ -112,14 +115,17 @@ module shuf_final (
         .source_data     (source_data),
         .final_busy      (final_busy),
         .sweep_busy      (sweep_busy),
-        .output_room     (output_room),
+        .room_granted    (room_granted),
+        .room_idle       (room_idle),
         .output_end_room (output_end_room),
         .output_idle     (output_idle),
         .grant           (grant),
+        .granted         (granted),
         .consume         (consume),
         .rewind          (rewind),
         .row_valid       (row_valid),
         .row_data        (row_data),
+        .row_bank        (row_bank),
         .row_tag         (row_tag),
         .sweep_start     (sweep_start),
         .end_push        (end_push)
@@ -137,6 +143,7 @@ module shuf_final (
         .rst_n           (rst_n),
         .row_valid       (row_valid),
         .row_data        (row_data),
+        .row_bank        (row_bank),
         .row_tag         (row_tag),
         .sweep_start     (sweep_start),
         .busy            (final_busy),
@@ -158,7 +165,9 @@ module shuf_final (
         .push_row          (decision_row),
         .push_victim       (decision_victim),
         .end_push          (end_push),
-        .room              (output_room),
+        .granted           (granted),
+        .room_granted      (room_granted),
+        .room_idle         (room_idle),
         .end_room          (output_end_room),
         .idle              (output_idle),
         .m_distinct_tdata  (m_distinct_tdata),

@@ -6,6 +6,7 @@ module shuf_fset (
     input  wire         rst_n,
     input  wire         row_valid,
     input  wire [126:0] row_data,
+    input  wire [1:0]   row_bank,
     input  wire [2:0]   row_tag,
     input  wire         sweep_start,
     output wire         busy,
@@ -17,7 +18,6 @@ module shuf_fset (
     output reg  [126:0] decision_victim
 );
 
-    localparam QUEUE_DEPTH = 4'd6;
     localparam CANDIDATES  = 7;
 
     reg  [7:0]   sweep_addr;
@@ -45,11 +45,9 @@ module shuf_fset (
     reg  [126:0] g5_word1;
     reg          g5_prev_equal;
     reg          g5_prev_same;
-    reg  [3:0]   g5_fill;
     reg          g6_valid;
     reg          g6_push;
     reg          g6_way;
-    reg  [1:0]   g6_bank;
 
     integer j;
 
@@ -78,7 +76,7 @@ module shuf_fset (
         .fidx  (fidx)
     );
 
-    wire [3:0] bank_read = {4{row_valid}} & (4'b0001 << fidx[9:8]);
+    wire [3:0] bank_read = {4{row_valid}} & (4'b0001 << row_bank);
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -86,7 +84,7 @@ module shuf_fset (
         else
             g3_valid <= row_valid;
         if (row_valid) begin
-            g3_bank <= fidx[9:8];
+            g3_bank <= row_bank;
             g3_set  <= fidx[7:0];
             g3_row  <= row_data;
         end
@@ -98,7 +96,7 @@ module shuf_fset (
     wire         push_way;
     wire [127:0] way0_data [0:3];
     wire [127:0] way1_data [0:3];
-    wire [2:0]   bank_count [0:3];
+    wire [3:0]   bank_space;
     wire [958:0] bank_pending [0:3];
 
     genvar b;
@@ -118,7 +116,7 @@ module shuf_fset (
                 .push_word  (g5_row),
                 .way0_data  (way0_data[b]),
                 .way1_data  (way1_data[b]),
-                .count      (bank_count[b]),
+                .space      (bank_space[b]),
                 .pending    (bank_pending[b])
             );
         end
@@ -198,15 +196,13 @@ module shuf_fset (
             g5_word1      <= queue_hit1 ? queued1 : sram1[126:0];
             g5_prev_equal <= (g4_row[119:0] == g5_row[119:0]);
             g5_prev_same  <= g5_valid & (g4_bank == g5_bank) & (g4_set == g5_set);
-            g5_fill       <= {1'b0, bank_count[g4_bank]} + {3'd0, pending[136]};
         end
         g5_tag <= g4_tag;
     end
 
     // G6: the previous row's insert, hit test, victim and outputs
-    // The queue is full when its fill at the start of the compare, the write
-    // then leaving for the SRAM and the previous row's push reach 6. Later
-    // drains are not counted, to keep the outcome of a burst fixed.
+    // The queue is full when it holds 6 writes in this cycle, the previous
+    // row's push included, and none of them leaves for the SRAM in this cycle.
     wire [1:0] bypass = {2{g6_push & g5_prev_same}} & {g6_way, ~g6_way};
     wire [1:0] present = g5_present | bypass;
     wire [1:0] equal   = (bypass & {2{g5_prev_equal}}) | (~bypass & g5_equal);
@@ -215,7 +211,7 @@ module shuf_fset (
 
     wire hit    = |(present & equal);
     wire victim = ~present[0] ? 1'b0 : (~present[1] ? 1'b1 : lfsr[0]);
-    wire full   = (g5_fill + {3'd0, g6_push & (g6_bank == g5_bank)} >= QUEUE_DEPTH);
+    wire full   = ~bank_space[g5_bank];
     wire miss   = g5_valid & ~hit;
     wire insert = miss & ~full;
     wire evict  = victim ? present[1] : present[0];
@@ -239,7 +235,6 @@ module shuf_fset (
         end
         if (g5_valid) begin
             g6_way          <= victim;
-            g6_bank         <= g5_bank;
             decision_row    <= g5_row;
             decision_victim <= full ? g5_row : (victim ? word1 : word0);
         end
@@ -268,6 +263,8 @@ module shuf_fset (
             if (g5_valid)
                 assert (stamp - g5_tag == 3'd6);
             assert (!(row_valid && sweep_busy));
+            if (row_valid)
+                assert (row_bank == fidx[9:8]);
             assert (!(sweep_start && busy));
         end
     end

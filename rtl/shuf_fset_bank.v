@@ -15,7 +15,7 @@ module shuf_fset_bank (
     input  wire [126:0] push_word,
     output wire [127:0] way0_data,
     output wire [127:0] way1_data,
-    output wire [2:0]   count,
+    output wire         space,
     output wire [958:0] pending
 );
 
@@ -134,13 +134,13 @@ module shuf_fset_bank (
         end
     endgenerate
 
-    assign count = fill;
+    assign space = (fill != DEPTH) | drain;
 
     // Protocol checks
     always @(posedge clk) begin
         if (rst_n) begin
             if (push)
-                assert (fill != DEPTH);
+                assert ((fill != DEPTH) || drain);
             assert (!(push && clear));
             assert (!(read && sweep));
         end

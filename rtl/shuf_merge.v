@@ -9,14 +9,17 @@ module shuf_merge (
     input  wire [1151:0] source_data,
     input  wire          final_busy,
     input  wire          sweep_busy,
-    input  wire          output_room,
+    input  wire          room_granted,
+    input  wire          room_idle,
     input  wire          output_end_room,
     input  wire          output_idle,
     output wire [8:0]    grant,
+    output wire          granted,
     output wire [8:0]    consume,
     output wire [8:0]    rewind,
     output wire          row_valid,
     output wire [126:0]  row_data,
+    output reg  [1:0]    row_bank,
     output wire [2:0]    row_tag,
     output wire          sweep_start,
     output wire          end_push
@@ -29,6 +32,7 @@ module shuf_merge (
     reg [7:0]   rotate_mask;
     reg [8:0]   end_seen;
     reg         ending;
+    reg         g0_granted;
     reg [8:0]   g0_source;
     reg [8:0]   g1_source;
     reg [8:0]   g2_source;
@@ -50,8 +54,11 @@ module shuf_merge (
     wire [8:0] marker    = {9{g2_marker}} & g2_source;
 
     // Requests
-    wire [8:0] request = nonzero & ~end_seen & ~marker & ~{1'b0, write_busy};
-    wire       enable  = output_room & ~sweep_busy & ~ending;
+    // The output queues give their room for both outcomes of the previous
+    // grant, which only this side knows in time.
+    wire [8:0] request     = nonzero & ~end_seen & ~marker & ~{1'b0, write_busy};
+    wire       output_room = g0_granted ? room_granted : room_idle;
+    wire       enable      = output_room & ~sweep_busy & ~ending;
 
     // Local input first, then round robin over the links
     wire       local_grant  = enable & request[LOCAL];
@@ -121,23 +128,39 @@ module shuf_merge (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            g0_source <= 9'd0;
-            g1_source <= 9'd0;
-            g2_source <= 9'd0;
-            g2_valid  <= 1'b0;
+            g0_granted <= 1'b0;
+            g0_source  <= 9'd0;
+            g1_source  <= 9'd0;
+            g2_source  <= 9'd0;
+            g2_valid   <= 1'b0;
         end else begin
-            g0_source <= grant;
-            g1_source <= g0_source & ~marker;
-            g2_source <= g1_source & ~marker;
-            g2_valid  <= |(g1_source & ~marker);
+            g0_granted <= |grant;
+            g0_source  <= grant;
+            g1_source  <= g0_source & ~marker;
+            g2_source  <= g1_source & ~marker;
+            g2_valid   <= |(g1_source & ~marker);
         end
     end
 
+    // Final-set bank of the row, registered with it so that the bank's
+    // write decision in the next cycle starts from a flop
+    wire [9:0] picked_fidx;
+
+    shuf_hash u_hash (
+        .key   (picked[119:0]),
+        .route (),
+        .lidx  (),
+        .fidx  (picked_fidx)
+    );
+
     always @(posedge clk) begin
-        if (|g1_source)
-            g2_data <= picked;
+        if (|g1_source) begin
+            g2_data  <= picked;
+            row_bank <= picked_fidx[9:8];
+        end
     end
 
+    assign granted   = g0_granted;
     assign consume   = g2_source;
     assign rewind    = marker;
     assign row_valid = g2_valid & ~g2_data[127];

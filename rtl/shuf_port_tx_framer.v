@@ -312,7 +312,10 @@ module shuf_port_tx_framer (
     // ------------------------------------------------------------------------
     // Status block
     // ------------------------------------------------------------------------
-    wire [55:0] status_body = {echo, epoch, seq, status_limit, end_count[5:0], status_state, 8'h1E};
+    // seq clears only after an abandoned frame has closed, so it is masked
+    // with the reported state to avoid a stale count in a block saying down
+    wire [15:0] status_seq  = status_up ? seq : 16'd0;
+    wire [55:0] status_body = {echo, epoch, status_seq, status_limit, end_count[5:0], status_state, 8'h1E};
     wire [7:0]  status_check;
 
     shuf_crc8_d56 u_status_check (

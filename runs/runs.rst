@@ -1,0 +1,43 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of implementation and verification runs
+.. ----------------------------------------------------------------------------
+
+===================
+Llanrwst-SHUF runs
+===================
+
+1 Implementation runs
+=====================
+
+The table lists every run that decided something. Slack is setup at the slow
+corner (SS) with 5% derates, from placement parasitics and ideal clocks unless
+the stage says otherwise. Hold is the worst at the fast corner (FF), before any
+hold repair. DRC is not counted before routing.
+
+===  =========  ==================  =========  =========  =========  ========  ===  =================================
+Run  Level      Stage reached       WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC  Area
+===  =========  ==================  =========  =========  =========  ========  ===  =================================
+P1   shuf_port  detailed placement  -86.5      -180.8     -2.5       n/a       n/a  33,520 cells, 4,795 um2
+P2   shuf_port  detailed placement  +164.8     0          -2.5       n/a       n/a  34,155 cells, 4,834 um2
+P3   shuf_port  detailed placement  +171.1     0          -2.5       0.099     n/a  32,647 placed, 55.3% of 9,602 um2
+T1   shuf       synthesis           not timed  not timed  n/a        n/a       n/a  99,209 cells, 52,660 um2
+===  =========  ==================  =========  =========  =========  ========  ===  =================================
+
+P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
+added the partition's epochs and loopback test. The worst slack of P2 and P3 is
+on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
+380 ps in every run.
+
+2 Verification runs
+===================
+
+===  ===========================  ==================================================
+Run  What                         Result
+===  ===========================  ==================================================
+M1   final-set pipeline model     pass, 5 configurations, up to 102,060 states
+M2   link protocol model          6 counterexamples against the first protocol,
+                                  pass after the fixes (up to 34.6 M states)
+U1   partition loopback           failed at 6 words of skew, passes 12 after the fix
+B1   bench on the first full RTL  0 of 11 runs pass
+B2   bench after the output rule  6 of 11 pass, sustained rate 1000 in, 999 final
+===  ===========================  ==================================================
