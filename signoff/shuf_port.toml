@@ -4,9 +4,13 @@
 include = "signoff/shuf_port.limits.toml"
 design  = "designs/shuf_port.json"
 
+# -D layout=... points a run at an earlier stage's database.
+[vars]
+layout = "build/shuf_port/final.odb"
+
 [files]
 synth = "build/shuf_port/synth.v"
-odb   = "build/shuf_port/final.odb"
+odb   = "$layout"
 gds   = "build/shuf_port/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -78,8 +82,8 @@ load_ff   = 10.0
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rx_rst_n", "tx_rst_n"]
-reason = "link reset pins in scan shift, where the tester holds them inactive and no reset synchroniser is on a chain"
+from   = ["rx_rst_n", "tx_rst_n", "core_rst_n", "writer_rst_n", "u_sync_tx_reset.rst_n", "u_rx.g_reset*.u_sync_write_reset.rst_n"]
+reason = "resets in scan shift, where the tester holds them inactive and no reset synchroniser is on a chain"
 
 [[crossing]]
 scheme = "reset"
@@ -88,14 +92,27 @@ from   = ["rx_rst_n", "tx_rst_n"]
 reason = "asynchronous link reset pins, each released through a two-stage reset synchroniser in every domain that it clears"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["*u_deskew.write_gray", "*u_deskew.read_gray"]
-reason = "deskew FIFO write and read pointers, Gray-coded, between each rx_clk and core_clk"
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_rx.g_reset*.u_sync_write_reset.stage1", "u_rx.g_reset*.u_sync_write_reset.rst_n"]
+reason = "the core reset joined into each lane's write-side reset synchroniser, so that every deskew FIFO is reset from the union of both sides"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["writer_rst_n", "u_sync_tx_reset.rst_n", "u_rx.g_reset*.u_sync_write_reset.rst_n"]
+reason = "one side's synchronised reset joined into the other side's reset synchroniser, so that every FIFO between clocks is reset from the union of both sides"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx.u_queue.write_gray", "u_tx.u_framer.read_gray"]
-reason = "transmit FIFO write and read pointers, Gray-coded, between core_clk and tx_clk"
+from   = ["*u_deskew.write_gray", "*u_deskew.read_gray", "*u_deskew.write_binary"]
+reason = "deskew FIFO write and read pointers, Gray-coded, between each rx_clk and core_clk; synthesis shares the Gray and binary top bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.u_queue.write_gray", "u_tx.u_framer.read_gray", "u_tx.u_framer.read_pointer[3]"]
+reason = "transmit FIFO write and read pointers, Gray-coded, between core_clk and tx_clk; synthesis shares the Gray and binary top bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,7 +121,7 @@ reason = "credit limit, a Gray count that moves at most one step each core cycle
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link.state_aligned", "u_link.state_up", "u_tx.u_framer.rows_flushed"]
+from   = ["u_link.state_aligned", "u_link.link_up", "u_tx.u_framer.rows_flushed"]
 reason = "link state bits to tx_clk and the flush report back to core_clk, each a level held for many cycles"
 
 [[crossing]]
