@@ -9,7 +9,7 @@ include flow/flow.mk
 -include flow/flow_top.mk
 -include formal/formal.mk
 
-.PHONY: all ci bench early signoff lint unit cases refmodel xcheck
+.PHONY: all ci ci-bench ci-port ci-top bench early early-port early-top lint unit cases refmodel xcheck
 
 all: ci
 
@@ -39,18 +39,32 @@ unit:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Bench, mutants and coverage on the RTL, the partition through placement with
-# its floorplan check, and the early constraint check of both levels.
-bench:
-	signoff run signoff/shuf.toml -j $(CORES) --out build/signoff/shuf.bench --only lock,design,bench
-	signoff run signoff/shuf_port.toml -j $(CORES) --out build/signoff/shuf_port.design --only lock,design
-
-early: port-place top-synth
-	signoff run signoff/shuf_port.toml -j $(CORES) --out build/signoff/shuf_port.early --early build/shuf_port/place.odb
-	signoff run signoff/shuf.toml -j $(CORES) --out build/signoff/shuf.early --early build/shuf/synth.v
-
+# The own checks first, then three independent branches side by side: the
+# bench with its mutants on the RTL, the partition through placement with its
+# floorplan and early constraint checks, and the top's synthesis with its
+# early constraint check.
 ci:
 	$(MAKE) refmodel unit xcheck
-	$(MAKE) bench
+	$(MAKE) -j 3 --output-sync=target ci-bench ci-port ci-top
+
+ci-bench: bench
+
+ci-port:
 	$(MAKE) port-place port-check
-	$(MAKE) early
+	$(MAKE) early-port
+
+ci-top:
+	$(MAKE) top-synth
+	$(MAKE) early-top
+
+bench:
+	signoff run signoff/shuf.toml -j $(CORES) --out build/signoff/shuf.bench --only lock,design,bench,mutants
+	signoff run signoff/shuf_port.toml -j $(CORES) --out build/signoff/shuf_port.design --only lock,design
+
+early-port:
+	signoff run signoff/shuf_port.toml -j 4 --out build/signoff/shuf_port.early --early build/shuf_port/place.odb
+
+early-top:
+	signoff run signoff/shuf.toml -j 4 --out build/signoff/shuf.early --early build/shuf/synth.v
+
+early: early-port early-top

@@ -21,6 +21,7 @@ P1   shuf_port  detailed placement  -86.5      -180.8     -2.5       n/a       n
 P2   shuf_port  detailed placement  +164.8     0          -2.5       n/a       n/a  34,155 cells, 4,834 um2
 P3   shuf_port  detailed placement  +171.1     0          -2.5       0.099     n/a  32,647 placed, 55.3% of 9,602 um2
 T1   shuf       synthesis           not timed  not timed  n/a        n/a       n/a  99,209 cells, 52,660 um2
+T2   shuf       detailed placement  -348.8     -21,979    -2.0       n/a       n/a  104,184 placed (placeholder partitions)
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
