@@ -9,7 +9,7 @@ include flow/flow.mk
 -include flow/flow_top.mk
 -include formal/formal.mk
 
-.PHONY: all ci ci-bench ci-port ci-top bench early early-port early-top lint unit cases refmodel xcheck
+.PHONY: all ci ci-bench ci-port ci-top scan-shift bench early early-port early-top lint unit cases refmodel xcheck
 
 all: ci
 
@@ -20,6 +20,10 @@ RTL_FILES := $(filter-out rtl/model/%,$(wildcard rtl/*.v))
 
 lint:
 	verilator --lint-only -Wno-fatal --top-module shuf $(RTL_FILES) rtl/model/fakeram_256x128.v
+
+# Shift through every chain of the placed partition
+scan-shift: port-place
+	scripts/scan_shift.sh build/shuf_port/place.odb build/scan_shift/run
 
 # Four-state reset simulation in Icarus
 xcheck:
@@ -51,7 +55,7 @@ ci-bench: bench
 
 ci-port:
 	$(MAKE) port-place port-check
-	$(MAKE) early-port
+	$(MAKE) early-port scan-shift
 
 ci-top:
 	$(MAKE) top-synth

@@ -1,0 +1,111 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# scan_shift.sh  Gate-level shift test of a partition's scan chains
+# ----------------------------------------------------------------------------
+# Usage: scripts/scan_shift.sh [DB [WORK]]
+# DB defaults to build/shuf_port/place.odb and WORK to build/scan_shift/run.
+# The exit status is 0 only if every chain shifts at its traced length.
+set -u
+cd "$(dirname "$0")/.."
+db=${1:-build/shuf_port/place.odb}
+work=${2:-build/scan_shift/run}
+threads=4
+limit=1800
+
+fail() {
+    echo "scan shift: FAIL ($1)"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Tools and inputs
+# ----------------------------------------------------------------------------
+for tool in openroad iverilog vvp timeout; do
+    command -v $tool > /dev/null || fail "no $tool on the path"
+done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=()
+for group in AO INVBUF OA SEQ SIMPLE; do
+    file=$(ls $models/asap7sc7p5t_${group}_RVT_TT_*.v 2> /dev/null | head -n 1)
+    [ -r "$file" ] || fail "no $group cell models in $models"
+    cells+=("$file")
+done
+[ -r "$db" ] || fail "cannot read $db"
+rm -rf "$work"
+mkdir -p "$work" || fail "cannot write $work"
+start=$SECONDS
+
+# ----------------------------------------------------------------------------
+# Netlist and chain trace
+# ----------------------------------------------------------------------------
+SCAN_DB=$(realpath "$db") SCAN_OUT=$(realpath "$work") \
+    timeout $limit openroad -no_init -no_splash -exit -threads $threads scripts/scan_chains.tcl \
+    > "$work/trace.log" 2>&1 || { tail -n 20 "$work/trace.log"; fail "chain trace"; }
+grep "^scan_chains:" "$work/trace.log"
+[ -s "$work/chains.txt" ] || fail "no chains traced"
+
+# The simulation models exist in RVT only, and the flavours share one
+# function, so every cell is simulated as its RVT twin.
+sed -E 's/_ASAP7_75t_(L|SL|R)\b/_ASAP7_75t_R/g' "$work/netlist.v" > "$work/netlist_rvt.v" \
+    || fail "netlist"
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+timeout $limit iverilog -o "$work/scan_shift.vvp" -s scan_shift_tb \
+    tests/scan/scan_shift_tb.v "$work/netlist_rvt.v" "${cells[@]}" \
+    > "$work/build.log" 2>&1 || { grep -v "sorry: ifnone" "$work/build.log" | tail -n 20; fail "build"; }
+
+# ----------------------------------------------------------------------------
+# Shift
+# ----------------------------------------------------------------------------
+# Only the clocks of a run's chains toggle. The chains are shared among up
+# to three runs by length, the longest first into the lightest run.
+count=$(wc -l < "$work/chains.txt")
+plusargs=$(awk '{printf "+length%d=%d +inversions%d=%d ", $1, $2, $1, $3}' "$work/chains.txt")
+masks=$(sort -k2,2nr "$work/chains.txt" | awk -v count=$count -v runs=$((threads - 1)) '
+    { best = 0
+      for (run = 1; run < runs; run++) if (load[run] < load[best]) best = run
+      load[best] += ($2 > 0 ? $2 : 1)
+      member[best] = member[best] " " $1 }
+    END { for (run = 0; run < runs; run++) if (member[run] != "") {
+              mask = ""
+              for (chain = count - 1; chain >= 0; chain--) mask = mask (index(member[run] " ", " " chain " ") ? "1" : "0")
+              print mask } }')
+
+pids=()
+for mask in $masks; do
+    timeout $limit vvp -n "$work/scan_shift.vvp" $plusargs +chains=$mask > "$work/shift_$mask.log" 2>&1 &
+    pids+=($!)
+done
+status=0
+for pid in "${pids[@]}"; do
+    wait $pid || status=1
+done
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+failed=0
+[ $status -eq 0 ] || { echo "scan shift: a simulation run stopped or timed out"; failed=1; }
+if grep -h -e "^ERROR" -e "^VVP error" "$work"/shift_*.log; then
+    failed=1
+fi
+while read -r chain length inversions clocks first last; do
+    line=$(grep -h "^chain $chain " "$work"/shift_*.log)
+    case "$line" in
+        *PASS) ;;
+        "")    line="chain $chain  length $length  no result  FAIL"; failed=1 ;;
+        *)     failed=1 ;;
+    esac
+    echo "$line" | sed "s/^chain $chain /chain $chain  $clocks /"
+done < "$work/chains.txt"
+
+elapsed=$((SECONDS - start))
+if [ $failed -eq 0 ]; then
+    echo "scan shift: PASS ($count chains of $db, ${elapsed} s)"
+else
+    echo "scan shift: FAIL ($db, ${elapsed} s, logs in $work)"
+    exit 1
+fi
