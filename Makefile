@@ -9,7 +9,7 @@ include flow/flow.mk
 -include flow/flow_top.mk
 -include formal/formal.mk
 
-.PHONY: all ci ci-bench ci-port ci-top scan-shift bench early early-port early-top lint unit cases refmodel xcheck
+.PHONY: all ci ci-bench ci-port ci-top scan-shift port-views bench early early-port early-top lint unit cases refmodel xcheck
 
 all: ci
 
@@ -20,6 +20,20 @@ RTL_FILES := $(filter-out rtl/model/%,$(wildcard rtl/*.v))
 
 lint:
 	verilator --lint-only -Wno-fatal --top-module shuf $(RTL_FILES) rtl/model/fakeram_256x128.v
+
+# Early partition views from the placed database, one corner a session, so
+# that the top can be synthesised and placed before the partition is routed
+PORT_VIEW_DIR := build/shuf_port/views
+
+port-views: $(PORT_VIEW_DIR)/shuf_port.lef
+
+$(PORT_VIEW_DIR)/shuf_port.lef: $(PORT_BUILD)/place.odb
+	mkdir -p $(PORT_VIEW_DIR)
+	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	cp $(PORT_RESULTS)/shuf_port_slow.lib $(PORT_VIEW_DIR)/shuf_port_SS.lib
+	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	cp $(PORT_RESULTS)/shuf_port_fast.lib $(PORT_VIEW_DIR)/shuf_port_FF.lib
+	cp $(PORT_RESULTS)/shuf_port.lef $@
 
 # Shift through every chain of the placed partition
 scan-shift: port-place
@@ -57,7 +71,8 @@ ci-port:
 	$(MAKE) port-place port-check
 	$(MAKE) early-port scan-shift
 
-ci-top:
+ci-top: ci-port
+	$(MAKE) port-views
 	$(MAKE) top-synth
 	$(MAKE) early-top
 
