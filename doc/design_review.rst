@@ -31,14 +31,14 @@ the fix and the test or run that covers it. Bench runs are named by their
      - high
      - Hit test and way choice use the SRAM words overlaid with every pending
        write to that set, in the pipeline and in the queue.
-     - Final-set model; bench ``repeat``
+     - Final-set model; bench ``repeats``
    * - R2
      - Seven new keys in a row to one bank fill a 4-entry write queue while
        reads block every write, and inserts are lost.
      - high
      - Write queue of 6 per bank. A push that finds it full emits the key on
        both outputs as inserted and evicted at once, so the merge never stalls.
-     - Final-set model; bench ``repeat``; sustained run
+     - Final-set model; bench ``repeats``; bench ``workload``
    * - R3
      - A grant to a receive buffer 600 um from the merge needs register stages
        on the read and the return, so the decision comes at G7 or later.
@@ -62,7 +62,7 @@ the fix and the test or run that covers it. Bench runs are named by their
      - A 256-cycle sweep writes every word invalid after core reset and after
        each stream end, with the input and grants held off. End markers cross
        every link and a nine-way barrier drives ``tlast``.
-     - Four-state reset simulation; bench ``streams`` and ``resets``
+     - Four-state reset simulation; bench ``streams`` and ``reset_each``
    * - R6
      - A core reset alone clears the write side of a transmit FIFO while the
        read side keeps its pointer, so old rows are sent again.
@@ -71,7 +71,7 @@ the fix and the test or run that covers it. Bench runs are named by their
        the reader stays in reset until the writer has left, a core reset takes
        every link down, and each reset has a minimum length in cycles of the
        slowest clock that it clears.
-     - Bench ``resets`` and ``reset_phase``
+     - Bench ``reset_each`` and ``reset_all``
    * - R7
      - A receive reset with a full receive buffer restarts credits at 256 and
        the peer overwrites committed rows. A transmit reset drops queued rows
@@ -80,14 +80,14 @@ the fix and the test or run that covers it. Bench runs are named by their
      - Credits resume at the buffer's true free space, committed rows stay, only
        the open frame is discarded, and a link that goes down with rows in
        flight sets the sticky error.
-     - Link model; bench ``link_reset``
+     - Link model; bench ``reset_full`` and ``reset_each``
    * - R8
      - A discarded frame returns 16 credits at once, the Gray count jumps
        several codes and a sample between flips reads too many credits.
      - high
      - The advertised limit moves one Gray step per core cycle toward its
        target.
-     - Gray-step assertion in every Gray synchroniser; bench ``errors``
+     - Gray-step assertion in every Gray synchroniser; bench ``crc``
    * - R9
      - A ring reset alone clears the ring side of the register handshake, so
        the core sees a stale request and writes a register during traffic.
@@ -139,7 +139,7 @@ the fix and the test or run that covers it. Bench runs are named by their
      - high
      - Every status block carries a CRC-8 check and is ignored when it fails.
        The next good status block restores the count.
-     - Link model; bench ``errors``
+     - Link model; bench ``crc``
    * - R16
      - A frame that carries an end marker is lost. Eight of nine markers
        arrive, the stream never ends, and the next stream's marker is taken
@@ -147,7 +147,7 @@ the fix and the test or run that covers it. Bench runs are named by their
      - high
      - Status blocks carry a cumulative end-marker count. The receiver inserts
        each missing marker and sets the sticky error.
-     - Link model; bench ``errors``
+     - Link model; bench ``crc``
    * - R17
      - A stream with no key cannot be ended, and an output cannot give
        ``tlast`` without a key, since every bit of a beat is key or flags.
@@ -164,3 +164,33 @@ the fix and the test or run that covers it. Bench runs are named by their
        ring resets, the ring keeps forwarding, and a cut-off access returns an
        error status.
      - Bench ``ring``
+   * - R19
+     - A status block of an earlier restart round arrives after both ends have
+       restarted. One end takes it as the new session and the two ends run
+       different sessions, so the sender uses a stale limit and overflows the
+       receive buffer. No fault is needed beyond a transmit reset during a
+       restart.
+     - high
+     - Status and start blocks carry the sender's epoch and an echo of the
+       peer's. An end goes up only on a block that echoes its own epoch and
+       takes limits only from blocks of its session.
+     - Link model; partition loopback test (restart rounds)
+   * - R20
+     - The top's plan of 20,000 cells counts no 128-bit storage outside the
+       SRAMs. Skid buffers, egress decisions, write queues and the local merge
+       queue hold 27,213 flops, and the first synthesis gives 99,209 cells
+       against the 60,000 that the specification's size allows.
+     - high
+     - None yet. Shorter transmit skids, one row for each egress decision and
+       a shifted local merge queue are the candidates.
+     - Top synthesis (run T1); open in the pending list
+
+2 State of the cover
+====================
+
+On the current commit every bench run named above passes, with the sustained
+rate at 1000 rows per 1,000 cycles in and through the final set (run B3). Both
+Murphi models pass, and the four-state reset simulation passes. The routed
+timing of R3, the clock-tree runs of R10, the hold and setup of R11 on SRAM
+inputs and the routed utilisation of R12 have not been run. After placement,
+the G1 leg of R3 misses setup by 349 ps at SS (run T2).

@@ -715,3 +715,8 @@ a link's transmit lanes carry zeros from 5 ``tx_clk`` cycles after
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at
 10 ns. Each chain holds flip-flops of one clock only, so no lock-up latch is
 needed. Synchroniser flip-flops and reset synchronisers are not on any chain.
+The ASAP7 scan flip-flop has only an inverted output, so every stage of a chain
+inverts. The test enables of the clock gates are tied to ``scan_en``. The
+partition's chains hold 4,163 (``core_clk``), 909 (``tx_clk``) and 554 flops
+(each ``rx_clk``) in the placed design of run P3, and the length of each chain
+is read from the design.

@@ -216,6 +216,13 @@ SRAM hold  up to 10,000  2 to 5 buffers on each of about 140 SRAM inputs
 Total      228,000       eight partitions and the top
 =========  ============  ===============================================
 
+The first syntheses gave 34,201 cells for the partition (run P3) and 99,209
+for the top's own logic (run T1). The partition's estimate is corrected to
+34,000. The top's count comes from 27,213 flops, most of them 128-bit rows in
+the transmit skid buffers, the egress, the write queues and the local merge
+queue, which the estimate did not count. It lies above the 60,000 cells that
+the specification's size allows after synthesis and stays open.
+
 5 Floorplan
 ===========
 
@@ -224,10 +231,13 @@ Total      228,000       eight partitions and the top
 
 A partition of 26,000 cells takes about 3,900 um2 after synthesis. Scan, clock
 trees and repair add 8 to 24%, and the utilisation of 58% is measured on the
-final partition, so its core is about 8,000 um2. The first outline is
-150 x 54 um. Eight partitions and seven channels of at most 12 um need
-8 x 150 + 7 x 12 = 1,284 um, so the top is about 1,300 um wide and, at 6:1,
-217 um tall. The heights add up as follows.
+final partition, so its core is about 8,000 um2. The first outline was
+150 x 54 um. The first synthesis needs about 9,600 um2 of core, so the
+partition is now 187.38 x 54 um (run P3). Eight partitions and seven channels
+of at most 12 um then need 8 x 187.38 + 7 x 12 = 1,583 um, so the top becomes
+about 1,600 um wide and, at 6:1, 267 um tall. The placed top of run T2 still
+has the first outline of 1,300 x 217 um, which the heights below add up to,
+and is set again from the routed partition at RTL freeze.
 
 ======================================  ======
 Band                                    Height

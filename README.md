@@ -17,10 +17,12 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 *Port partition `shuf_port` after global and detailed placement (run P3),
 187 x 54 um, north pins lane by lane.*
 
-**Status: not signed off.** The RTL of both levels and the testbench are in,
-the partition is placed with setup met at SS, and the top is synthesised.
-Clock trees, routing, GDS and the full sign-off have not been run. The open
-items stand in `signoff/pending` and in the table below.
+**Status: not signed off.** The RTL of both levels and its testbench are in,
+and all eleven bench runs pass with one row per core cycle in and through the
+final set. The partition is placed with setup met at SS. The top is placed with
+a placeholder partition abstract and misses setup by 349 ps. Clock trees,
+routing, GDS, hand-off views and a full sign-off run have not been done. Every
+open item stands in `signoff/pending` with its figure, and in the table below.
 
 ## Targets and measured results
 
@@ -29,23 +31,31 @@ on the SRAM's typical-only model are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rows in per 1,000 core cycles | 1000 | 1000 | B2 |
-| Sustained rate, rows through the final set per 1,000 core cycles | 1000 | 996 (open) | B2 |
+| Sustained rate, rows in per 1,000 core cycles | 1000 | 1000 | B3 |
+| Sustained rate, rows through the final set per 1,000 core cycles | 1000 | 1000 | B3 |
+| Bench runs (Verilator, RTL) | all pass | 11 of 11 (55 of 55 items) | B3 |
+| Mutants caught, all / control | 85% / 70% | 67% / 55% (open) | X1 |
+| Coverage, lines and branches | 90% | passes at both levels | C1 |
 | core_clk setup at SS with OCV, partition, placed | >= 0 ps | +171 ps | P3 |
-| Lane and transmit clock setup at SS, partition, placed | >= 0 ps | +391 ps (tx_clk), +575 ps (rx_clk) | P3 |
-| core_clk setup at SS, top | >= 0 ps | not run | |
+| Lane and transmit clock setup at SS, partition, placed | >= 0 ps | +575 ps (rx_clk), +391 ps (tx_clk) | P3 |
+| core_clk setup at SS, top, placed | >= 0 ps | -349 ps (open) | T2 |
 | Hold at SS and FF | >= 0 ps | not run (no clock tree) | |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | not run | |
 | rx_clk and tx_clk insertion / skew | 350 / 80 ps | not run | |
 | Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | not run | |
 | SLVT share of cells, partition | <= 25% | 11.8% | P3 |
 | Partition utilisation (final layout) | 58% | 55.3% at placement | P3 |
-| Top outline aspect | 6:1 | not placed yet | |
-| Channels between partitions | <= 12 um | not placed yet | |
-| Routing layers | partition M5, top M7 | partition M5 (set and checked at placement) | P3 |
+| Top outline aspect | 6:1 | 1,300 x 217 um floorplan, too narrow for the 187 um partitions (open) | T2 |
+| Channels between partitions | <= 12 um | 10.7 um with the placeholder abstract | T2 |
+| Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
 | Static IR drop | 0.5% partition, 1.5% top | not run | |
-| Partition cells, plan 26,000 | | 34,201 | P3 |
-| Top's own cells, plan 20,000 | limit's 40,000 x 1.5 | 99,209 (open) | T1 |
+| Scan chains shift, partition | every chain | 6 of 6 | S1 |
+| No unknown control output after reset (Icarus) | none | none | Z1 |
+| Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 | P3 |
+| Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 99,209 (open) | T1 |
+
+The SRAM timing in every figure rests on the kit's typical-only model with a
+10% derate, so those figures are estimates.
 
 ## Using the repository
 
@@ -56,9 +66,11 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference-model self-test, partition loopback test, `signoff run --only lock,design,bench` on the top, partition through placement with the floorplan check, and `signoff run --early` on both levels |
+| `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
 | `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 10 minutes) |
 | `make port-place`, `make top-place` | Partition and top through placement, each stage saved under `build/` |
+| `make port-views` | Early partition abstract (LEF, SS and FF Liberty) from the placed partition |
+| `make scan-shift`, `make xcheck`, `make unit` | Scan shift simulation, four-state reset simulation, partition loopback test |
 | `make cases` | Rewrites the bench's case files from the reference model |
 
 `.ci/run` runs `make ci`. `build/` is a work folder and is never committed.
