@@ -331,7 +331,8 @@
       "+test=reset_full",
       "+test=crc",
       "+test=ring",
-      "+test=backpressure +seed=2"
+      "+test=filter",
+      "+test=filter +lose_two=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -110,7 +110,8 @@
       "+test=reset_full",
       "+test=crc",
       "+test=ring",
-      "+test=backpressure +seed=2"
+      "+test=filter",
+      "+test=filter +lose_two=5"
     ],
     "data": [
       "tests/cases"

@@ -330,10 +330,12 @@ module shuf_tb;
     reg  [7:0]   flip_marker_req [0:7];
     reg  [7:0]   flip_status_req [0:7];
     reg  [7:0]   flip_random_req [0:7];
+    reg  [7:0]   flip_term_req [0:7];
     wire [7:0]   flip_data_done [0:7];
     wire [7:0]   flip_marker_done [0:7];
     wire [7:0]   flip_status_done [0:7];
     wire [7:0]   flip_random_done [0:7];
+    wire [7:0]   flip_term_done [0:7];
     wire [31:0]  link_key_rows [0:7];
     wire [31:0]  link_end_markers [0:7];
     wire [31:0]  link_frames [0:7];
@@ -367,10 +369,12 @@ module shuf_tb;
                 .flip_marker_req  (flip_marker_req[port_index]),
                 .flip_status_req  (flip_status_req[port_index]),
                 .flip_random_req  (flip_random_req[port_index]),
+                .flip_term_req    (flip_term_req[port_index]),
                 .flip_data_done   (flip_data_done[port_index]),
                 .flip_marker_done (flip_marker_done[port_index]),
                 .flip_status_done (flip_status_done[port_index]),
                 .flip_random_done (flip_random_done[port_index]),
+                .flip_term_done   (flip_term_done[port_index]),
                 .key_rows         (link_key_rows[port_index]),
                 .end_markers      (link_end_markers[port_index]),
                 .frames           (link_frames[port_index]),
@@ -1357,6 +1361,13 @@ module shuf_tb;
             u_ring.access(1'b0, 8'h05, 32'd0, status, data);
             if (status != 8'h03) fail("read of 0x05 is not answered with no such register");
 
+            // two requests back to back, each answered with its own data
+            ring_two_check(1'b0, ID, 32'd0, 32'h53485546, 1'b0, SCRATCH, 32'd0, 32'h5A3CF069);
+            ring_two_check(1'b0, SCRATCH, 32'd0, 32'h5A3CF069, 1'b0, ID, 32'd0, 32'h53485546);
+            ring_two_check(1'b1, SCRATCH, 32'h0F1E2D3C, 32'h0F1E2D3C, 1'b0, DEST0, 32'd0, 32'h76543210);
+            ring_two_check(1'b0, LINK_ENABLE, 32'd0, 32'h000000FF, 1'b1, SCRATCH, 32'h5A3CF069, 32'h5A3CF069);
+            reg_expect(SCRATCH, 32'hFFFFFFFF, 32'h5A3CF069);
+
             // requests for a later node and responses pass with hop count less one
             ring_pass_check({8'h83, 8'h04, 32'hDEADBEEF, 8'h00}, {8'h82, 8'h04, 32'hDEADBEEF, 8'h00});
             ring_pass_check({8'hC1, 8'h04, 32'h01020304, 8'h00}, {8'hC0, 8'h04, 32'h01020304, 8'h00});
@@ -1425,6 +1436,179 @@ module shuf_tb;
             queue_random_stream(500, 1'b1);
             wait_streams(3, 30000);
             settle_stream(1, 8'd0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Keys with a chosen local-set index and final-set bank (section 4.6)
+    // ------------------------------------------------------------------------
+    function [119:0] indexed_key(input [9:0] lidx, input [1:0] fbank);
+        reg [119:0] key;
+        begin
+            key = random_key(0);
+            key[35:34] = fbank ^ key[75:74] ^ key[115:114];
+            key[25:16] = lidx ^ key[65:56] ^ key[105:96];
+            indexed_key = key;
+        end
+    endfunction
+
+    function [143:0] key_row(input [119:0] key, input [14:0] gap, input last);
+        begin
+            key_row = {gap, last, 1'b0, key_flags(key), key};
+        end
+    endfunction
+
+    reg [119:0] filter_keys [0:511];
+    integer     filter_order [0:511];
+    integer     filter_unique [0:8];
+    reg [31:0]  filter_base [0:7];
+
+    task run_filter;
+        integer n;
+        integer other;
+        integer swap;
+        reg [3:0] d;
+        begin
+            wait_links_up(8'hFF, 20000);
+
+            // Local set. Each key has its own local-set index, and the pairs
+            // of indices that differ in bit 0 are used next to each other, so
+            // the set holds every key to the end of the stream and a key
+            // crosses its link once however often it repeats. The first pass
+            // is spaced so that no local write queue fills (section 4.5).
+            for (n = 0; n < 9; n = n + 1)
+                filter_unique[n] = 0;
+            for (p = 0; p < 8; p = p + 1)
+                filter_base[p] = link_key_rows[p];
+            for (n = 0; n < 512; n = n + 1) begin
+                filter_keys[n] = indexed_key({n[2:1], n[8:3], 1'b0, n[0]}, next_random(0) % 4);
+                filter_order[n] = n;
+                d = destination_of(filter_keys[n]);
+                filter_unique[d] = filter_unique[d] + 1;
+            end
+            for (n = 0; n < 512; n = n + 1) begin
+                row_queue.push_back(key_row(filter_keys[n], 15'd3, 1'b0));
+                if (n % 8 == 5)
+                    row_queue.push_back(key_row(filter_keys[n], 15'd0, 1'b0));
+            end
+            for (n = 511; n > 0; n = n - 1) begin
+                other = next_random(0) % (n + 1);
+                swap = filter_order[n];
+                filter_order[n] = filter_order[other];
+                filter_order[other] = swap;
+            end
+            for (n = 0; n < 512; n = n + 1)
+                row_queue.push_back(key_row(filter_keys[filter_order[n]], 15'd0, 1'b0));
+            for (n = 0; n < 512; n = n + 1)
+                row_queue.push_back(key_row(filter_keys[n], 15'd0, n == 511));
+            wait_streams(1, 30000);
+            settle_stream(2, 8'd0);
+            for (p = 0; p < 8; p = p + 1) begin
+                if (link_key_rows[p] - filter_base[p] != filter_unique[p]) begin
+                    $display("ERROR %0t link %0d carried %0d key rows for %0d keys held by the local set",
+                             $time, p, link_key_rows[p] - filter_base[p], filter_unique[p]);
+                    fail("a repeat of a key that the local set holds crossed a link");
+                end
+            end
+
+            // Final-set write queue at a stream end. Both outputs are held
+            // while a stream of keys of final-set bank 2 fills the receive
+            // buffer of link 1, which takes every range, so on release the
+            // merge decides them back to back and the stream ends with the
+            // bank's write queue full. The next stream repeats the keys, and
+            // each must be emitted again.
+            reg_write(DEST0, 32'h11111111);
+            reg_write(DEST1, 32'h00000001);
+            ready_mode = 2'd2;
+            for (n = 0; n < 200; n = n + 1) begin
+                filter_keys[n] = indexed_key(next_random(0) % 1024, 2'd2);
+                row_queue.push_back(key_row(filter_keys[n], 15'd0, 1'b0));
+            end
+            row_queue.push_back({15'd0, 1'b1, 1'b1, 127'd0});
+            wait_input_idle(1000, 20000);
+            core_cycles(1000);
+            ready_mode = 2'd0;
+            wait_streams(2, 20000);
+            settle_stream(1, 8'd0);
+            for (n = 0; n < 200; n = n + 1)
+                row_queue.push_back(key_row(filter_keys[n], 15'd0, n == 199));
+            wait_streams(3, 20000);
+            settle_stream(1, 8'd0);
+            reg_write(DEST0, 32'h76543210);
+            reg_write(DEST1, 32'h00000008);
+
+            // Markers lost at the head of a backlog. Eight equal ranges go
+            // to the eight links, and with the outputs held every receive
+            // buffer fills, so the tail of a stream, its marker, an empty
+            // stream's marker and the next stream's rows wait in each
+            // transmit buffer and leave as frames that follow each other
+            // closely. Link 4 loses both marker frames to a broken CRC-32,
+            // so the next start block finds two markers missing and
+            // resynchronises (section 5.9). Link 5 loses only the empty
+            // stream's marker, which the start block of the next frame must
+            // insert ahead of its rows. No row of the third stream may be
+            // committed ahead of the markers. +lose_two=5 makes link 5 lose
+            // both as well.
+            reg_write(BOUND01, 32'h20000000);
+            reg_write(BOUND23, 32'h60004000);
+            reg_write(BOUND45, 32'hA0008000);
+            reg_write(BOUND67, 32'hE000C000);
+            reg_write(DEST0, 32'h65432100);
+            reg_write(DEST1, 32'h00000007);
+            ready_mode = 2'd2;
+            queue_random_stream(2400, 1'b0);
+            queue_random_stream(1, 1'b1);
+            queue_random_stream(600, 1'b1);
+            wait_input_idle(2000, 30000);
+            flip_term_req[4] = 8'd2;
+            k = link_end_markers[5];
+            if ($test$plusargs("lose_two=5"))
+                flip_term_req[5] = 8'd2;
+            ready_mode = 2'd0;
+            if (!$test$plusargs("lose_two=5")) begin
+                while (link_end_markers[5] == k)
+                    @(posedge tx_clk[5]);
+                flip_term_req[5] = 8'd1;
+            end
+            wait_streams(6, 30000);
+            settle_stream(0, 8'h30);
+            if (flip_term_done[5] != flip_term_req[5] || flip_term_done[4] != 8'd2)
+                fail("marker frames on links 4 and 5 were not broken");
+            reg_write(BOUND01, 32'h38E41C72);
+            reg_write(BOUND23, 32'h71C85556);
+            reg_write(BOUND45, 32'hAAAB8E39);
+            reg_write(BOUND67, 32'hE38FC71D);
+            reg_write(DEST0, 32'h76543210);
+            reg_write(DEST1, 32'h00000008);
+
+            // Two frames that end with a marker fail their CRC-32 on link 3,
+            // in two streams. Each marker is inserted, and the count of
+            // markers written must not take the aborted one.
+            for (k = 0; k < 2; k = k + 1) begin
+                wait_links_up(8'hFF, 20000);
+                flip_term_req[3] = k + 1;
+                queue_random_stream(1000, 1'b0);
+                wait_streams(7 + k, 30000);
+                settle_stream(0, 8'h08);
+            end
+            if (flip_term_done[3] != 8'd2)
+                fail("frames on link 3 were not broken");
+        end
+    endtask
+
+    task ring_two_check(input write0, input [7:0] address0, input [31:0] wdata0, input [31:0] expect0,
+                        input write1, input [7:0] address1, input [31:0] wdata1, input [31:0] expect1);
+        reg [7:0]  status0;
+        reg [7:0]  status1;
+        reg [31:0] data0;
+        reg [31:0] data1;
+        begin
+            u_ring.access_two(write0, address0, wdata0, write1, address1, wdata1, status0, data0, status1, data1);
+            if (status0 != 8'h01 || data0 != expect0 || status1 != 8'h01 || data1 != expect1) begin
+                $display("ERROR %0t back-to-back accesses of 0x%h and 0x%h gave status 0x%h data 0x%h, status 0x%h data 0x%h",
+                         $time, address0, address1, status0, data0, status1, data1);
+                fail("two requests back to back not both served");
+            end
         end
     endtask
 
@@ -1500,6 +1684,7 @@ module shuf_tb;
             flip_marker_req[k] = 8'd0;
             flip_status_req[k] = 8'd0;
             flip_random_req[k] = 8'd0;
+            flip_term_req[k] = 8'd0;
         end
         if (!$value$plusargs("ring_release_wait=%d", ring_release_wait))
             ring_release_wait = 1;
@@ -1549,6 +1734,7 @@ module shuf_tb;
             "reset_full":   run_reset_full();
             "crc":          run_crc();
             "ring":         run_ring();
+            "filter":       run_filter();
             default:        fail("unknown test");
         endcase
 

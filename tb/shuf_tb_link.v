@@ -26,10 +26,12 @@ module shuf_tb_link (
     input  wire [7:0]   flip_marker_req,
     input  wire [7:0]   flip_status_req,
     input  wire [7:0]   flip_random_req,
+    input  wire [7:0]   flip_term_req,
     output reg  [7:0]   flip_data_done,
     output reg  [7:0]   flip_marker_done,
     output reg  [7:0]   flip_status_done,
     output reg  [7:0]   flip_random_done,
+    output reg  [7:0]   flip_term_done,
 
     // monitor view
     output reg  [31:0]  key_rows,
@@ -61,6 +63,7 @@ module shuf_tb_link (
         flip_marker_done = 8'd0;
         flip_status_done = 8'd0;
         flip_random_done = 8'd0;
+        flip_term_done = 8'd0;
         key_rows = 32'd0;
         end_markers = 32'd0;
         frames = 32'd0;
@@ -285,7 +288,11 @@ module shuf_tb_link (
                         report("terminate row count");
                     else if (payload[63:32] != frame_crc)
                         report("terminate CRC-32");
-                    else begin
+                    else if (flip_term_req != flip_term_done && frame_row[frame_rows - 1][127] &&
+                             flip_payload(block_lane, slot, 40)) begin
+                        // CRC-32 broken in a frame that ends with a marker
+                        flip_term_done = flip_term_done + 1;
+                    end else begin
                         frames = frames + 1;
                         for (i = 0; i < frame_rows; i = i + 1) begin
                             if (frame_row[i][127]) begin

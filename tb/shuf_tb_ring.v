@@ -130,6 +130,64 @@ module shuf_tb_ring (
     endtask
 
     // ------------------------------------------------------------------------
+    // Two packets back to back, with no idle byte between them
+    // ------------------------------------------------------------------------
+    task send_two(input [111:0] bytes);
+        integer i;
+        begin
+            for (i = 13; i >= 0; i = i - 1) begin
+                @(posedge ring_clk);
+                @(negedge ring_clk);
+                ring_in <= bytes[8*i +: 8];
+            end
+            @(posedge ring_clk);
+            @(negedge ring_clk);
+            ring_in <= 8'h00;
+        end
+    endtask
+
+    // Two accesses with hop count zero back to back. status 0xFF means that
+    // no response came back.
+    task access_two(input write0, input [7:0] address0, input [31:0] wdata0,
+                    input write1, input [7:0] address1, input [31:0] wdata1,
+                    output [7:0] status0, output [31:0] rdata0,
+                    output [7:0] status1, output [31:0] rdata1);
+        integer wait_edges;
+        reg [55:0] response;
+        begin
+            packet_rd = packet_wr;
+            reset_seen = 1'b0;
+            send_two({1'b1, write0, 1'b0, 5'd0, address0, wdata0, 8'h00,
+                      1'b1, write1, 1'b0, 5'd0, address1, wdata1, 8'h00});
+            wait_edges = 0;
+            while (packet_wr - packet_rd < 2 && wait_edges < 24) begin
+                @(posedge ring_clk);
+                wait_edges = wait_edges + 1;
+            end
+            status0 = 8'hFF;
+            rdata0 = 32'd0;
+            status1 = 8'hFF;
+            rdata1 = 32'd0;
+            if (packet_wr != packet_rd) begin
+                response = packet[packet_rd % 64];
+                packet_rd = packet_rd + 1;
+                status0 = response[7:0];
+                rdata0 = response[39:8];
+                if (response[55:53] != {1'b1, write0, 1'b1} || response[47:40] != address0)
+                    report("first of two responses does not match its request");
+            end
+            if (packet_wr != packet_rd) begin
+                response = packet[packet_rd % 64];
+                packet_rd = packet_rd + 1;
+                status1 = response[7:0];
+                rdata1 = response[39:8];
+                if (response[55:53] != {1'b1, write1, 1'b1} || response[47:40] != address1)
+                    report("second of two responses does not match its request");
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // One register access with hop count zero
     // ------------------------------------------------------------------------
     // status 0xFF means that no response came back.

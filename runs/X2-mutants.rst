@@ -1,0 +1,46 @@
+.. ----------------------------------------------------------------------------
+.. X2-mutants.rst  Mutant survivors and the filter run
+.. ----------------------------------------------------------------------------
+
+====================================
+X1, X2 and B4: mutants and new tests
+====================================
+
+The first mutant check on the passing bench (X1) caught 20 of 30 mutants over
+all modules and 11 of 20 in control logic, against 85% and 70%::
+
+    fail all: 66.667 % (at least 85), 20 of 30 caught (2 others proved equivalent)
+    fail control: 55 % (at least 70), 11 of 20 caught (0 others proved equivalent)
+
+The bench then gained back-to-back ring packets in the ``ring`` run, an error
+injection that breaks the CRC-32 of a frame whose last row is an end marker, and
+a run ``filter`` in four phases: the local-set filter over 512 keys in
+neighbouring index pairs, a final-set write queue full at a stream's end, end
+markers lost in a backlog, and aborted marker frames in two streams in a row.
+The same draw of mutants (X2) gave 25 of 30 and 11 of 20.
+
+==========  ===========  ===========
+Run         All          Control
+==========  ===========  ===========
+X1          20 of 30     11 of 20
+X2          25 of 30     11 of 20
+==========  ===========  ===========
+
+Six survivors are argued unobservable at the ports within the specification:
+the lane lock counter while locked, the final-set queue clear of a slot that is
+always drained by then, a read-pointer synchroniser bit and a guard threshold
+that change the FIFO only beyond the specified skew, a reset synchroniser stage
+that moves the reset by one lane-clock edge, and a reset value that is never
+read. Seven survivors in the receive credit and decoder are probably observable
+but were not reached. One of them needs a peer that is not the node itself,
+which the loopback bench does not have.
+
+The new phase with link 5 losing both of two end-marker frames failed on the
+RTL (B4)::
+
+    fail run/test=filter,lose_two=5: BENCH FAIL, after: ERROR 22510.0 ns output check:
+    rule 4: distinct key that did not enter this stream
+
+A key of the third stream left before the second stream's ``tlast``. The same
+loss on link 4 passes with this seed, so the fault depends on timing. The run
+stays in the list as a miss, and the RTL has not been changed yet.

@@ -18,8 +18,9 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 187 x 54 um, north pins lane by lane.*
 
 **Status: not signed off.** The RTL of both levels and its testbench are in,
-and all eleven bench runs pass with one row per core cycle in and through the
-final set. The partition is placed with setup met at SS. The top is placed with
+and eleven of the twelve bench runs pass, with one row per core cycle in and
+through the final set. The twelfth is a listed miss: a link that loses two
+end-marker frames in a row lets a key of a later stream out early. The partition is placed with setup met at SS. The top is placed with
 a placeholder partition abstract and misses setup by 349 ps. Clock trees,
 routing, GDS, hand-off views and a full sign-off run have not been done. Every
 open item stands in `signoff/pending` with its figure, and in the table below.
@@ -33,8 +34,8 @@ on the SRAM's typical-only model are estimates.
 |---|---|---|---|
 | Sustained rate, rows in per 1,000 core cycles | 1000 | 1000 | B3 |
 | Sustained rate, rows through the final set per 1,000 core cycles | 1000 | 1000 | B3 |
-| Bench runs (Verilator, RTL) | all pass | 11 of 11 (55 of 55 items) | B3 |
-| Mutants caught, all / control | 85% / 70% | 67% / 55% (open) | X1 |
+| Bench runs (Verilator, RTL) | all pass | 11 of 12, one listed miss (a link losing two end-marker frames in a row) | B4 |
+| Mutants caught, all / control | 85% / 70% | 83% / 55% (open) | X2 |
 | Coverage, lines and branches | 90% | passes at both levels | C1 |
 | core_clk setup at SS with OCV, partition, placed | >= 0 ps | +171 ps | P3 |
 | Lane and transmit clock setup at SS, partition, placed | >= 0 ps | +575 ps (rx_clk), +391 ps (tx_clk) | P3 |
