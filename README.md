@@ -23,7 +23,9 @@ through the final set. The twelfth is a listed miss: a link that loses two
 end-marker frames in a row lets a key of a later stream out early. The partition is placed with setup met at SS. The top is placed with
 a placeholder partition abstract and misses setup by 349 ps. Clock trees,
 routing, GDS, hand-off views and a full sign-off run have not been done. Every
-open item stands in `signoff/pending` with its figure, and in the table below.
+open item stands in `signoff/pending` with its figure, and in the table below. The
+figures are those of the runs named, on the main branch as of commit
+`e5bbb3a`.
 
 ## Targets and measured results
 
@@ -68,7 +70,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
-| `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 10 minutes) |
+| `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 11 minutes on two threads) |
 | `make port-place`, `make top-place` | Partition and top through placement, each stage saved under `build/` |
 | `make port-views` | Early partition abstract (LEF, SS and FF Liberty) from the placed partition |
 | `make scan-shift`, `make xcheck`, `make unit` | Scan shift simulation, four-state reset simulation, partition loopback test |
