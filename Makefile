@@ -33,6 +33,8 @@ $(PORT_VIEW_DIR)/shuf_port.lef: $(PORT_BUILD)/place.odb
 	cp $(PORT_RESULTS)/shuf_port_slow.lib $(PORT_VIEW_DIR)/shuf_port_SS.lib
 	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 	cp $(PORT_RESULTS)/shuf_port_fast.lib $(PORT_VIEW_DIR)/shuf_port_FF.lib
+	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
+	cp $(PORT_RESULTS)/shuf_port_typ.lib $(PORT_VIEW_DIR)/shuf_port_TT.lib
 	cp $(PORT_RESULTS)/shuf_port.lef $@
 
 # Shift through every chain of the placed partition
