@@ -184,6 +184,22 @@ the fix and the test or run that covers it. Bench runs are named by their
      - None yet. Shorter transmit skids, one row for each egress decision and
        a shifted local merge queue are the candidates.
      - Top synthesis (run T1); open in the pending list
+   * - R21
+     - A link loses two end-marker frames in a row during a backlog. A status
+       block inserts the first marker, and the next start block finds the
+       second missing while that insert is still being written, so it
+       resynchronises. Its one-row frame reaches its terminate before the
+       records ahead of the paused decoder have drained and is committed ahead
+       of the missing marker, so a key of the next stream leaves on
+       ``m_distinct`` before the earlier stream's ``tlast``.
+     - high
+     - While a resynchronisation runs, a commit from the decoder is taken as an
+       abort, and the markers of that frame join the count still owed. The
+       interface specification states when a start block with one missing
+       marker resynchronises (section 5.9).
+     - Bench runs ``filter`` and ``filter +lose_two=5``, the partition loopback
+       with two ends, and an assertion that no commit is dropped in the cycle
+       that loads a resynchronisation (run B5)
 
 2 State of the cover
 ====================

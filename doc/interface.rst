@@ -505,7 +505,8 @@ latest limit.
 The receiver writes a frame's rows to ``rxq`` as they arrive and commits them at
 a terminate block whose row count and CRC-32 match. It aborts the open frame on
 a CRC or count mismatch, on a start block or status block while a frame is open,
-on a control block of unknown type inside a frame, and when the link goes down.
+on a control block of unknown type inside a frame, when the link goes down, and
+when a resynchronisation (5.9) discards it.
 A start block ends the open frame and then opens its own. An aborted frame
 pulses ``stat_crc_error`` and sets ``stat_error``.
 
@@ -537,14 +538,21 @@ missing marker is written and committed as a frame of one row, with
 While the end is up, the check runs on every start block and on every status
 block from which the end takes ``seq`` (5.6), after any lost rows have been added
 to ``accounted`` and before a start block opens its frame. A start block that
-finds one marker missing writes it as the first row of its own frame. A status
-block writes one missing marker as a frame of one row when no row follows it
-closely, and otherwise leaves it to a later check. A start block that finds more
-than one marker missing, because several frames were lost together with their
-start blocks, starts a resynchronisation: the open frame is discarded, its
+finds one marker missing writes it as the first row of its own frame, unless it
+ends a frame whose terminate block was lost, or a marker inserted just before is
+still being written to ``rxq``. A status block writes one missing marker as a
+frame of one row when no row follows it closely, and otherwise leaves it to a
+later check.
+
+A start block that finds more than one marker missing, because several frames
+were lost together with their start blocks, or one missing marker that it
+cannot write, starts a resynchronisation. The start block's own frame is
+discarded as an aborted frame, even when its terminate block has already
+arrived, and so is any frame that the decoder completes before it pauses. The
 remaining blocks are ignored, the next start block waits, and every missing
-marker is written as a frame of one row. No row of a later frame is therefore
-committed ahead of a missing marker.
+marker is written as a frame of one row, together with each marker that the
+discarded frames carried. No row of a later frame is therefore committed ahead
+of a missing marker.
 
 While the end is not up, the check runs on every status block. Every frame that
 the peer sent before that block has arrived, and none was taken while the end

@@ -72,14 +72,21 @@ module shuf_port_rx_credit (
     // paused decoder have drained
     wire resync_ready = resync && resync_wait == 3'd0 && quiet;
     wire resync_abort = resync_ready && open_rows != 5'd0;
-    wire abort_event  = abort_request || resync_abort;
+
+    // A short frame opened by the start block that began the resynchronisation
+    // is still in the records and can reach its terminate before they drain.
+    // Its commit is taken as an abort, so that no row goes ahead of a missing
+    // marker.
+    wire resync_drop  = resync && commit_request;
+    wire commit_now   = commit_request && !resync;
+    wire abort_event  = abort_request || resync_abort || resync_drop;
 
     // An open frame is dropped when the link goes down, once the decoder and
     // the injected rows are quiet
     wire down_abort = (!link_up || in_reset) && open_rows != 5'd0
                       && !row_write && !commit_request && !abort_request && !inject_busy && !resync;
 
-    wire control_now = commit_request || inject_commit;
+    wire control_now = commit_now || inject_commit;
     wire abort_now   = abort_event || down_abort;
     wire [1:0] writes_now = {1'b0, inject_write} + {1'b0, row_write};
     wire [1:0] marks_now  = {1'b0, inject_write} + {1'b0, row_write && row_data[127]};
@@ -182,7 +189,7 @@ module shuf_port_rx_credit (
             end else if (resync_load) begin
                 owed <= missing[5] ? 4'd0 : missing[4] ? 4'd15 : missing[3:0];
             end else if (resync) begin
-                if (resync_abort)
+                if (resync_abort || resync_drop)
                     owed <= owed + {2'd0, open_ends};
                 else if (insert_resync)
                     owed <= owed - 4'd1;
@@ -209,7 +216,7 @@ module shuf_port_rx_credit (
     always @(*) begin
         if (row_write)
             event_kind = EVENT_WRITE;
-        else if (commit_request)
+        else if (commit_now)
             event_kind = EVENT_COMMIT;
         else if (abort_now)
             event_kind = EVENT_ABORT;
@@ -365,6 +372,7 @@ module shuf_port_rx_credit (
             assert (!(release_delayed && held == 9'd0));
             assert (!(row_write && (commit_request || abort_request)));
             assert (!(inject_write && (control_now || abort_now)));
+            assert (!(resync_load && resync_drop));
             assert (!(inject_commit && event_kind != EVENT_NONE));
             assert (!(skid_valid && (inject_write || inject_commit) && event_kind != EVENT_NONE));
             assert (open_rows <= 5'd17);

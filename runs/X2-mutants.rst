@@ -42,5 +42,22 @@ RTL (B4)::
     rule 4: distinct key that did not enter this stream
 
 A key of the third stream left before the second stream's ``tlast``. The same
-loss on link 4 passes with this seed, so the fault depends on timing. The run
-stays in the list as a miss, and the RTL has not been changed yet.
+loss on link 4 passes with this seed, so the fault depends on timing.
+
+A trace of link 5 found the cause. A status block inserted the first missing
+marker, and the next start block found the second missing while that insert was
+still being written, so it started a resynchronisation. The start block's own
+frame held one row, and its terminate block reached the credit stage three
+cycles later, before the records ahead of the paused decoder had drained. The
+commit was not gated by the resynchronisation, so the row went to ``rxq`` ahead
+of the missing marker. The same fault appears in true two-marker
+resynchronisations whenever the following frame is short: on the old RTL,
+``filter`` failed at seeds 2, 4, 10 and 13 and ``filter +lose_two=5`` at nine of
+seeds 1 to 13.
+
+While a resynchronisation runs, a commit from the decoder is now taken as an
+abort, and the markers of that frame join the count still owed (review row
+R21). All 12 runs pass (B5), and seeds 1 to 13 pass for both filter runs. Note
+that at seed 1 link 4's two lost markers are inserted by status blocks, so it
+never resynchronises, and no run reaches a resynchronisation that discards an
+open frame of more than the start block's own rows.
