@@ -403,28 +403,50 @@ The model ``formal/link.m`` covers one direction of rows, from end A to end B,
 with status blocks in both directions and the state machine of section 5.6 at
 both ends. Blocks travel in order, 2 deep in each direction. A offers 2 or 3
 rows, each a data row or an end marker. The receive buffer holds 2 rows, the
-transmit FIFO 2 rows, a frame 1 or 2 rows, and sequence numbers and limits are
-taken modulo 8. Until faults stop, at most 2 or 3 faults occur: a receive or
-transmit reset of either end (asserted, and released at any later time), a
-loss of lane alignment at either end, or a corrupted block. The limit reaches
-B's transmit domain later than B's state does.
+transmit FIFO 2 rows and a frame 1 or 2 rows. Sequence numbers and limits are
+taken modulo 8. Until faults stop, at most 2 faults occur. A fault is a receive
+or transmit reset of either end (asserted, and released at any later time), a
+loss of lane alignment at either end, a corrupted block, or a terminate block
+read as a data block, so that its frame stays open. The limit reaches B's
+transmit domain later than B's state does.
 
 An epoch is held in the model as the number of restarts of its owner since the
 copy was taken, saturating at 3. A copy in a block on the link is never more
 than 2 restarts old, because an end sends a status block with state down in
-each epoch before it can restart again and a channel holds 2 blocks, and the
-model asserts this. Equality of two copies is therefore exact, and the model
-checks the protocol as if the epoch never wrapped. A plain count of 2 bits
-would not be sound, because a peer epoch held in a register can be any number
-of restarts old.
+each epoch before it can restart again and a channel holds 2 blocks. The model
+asserts this. Equality of two copies is therefore exact, and the protocol is
+checked as if the epoch never wrapped.
 
-The model checks that the receive buffer never overflows, that committed rows
-are in order and committed once, that a lost row has set the error flag of one
-of the two ends before a later row is committed, that an inserted marker
-replaces a lost one and precedes every later row, that no more markers are
-written than accepted, and that from every state, once faults stop, both ends
-can come up and drain with every marker delivered or inserted and full credit
-returned.
+The receiver follows sections 5.7 to 5.9 at the level of blocks. An aborted
+frame with rows, or a sequence number ahead of ``accounted``, freezes the limit
+until a marker check finds no marker missing. A start block writes one missing
+marker as the first row of its own frame, which is lost again if that frame
+aborts. It starts a resynchronisation when it finds more than one marker
+missing, when it ends a frame whose terminate block was lost, or when a marker
+inserted by the block before it is still being written. The decoder then takes
+blocks for an unbounded time before it pauses. A frame that completes or is
+still open in that time is discarded, and its markers join the count owed.
+After the pause, rows and terminate blocks are ignored and the next start block
+waits. Status blocks still change the link state and add lost rows. Each owed
+marker is written as a frame of one row when a row is free. A status block
+leaves a missing marker to a later check when another block follows it closely,
+a marker is still being written, or the buffer is full. When B goes down from
+up, its transmit domain holds its copy of the limit at 0 at once. The core's
+limit jumps to 0 before the end can align again, because 8 cycles are shorter
+than the 64 cycles of down.
+
+The model checks that the receive buffer never overflows, that the advertised
+limit never runs ahead of ``accounted`` plus the free rows, and that the limit
+held by A never falls below the rows it has accepted. It checks that committed
+rows are in order and committed once, that a lost row has set the error flag of
+one of the two ends before a later row is committed, that an inserted marker
+replaces a lost one and precedes every later row, and that no more markers are
+written than accepted. It also checks that, from every state once faults stop,
+both ends can come up and drain with every marker delivered or inserted and
+full credit returned. Covers show that a resynchronisation owing two markers, a
+frame discarded by one, a start block that ends an open frame, a start block
+that writes a marker, and the delayed jump are reached. A cover that is not hit
+fails the run.
 
 The protocol as first written failed in six ways, each with an error trace.
 An end marker lost with its frame was inserted after the next frame's rows when
@@ -436,50 +458,62 @@ so the first status block with state up carried the old limit. A status block
 with state aligned, sent before the peer came up, took a new session down
 again, and the two ends then used different sessions. With only state down
 ending a session, status blocks of two restart rounds in flight still split
-the sessions. The rows of a frame lost on the wire at a restart were lost
+the sessions. The rows of a frame lost on the wire at a restart were also lost
 without an error.
 
 The protocol checked now has these changes. The start block carries the end
 count and gets the marker check. Markers are inserted while the link is not
 up, from every status block, and the link goes up only when none is missing.
-An aborted frame keeps back one row of credit. The limit restarts at zero when
-the link goes down and moves only while it is up. Each end counts its restarts
-as an epoch, and every status block carries the sender's epoch and echoes the
-peer's. An end goes up only on a block that echoes its current epoch, and an
-end that is up goes down on state down or on another peer epoch. Going down
-from up sets the error flag. A status block inside a frame aborts the frame.
+The limit freezes after an abort or lost rows until no marker is missing. A
+start block that cannot write every missing marker starts a resynchronisation,
+and a frame completed during it is discarded. The limit restarts at zero when
+the link goes down and moves only while it is up. The transmit copy is held at
+zero while the end is not up, and the core's jump comes before the end aligns
+again. Each end counts its restarts as an epoch, and every status block carries
+the sender's epoch and echoes the peer's. An end goes up only on a block that
+echoes its current epoch, and an end that is up goes down on state down or on
+another peer epoch. Going down from up sets the error flag, and a status block
+inside a frame aborts the frame.
 
-The runs below used rumur 2025.02.02 with 2 threads. Each variant with one
-change switched off gives an error trace, except the abort on a status block
-inside a frame, which is a decision (with epochs such a block comes only from
-a peer that went down, so the frame is aborted either way).
+The runs below used rumur 2025.02.02 with 2 threads (run M3). Each variant
+changes one rule and gives an error trace.
 
-=======================================  ====  ======  ==========  ======  ======  ========================
-Configuration                            Rows  Faults  States      Time    Memory  Result
-=======================================  ====  ======  ==========  ======  ======  ========================
-Final, with liveness                     2     2       5,776,436   183 s   0.3 GB  pass
-Final, safety only                       3     2       17,900,632  106 s   1.1 GB  pass
-Final, safety only                       2     3       34,563,890  221 s   1.9 GB  pass
-No epochs (handshake fix instead)        3     3       10,275,571  49 s    0.6 GB  buffer overflow
-No marker check at start blocks          3     2       2,829,940   14 s    0.2 GB  marker after later rows
-No reserved row after an abort           3     2       664,144     3 s     0.1 GB  buffer overflow
-No marker insertion while down           3     2       1,027,900   5 s     0.1 GB  buffer overflow
-Limit not restarted at going down        3     2       914,599     4 s     0.1 GB  buffer overflow
-Going down does not set the error flag   3     2       638,076     3 s     0.1 GB  row lost without error
-Status block inside a frame not abort    2     2       5,776,436   32 s    0.3 GB  pass
-=======================================  ====  ======  ==========  ======  ======  ========================
+=======================================  ====  ======  ==========  ======  ==========================
+Configuration                            Rows  Faults  States      Time    Result
+=======================================  ====  ======  ==========  ======  ==========================
+Final, with liveness                     2     2       6,544,990   237 s   pass
+Final, safety only                       3     2       19,754,040  137 s   pass
+No epochs (handshake fix instead)        3     3       3,137,749   20 s    limit below rows accepted
+No marker check at start blocks          3     2       549,214     3 s     marker after later rows
+No marker insertion while down           3     2       442,868     2 s     limit over-issued
+Limit not restarted at going down        3     2       707,755     4 s     limit below rows accepted
+Going down does not set the error flag   3     2       6,478,966   39 s    row lost without an error
+No resynchronisation                     3     2       3,070,703   18 s    marker after later rows
+Commit during a resynchronisation        3     2       3,063,144   19 s    marker after later rows
+Limit jump after the end aligns          3     2       58,179      0 s     limit below rows accepted
+Transmit copy of the limit not held      3     2       150,580     1 s     limit below rows accepted
+No credit freeze                         3     2       147,819     1 s     limit over-issued
+One reserved row instead of the freeze   3     2       388,755     3 s     limit over-issued
+No freeze, limit checks off              3     2       851,801     5 s     buffer overflow
+Inserted marker not counted              3     2       202,796     1 s     marker without a loss
+=======================================  ====  ======  ==========  ======  ==========================
 
 The fault budget and the row count are the cuts that make a run finish within
-five minutes. With 3 rows and 3 faults the safety run passed 47 million states
-in 300 s without an error but did not finish. rumur's liveness proof is the
-slowest part, so liveness is proven only with 2 rows and 2 faults (with 3 rows
-it had 17.6 million states left to prove after 300 s). With 2 rows the
-three-row cases (a marker and two rows behind it) do not arise, and the
-variants without the reserved row, without insertion while down or without the
-limit restart pass, so the variants are run with 3 rows. The
-model leaves out the host's error clear, ``cfg_link_enable``, the core reset,
-the 64-cycle timer (replaced by one status block with state down having left),
-the 256-cycle status timeout, lane timing, corruption of single fields (a
-corrupted start or terminate block becomes a control block of unknown type,
-which the start block's check makes true) and the CRC arithmetic. The epoch is
-modelled without wrap; the 4-bit width rests on the argument in section 5.6.
+five minutes. rumur's liveness proof is the slowest part, so liveness is proven
+only with 2 rows and 2 faults, and no variant is seen to break it. Runs with 3
+faults, or with a buffer of 3 rows, do not finish within five minutes. Note
+that with a buffer of 2 rows a start block never finds two markers missing,
+because the freeze gives no new credit until the last missing marker is found.
+That case is therefore not reached, and a resynchronisation is reached only
+through one marker that the start block cannot write and through frames that
+it discards.
+
+The model leaves out the host's error clear, ``cfg_link_enable``, the core
+reset, the 64-cycle timer (replaced by one status block with state down having
+left, and the jump of the limit before aligning), the 256-cycle status timeout,
+lane timing, the length of the decoder's pipeline and the crossing of the state
+word to ``tx_clk``, which the model takes as immediate. The Gray-code hazard
+that the 8-cycle delay avoids is therefore not modelled. It also leaves out
+corruption of single fields (a corrupted start or terminate block becomes a
+control block of unknown type) and the CRC arithmetic. The epoch is modelled
+without wrap, and the 4-bit width rests on the argument in section 5.6.

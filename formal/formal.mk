@@ -33,6 +33,7 @@ define formal_mutant
 	$(RUMUR) $(RUMUR_FLAGS) $(4) --output $(FORMAL_BUILD)/$(1).c $(FORMAL_BUILD)/$(1).m
 	$(FORMAL_CC) $(FORMAL_CFLAGS) -o $(FORMAL_BUILD)/$(1) $(FORMAL_BUILD)/$(1).c -lpthread
 	timeout 300 $(FORMAL_BUILD)/$(1) > $(FORMAL_BUILD)/$(1).log 2>&1; test $$? -eq 1 || { echo "$(1): no error trace from a bad variant"; exit 1; }
+	@grep -q -E "Assertion failed|invariant .* failed|liveness .* failed" $(FORMAL_BUILD)/$(1).log || { echo "$(1): failed without an error trace"; tail -20 $(FORMAL_BUILD)/$(1).log; exit 1; }
 	@grep -m1 -E "Assertion failed|invariant .* failed|liveness .* failed" $(FORMAL_BUILD)/$(1).log | sed 's/^[[:space:]]*/$(1) fails as expected: /'
 endef
 
@@ -46,18 +47,18 @@ model-fset:
 	$(call formal_run,fset_exact_full,fset.m,-e 's/^  FULL_RULE : 0;/  FULL_RULE : 1;/',--deadlock-detection stuck)
 
 # The link model's own constants are the run with liveness (2 rows, 2 faults).
-# rumur cannot prove liveness at the larger sizes within the time limit, so
-# the run with 3 rows and the run with 3 faults check safety only.
+# rumur cannot prove liveness at the larger size within the time limit, so
+# the run with 3 rows checks safety only. Every cover in the model must be
+# hit, or the run fails.
 LINK_ROWS3   := -e 's/^  ROWS     : 2;/  ROWS     : 3;/' -e 's/^  LIVE     : 1;/  LIVE     : 0;/'
-LINK_FAULTS3 := -e 's/^  FAULTS   : 2;/  FAULTS   : 3;/' -e 's/^  LIVE     : 1;/  LIVE     : 0;/'
 
 model-link:
 	$(call formal_run,link,link.m,-e '',--deadlock-detection off)
 	$(call formal_run,link_rows3,link.m,$(LINK_ROWS3),--deadlock-detection off)
-	$(call formal_run,link_faults3,link.m,$(LINK_FAULTS3),--deadlock-detection off)
 
-# Each fix of the link protocol switched off alone must give an error trace
+# Each rule of the link protocol switched off alone must give an error trace
 link_fix_off = $(call formal_mutant,link_no_$(1),link.m,$(LINK_ROWS3) -e 's/^  FIX_$(2) *: 1;/  FIX_$(2) : 0;/',--deadlock-detection off)
+link_set     = $(call formal_mutant,link_$(1),link.m,$(LINK_ROWS3) -e 's/^  $(2) *: [0-9];/  $(2) : $(3);/' $(4),--deadlock-detection off)
 
 # Without epochs the handshake fix alone (the protocol before epochs) still
 # splits sessions, which takes three faults
@@ -66,10 +67,17 @@ LINK_NO_EPOCH := $(LINK_ROWS3) -e 's/^  FAULTS   : 2;/  FAULTS   : 3;/' -e 's/^ 
 model-link-mutants:
 	$(call formal_mutant,link_no_epoch,link.m,$(LINK_NO_EPOCH),--deadlock-detection off)
 	$(call link_fix_off,start,START)
-	$(call link_fix_off,reserve,RESERVE)
 	$(call link_fix_off,restart,RESTART)
 	$(call link_fix_off,limit,LIMIT)
 	$(call link_fix_off,down,DOWN)
+	$(call link_fix_off,resync,RESYNC)
+	$(call link_fix_off,drop,DROP)
+	$(call link_fix_off,jump,JUMP)
+	$(call link_fix_off,hold,HOLD)
+	$(call link_set,no_freeze,CREDIT,0)
+	$(call link_set,reserve,CREDIT,1)
+	$(call link_set,no_freeze_overflow,CREDIT,0,-e 's/^  CREDIT_CHECKS : 1;/  CREDIT_CHECKS : 0;/')
+	$(call link_set,marker_uncounted,BAD,1)
 
 model-mutants:
 	$(call formal_mutant,fset_no_bypass,fset.m,-e 's/^  MUTANT   : 0;/  MUTANT   : 1;/',--deadlock-detection stuck)

@@ -21,11 +21,25 @@ const
   FIX_LIMIT  : 1;   -- 1: limit restarts at 0 when the end goes down, moves only while up
   FIX_FRAME  : 1;   -- 1: a status block inside a frame aborts the frame
   FIX_START  : 1;   -- 1: start blocks carry ends and get the marker check
-  FIX_RESERVE: 1;   -- 1: an aborted frame holds back one row of credit
+  CREDIT     : 2;   -- after an abort or lost rows: 0 nothing, 1 one row of
+                    -- credit held back, 2 the limit stands still until a
+                    -- marker check finds no marker missing
+  FIX_RESYNC : 1;   -- 1: a start block that finds more than one marker
+                    --    missing, or one that it cannot write, starts a
+                    --    resynchronisation; 0: it writes one if it can
+  FIX_DROP   : 1;   -- 1: a frame that completes during a resynchronisation
+                    --    is discarded; 0: it is committed
+  FIX_JUMP   : 1;   -- 1: the limit's jump to 0 after going down comes before
+                    --    the end can align again (8 cycles against 64)
+  FIX_HOLD   : 1;   -- 1: the transmit domain's copy of the limit is held at 0
+                    --    while it sees the state not up
   FIX_RESTART: 1;   -- 1: markers are inserted while down, before going up
   FIX_HANDSHAKE: 0; -- 1: an end sends aligned only once it has heard the peer's
                     --    down or aligned, and without FIX_EPOCH only a status
                     --    down ends a session (not needed with FIX_EPOCH)
+  CREDIT_CHECKS : 1; -- 0: only the receive buffer's overflow check on credit
+  BAD        : 0;   -- known-bad change: 1 an inserted marker is not counted
+                    -- as written
   FIX_EPOCH  : 1;   -- 1: status blocks carry the sender's epoch and echo the
                     --    peer's, start blocks the sender's epoch; an end goes up
                     --    only on its own epoch echoed, and down on state down
@@ -114,8 +128,15 @@ var
   b_frame    : frame_n;
   b_bad      : boolean;
   b_ends     : ends_t;
-  b_reserved : boolean;   -- one row kept for a marker that may be inserted
+  b_hold     : boolean;   -- credit held back after an abort or lost rows
   b_owed     : boolean;   -- markers still missing after the last down status
+  b_jump     : boolean;   -- limit still to jump to 0 after going down
+  b_recent   : boolean;   -- a marker inserted by the last block is still being written
+
+  -- resynchronisation
+  b_resync   : boolean;
+  b_window   : boolean;   -- decoder still takes blocks, start blocks included
+  b_debt     : ends_t;    -- markers still to write
 
   -- channels
   ab       : array [0..ABDEPTH-1] of block_t;
@@ -273,7 +294,10 @@ begin
       if !b_buf[i].committed then
         b_buf[i].committed := true;
         if b_buf[i].id = ROWS then
-          b_ends := b_ends + 1;
+          if BAD != 1 then
+            b_ends := b_ends + 1;
+          endif;
+          Replace();
         else
           if marker[b_buf[i].id] then
             b_ends := b_ends + 1;
@@ -298,11 +322,19 @@ begin
   b_open := 0;
 end;
 
+-- rows lost or dropped: credit is held back until a marker check
+procedure Loss();
+begin
+  if CREDIT != 0 then
+    b_hold := true;
+  endif;
+end;
+
 procedure FrameAbort();
 begin
   if b_in_frame then
-    if FIX_RESERVE = 1 then
-      b_reserved := true;
+    if CREDIT = 1 | b_open > 0 then
+      Loss();
     endif;
     BufAbort();
     b.sticky := true;
@@ -312,21 +344,100 @@ begin
   endif;
 end;
 
--- missing end markers, once the sequence is accounted for
-procedure EndsCheck(ends : ends_t);
+-- a frame discarded by a resynchronisation: its markers are owed
+procedure ResyncDrop();
 begin
-  if ends > b_ends & !b_in_frame then
-    BufWrite(ROWS);
-    BufCommit();
-    Replace();
-    b.sticky := true;
+  for i := 0 to BUF-1 do
+    if i < b_held & i >= b_held - b_open then
+      if b_buf[i].id = ROWS then
+        b_debt := b_debt + 1;
+      elsif marker[b_buf[i].id] then
+        b_debt := b_debt + 1;
+      endif;
+    endif;
+  end;
+  FrameAbort();
+end;
+
+-- a missing marker written and committed as a frame of one row
+procedure InsertFrame();
+begin
+  assert b_open = 0 "marker inserted into an open frame";
+  BufWrite(ROWS);
+  BufCommit();
+  b.sticky := true;
+  b_recent := b.state = UP;
+end;
+
+-- result of a marker check: with CREDIT 1 a check while up always releases
+-- the reserved row, as first written
+procedure Checked(still : boolean; up : boolean);
+begin
+  if CREDIT = 1 & up then
+    b_hold := false;
+  else
+    b_hold := still & CREDIT != 0;
   endif;
-  b_reserved := false;
+end;
+
+function Missing(ends : ends_t) : ends_t;
+begin
+  assert ends >= b_ends "more markers written than the peer sent";
+  return ends - b_ends;
+end;
+
+-- status block of the session: one missing marker written unless a row
+-- follows closely (busy) or the buffer is full
+procedure EndsCheck(ends : ends_t; busy : boolean);
+var
+  missing : ends_t;
+begin
+  missing := Missing(ends);
+  if missing > 0 & !busy & b_held < BUF then
+    InsertFrame();
+    Checked(missing > 1, true);
+  else
+    Checked(missing > 0, true);
+  endif;
+end;
+
+-- start block: one missing marker becomes the first row of its frame;
+-- ended: the start block ended a frame whose terminate was lost; busy: a
+-- marker inserted just before is still being written
+procedure StartCheck(ends : ends_t; ended : boolean; busy : boolean);
+var
+  missing : ends_t;
+begin
+  missing := Missing(ends);
+  if missing = 0 then
+    Checked(false, true);
+  elsif FIX_RESYNC = 1 & (missing > 1 | ended | busy) then
+    cover ROWS < 3 | BUF < 3 | missing > 1 "start block finds two markers missing";
+    cover ended "start block ends a frame and finds a marker missing";
+    b_resync := true;
+    b_window := true;
+    b_debt := missing;
+    Checked(true, true);
+  elsif !ended & !busy then
+    cover true "start block writes a missing marker";
+    BufWrite(ROWS);
+    b.sticky := true;
+    Checked(missing > 1, true);
+  else
+    Checked(true, true);
+  endif;
 end;
 
 function Reserved() : 0..1;
 begin
-  return b_reserved ? 1 : 0;
+  return CREDIT = 1 & b_hold ? 1 : 0;
+end;
+
+procedure ResyncClear();
+begin
+  b_resync := false;
+  undefine b_window;
+  undefine b_debt;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -379,11 +490,16 @@ begin
   b.heard := false;
   undefine b.latest;
   FrameAbort();
-  -- the restart reaches the transmit domain long before the 64 cycles of
-  -- down end, and status blocks that are not up carry no limit
+  ResyncClear();
+  -- the transmit domain sees the state down and holds its copy of the
+  -- limit at 0; the core's limit jumps to 0 some cycles later
   if FIX_LIMIT = 1 then
-    b_limit := 0;
-    b_tx_limit := 0;
+    if b_limit != 0 then
+      b_jump := true;
+    endif;
+    if FIX_HOLD = 1 then
+      b_tx_limit := 0;
+    endif;
   endif;
 end;
 
@@ -437,15 +553,10 @@ procedure RestartEnds(ends : ends_t);
 begin
   if FIX_RESTART = 1 then
     if ends > b_ends & b_held < BUF & !b_in_frame then
-      BufWrite(ROWS);
-      BufCommit();
-      Replace();
-      b.sticky := true;
+      InsertFrame();
     endif;
     b_owed := ends > b_ends;
-    if !b_owed then
-      b_reserved := false;
-    endif;
+    Checked(b_owed, false);
   endif;
 end;
 
@@ -574,8 +685,8 @@ end;
 -- Receive side of B
 -- ----------------------------------------------------------------------------
 
--- sequence number of A's next row: lost rows, a sequence behind, markers
-procedure SeqCheck(seq : seq_t; ends : ends_t);
+-- sequence number of A's next row: lost rows or a sequence behind
+function SeqGood(seq : seq_t) : boolean;
 var
   gap : seq_t;
 begin
@@ -583,16 +694,26 @@ begin
   if gap >= SEQMOD/2 then
     b.sticky := true;
     DownB();
-  else
-    if gap > 0 then
-      b_accounted := seq;
-      b.sticky := true;
-    endif;
-    EndsCheck(ends);
+    return false;
+  endif;
+  if gap > 0 then
+    b_accounted := seq;
+    b.sticky := true;
+    Loss();
+  endif;
+  return true;
+end;
+
+-- status block of the session; no marker check when the block ended an
+-- open frame or during a resynchronisation
+procedure SessionStatusB(blk : block_t; ended : boolean; busy : boolean);
+begin
+  if SeqGood(blk.seq) & !ended & !b_resync then
+    EndsCheck(blk.ends, busy);
   endif;
 end;
 
-procedure ReceiveStatusB(blk : block_t);
+procedure ReceiveStatusB(blk : block_t; ended : boolean; busy : boolean);
 begin
   if b.state = UP then
     if blk.state = DOWN | blk.epoch != b.peer then
@@ -600,7 +721,7 @@ begin
       DownB();
       RestartEnds(blk.ends);
     elsif blk.state = UP & blk.echo = 0 then
-      SeqCheck(blk.seq, blk.ends);
+      SessionStatusB(blk, ended, busy);
     endif;
   else
     -- every frame sent before this block has arrived, and none is taken
@@ -616,15 +737,53 @@ begin
   endif;
 end;
 
+procedure StartB(blk : block_t; busy : boolean);
+var
+  ended : boolean;
+begin
+  ended := b_in_frame;
+  FrameAbort();
+  if SeqGood(blk.seq) then
+    if FIX_START = 1 & !b_resync then
+      StartCheck(blk.ends, ended, busy);
+    endif;
+    b_in_frame := true;
+    b_frame := 0;
+    b_bad := false;
+  endif;
+end;
+
+procedure TermB(blk : block_t);
+begin
+  if b_bad | blk.count != b_frame then
+    FrameAbort();
+  elsif b_resync & FIX_DROP = 1 then
+    cover b_open > 0 "completed frame discarded by a resynchronisation";
+    ResyncDrop();
+  else
+    BufCommit();
+    b_in_frame := false;
+    undefine b_frame;
+    undefine b_bad;
+  endif;
+end;
+
+-- choice: for a start block, a marker inserted just before is still being
+-- written; for a status block, that or a block follows closely
+ruleset choice : boolean do
 rule "B receives a block"
-  ab_count > 0
+  ab_count > 0 &
+  (!choice | ab[0].kind = START & b_recent | ab[0].kind = STATUS & (b_recent | ab_count > 1)) &
+  -- a paused decoder holds the next start block
+  !(b_resync & !b_window & ab[0].kind = START)
 ==>
 var
-  blk : block_t;
-  gap : seq_t;
+  blk   : block_t;
+  ended : boolean;
 begin
   blk := ab[0];
   PopAB();
+  b_recent := false;
 
   -- lanes not aligned or in reset: the block is lost
   if !b.aligned | b.rx_reset then
@@ -636,29 +795,19 @@ begin
 
   switch blk.kind
   case STATUS:
+    ended := b_in_frame;
     if FIX_FRAME = 1 then
       FrameAbort();
     endif;
     if FIX_EPOCH = 1 then
-      ReceiveStatusB(blk);
+      ReceiveStatusB(blk, ended, choice);
     elsif b.state = UP then
       if Ends(blk.state) then
         -- the block that takes an end down is not one heard since
         DownB();
         RestartEnds(blk.ends);
       elsif blk.state = UP then
-        gap := Ahead(blk.seq, b_accounted);
-        if gap >= SEQMOD/2 then
-          -- sequence behind accounted
-          b.sticky := true;
-          DownB();
-        else
-          if gap > 0 then
-            b_accounted := blk.seq;
-            b.sticky := true;
-          endif;
-          EndsCheck(blk.ends);
-        endif;
+        SessionStatusB(blk, ended, choice);
       endif;
     else
       Hear(b, blk.state);
@@ -675,23 +824,7 @@ begin
       FrameAbort();
       b.sticky := true;
     else
-      FrameAbort();
-      gap := Ahead(blk.seq, b_accounted);
-      if gap >= SEQMOD/2 then
-        b.sticky := true;
-        DownB();
-      else
-        if gap > 0 then
-          b_accounted := blk.seq;
-          b.sticky := true;
-        endif;
-        if FIX_START = 1 then
-          EndsCheck(blk.ends);
-        endif;
-        b_in_frame := true;
-        b_frame := 0;
-        b_bad := false;
-      endif;
+      StartB(blk, choice);
     endif;
 
   case ROW:
@@ -714,24 +847,44 @@ begin
     if b.state != UP then
       b.sticky := true;
     elsif b_in_frame then
-      if b_bad | blk.count != b_frame then
-        FrameAbort();
-      else
-        BufCommit();
-        b_in_frame := false;
-        undefine b_frame;
-        undefine b_bad;
-      endif;
+      TermB(blk);
     endif;
 
   case GARBLED:
     FrameAbort();
   endswitch;
 end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Resynchronisation
+-- ----------------------------------------------------------------------------
+
+-- The decoder pauses some blocks after the start block that began the
+-- resynchronisation; a frame still open then is discarded.
+rule "B decoder pauses"
+  b_resync & b_window
+==>
+begin
+  b_window := false;
+  ResyncDrop();
+end;
+
+rule "B writes an owed marker"
+  b_resync & !b_window & b_debt > 0 & b_held < BUF
+==>
+begin
+  cover b_debt > 1 "resynchronisation owes two markers";
+  InsertFrame();
+  b_debt := b_debt - 1;
+  if b_debt = 0 then
+    ResyncClear();
+  endif;
+end;
 
 -- credits: the advertised limit steps by one toward accounted + BUF - held
 rule "B limit steps"
-  (FIX_LIMIT = 0 | b.state = UP) &
+  (FIX_LIMIT = 0 | b.state = UP) & !(CREDIT = 2 & b_hold) &
   Ahead((b_accounted + SEQMOD + BUF - b_held - Reserved()) % SEQMOD, b_limit) > 0 &
   Ahead((b_accounted + SEQMOD + BUF - b_held - Reserved()) % SEQMOD, b_limit) <= BUF
 ==>
@@ -740,10 +893,26 @@ begin
 end;
 
 rule "B limit reaches the transmit domain"
-  !b.tx_reset & b_tx_limit != b_limit
+  !b.tx_reset & b_tx_limit != b_limit & (FIX_HOLD = 0 | b.state = UP)
 ==>
 begin
   b_tx_limit := b_limit;
+end;
+
+-- Nothing reads the core's limit while the end is down, so the jump is
+-- taken as the end aligns, the latest time allowed. Without FIX_JUMP it can
+-- come at any later time.
+procedure JumpB();
+begin
+  b_limit := 0;
+  b_jump := false;
+end;
+
+rule "B limit jumps to 0"
+  FIX_JUMP = 0 & b_jump
+==>
+begin
+  JumpB();
 end;
 
 rule "merge reads a row"
@@ -828,6 +997,10 @@ rule "B aligned"
   b.state = DOWN & Settled(b)
 ==>
 begin
+  cover b_jump "limit jumps to 0 as the end aligns";
+  if FIX_JUMP = 1 & b_jump then
+    JumpB();
+  endif;
   b.state := ALIGNED;
 end;
 
@@ -889,7 +1062,9 @@ rule "B transmit reset ends"
 ==>
 begin
   b.tx_reset := false;
-  b_tx_limit := b_limit;
+  if FIX_HOLD = 0 | b.state = UP then
+    b_tx_limit := b_limit;
+  endif;
 end;
 
 rule "faults stop"
@@ -961,8 +1136,10 @@ begin
   DownB();
 end;
 
+-- lost: a terminate block read as a data block, so the frame stays open
+ruleset lost : boolean do
 rule "block from A corrupted"
-  !quiet & faults < FAULTS & ab_count > 0
+  !quiet & faults < FAULTS & ab_count > 0 & (!lost | ab[0].kind = TERM)
 ==>
 begin
   faults := faults + 1;
@@ -972,9 +1149,14 @@ begin
   case ROW:
     ab[0].bad := true;
   else
-    undefine ab[0];
-    ab[0].kind := GARBLED;
+    if lost then
+      PopAB();
+    else
+      undefine ab[0];
+      ab[0].kind := GARBLED;
+    endif;
   endswitch;
+end;
 end;
 
 rule "status block from B corrupted"
@@ -1023,8 +1205,13 @@ begin
   undefine b_frame;
   undefine b_bad;
   b_ends := 0;
-  b_reserved := false;
+  b_hold := false;
   b_owed := false;
+  b_jump := false;
+  b_recent := false;
+  b_resync := false;
+  undefine b_window;
+  undefine b_debt;
 
   undefine ab;
   ab_count := 0;
@@ -1046,6 +1233,15 @@ end;
 
 invariant "more end markers written than accepted"
   b_ends <= a_ends_core;
+
+-- the advertised limit never runs ahead of accounted + BUF - held
+invariant "credit over-issued"
+  CREDIT_CHECKS = 0 | b.state != UP |
+  Ahead((b_accounted + SEQMOD + BUF - b_held) % SEQMOD, b_limit) <= BUF;
+
+-- the limit that A holds never falls below the rows that it has accepted
+invariant "credit below the rows accepted"
+  CREDIT_CHECKS = 0 | a.state != UP | Ahead(a_limit, (a_seq + a_count) % SEQMOD) <= BUF;
 
 -- with faults stopped the link comes up and drains: every row delivered or
 -- reported lost, every marker delivered or inserted, full credit at A

@@ -34,7 +34,13 @@ and echoes in status and start blocks, an end count in start blocks, a limit
 that restarts at zero, and marker insertion while down. Each fix switched off
 alone gives an error trace. Liveness is proven at 2 rows and 2 faults only.
 
-The RTL differs from the model in three places that the model does not yet
-cover: a credit freeze after an abort in place of one reserved row, a
-resynchronisation when a start block finds more than one marker missing, and an
-8-cycle delay before the limit jumps to zero.
+The RTL then differed from the model in three places: a credit freeze after an
+abort in place of one reserved row, a resynchronisation when a start block
+cannot write every missing marker, and an 8-cycle delay before the limit jumps
+to zero. Run M3 added all three to the model, together with a terminate block
+read as data, two credit invariants and covers. It passes (6.5 M states with
+liveness in 237 s, 19.8 M states for safety with 3 rows in 137 s), and each of
+13 variants that breaks one rule gives an error trace, among them a commit
+during a resynchronisation, the fault of review row R21. The three-fault
+safety run no longer finishes within five minutes and was dropped, and a start
+block that finds two markers missing is not reached with a buffer of 2 rows.

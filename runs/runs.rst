@@ -38,6 +38,8 @@ Run  What                         Result
 M1   final-set pipeline model     pass, 5 configurations, up to 102,060 states
 M2   link protocol model          6 counterexamples against the first protocol,
                                   pass after the fixes (up to 34.6 M states)
+M3   link model with the RTL's    pass (19.8 M states), 13 of 13 bad variants
+     freeze, resync and jump      give a trace
 U1   partition loopback           failed at 6 words of skew, passes 12 after the fix
 B1   bench on the first full RTL  0 of 11 runs pass
 B2   bench after the output rule  6 of 11 pass, sustained rate 1000 in, 999 final
