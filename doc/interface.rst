@@ -549,7 +549,8 @@ were lost together with their start blocks, or one missing marker that it
 cannot write, starts a resynchronisation. The start block's own frame is
 discarded as an aborted frame, even when its terminate block has already
 arrived, and so is any frame that the decoder completes before it pauses. The
-remaining blocks are ignored, the next start block waits, and every missing
+remaining data and terminate blocks are ignored, while status blocks still
+change the link state and add lost rows. The next start block waits, and every missing
 marker is written as a frame of one row, together with each marker that the
 discarded frames carried. No row of a later frame is therefore committed ahead
 of a missing marker.
