@@ -331,16 +331,23 @@ module shuf_tb;
     reg  [7:0]   flip_status_req [0:7];
     reg  [7:0]   flip_random_req [0:7];
     reg  [7:0]   flip_term_req [0:7];
+    reg  [7:0]   forge_status_req [0:7];
+    reg  [7:0]   forge_start_req [0:7];
+    reg  [7:0]   forge_term_req [0:7];
     wire [7:0]   flip_data_done [0:7];
     wire [7:0]   flip_marker_done [0:7];
     wire [7:0]   flip_status_done [0:7];
     wire [7:0]   flip_random_done [0:7];
     wire [7:0]   flip_term_done [0:7];
+    wire [7:0]   forge_status_done [0:7];
+    wire [7:0]   forge_start_done [0:7];
+    wire [7:0]   forge_term_done [0:7];
     wire [31:0]  link_key_rows [0:7];
     wire [31:0]  link_end_markers [0:7];
     wire [31:0]  link_frames [0:7];
     wire [7:0]   link_frame_open;
     wire [7:0]   link_aligned;
+    wire [31:0]  link_restarts [0:7];
     wire [31:0]  link_errors [0:7];
 
     // shadow of the routing registers
@@ -370,16 +377,23 @@ module shuf_tb;
                 .flip_status_req  (flip_status_req[port_index]),
                 .flip_random_req  (flip_random_req[port_index]),
                 .flip_term_req    (flip_term_req[port_index]),
+                .forge_status_req (forge_status_req[port_index]),
+                .forge_start_req  (forge_start_req[port_index]),
+                .forge_term_req   (forge_term_req[port_index]),
                 .flip_data_done   (flip_data_done[port_index]),
                 .flip_marker_done (flip_marker_done[port_index]),
                 .flip_status_done (flip_status_done[port_index]),
                 .flip_random_done (flip_random_done[port_index]),
                 .flip_term_done   (flip_term_done[port_index]),
+                .forge_status_done (forge_status_done[port_index]),
+                .forge_start_done (forge_start_done[port_index]),
+                .forge_term_done  (forge_term_done[port_index]),
                 .key_rows         (link_key_rows[port_index]),
                 .end_markers      (link_end_markers[port_index]),
                 .frames           (link_frames[port_index]),
                 .frame_open       (link_frame_open[port_index]),
                 .aligned          (link_aligned[port_index]),
+                .restarts         (link_restarts[port_index]),
                 .errors           (link_errors[port_index])
             );
         end
@@ -1316,9 +1330,21 @@ module shuf_tb;
             reg_read(LINK_ERROR, value);
             if (value != 32'd0)
                 reg_write(LINK_ERROR, value);
+            // Status blocks forged to say aligned, with the session's
+            // epochs, a zero sequence number and a good check, reach every
+            // link during that stream. An end that is up ignores them
+            // (section 5.6), so nothing is lost and no error is set.
             wait_links_up(8'hFF, 20000);
+            k = u_score.rows_in;
             queue_random_stream(2000, 1'b1);
+            while (u_score.rows_in < k + 600)
+                core_cycles(1);
+            for (p = 0; p < 8; p = p + 1)
+                forge_status_req[p] = 8'd3;
             wait_streams(2, 40000);
+            for (p = 0; p < 8; p = p + 1)
+                if (forge_status_done[p] != 8'd3)
+                    fail("forged status blocks were not all sent");
             settle_stream(2, 8'd0);
             reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'd0);
         end
@@ -1570,10 +1596,13 @@ module shuf_tb;
                     @(posedge tx_clk[5]);
                 flip_term_req[5] = 8'd1;
             end
+            for (p = 0; p < 8; p = p + 1)
+                filter_base[p] = link_restarts[p];
             wait_streams(6, 30000);
             settle_stream(0, 8'h30);
             if (flip_term_done[5] != flip_term_req[5] || flip_term_done[4] != 8'd2)
                 fail("marker frames on links 4 and 5 were not broken");
+            check_no_restart(8'hFF);
             reg_write(BOUND01, 32'h38E41C72);
             reg_write(BOUND23, 32'h71C85556);
             reg_write(BOUND45, 32'hAAAB8E39);
@@ -1593,6 +1622,67 @@ module shuf_tb;
             end
             if (flip_term_done[3] != 8'd2)
                 fail("frames on link 3 were not broken");
+
+            // Marker frames lost between frames that follow each other
+            // closely. Links 4 and 5 are disabled while the tail of a
+            // stream, an empty stream and the next stream wait in their
+            // transmit buffers, so once enabled they send full frames back
+            // to back, with no status block checked between them. One bit
+            // of the descrambled CRC-32 is broken, so no later block is hit.
+            // Link 4 loses both marker frames, so the next start block finds
+            // two missing and resynchronises. Link 5 loses the first, which
+            // the start block of the empty stream's frame must insert.
+            // Neither link may go down. The second round loses nothing and
+            // must end every stream complete and without error. Range 8 goes
+            // to link 1, so that the local queue cannot stop the input.
+            reg_write(DEST1, 32'h00000001);
+            for (k = 0; k < 2; k = k + 1) begin
+                wait_links_up(8'hFF, 20000);
+                reg_write(LINK_ENABLE, 32'h000000CF);
+                value = 32'h30;
+                while ((value & 32'h30) != 32'd0)
+                    reg_read(LINK_STATUS, value);
+                core_cycles(300);
+                reg_write(LINK_ERROR, 32'h30);
+                reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+                for (p = 0; p < 8; p = p + 1)
+                    filter_base[p] = link_restarts[p];
+                streams = u_score.streams_checked;
+                queue_random_stream(700, 1'b0);
+                queue_random_stream(1, 1'b1);
+                queue_random_stream(700, 1'b1);
+                wait_input_idle(1000, 20000);
+                reg_write(CRC_ERRORS, 32'd0);
+                if (k == 0) begin
+                    forge_term_req[4] = 8'd2;
+                    forge_term_req[5] = 8'd1;
+                end
+                reg_write(LINK_ENABLE, 32'h000000FF);
+                wait_streams(streams + 3, 30000);
+                settle_stream(k == 0 ? 0 : 2, k == 0 ? 8'h30 : 8'h00);
+                if (forge_term_done[4] != forge_term_req[4] || forge_term_done[5] != forge_term_req[5])
+                    fail("marker frames on links 4 and 5 were not broken");
+                check_no_restart(8'hFF);
+
+                // Aborted frames (section 5.9): link 4 the two lost ones and
+                // the frame of the start block that resynchronises, link 5
+                // only the lost one, since the next frame takes its marker
+                reg_expect(CRC_ERRORS, 32'h00FF0000, k == 0 ? 32'h00130000 : 32'd0);
+            end
+            reg_write(DEST1, 32'h00000008);
+        end
+    endtask
+
+    // No link in the mask went down since filter_base was taken: the epoch
+    // in its status blocks has not moved
+    task check_no_restart(input [7:0] links);
+        begin
+            for (p = 0; p < 8; p = p + 1) begin
+                if (links[p] && link_restarts[p] != filter_base[p]) begin
+                    $display("ERROR %0t link %0d went down %0d times", $time, p, link_restarts[p] - filter_base[p]);
+                    fail("a link went down without a cause");
+                end
+            end
         end
     endtask
 
@@ -1685,6 +1775,9 @@ module shuf_tb;
             flip_status_req[k] = 8'd0;
             flip_random_req[k] = 8'd0;
             flip_term_req[k] = 8'd0;
+            forge_status_req[k] = 8'd0;
+            forge_start_req[k] = 8'd0;
+            forge_term_req[k] = 8'd0;
         end
         if (!$value$plusargs("ring_release_wait=%d", ring_release_wait))
             ring_release_wait = 1;

@@ -27,11 +27,17 @@ module shuf_tb_link (
     input  wire [7:0]   flip_status_req,
     input  wire [7:0]   flip_random_req,
     input  wire [7:0]   flip_term_req,
+    input  wire [7:0]   forge_status_req,
+    input  wire [7:0]   forge_start_req,
+    input  wire [7:0]   forge_term_req,
     output reg  [7:0]   flip_data_done,
     output reg  [7:0]   flip_marker_done,
     output reg  [7:0]   flip_status_done,
     output reg  [7:0]   flip_random_done,
     output reg  [7:0]   flip_term_done,
+    output reg  [7:0]   forge_status_done,
+    output reg  [7:0]   forge_start_done,
+    output reg  [7:0]   forge_term_done,
 
     // monitor view
     output reg  [31:0]  key_rows,
@@ -39,6 +45,7 @@ module shuf_tb_link (
     output reg  [31:0]  frames,
     output reg          frame_open,
     output reg          aligned,
+    output reg  [31:0]  restarts,
     output reg  [31:0]  errors
 );
 
@@ -64,11 +71,16 @@ module shuf_tb_link (
         flip_status_done = 8'd0;
         flip_random_done = 8'd0;
         flip_term_done = 8'd0;
+        forge_status_done = 8'd0;
+        forge_start_done = 8'd0;
+        forge_term_done = 8'd0;
         key_rows = 32'd0;
         end_markers = 32'd0;
         frames = 32'd0;
         frame_open = 1'b0;
         aligned = 1'b0;
+        restarts = 32'd0;
+        last_epoch = 5'd0;
         errors = 32'd0;
     end
 
@@ -131,6 +143,7 @@ module shuf_tb_link (
     integer     window_count [0:3];
     integer     window_bad [0:3];
     reg [57:0]  history [0:3];
+    reg [57:0]  forge_history [0:3];
 
     // block queues: payload, header, marker flag, word and bit of payload bit 63
     reg [63:0]  queue_payload [0:3][0:15];
@@ -150,6 +163,7 @@ module shuf_tb_link (
     reg [63:0]  row_low;
     reg [127:0] frame_row [0:15];
     reg [15:0]  frame_seq;
+    reg [4:0]   last_epoch;
 
     initial begin
         for (init_index = 0; init_index < 4; init_index = init_index + 1) begin
@@ -160,6 +174,7 @@ module shuf_tb_link (
             window_count[init_index] = 0;
             window_bad[init_index] = 0;
             history[init_index] = 58'd0;
+            forge_history[init_index] = 58'd0;
             queue_wr[init_index] = 0;
             queue_rd[init_index] = 0;
         end
@@ -239,6 +254,55 @@ module shuf_tb_link (
         end
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Forged blocks
+    // ------------------------------------------------------------------------
+    // A block is changed after scrambling by XORing the scrambled image of
+    // the payload change into the lane FIFO. The image never dies out in a
+    // self-synchronising scrambler, so it runs on through every later block
+    // of the lane until the lane loses lock.
+    reg [121:0] forge_window;
+
+    task forge_block(input integer forge_lane, input [63:0] change, input integer last_word, input integer last_bit);
+        integer k;
+        integer position;
+        integer word;
+        begin
+            forge_window = {64'd0, forge_history[forge_lane]};
+            for (k = 0; k < 64; k = k + 1)
+                forge_window[58 + k] = change[k] ^ forge_window[19 + k] ^ forge_window[k];
+            forge_history[forge_lane] = forge_window[121:64];
+            for (k = 0; k < 64; k = k + 1) begin
+                if (forge_window[58 + k]) begin
+                    position = last_word * 32 + last_bit - (63 - k);
+                    word = position / 32;
+                    if (word >= rd_ptr[forge_lane] && word < wr_ptr[forge_lane])
+                        fifo[forge_lane * DEPTH + word % DEPTH] = fifo[forge_lane * DEPTH + word % DEPTH] ^ (32'd1 << (position % 32));
+                    else
+                        report("forged block already read from the lane FIFO");
+                end
+            end
+        end
+    endtask
+
+    // A status block that says up becomes one that says aligned, with the
+    // limit and sequence number that such a block carries (0), which an end
+    // that is up ignores. A start block gets another session's epoch.
+    function [63:0] forged_payload(input [63:0] payload);
+        reg [63:0] forged;
+        begin
+            forged = payload;
+            if (payload[7:0] == 8'h1E) begin
+                forged[9:8] = 2'd1;
+                forged[47:16] = 32'd0;
+            end else begin
+                forged[51:48] = payload[51:48] ^ 4'h8;
+            end
+            forged[63:56] = crc8(forged[55:0]);
+            forged_payload = forged;
+        end
+    endfunction
+
     task parser_reset;
         begin
             parse_sync = 1'b0;
@@ -266,6 +330,10 @@ module shuf_tb_link (
                     report("status block check byte");
                 if (payload[9:8] != 2'd2 && payload[47:16] != 32'd0)
                     report($sformatf("status block not up with nonzero limit or seq (payload %h)", payload));
+                // the epoch counts the sender's restarts (section 5.6)
+                if (last_epoch[4] && last_epoch[3:0] != payload[51:48])
+                    restarts = restarts + 1;
+                last_epoch = {1'b1, payload[51:48]};
                 if (flip_status_req != flip_status_done)
                     if (flip_payload(block_lane, slot, 20))
                         flip_status_done = flip_status_done + 1;
@@ -292,6 +360,13 @@ module shuf_tb_link (
                              flip_payload(block_lane, slot, 40)) begin
                         // CRC-32 broken in a frame that ends with a marker
                         flip_term_done = flip_term_done + 1;
+                    end else if (forge_term_req != forge_term_done && frame_row[frame_rows - 1][127]) begin
+                        // the same with one bit of the descrambled CRC-32, so
+                        // that no later block of the lane is hit
+                        if ((queue_wr[block_lane] - 1) % 16 != slot)
+                            report("terminate block to break is not the newest of its lane");
+                        forge_block(block_lane, 64'd1 << 40, queue_word[block_lane][slot], queue_bit[block_lane][slot]);
+                        forge_term_done = forge_term_done + 1;
                     end else begin
                         frames = frames + 1;
                         for (i = 0; i < frame_rows; i = i + 1) begin
@@ -349,6 +424,7 @@ module shuf_tb_link (
     reg [65:0]  block;
     reg [121:0] scramble_window;
     reg [63:0]  descrambled;
+    reg [63:0]  forge_change;
     reg         header_valid;
     reg         all_marker;
     reg         any_marker;
@@ -378,6 +454,7 @@ module shuf_tb_link (
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 locked[lane] = 1'b0;
                 good_run[lane] = 0;
+                forge_history[lane] = 58'd0;
                 queue_wr[lane] = 0;
                 queue_rd[lane] = 0;
             end
@@ -418,6 +495,7 @@ module shuf_tb_link (
                     if (window_bad[lane] >= 16) begin
                         locked[lane] = 1'b0;
                         good_run[lane] = 0;
+                        forge_history[lane] = 58'd0;
                         aligned = 1'b0;
                         parser_reset();
                     end else if (window_count[lane] >= 64) begin
@@ -439,6 +517,19 @@ module shuf_tb_link (
                             history[lane] = scramble_window[121:64];
                             queue_marker[lane][slot] = 1'b0;
                             queue_payload[lane][slot] = descrambled;
+                            forge_change = 64'd0;
+                            if (block[1:0] == 2'b10 && crc8(descrambled[55:0]) == descrambled[63:56]) begin
+                                if (forge_status_req != forge_status_done && descrambled[7:0] == 8'h1E
+                                    && descrambled[9:8] == 2'd2) begin
+                                    forge_change = forged_payload(descrambled) ^ descrambled;
+                                    forge_status_done = forge_status_done + 1;
+                                end else if (forge_start_req != forge_start_done && descrambled[7:0] == 8'h78) begin
+                                    forge_change = forged_payload(descrambled) ^ descrambled;
+                                    forge_start_done = forge_start_done + 1;
+                                end
+                            end
+                            if (forge_change != 64'd0 || forge_history[lane] != 58'd0)
+                                forge_block(lane, forge_change, word_index, 31 - remaining);
                         end
                         if (queue_wr[lane] - queue_rd[lane] < 16)
                             queue_wr[lane] = queue_wr[lane] + 1;
