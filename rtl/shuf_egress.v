@@ -75,9 +75,14 @@ module shuf_egress (
     wire [4:0] count_next = count + {4'd0, write} - {4'd0, read};
 
     // Grants in flight
+    // The entry count after this cycle is count + arrive - take, because a
+    // take without a stored entry always has an arrival. The room flags are
+    // formed for both outcomes of the output handshakes, which come late from
+    // the pins, and only a select follows them.
     wire [2:0] flight_count = {2'd0, granted} + {2'd0, flight[0]} + {2'd0, flight[1]} +
                               {2'd0, flight[2]} + {2'd0, flight[3]} + {2'd0, flight[4]};
-    wire [4:0] claimed      = count_next + {2'd0, flight_count};
+    wire [4:0] filled       = count + {4'd0, arrive};
+    wire [4:0] claimed      = filled + {2'd0, flight_count};
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -105,9 +110,9 @@ module shuf_egress (
             if (read)
                 head <= (head == DEPTH - 1) ? 4'd0 : head + 4'd1;
             count        <= count_next;
-            room_granted <= (claimed <= DEPTH - 2);
-            room_idle    <= (claimed <= DEPTH - 1);
-            end_room     <= (count_next != DEPTH);
+            room_granted <= take ? (claimed <= DEPTH - 1) : (claimed <= DEPTH - 2);
+            room_idle    <= take ? (claimed <= DEPTH) : (claimed <= DEPTH - 1);
+            end_room     <= take ? (filled != DEPTH + 1) : (filled != DEPTH);
         end
     end
 
@@ -167,6 +172,7 @@ module shuf_egress (
             assert (!(push && end_push));
             if (write)
                 assert (count != DEPTH);
+            assert (count_next == filled - {4'd0, take});
         end
     end
 

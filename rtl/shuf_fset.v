@@ -114,6 +114,7 @@ module shuf_fset (
                 .push_set   (g5_set),
                 .push_way   (push_way),
                 .push_word  (g5_row),
+                .pick       (g3_valid & (g3_bank == b)),
                 .way0_data  (way0_data[b]),
                 .way1_data  (way1_data[b]),
                 .space      (bank_space[b]),
@@ -139,10 +140,11 @@ module shuf_fset (
     // G5: SRAM words overlaid with the pending writes of the set
     // The pending writes are those not yet in the array when the read was
     // made: the bank's queue and the write held in its SRAM input registers.
-    // The youngest write to a way gives that way's word.
-    wire [127:0] sram0   = way0_data[g4_bank];
-    wire [127:0] sram1   = way1_data[g4_bank];
-    wire [958:0] pending = bank_pending[g4_bank];
+    // The youngest write to a way gives that way's word. Only the bank of
+    // the row drives its words, the others give zeros.
+    wire [127:0] sram0   = way0_data[0] | way0_data[1] | way0_data[2] | way0_data[3];
+    wire [127:0] sram1   = way1_data[0] | way1_data[1] | way1_data[2] | way1_data[3];
+    wire [958:0] pending = bank_pending[0] | bank_pending[1] | bank_pending[2] | bank_pending[3];
 
     reg  [CANDIDATES-1:0] match0;
     reg  [CANDIDATES-1:0] match1;

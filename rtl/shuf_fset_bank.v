@@ -13,6 +13,7 @@ module shuf_fset_bank (
     input  wire [7:0]   push_set,
     input  wire         push_way,
     input  wire [126:0] push_word,
+    input  wire         pick,
     output wire [127:0] way0_data,
     output wire [127:0] way1_data,
     output wire         space,
@@ -32,6 +33,10 @@ module shuf_fset_bank (
     reg [7:0]       ram_addr;
     reg [127:0]     ram_wdata;
     reg             ram_drain;
+    reg             selected;
+    wire [127:0]    ram_rdata0;
+    wire [127:0]    ram_rdata1;
+    wire [958:0]    queue_view;
 
     // Drain in a cycle without a read
     wire       drain = entry_valid[0] & ~read & ~sweep;
@@ -71,7 +76,7 @@ module shuf_fset_bank (
         .we    (ram_we),
         .addr  (ram_addr),
         .wdata (ram_wdata),
-        .rdata (way0_data)
+        .rdata (ram_rdata0)
     );
 
     sram_256x128 u_fset_ram1 (
@@ -80,7 +85,7 @@ module shuf_fset_bank (
         .we    (ram_we),
         .addr  (ram_addr),
         .wdata (ram_wdata),
-        .rdata (way1_data)
+        .rdata (ram_rdata1)
     );
 
     // Write queue, oldest entry in slot 0
@@ -126,13 +131,27 @@ module shuf_fset_bank (
     // Pending writes, oldest first
     // Slot 0 is the write held in the SRAM input registers, which reaches the
     // array one cycle after a read of the same bank has been issued.
-    assign pending[136:0] = {ram_drain, ram_addr, ram_ce1, ram_wdata[126:0]};
+    assign queue_view[136:0] = {ram_drain, ram_addr, ram_ce1, ram_wdata[126:0]};
 
     generate
         for (k = 0; k < DEPTH; k = k + 1) begin : g_pending
-            assign pending[137*(k+1) +: 137] = {entry_valid[k], entry_set[k], entry_way[k], entry_word[k]};
+            assign queue_view[137*(k+1) +: 137] = {entry_valid[k], entry_set[k], entry_way[k], entry_word[k]};
         end
     endgenerate
+
+    // Bank select of the row at G4
+    // Each bank gates its own words with its own select flop, so the final
+    // set ORs the four banks in place of a multiplexer.
+    always @(posedge clk) begin
+        if (!rst_n)
+            selected <= 1'b0;
+        else
+            selected <= pick;
+    end
+
+    assign way0_data = {128{selected}} & ram_rdata0;
+    assign way1_data = {128{selected}} & ram_rdata1;
+    assign pending   = {959{selected}} & queue_view;
 
     assign space = (fill != DEPTH) | drain;
 

@@ -228,14 +228,14 @@ module shuf_local_set (
         end
     end
 
+    // The nine compares are registered apart and joined at cycle 3.
     wire decided_hit2 = insert4 & (decided_row[119:0] == row2[119:0]);
-    wire early_hit    = (|queue_hit2) | decided_hit2;
 
     // ------------------------------------------------------------------------
     // Cycle 3: read data registered, late compare
     // ------------------------------------------------------------------------
     reg [120:0] word3;
-    reg         early_hit3;
+    reg [8:0]   early_hit3;
     reg [1:0]   bank3;
     reg [7:0]   index3;
 
@@ -250,7 +250,7 @@ module shuf_local_set (
         if (valid2) begin
             row_data   <= row2;
             word3      <= {ram_rdata[128*bank2 + 127], ram_rdata[128*bank2 +: 120]};
-            early_hit3 <= early_hit;
+            early_hit3 <= {decided_hit2, queue_hit2};
             bank3      <= bank2;
             index3     <= index2;
         end
@@ -259,7 +259,7 @@ module shuf_local_set (
     wire word_hit    = word3[120] & (word3[119:0] == row_data[119:0]);
     wire decided_hit = insert4 & (decided_row[119:0] == row_data[119:0]);
     wire key_row     = row_valid & ~row_marker;
-    wire hit         = early_hit3 | word_hit | decided_hit;
+    wire hit         = (|early_hit3) | word_hit | decided_hit;
 
     // ------------------------------------------------------------------------
     // Cycle 4: decision, insert pushed in the next cycle

@@ -32,6 +32,8 @@ module shuf_merge (
     reg [7:0]   rotate_mask;
     reg [8:0]   end_seen;
     reg         ending;
+    reg [8:0]   marker_late;
+    reg [80:0]  added_late;
     reg         g0_granted;
     reg [8:0]   g0_source;
     reg [8:0]   g1_source;
@@ -44,60 +46,80 @@ module shuf_merge (
     reg [2:0]   g2_tag;
 
     integer i_below;
-    integer i_above;
     integer i_pick;
 
     // End marker at the merge register
-    // Rows of the same source granted behind the marker are still in G0 and
-    // G1. They are dropped and their buffer rewinds its read pointer.
+    // Rows of the same source granted behind the marker are dropped: those in
+    // G0 and G1 at once, and a row granted in the marker's own cycle one cycle
+    // later, when the buffer rewinds its read pointer. The marker is kept out
+    // of the requests, because the grant has no time for it.
     wire       g2_marker = g2_valid & g2_data[127];
     wire [8:0] marker    = {9{g2_marker}} & g2_source;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            marker_late <= 9'd0;
+        else
+            marker_late <= marker;
+    end
 
     // Requests
     // The output queues give their room for both outcomes of the previous
     // grant, which only this side knows in time.
-    wire [8:0] request     = nonzero & ~end_seen & ~marker & ~{1'b0, write_busy};
+    wire [8:0] request     = nonzero & ~end_seen & ~{1'b0, write_busy};
     wire       output_room = g0_granted ? room_granted : room_idle;
     wire       enable      = output_room & ~sweep_busy & ~ending;
 
     // Local input first, then round robin over the links
+    // Both round-robin outcomes are formed side by side and selected last.
+    // The first request above the previous winner wins, otherwise the first
+    // request overall.
     wire       local_grant  = enable & request[LOCAL];
-    wire [7:0] link_request = {8{enable & ~request[LOCAL]}} & request[7:0];
+    wire       link_enable  = enable & ~request[LOCAL];
+    wire [7:0] link_request = request[7:0];
     wire [7:0] masked       = link_request & rotate_mask;
-    wire [7:0] candidates   = (|masked) ? masked : link_request;
-    reg  [7:0] below;
-    reg  [7:0] above_grant;
+    wire       wrap         = ~(|masked);
+    reg  [7:0] masked_below;
+    reg  [7:0] request_below;
 
     always @(*) begin
-        below[0] = 1'b0;
-        for (i_below = 1; i_below < 8; i_below = i_below + 1)
-            below[i_below] = below[i_below-1] | candidates[i_below-1];
+        for (i_below = 0; i_below < 8; i_below = i_below + 1) begin
+            masked_below[i_below]  = |(masked & ((8'd1 << i_below) - 8'd1));
+            request_below[i_below] = |(link_request & ((8'd1 << i_below) - 8'd1));
+        end
     end
 
-    wire [7:0] link_grant = candidates & ~below;
-
-    always @(*) begin
-        above_grant[0] = 1'b0;
-        for (i_above = 1; i_above < 8; i_above = i_above + 1)
-            above_grant[i_above] = above_grant[i_above-1] | link_grant[i_above-1];
-    end
+    wire [7:0] first_masked  = masked & ~masked_below;
+    wire [7:0] first_request = link_request & ~request_below;
+    wire [7:0] link_grant    = {8{link_enable}} & (wrap ? first_request : first_masked);
+    wire       link_granted  = link_enable & (|link_request);
 
     assign grant = {local_grant, link_grant};
 
     always @(posedge clk) begin
         if (!rst_n)
             rotate_mask <= 8'd0;
-        else if (|link_grant)
-            rotate_mask <= above_grant;
+        else if (link_granted)
+            rotate_mask <= wrap ? request_below : masked_below;
     end
 
     // Committed rows not yet granted
-    // The next count and its flag are formed for both outcomes of the grant,
-    // so that only a select follows the arbitration.
+    // The added rows are registered here first, so the counts sit beside the
+    // arbiter and not beside their buffers, which stand up to 250 um away. A
+    // commit therefore reaches the arbiter one cycle later. The next count and
+    // its flag are formed for both outcomes of the grant, so that only a
+    // select follows the arbitration.
+    always @(posedge clk) begin
+        if (!rst_n)
+            added_late <= 81'd0;
+        else
+            added_late <= source_added;
+    end
+
     genvar i;
     generate
         for (i = 0; i < 9; i = i + 1) begin : g_count
-            wire [8:0] sum  = count[i] + source_added[9*i +: 9];
+            wire [8:0] sum  = count[i] + added_late[9*i +: 9];
             wire [8:0] less = sum - 9'd1;
 
             always @(posedge clk) begin
@@ -136,7 +158,7 @@ module shuf_merge (
         end else begin
             g0_granted <= |grant;
             g0_source  <= grant;
-            g1_source  <= g0_source & ~marker;
+            g1_source  <= g0_source & ~marker & ~marker_late;
             g2_source  <= g1_source & ~marker;
             g2_valid   <= |(g1_source & ~marker);
         end
@@ -162,7 +184,7 @@ module shuf_merge (
 
     assign granted   = g0_granted;
     assign consume   = g2_source;
-    assign rewind    = marker;
+    assign rewind    = marker_late;
     assign row_valid = g2_valid & ~g2_data[127];
     assign row_data  = g2_data[126:0];
 
@@ -206,7 +228,7 @@ module shuf_merge (
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(|(grant & end_seen)));
-            assert (!(|(grant & marker)));
+            assert (!(|(grant & marker_late)));
             assert (!(ending && (|grant)));
         end
     end

@@ -23,7 +23,7 @@ module shuf_merge_local (
 
     wire [4:0] held         = write_ptr - consume_ptr;
     wire [4:0] consume_next = consume_ptr + {4'd0, consume};
-    wire [4:0] restored     = read_ptr - consume_next;
+    wire [4:0] restored     = read_ptr - consume_ptr;
 
     // Row storage
     always @(posedge clk) begin
@@ -59,7 +59,7 @@ module shuf_merge_local (
             consume_ptr <= 5'd0;
         end else begin
             if (rewind)
-                read_ptr <= consume_next;
+                read_ptr <= consume_ptr;
             else if (grant)
                 read_ptr <= read_ptr + 5'd1;
             consume_ptr <= consume_next;
@@ -88,6 +88,7 @@ module shuf_merge_local (
             if (local_valid)
                 assert (held != 5'd16);
             assert (!(grant && rewind));
+            assert (!(consume && rewind));
             if (grant)
                 assert (read_ptr != write_ptr);
         end

@@ -19,21 +19,26 @@ module shuf_rxbuf (
 
     reg [8:0]   write_ptr;
     reg [8:0]   commit_ptr;
-    reg [8:0]   read_ptr;
+    reg [8:0]   read_base;
+    reg         read_step;
     reg [8:0]   consume_ptr;
     reg         ram_ce;
     reg         ram_we;
     reg [7:0]   ram_addr;
     reg [127:0] ram_wdata;
 
+    // The grant arrives late from the merge, so it only sets a flop here. The
+    // read pointer is the registered base plus the previous cycle's grant.
+    wire [8:0] read_ptr     = read_base + {8'd0, read_step};
     wire [8:0] held         = write_ptr - consume_ptr;
     wire [8:0] consume_next = consume_ptr + {8'd0, consume};
     wire [8:0] committed    = write_ptr - commit_ptr;
-    wire [8:0] restored     = read_ptr - consume_next;
+    wire [8:0] restored     = read_ptr - consume_ptr;
 
     // SRAM input registers
     // The write stream has priority; the arbiter never grants this buffer in
-    // the cycle in which the last link stage holds a write.
+    // the cycle in which the last link stage holds a write. The read address
+    // is loaded in every cycle without a write and used only with a grant.
     always @(posedge clk) begin
         if (!rst_n) begin
             ram_ce <= 1'b0;
@@ -47,7 +52,7 @@ module shuf_rxbuf (
     always @(posedge clk) begin
         if (wr_valid)
             ram_addr <= write_ptr[7:0];
-        else if (grant)
+        else
             ram_addr <= read_ptr[7:0];
         if (wr_valid)
             ram_wdata <= wr_data;
@@ -79,17 +84,19 @@ module shuf_rxbuf (
 
     // Read pointers
     // A granted row is consumed when it reaches the merge register. Rows
-    // granted behind an end marker are dropped there, so the read pointer
-    // returns to the row after the marker.
+    // granted behind an end marker are dropped, and in the cycle after the
+    // marker is consumed the read pointer returns to the row after it.
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_ptr    <= 9'd0;
+            read_base   <= 9'd0;
+            read_step   <= 1'b0;
             consume_ptr <= 9'd0;
         end else begin
             if (rewind)
-                read_ptr <= consume_next;
-            else if (grant)
-                read_ptr <= read_ptr + 9'd1;
+                read_base <= consume_ptr;
+            else
+                read_base <= read_ptr;
+            read_step   <= grant;
             consume_ptr <= consume_next;
         end
     end
@@ -121,6 +128,7 @@ module shuf_rxbuf (
             assert (!(wr_valid && (wr_commit || wr_abort)));
             assert (!(grant && wr_valid));
             assert (!(grant && rewind));
+            assert (!(consume && rewind));
             if (grant)
                 assert (read_ptr != commit_ptr);
         end
