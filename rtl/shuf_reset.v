@@ -34,6 +34,9 @@ module shuf_reset #(
         for (copy = 0; copy < 12; copy = copy + 1) begin : g_delivery
             reg [STAGES-1:0] chain;
 
+            // Kept apart, because synthesis would merge the equal chains into
+            // one that drives the whole strip.
+            (* keep *)
             always @(posedge core_clk) begin
                 chain <= {chain[STAGES-2:0], core_synced};
             end
