@@ -41,27 +41,30 @@ module shuf_egress (
     reg [3:0]   head;
     reg [3:0]   tail;
     reg [4:0]   count;
-    reg         distinct_valid;
-    reg         distinct_last;
-    reg [127:0] distinct_data;
-    reg         spill_valid;
-    reg         spill_armed;
-    reg         spill_last;
-    reg [127:0] spill_data;
     reg [4:0]   flight;
+
+    // Output slots
+    // Two decisions are held at the outputs, one offered and one waiting, so
+    // that a slot is loaded only while it is empty. The ready inputs arrive
+    // late from the pins and then reach only the slot flags and the offer
+    // pointer, never the queue or the data registers.
+    reg [1:0]   slot_distinct;
+    reg [1:0]   slot_spill;
+    reg [1:0]   slot_armed;
+    reg [1:0]   slot_last;
+    reg [127:0] slot_row    [0:1];
+    reg [127:0] slot_victim [0:1];
+    reg         offer;
+    reg         load;
 
     wire [256:0] incoming = end_push ? {3'b101, 254'd0}
                                      : {push_spill, push_same, 1'b0, push_row, push_victim};
     wire         arrive   = push | end_push;
 
-    // Output stage handshakes
-    wire distinct_sent = distinct_valid & m_distinct_tready;
-    wire spill_sent    = spill_valid & m_spill_tready;
-    wire distinct_free = ~distinct_valid | distinct_sent;
-    wire spill_free    = (~spill_valid & ~spill_armed) | spill_sent;
-    wire stored        = (count != 5'd0);
-    wire take          = distinct_free & spill_free & (stored | arrive);
-    wire [256:0] next  = stored ? entries[head] : incoming;
+    wire [1:0] slot_full   = slot_distinct | slot_spill | slot_armed;
+    wire       stored      = (count != 5'd0);
+    wire       take        = ~slot_full[load] & (stored | arrive);
+    wire [256:0] next      = stored ? entries[head] : incoming;
 
     wire         next_spill  = next[256];
     wire         next_same   = next[255];
@@ -77,8 +80,7 @@ module shuf_egress (
     // Grants in flight
     // The entry count after this cycle is count + arrive - take, because a
     // take without a stored entry always has an arrival. The room flags are
-    // formed for both outcomes of the output handshakes, which come late from
-    // the pins, and only a select follows them.
+    // formed for both values of take, and only a select follows it.
     wire [2:0] flight_count = {2'd0, granted} + {2'd0, flight[0]} + {2'd0, flight[1]} +
                               {2'd0, flight[2]} + {2'd0, flight[3]} + {2'd0, flight[4]};
     wire [4:0] filled       = count + {4'd0, arrive};
@@ -116,55 +118,73 @@ module shuf_egress (
         end
     end
 
-    // Distinct output register
+    // Handshakes on the offered slot
+    wire distinct_sent = slot_distinct[offer] & m_distinct_tready;
+    wire spill_sent    = slot_spill[offer] & m_spill_tready;
+    wire distinct_done = ~slot_distinct[offer] | distinct_sent;
+    wire spill_done    = (~slot_spill[offer] & ~slot_armed[offer]) | spill_sent;
+    wire retire        = slot_full[offer] & distinct_done & spill_done;
+
+    // Slot flags
+    genvar s;
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : g_slot
+            wire loaded  = take & (load == s);
+            wire offered = (offer == s);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    slot_distinct[s] <= 1'b0;
+                    slot_spill[s]    <= 1'b0;
+                    slot_armed[s]    <= 1'b0;
+                    slot_last[s]     <= 1'b0;
+                end else if (loaded) begin
+                    slot_distinct[s] <= 1'b1;
+                    slot_spill[s]    <= next_spill & ~next_same;
+                    slot_armed[s]    <= next_spill & next_same;
+                    slot_last[s]     <= next_last;
+                end else if (offered) begin
+                    if (distinct_sent)
+                        slot_distinct[s] <= 1'b0;
+                    if (slot_armed[s] & distinct_sent) begin
+                        slot_spill[s] <= 1'b1;
+                        slot_armed[s] <= 1'b0;
+                    end else if (spill_sent) begin
+                        slot_spill[s] <= 1'b0;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (loaded)
+                    slot_row[s] <= {next_last, next_last ? 127'd0 : next_row};
+                if (loaded & next_spill)
+                    slot_victim[s] <= {next_last, next_last ? 127'd0 : next_victim};
+            end
+        end
+    endgenerate
+
+    // Slot pointers
     always @(posedge clk) begin
         if (!rst_n) begin
-            distinct_valid <= 1'b0;
-            distinct_last  <= 1'b0;
-        end else if (take) begin
-            distinct_valid <= 1'b1;
-            distinct_last  <= next_last;
-        end else if (distinct_sent) begin
-            distinct_valid <= 1'b0;
+            offer <= 1'b0;
+            load  <= 1'b0;
+        end else begin
+            if (retire)
+                offer <= ~offer;
+            if (take)
+                load <= ~load;
         end
     end
 
-    always @(posedge clk) begin
-        if (take)
-            distinct_data <= {next_last, next_last ? 127'd0 : next_row};
-    end
+    assign idle = ~stored & ~(|slot_full);
 
-    // Spill output register
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            spill_valid <= 1'b0;
-            spill_armed <= 1'b0;
-            spill_last  <= 1'b0;
-        end else if (take) begin
-            spill_valid <= next_spill & ~next_same;
-            spill_armed <= next_spill & next_same;
-            spill_last  <= next_last;
-        end else if (spill_armed & distinct_sent) begin
-            spill_valid <= 1'b1;
-            spill_armed <= 1'b0;
-        end else if (spill_sent) begin
-            spill_valid <= 1'b0;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (take & next_spill)
-            spill_data <= {next_last, next_last ? 127'd0 : next_victim};
-    end
-
-    assign idle = ~stored & ~distinct_valid & ~spill_valid & ~spill_armed;
-
-    assign m_distinct_tdata  = distinct_data;
-    assign m_distinct_tvalid = distinct_valid;
-    assign m_distinct_tlast  = distinct_last;
-    assign m_spill_tdata     = spill_data;
-    assign m_spill_tvalid    = spill_valid;
-    assign m_spill_tlast     = spill_last;
+    assign m_distinct_tdata  = slot_row[offer];
+    assign m_distinct_tvalid = slot_distinct[offer];
+    assign m_distinct_tlast  = slot_last[offer];
+    assign m_spill_tdata     = slot_victim[offer];
+    assign m_spill_tvalid    = slot_spill[offer];
+    assign m_spill_tlast     = slot_last[offer];
 
     // Protocol checks
     always @(posedge clk) begin
@@ -173,6 +193,8 @@ module shuf_egress (
             if (write)
                 assert (count != DEPTH);
             assert (count_next == filled - {4'd0, take});
+            if (!slot_full[offer])
+                assert (!slot_full[~offer] && (offer == load));
         end
     end
 

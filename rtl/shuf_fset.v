@@ -18,8 +18,6 @@ module shuf_fset (
     output reg  [126:0] decision_victim
 );
 
-    localparam CANDIDATES  = 7;
-
     reg  [7:0]   sweep_addr;
     reg  [15:0]  lfsr;
     reg  [2:0]   stamp;
@@ -48,8 +46,6 @@ module shuf_fset (
     reg          g6_valid;
     reg          g6_push;
     reg          g6_way;
-
-    integer j;
 
     // Clear sweep
     always @(posedge clk) begin
@@ -94,10 +90,11 @@ module shuf_fset (
     // Banks
     wire [3:0]   bank_push;
     wire         push_way;
-    wire [127:0] way0_data [0:3];
-    wire [127:0] way1_data [0:3];
+    wire [1:0]   bank_present [0:3];
+    wire [1:0]   bank_equal   [0:3];
+    wire [126:0] bank_word0   [0:3];
+    wire [126:0] bank_word1   [0:3];
     wire [3:0]   bank_space;
-    wire [958:0] bank_pending [0:3];
 
     genvar b;
     generate
@@ -110,16 +107,27 @@ module shuf_fset (
                 .sweep      (sweep_busy),
                 .sweep_addr (sweep_addr),
                 .clear      (sweep_start),
+                .candidate  (g5_valid & (g5_bank == b)),
                 .push       (bank_push[b]),
                 .push_set   (g5_set),
                 .push_way   (push_way),
                 .push_word  (g5_row),
                 .pick       (g3_valid & (g3_bank == b)),
-                .way0_data  (way0_data[b]),
-                .way1_data  (way1_data[b]),
-                .space      (bank_space[b]),
-                .pending    (bank_pending[b])
+                .pick_set   (g3_set),
+                .pick_key   (g3_row[119:0]),
+                .present    (bank_present[b]),
+                .equal      (bank_equal[b]),
+                .word0      (bank_word0[b]),
+                .word1      (bank_word1[b]),
+                .space      (bank_space[b])
             );
+
+            // Only the bank of the row at G4 may drive the lookup results
+            always @(posedge clk) begin
+                if (rst_n && !(g4_valid && (g4_bank == b)))
+                    assert ((bank_present[b] == 2'd0) && (bank_equal[b] == 2'd0) &&
+                            (bank_word0[b] == 127'd0) && (bank_word1[b] == 127'd0));
+            end
         end
     endgenerate
 
@@ -140,46 +148,11 @@ module shuf_fset (
     // G5: SRAM words overlaid with the pending writes of the set
     // The pending writes are those not yet in the array when the read was
     // made: the bank's queue and the write held in its SRAM input registers.
-    // The youngest write to a way gives that way's word. Only the bank of
-    // the row drives its words, the others give zeros.
-    wire [127:0] sram0   = way0_data[0] | way0_data[1] | way0_data[2] | way0_data[3];
-    wire [127:0] sram1   = way1_data[0] | way1_data[1] | way1_data[2] | way1_data[3];
-    wire [958:0] pending = bank_pending[0] | bank_pending[1] | bank_pending[2] | bank_pending[3];
-
-    reg  [CANDIDATES-1:0] match0;
-    reg  [CANDIDATES-1:0] match1;
-    reg  [CANDIDATES-1:0] key_equal;
-    reg  [CANDIDATES-1:0] select0;
-    reg  [CANDIDATES-1:0] select1;
-    reg  [CANDIDATES-1:0] younger0;
-    reg  [CANDIDATES-1:0] younger1;
-    reg  [126:0]          queued0;
-    reg  [126:0]          queued1;
-
-    always @(*) begin
-        for (j = 0; j < CANDIDATES; j = j + 1) begin
-            match0[j]    = pending[137*j+136] & (pending[137*j+128 +: 8] == g4_set) & ~pending[137*j+127];
-            match1[j]    = pending[137*j+136] & (pending[137*j+128 +: 8] == g4_set) & pending[137*j+127];
-            key_equal[j] = (pending[137*j +: 120] == g4_row[119:0]);
-        end
-        younger0[CANDIDATES-1] = 1'b0;
-        younger1[CANDIDATES-1] = 1'b0;
-        for (j = CANDIDATES - 2; j >= 0; j = j - 1) begin
-            younger0[j] = younger0[j+1] | match0[j+1];
-            younger1[j] = younger1[j+1] | match1[j+1];
-        end
-        select0 = match0 & ~younger0;
-        select1 = match1 & ~younger1;
-        queued0 = 127'd0;
-        queued1 = 127'd0;
-        for (j = 0; j < CANDIDATES; j = j + 1) begin
-            queued0 = queued0 | ({127{select0[j]}} & pending[137*j +: 127]);
-            queued1 = queued1 | ({127{select1[j]}} & pending[137*j +: 127]);
-        end
-    end
-
-    wire queue_hit0 = |match0;
-    wire queue_hit1 = |match1;
+    // Each bank gives its own results and the others give zeros.
+    wire [1:0]   lookup_present = bank_present[0] | bank_present[1] | bank_present[2] | bank_present[3];
+    wire [1:0]   lookup_equal   = bank_equal[0] | bank_equal[1] | bank_equal[2] | bank_equal[3];
+    wire [126:0] lookup_word0   = bank_word0[0] | bank_word0[1] | bank_word0[2] | bank_word0[3];
+    wire [126:0] lookup_word1   = bank_word1[0] | bank_word1[1] | bank_word1[2] | bank_word1[3];
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -190,12 +163,10 @@ module shuf_fset (
             g5_bank       <= g4_bank;
             g5_set        <= g4_set;
             g5_row        <= g4_row;
-            g5_present[0] <= queue_hit0 | sram0[127];
-            g5_present[1] <= queue_hit1 | sram1[127];
-            g5_equal[0]   <= queue_hit0 ? |(select0 & key_equal) : (sram0[119:0] == g4_row[119:0]);
-            g5_equal[1]   <= queue_hit1 ? |(select1 & key_equal) : (sram1[119:0] == g4_row[119:0]);
-            g5_word0      <= queue_hit0 ? queued0 : sram0[126:0];
-            g5_word1      <= queue_hit1 ? queued1 : sram1[126:0];
+            g5_present    <= lookup_present;
+            g5_equal      <= lookup_equal;
+            g5_word0      <= lookup_word0;
+            g5_word1      <= lookup_word1;
             g5_prev_equal <= (g4_row[119:0] == g5_row[119:0]);
             g5_prev_same  <= g5_valid & (g4_bank == g5_bank) & (g4_set == g5_set);
         end

@@ -29,6 +29,7 @@ module shuf_merge (
 
     reg [8:0]   count [0:8];
     reg [8:0]   nonzero;
+    reg [8:0]   blocked;
     reg [7:0]   rotate_mask;
     reg [8:0]   end_seen;
     reg         ending;
@@ -66,7 +67,7 @@ module shuf_merge (
     // Requests
     // The output queues give their room for both outcomes of the previous
     // grant, which only this side knows in time.
-    wire [8:0] request     = nonzero & ~end_seen & ~{1'b0, write_busy};
+    wire [8:0] request     = nonzero & ~blocked & ~end_seen & ~{1'b0, write_busy};
     wire       output_room = g0_granted ? room_granted : room_idle;
     wire       enable      = output_room & ~sweep_busy & ~ending;
 
@@ -106,9 +107,11 @@ module shuf_merge (
     // Committed rows not yet granted
     // The added rows are registered here first, so the counts sit beside the
     // arbiter and not beside their buffers, which stand up to 250 um away. A
-    // commit therefore reaches the arbiter one cycle later. The next count and
-    // its flag are formed for both outcomes of the grant, so that only a
-    // select follows the arbitration.
+    // commit therefore reaches the arbiter one cycle later. Each count takes
+    // its grant one cycle late, from the G0 register, so the count and its
+    // flag never wait for the arbitration. A source granted with its last row
+    // is held off for the next cycle by a flag that stays beside the arbiter,
+    // which keeps the one-cycle loop from grant to request short.
     always @(posedge clk) begin
         if (!rst_n)
             added_late <= 81'd0;
@@ -119,19 +122,27 @@ module shuf_merge (
     genvar i;
     generate
         for (i = 0; i < 9; i = i + 1) begin : g_count
-            wire [8:0] sum  = count[i] + added_late[9*i +: 9];
-            wire [8:0] less = sum - 9'd1;
+            wire [8:0] left  = count[i] - {8'd0, g0_source[i]};
+            wire [8:0] sum   = left + added_late[9*i +: 9];
+            wire       last  = (sum == 9'd1);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     count[i]   <= 9'd0;
                     nonzero[i] <= 1'b0;
-                end else if (grant[i]) begin
-                    count[i]   <= less;
-                    nonzero[i] <= (sum > 9'd1);
+                    blocked[i] <= 1'b0;
                 end else begin
                     count[i]   <= sum;
                     nonzero[i] <= (sum != 9'd0);
+                    blocked[i] <= grant[i] & last;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    if (grant[i])
+                        assert (count[i] != {8'd0, g0_source[i]});
+                    assert (blocked[i] == (g0_source[i] && (count[i] == 9'd1)));
                 end
             end
         end
