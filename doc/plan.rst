@@ -72,6 +72,21 @@ G5     compare with the SRAM words, the write queue and older rows,
 G6     hit or miss registered, outputs and write-queue push
 =====  ============================================================
 
+The grant loop closes in one cycle from registered flags only. Each receive
+buffer takes the grant into a register beside it and adds it to its read
+pointer in the next cycle. The merge's row counts take each grant one cycle
+late from the G0 register, and a flag beside the arbiter holds off a source
+granted with its last row for one cycle, so the count logic lies outside the
+loop. A commit is counted by the arbiter two cycles after it reaches the
+buffer. An end marker at G2 drops its source's rows at G0 and G1 at once, and a
+row granted in the marker's own cycle one cycle later, which is also when the
+buffer returns its read pointer to the row after the marker.
+
+At G5 every final-set bank compares its SRAM words and write queue with its own
+copy of the row, and only the results of the row's bank are gated onto the
+final set's OR. The egress holds two decisions in output slots, so the ready
+inputs reach only the slot flags and the offer pointer.
+
 2.3 Cycle budget at the slow corner
 -----------------------------------
 
