@@ -401,6 +401,12 @@ FIFO has no next row, so an end marker is always the last row of its frame.
 Between two frames it sends at least one status block. When it has no row to
 send, it sends status blocks.
 
+The own framer sends blocks in pairs, but a peer need not. The receiver takes
+a frame that starts in either block of its two-block decoder step, and so a row
+whose high half arrives first in its step. A peer may send any number of status
+blocks between frames, repeat a status block unchanged, or send one a block
+late.
+
 5.5 Block lock and lane alignment
 ---------------------------------
 

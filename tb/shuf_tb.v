@@ -342,6 +342,13 @@ module shuf_tb;
     wire [7:0]   forge_status_done [0:7];
     wire [7:0]   forge_start_done [0:7];
     wire [7:0]   forge_term_done [0:7];
+    reg  [7:0]   shift_req [0:7];
+    reg  [7:0]   stale_req [0:7];
+    reg  [3:0]   shift_length [0:7];
+    reg  [7:0]   shift_after_marker;
+    wire [7:0]   shift_done [0:7];
+    wire [7:0]   stale_done [0:7];
+    wire [31:0]  link_stale_rows [0:7];
     wire [31:0]  link_key_rows [0:7];
     wire [31:0]  link_end_markers [0:7];
     wire [31:0]  link_frames [0:7];
@@ -388,6 +395,13 @@ module shuf_tb;
                 .forge_status_done (forge_status_done[port_index]),
                 .forge_start_done (forge_start_done[port_index]),
                 .forge_term_done  (forge_term_done[port_index]),
+                .shift_req        (shift_req[port_index]),
+                .stale_req        (stale_req[port_index]),
+                .shift_length     (shift_length[port_index]),
+                .shift_after_marker (shift_after_marker[port_index]),
+                .shift_done       (shift_done[port_index]),
+                .stale_done       (stale_done[port_index]),
+                .stale_key_rows   (link_stale_rows[port_index]),
                 .key_rows         (link_key_rows[port_index]),
                 .end_markers      (link_end_markers[port_index]),
                 .frames           (link_frames[port_index]),
@@ -920,8 +934,8 @@ module shuf_tb;
                 total = total + 1;
             end
             for (p = 0; p < 8; p = p + 1)
-                $display("INFO link %0d: monitor aligned %0d, %0d frames, %0d key rows, %0d end markers",
-                         p, link_aligned[p], link_frames[p], link_key_rows[p], link_end_markers[p]);
+                $display("INFO link %0d: monitor aligned %0d, %0d frames, %0d key rows, %0d end markers, %0d frames moved",
+                         p, link_aligned[p], link_frames[p], link_key_rows[p], link_end_markers[p], shift_done[p]);
             $display("INFO %0t %0d rows in, %0d distinct, %0d spill, %0d streams checked",
                      $time, u_score.rows_in, u_score.distinct_beats, u_score.spill_beats, u_score.streams_checked);
             $display("INFO spills by the order of their decision's beats: %0d together, %0d spill first, %0d distinct first, %0d queue-full after",
@@ -1488,6 +1502,7 @@ module shuf_tb;
     integer     filter_order [0:511];
     integer     filter_unique [0:8];
     reg [31:0]  filter_base [0:7];
+    reg [31:0]  stale_base;
 
     task run_filter;
         integer n;
@@ -1632,9 +1647,19 @@ module shuf_tb;
             // Link 4 loses both marker frames, so the next start block finds
             // two missing and resynchronises. Link 5 loses the first, which
             // the start block of the empty stream's frame must insert.
-            // Neither link may go down. The second round loses nothing and
-            // must end every stream complete and without error. Range 8 goes
-            // to link 1, so that the local queue cannot stop the input.
+            // Neither link may go down. Range 8 goes to link 1, so that the
+            // local queue cannot stop the input.
+            //
+            // In the second round the peer sends one more status block ahead
+            // of some frames (section 5.4), so that their start blocks and
+            // the high halves of their rows come first in their pairs. Link 5
+            // moves the empty stream's frame and the next one. The first
+            // carries the previous session's epoch and must be ignored
+            // (section 5.8), so its marker is lost and the start block of the
+            // next frame must insert it ahead of that frame's rows. Link 6
+            // gives its first frame the previous epoch too, and exactly its
+            // keys must be missing. No frame is aborted, no other link sets
+            // its error, and no link goes down.
             reg_write(DEST1, 32'h00000001);
             for (k = 0; k < 2; k = k + 1) begin
                 wait_links_up(8'hFF, 20000);
@@ -1648,6 +1673,16 @@ module shuf_tb;
                 for (p = 0; p < 8; p = p + 1)
                     filter_base[p] = link_restarts[p];
                 streams = u_score.streams_checked;
+                if (k == 1) begin
+                    for (p = 0; p < 8; p = p + 1)
+                        shift_req[p] = shift_done[p] + (p == 3 ? 8'd3 : 8'd2);
+                    stale_req[6] = stale_done[6] + 8'd1;
+                    stale_base = link_stale_rows[6];
+                    shift_req[5] = shift_done[5] + 8'd1;
+                    stale_req[5] = stale_done[5] + 8'd1;
+                    shift_length[5] = 4'd2;
+                    shift_after_marker[5] = 1'b1;
+                end
                 queue_random_stream(700, 1'b0);
                 queue_random_stream(1, 1'b1);
                 queue_random_stream(700, 1'b1);
@@ -1659,7 +1694,22 @@ module shuf_tb;
                 end
                 reg_write(LINK_ENABLE, 32'h000000FF);
                 wait_streams(streams + 3, 30000);
-                settle_stream(k == 0 ? 0 : 2, k == 0 ? 8'h30 : 8'h00);
+                if (k == 1) begin
+                    for (p = 0; p < 8; p = p + 1)
+                        if (shift_done[p] != shift_req[p] || stale_done[p] != stale_req[p])
+                            fail("frames were not all moved");
+                    if (link_stale_rows[6] == stale_base)
+                        fail("the frame of another session on link 6 carried no key");
+                    if (u_score.unsettled_missing != link_stale_rows[6] - stale_base) begin
+                        $display("ERROR %0t %0d keys missing, %0d in the frame of another session",
+                                 $time, u_score.unsettled_missing, link_stale_rows[6] - stale_base);
+                        fail("keys lost other than those of the ignored frame");
+                    end
+                    reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'h00000060);
+                    shift_after_marker[5] = 1'b0;
+                    shift_length[5] = 4'd1;
+                end
+                settle_stream(0, k == 0 ? 8'h30 : 8'h60);
                 if (forge_term_done[4] != forge_term_req[4] || forge_term_done[5] != forge_term_req[5])
                     fail("marker frames on links 4 and 5 were not broken");
                 check_no_restart(8'hFF);
@@ -1667,7 +1717,7 @@ module shuf_tb;
                 // Aborted frames (section 5.9): link 4 the two lost ones and
                 // the frame of the start block that resynchronises, link 5
                 // only the lost one, since the next frame takes its marker
-                reg_expect(CRC_ERRORS, 32'h00FF0000, k == 0 ? 32'h00130000 : 32'd0);
+                reg_expect(CRC_ERRORS, k == 0 ? 32'h00FF0000 : 32'hFFFFFFFF, k == 0 ? 32'h00130000 : 32'd0);
             end
             reg_write(DEST1, 32'h00000008);
         end
@@ -1778,7 +1828,11 @@ module shuf_tb;
             forge_status_req[k] = 8'd0;
             forge_start_req[k] = 8'd0;
             forge_term_req[k] = 8'd0;
+            shift_req[k] = 8'd0;
+            stale_req[k] = 8'd0;
+            shift_length[k] = 4'd1;
         end
+        shift_after_marker = 8'h00;
         if (!$value$plusargs("ring_release_wait=%d", ring_release_wait))
             ring_release_wait = 1;
         set_default_routing();

@@ -39,6 +39,16 @@ module shuf_tb_link (
     output reg  [7:0]   forge_start_done,
     output reg  [7:0]   forge_term_done,
 
+    // frames moved one block later, the first one optionally with the
+    // previous session's epoch
+    input  wire [7:0]   shift_req,
+    input  wire [7:0]   stale_req,
+    input  wire [3:0]   shift_length,
+    input  wire         shift_after_marker,
+    output reg  [7:0]   shift_done,
+    output reg  [7:0]   stale_done,
+    output reg  [31:0]  stale_key_rows,
+
     // monitor view
     output reg  [31:0]  key_rows,
     output reg  [31:0]  end_markers,
@@ -74,6 +84,9 @@ module shuf_tb_link (
         forge_status_done = 8'd0;
         forge_start_done = 8'd0;
         forge_term_done = 8'd0;
+        shift_done = 8'd0;
+        stale_done = 8'd0;
+        stale_key_rows = 32'd0;
         key_rows = 32'd0;
         end_markers = 32'd0;
         frames = 32'd0;
@@ -151,6 +164,8 @@ module shuf_tb_link (
     reg         queue_marker [0:3][0:15];
     reg [31:0]  queue_word [0:3][0:15];
     reg [4:0]   queue_bit [0:3][0:15];
+    reg         queue_moved [0:3][0:15];
+    reg         queue_stale [0:3][0:15];
     integer     queue_wr [0:3];
     integer     queue_rd [0:3];
 
@@ -163,6 +178,7 @@ module shuf_tb_link (
     reg [63:0]  row_low;
     reg [127:0] frame_row [0:15];
     reg [15:0]  frame_seq;
+    reg         frame_stale;
     reg [4:0]   last_epoch;
 
     initial begin
@@ -185,6 +201,18 @@ module shuf_tb_link (
         frame_crc = 32'd0;
         row_low = 64'd0;
         frame_seq = 16'd0;
+        frame_stale = 1'b0;
+        shift_active = 1'b0;
+        shift_armed = 1'b0;
+        shift_frames = 0;
+        shift_lane = 0;
+        carry_header = 2'd0;
+        carry_payload = 64'd0;
+        previous_header = 2'd0;
+        previous_payload = 64'd0;
+        track_frame = 1'b0;
+        track_half = 1'b0;
+        track_marker = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -303,6 +331,130 @@ module shuf_tb_link (
         end
     endfunction
 
+    // A header is not scrambled, so a changed header is written directly
+    task forge_header(input integer forge_lane, input [1:0] change, input integer last_word, input integer last_bit);
+        integer k;
+        integer position;
+        integer word;
+        begin
+            for (k = 0; k < 2; k = k + 1) begin
+                if (change[k]) begin
+                    position = last_word * 32 + last_bit - 65 + k;
+                    word = position / 32;
+                    if (word >= rd_ptr[forge_lane] && word < wr_ptr[forge_lane])
+                        fifo[forge_lane * DEPTH + word % DEPTH] = fifo[forge_lane * DEPTH + word % DEPTH] ^ (32'd1 << (position % 32));
+                    else
+                        report("forged header already read from the lane FIFO");
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frames moved one block later
+    // ------------------------------------------------------------------------
+    // The design's own framer places every start block second in its pair of
+    // blocks and every row's low half first. A peer may send any number of
+    // status blocks between frames (section 5.4). This one repeats the
+    // status block ahead of a start block on an odd lane and sends every
+    // later block one place later, until two status blocks meet, when the
+    // first takes the place of the second. The start block and each row's
+    // high half then come first in their pairs. Markers keep their stripes.
+    // Blocks are handled in stripe order, in which the lanes complete their
+    // blocks in the same tx_clk cycle.
+    reg         shift_active;
+    reg         shift_armed;
+    integer     shift_frames;
+    integer     shift_lane;
+    reg [1:0]   carry_header;
+    reg [63:0]  carry_payload;
+    reg [1:0]   previous_header;
+    reg [63:0]  previous_payload;
+    reg         track_frame;
+    reg         track_half;
+    reg         track_marker;
+    reg         moved;
+    reg [1:0]   moved_header;
+    reg [63:0]  moved_payload;
+
+    function is_control(input [1:0] header, input [63:0] payload, input [7:0] block_type);
+        begin
+            is_control = 1'b0;
+            if (header == 2'b10 && payload[7:0] == block_type)
+                is_control = crc8(payload[55:0]) == payload[63:56];
+        end
+    endfunction
+
+    task shift_block(input integer block_lane, input integer block_slot, input [1:0] header, input [63:0] payload);
+        reg is_status;
+        reg is_start;
+        begin
+            moved = 1'b0;
+            if (shift_active || shift_req != shift_done) begin
+                is_status = is_control(header, payload, 8'h1E);
+                is_start = is_control(header, payload, 8'h78);
+                if (shift_active && block_lane != (shift_lane + 1) % 4)
+                    report("moved blocks out of stripe order");
+
+                // frames of the original stream, for the start after a marker
+                if (is_start) begin
+                    track_frame = 1'b1;
+                    track_half = 1'b0;
+                end else if (header == 2'b10 && payload[7:0] == 8'h87) begin
+                    if (track_frame && track_marker && shift_req != shift_done)
+                        shift_armed = 1'b1;
+                    track_frame = 1'b0;
+                end else if (header == 2'b01 && track_frame) begin
+                    if (track_half)
+                        track_marker = payload[63];
+                    track_half = !track_half;
+                end
+
+                if (shift_active) begin
+                    moved = 1'b1;
+                    moved_header = carry_header;
+                    moved_payload = carry_payload;
+                    if (carry_header == 2'b10 && carry_payload[7:0] == 8'h87)
+                        shift_frames = shift_frames + 1;
+                    if (is_status && shift_frames >= shift_length && is_control(carry_header, carry_payload, 8'h1E)) begin
+                        shift_active = 1'b0;
+                    end else begin
+                        carry_header = header;
+                        carry_payload = payload;
+                    end
+                end else if (is_start && aligned && block_lane % 2 == 1 && (shift_armed || !shift_after_marker)
+                             && is_control(previous_header, previous_payload, 8'h1E)) begin
+                    moved = 1'b1;
+                    moved_header = previous_header;
+                    moved_payload = previous_payload;
+                    carry_header = header;
+                    carry_payload = payload;
+                    if (stale_req != stale_done) begin
+                        carry_payload[51:48] = payload[51:48] - 4'd1;
+                        carry_payload[63:56] = crc8(carry_payload[55:0]);
+                        queue_stale[block_lane][block_slot] = 1'b1;
+                        stale_done = stale_done + 1;
+                    end
+                    shift_active = 1'b1;
+                    shift_armed = 1'b0;
+                    shift_frames = 0;
+                    shift_done = shift_done + 1;
+                end
+            end
+            shift_lane = block_lane;
+            previous_header = header;
+            previous_payload = payload;
+        end
+    endtask
+
+    task shift_reset;
+        begin
+            shift_active = 1'b0;
+            shift_armed = 1'b0;
+            track_frame = 1'b0;
+        end
+    endtask
+
     task parser_reset;
         begin
             parse_sync = 1'b0;
@@ -334,7 +486,7 @@ module shuf_tb_link (
                 if (last_epoch[4] && last_epoch[3:0] != payload[51:48])
                     restarts = restarts + 1;
                 last_epoch = {1'b1, payload[51:48]};
-                if (flip_status_req != flip_status_done)
+                if (flip_status_req != flip_status_done && !queue_moved[block_lane][slot])
                     if (flip_payload(block_lane, slot, 20))
                         flip_status_done = flip_status_done + 1;
                 parse_sync = 1'b1;
@@ -350,6 +502,7 @@ module shuf_tb_link (
                 frame_half = 1'b0;
                 frame_crc = 32'hFFFFFFFF;
                 frame_seq = payload[47:32];
+                frame_stale = queue_stale[block_lane][slot];
             end else if (header == 2'b10 && block_type == 8'h87) begin
                 if (in_frame) begin
                     if (frame_half || payload[12:8] != frame_rows[4:0] || frame_rows == 0)
@@ -357,10 +510,11 @@ module shuf_tb_link (
                     else if (payload[63:32] != frame_crc)
                         report("terminate CRC-32");
                     else if (flip_term_req != flip_term_done && frame_row[frame_rows - 1][127] &&
-                             flip_payload(block_lane, slot, 40)) begin
+                             !queue_moved[block_lane][slot] && flip_payload(block_lane, slot, 40)) begin
                         // CRC-32 broken in a frame that ends with a marker
                         flip_term_done = flip_term_done + 1;
-                    end else if (forge_term_req != forge_term_done && frame_row[frame_rows - 1][127]) begin
+                    end else if (forge_term_req != forge_term_done && frame_row[frame_rows - 1][127]
+                                 && !queue_moved[block_lane][slot]) begin
                         // the same with one bit of the descrambled CRC-32, so
                         // that no later block of the lane is hit
                         if ((queue_wr[block_lane] - 1) % 16 != slot)
@@ -376,6 +530,8 @@ module shuf_tb_link (
                                     report("end marker not last in its frame");
                             end else begin
                                 key_rows = key_rows + 1;
+                                if (frame_stale)
+                                    stale_key_rows = stale_key_rows + 1;
                                 if (destination(frame_row[i][119:0]) != port)
                                     report("row sent on a link that its route does not select");
                             end
@@ -396,14 +552,14 @@ module shuf_tb_link (
                     end else if (!frame_half) begin
                         row_low = payload;
                         frame_half = 1'b1;
-                        if (flip_data_req != flip_data_done && frame_rows == 0)
+                        if (flip_data_req != flip_data_done && frame_rows == 0 && !queue_moved[block_lane][slot])
                             if (flip_payload(block_lane, slot, 10))
                                 flip_data_done = flip_data_done + 1;
                     end else begin
                         frame_row[frame_rows] = {payload, row_low};
                         frame_rows = frame_rows + 1;
                         frame_half = 1'b0;
-                        if (payload[63] && flip_marker_req != flip_marker_done)
+                        if (payload[63] && flip_marker_req != flip_marker_done && !queue_moved[block_lane][slot])
                             if (flip_payload(block_lane, slot, 63))
                                 flip_marker_done = flip_marker_done + 1;
                     end
@@ -459,6 +615,7 @@ module shuf_tb_link (
                 queue_rd[lane] = 0;
             end
             aligned = 1'b0;
+            shift_reset();
             parser_reset();
         end
 
@@ -497,6 +654,7 @@ module shuf_tb_link (
                         good_run[lane] = 0;
                         forge_history[lane] = 58'd0;
                         aligned = 1'b0;
+                        shift_reset();
                         parser_reset();
                     end else if (window_count[lane] >= 64) begin
                         window_count[lane] = 0;
@@ -508,6 +666,8 @@ module shuf_tb_link (
                         queue_header[lane][slot] = block[1:0];
                         queue_word[lane][slot] = word_index;
                         queue_bit[lane][slot] = 31 - remaining;
+                        queue_moved[lane][slot] = 1'b0;
+                        queue_stale[lane][slot] = 1'b0;
                         if (block[1:0] == 2'b10 && payload_raw == marker_payload(lane)) begin
                             queue_marker[lane][slot] = 1'b1;
                             queue_payload[lane][slot] = payload_raw;
@@ -518,7 +678,13 @@ module shuf_tb_link (
                             queue_marker[lane][slot] = 1'b0;
                             queue_payload[lane][slot] = descrambled;
                             forge_change = 64'd0;
-                            if (block[1:0] == 2'b10 && crc8(descrambled[55:0]) == descrambled[63:56]) begin
+                            shift_block(lane, slot, block[1:0], descrambled);
+                            if (moved) begin
+                                queue_moved[lane][slot] = 1'b1;
+                                forge_change = moved_payload ^ descrambled;
+                                if (moved_header != block[1:0])
+                                    forge_header(lane, moved_header ^ block[1:0], word_index, 31 - remaining);
+                            end else if (block[1:0] == 2'b10 && crc8(descrambled[55:0]) == descrambled[63:56]) begin
                                 if (forge_status_req != forge_status_done && descrambled[7:0] == 8'h1E
                                     && descrambled[9:8] == 2'd2) begin
                                     forge_change = forged_payload(descrambled) ^ descrambled;
