@@ -61,3 +61,32 @@ R21). All 12 runs pass (B5), and seeds 1 to 13 pass for both filter runs. Note
 that at seed 1 link 4's two lost markers are inserted by status blocks, so it
 never resynchronises, and no run reaches a resynchronisation that discards an
 open frame of more than the start block's own rows.
+
+X3: mutants after the forged-block and shifted-stream tests
+-----------------------------------------------------------
+
+The bench then gained forged status blocks (state aligned with a good check
+byte, which an up end ignores), a check that no link goes down in the
+marker-loss phases, a phase in which two links lose end-marker frames back to
+back after a backlog, so that one resynchronises on two missing markers with an
+open frame, and a peer that shifts its block stream by one block. The shifted
+stream puts start blocks and the high halves of rows first in a decoder step,
+which the own framer never does, and one shifted start block carries the
+previous session's epoch. The draw on the commit of these tests passed::
+
+    pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+==========  ===========  ===========
+Run         All          Control
+==========  ===========  ===========
+X2          25 of 30     11 of 20
+X3          26 of 30     15 of 20
+==========  ===========  ===========
+
+The survivors are the five argued unobservable above (lane lock counter,
+final-set queue clear, read-pointer synchroniser bit, guard threshold, reset
+synchroniser stage and the local-set reset value), and three in the receive
+credit logic that were not reached: the credit event while frozen or after a
+loss, the later-rows term of a status insert that races the decoder, and one
+index of the marker count after the last check. No run fails on the RTL.

@@ -48,6 +48,8 @@ X1   mutants on the B3 bench      20 of 30 and 11 of 20 control caught
 X2   mutants with the filter run  25 of 30 and 11 of 20 control caught
 B4   bench with the filter runs   11 of 12 runs pass, filter with two lost markers fails
 B5   bench after the resync fix   12 of 12 runs pass, 56 of 56 items, 1000 in and 1000 final
+X3   mutants, forged blocks and   26 of 30 and 15 of 20 control caught (pass)
+     a shifted peer stream
 C1   signoff coverage, both       3 of 3 items pass at each level
 S1   scan shift on P3             6 of 6 chains shift at their traced lengths
 Z1   four-state reset run         no unknown control output, 1.96 us
