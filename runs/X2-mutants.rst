@@ -84,9 +84,9 @@ X2          25 of 30     11 of 20
 X3          26 of 30     15 of 20
 ==========  ===========  ===========
 
-The survivors are the five argued unobservable above (lane lock counter,
-final-set queue clear, read-pointer synchroniser bit, guard threshold, reset
-synchroniser stage and the local-set reset value), and three in the receive
-credit logic that were not reached: the credit event while frozen or after a
+Of the nine survivors, six are those argued unobservable above (lane lock
+counter, final-set queue clear, read-pointer synchroniser bit, guard
+threshold, reset synchroniser stage and the local-set reset value). Three in
+the receive credit logic were not reached: the credit event while frozen or after a
 loss, the later-rows term of a status insert that races the decoder, and one
 index of the marker count after the last check. No run fails on the RTL.
