@@ -9,7 +9,7 @@ include flow/flow.mk
 -include flow/flow_top.mk
 -include formal/formal.mk
 
-.PHONY: all ci ci-bench ci-port ci-top scan-shift port-views bench early early-port early-top lint unit cases refmodel xcheck
+.PHONY: all ci ci-bench ci-port ci-top scan-shift port-views port-views-early bench early early-port early-top lint unit cases refmodel xcheck
 
 all: ci
 
@@ -21,21 +21,45 @@ RTL_FILES := $(filter-out rtl/model/%,$(wildcard rtl/*.v))
 lint:
 	verilator --lint-only -Wno-fatal --top-module shuf $(RTL_FILES) rtl/model/fakeram_256x128.v
 
-# Early partition views from the placed database, one corner a session, so
-# that the top can be synthesised and placed before the partition is routed
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed partition. Each Liberty corner is written in
+# a session of its own, since with several corners loaded the fast view gets
+# the slow clock-to-output. The views are timed from constraints without
+# set_driving_cell, which write_timing_model would count into every arc.
 PORT_VIEW_DIR := build/shuf_port/views
 
-port-views: $(PORT_VIEW_DIR)/shuf_port.lef
-
-$(PORT_VIEW_DIR)/shuf_port.lef: $(PORT_BUILD)/place.odb
-	mkdir -p $(PORT_VIEW_DIR)
-	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+define port-abstract
+	grep -v '^set_driving_cell' $(2) > $(PORT_RESULTS)/$(1).sdc
+	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(1) CORNERS=slow
 	cp $(PORT_RESULTS)/shuf_port_slow.lib $(PORT_VIEW_DIR)/shuf_port_SS.lib
-	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(1) CORNERS=fast
 	cp $(PORT_RESULTS)/shuf_port_fast.lib $(PORT_VIEW_DIR)/shuf_port_FF.lib
-	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
+	$(PORT_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(1) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
 	cp $(PORT_RESULTS)/shuf_port_typ.lib $(PORT_VIEW_DIR)/shuf_port_TT.lib
-	cp $(PORT_RESULTS)/shuf_port.lef $@
+	cp $(PORT_RESULTS)/shuf_port.lef $(PORT_VIEW_DIR)/shuf_port.lef
+endef
+
+port-views: $(PORT_VIEW_DIR)/shuf_port.gds
+
+$(PORT_VIEW_DIR)/shuf_port.gds: $(PORT_BUILD)/final.odb
+	mkdir -p $(PORT_VIEW_DIR)
+	cp $(PORT_BUILD)/final.odb $(PORT_RESULTS)/6_final.odb
+	cp $(PORT_BUILD)/final.spef $(PORT_RESULTS)/6_final.spef
+	$(call port-abstract,6_final,$(PORT_BUILD)/final.sdc)
+	cp $(PORT_BUILD)/final.v $(PORT_VIEW_DIR)/shuf_port.v
+	cp $(PORT_BUILD)/final.spef $(PORT_VIEW_DIR)/shuf_port.spef
+	cp $(PORT_BUILD)/final.sdc $(PORT_VIEW_DIR)/shuf_port.sdc
+	cp $(PORT_BUILD)/final.gds $@
+
+# Early views from the placed database, for the top's synthesis in CI. They
+# carry no GDS, netlist or parasitics, and replace any routed views.
+port-views-early: $(PORT_BUILD)/place.odb
+	mkdir -p $(PORT_VIEW_DIR)
+	rm -f $(addprefix $(PORT_VIEW_DIR)/shuf_port.,gds v spef sdc)
+	cp $(PORT_BUILD)/place.odb $(PORT_RESULTS)/3_place.odb
+	$(call port-abstract,3_place,$(PORT_BUILD)/place.sdc)
 
 # Shift through every chain of the placed partition
 scan-shift: port-place
@@ -74,7 +98,7 @@ ci-port:
 	$(MAKE) early-port scan-shift
 
 ci-top: ci-port
-	$(MAKE) port-views
+	$(MAKE) port-views-early
 	$(MAKE) top-synth
 	$(MAKE) early-top
 

@@ -75,24 +75,29 @@ set_output_delay {*}$core_outside -min 0   $core_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 # Each chain's ports are timed against that chain's clock, with the south
-# budget of the core interfaces.
+# budget of the core interfaces, from the mean arrival as in shift mode.
 set chain_clocks [concat core_clk tx_clk $lane_clocks]
 foreach clock $chain_clocks chain {0 1 2 3 4 5} {
-  set_input_delay  -clock $clock -max 300 [get_ports scan_in\[$chain\]]
-  set_input_delay  -clock $clock -min 0   [get_ports scan_in\[$chain\]]
-  set_output_delay -clock $clock -max 300 [get_ports scan_out\[$chain\]]
-  set_output_delay -clock $clock -min 0   [get_ports scan_out\[$chain\]]
+  set outside [at_mean_arrival $clock]
+  set_input_delay  {*}$outside -max 300 [get_ports scan_in\[$chain\]]
+  set_input_delay  {*}$outside -min 0   [get_ports scan_in\[$chain\]]
+  set_output_delay {*}$outside -max 300 [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$outside -min 0   [get_ports scan_out\[$chain\]]
 }
 
 # The implementation flow reads this file with the test controls free, so
-# that shift paths also get hold repair, and times them as core inputs.
-# Sign-off's functional mode holds them low.
+# that shift paths also get hold repair. Sign-off's functional mode holds
+# them low.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Test controls are low in functional operation
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
   set_input_delay {*}$core_outside -max 300 [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core_outside -min 0   [get_ports {scan_en scan_mode}]
+  # Scan enable: not timed in the flow. It changes only between shift and
+  # capture with the clocks stopped, and a 1 GHz budget on its 7,300 loads,
+  # bounded again at 800 ps into every other clock, serves no mode.
+  set_false_path -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -27,17 +27,20 @@ PORT_CONFIG  := $(FLOW_DIR)/shuf_port/config.mk
 PORT_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PORT_SYNTH_ARGS ?= ADDER_MAP_FILE= SYNTH_ARGS=-noabc
 PORT_SETTINGS   := DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_SYNTH_ARGS) \
-                   NUM_CORES=$(FLOW_CORES) RTL_DIR=$(PORT_RTL_DIR)
+                   RTL_DIR=$(PORT_RTL_DIR)
 
+# The thread count is left out of the fingerprints, since it changes no result.
 PORT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(PORT_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PORT_WORK) \
-             $(PORT_SETTINGS)
+             $(PORT_SETTINGS) NUM_CORES=$(FLOW_CORES)
 
 PORT_RTL := $(shell tclsh $(FLOW_DIR)/common/rtl_files.tcl $(PORT_RTL_DIR) shuf_port 2>/dev/null)
 
 # A stage reads only its own sections of config.mk, so a floorplan setting
-# leaves synthesis alone.
-port-section = $(shell awk '/^\# [A-Z]/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(PORT_CONFIG) | sha256sum)
+# leaves synthesis alone. A section title stands between two ruled lines.
+port-section = $(shell awk '/^\# -+$$/ && before ~ /^\# -+$$/ && last ~ /^\# [A-Z]/ { \
+                              keep = (last ~ /^\# ($(1))$$/) } \
+                            { before = last; last = $$0 } keep' $(PORT_CONFIG) | sha256sum)
 
 PORT_SYNTH_INPUTS := $(PORT_RTL) $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/common/rtl_files.tcl \
                      $(PROJECT_ROOT)/constraints/shuf_port_func.sdc
@@ -49,11 +52,23 @@ PORT_PLACE_INPUTS := $(PORT_BUILD)/floorplan.odb $(FLOW_DIR)/shuf_port/pins.tcl 
                      $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/netlist_edit.tcl \
                      $(FLOW_DIR)/common/vt_limit.tcl \
                      $(PROJECT_ROOT)/constraints/shuf_port_func.sdc
+PORT_CTS_INPUTS := $(PORT_BUILD)/place.odb $(PORT_BUILD)/place.sdc \
+                     $(FLOW_DIR)/common/clock_wire.tcl $(FLOW_DIR)/common/cts_repair.tcl \
+                     $(FLOW_DIR)/common/vt_limit.tcl \
+                     $(PROJECT_ROOT)/constraints/shuf_port_func.sdc
+PORT_GRT_INPUTS := $(PORT_BUILD)/cts.odb $(PORT_BUILD)/cts.sdc $(FLOW_DIR)/shuf_port/grt_layers.tcl
+PORT_ROUTE_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_BUILD)/grt.sdc
+PORT_FINAL_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc
 
-.PHONY: port-synth port-floorplan port-place port-check port-image flow-inputs-changed
+.PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final \
+        port-check port-image flow-inputs-changed
 port-synth:     $(PORT_BUILD)/synth.odb
 port-floorplan: $(PORT_BUILD)/floorplan.odb
 port-place:     $(PORT_BUILD)/place.odb
+port-cts:       $(PORT_BUILD)/cts.odb
+port-grt:       $(PORT_BUILD)/grt.odb
+port-route:     $(PORT_BUILD)/route.odb
+port-final:     $(PORT_BUILD)/final.odb
 
 # Fingerprint of a stage's inputs, rewritten only when it changes
 define port-fingerprint
@@ -71,6 +86,18 @@ $(PORT_BUILD)/floorplan.inputs: $(PORT_BUILD)/synth.odb flow-inputs-changed
 
 $(PORT_BUILD)/place.inputs: $(PORT_BUILD)/floorplan.odb flow-inputs-changed
 	$(call port-fingerprint,$(PORT_PLACE_INPUTS),Design|Libraries|Placement)
+
+$(PORT_BUILD)/cts.inputs: $(PORT_BUILD)/place.odb flow-inputs-changed
+	$(call port-fingerprint,$(PORT_CTS_INPUTS),Design|Libraries|Timing repair|Clock tree)
+
+$(PORT_BUILD)/grt.inputs: $(PORT_BUILD)/cts.odb flow-inputs-changed
+	$(call port-fingerprint,$(PORT_GRT_INPUTS),Design|Libraries|Timing repair|Global route)
+
+$(PORT_BUILD)/route.inputs: $(PORT_BUILD)/grt.odb flow-inputs-changed
+	$(call port-fingerprint,$(PORT_ROUTE_INPUTS),Design|Libraries|Detailed route)
+
+$(PORT_BUILD)/final.inputs: $(PORT_BUILD)/route.odb flow-inputs-changed
+	$(call port-fingerprint,$(PORT_FINAL_INPUTS),Design|Libraries|Finishing)
 
 $(PORT_BUILD)/synth.odb: $(PORT_BUILD)/synth.inputs
 	$(PORT_ORFS) clean_synth synth
@@ -94,11 +121,52 @@ $(PORT_BUILD)/place.odb: $(PORT_BUILD)/place.inputs
 	cp $(PORT_RESULTS)/3_place.sdc $(PORT_BUILD)/place.sdc
 	cp $(PORT_RESULTS)/3_place.odb $@
 
+$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/cts.inputs
+	$(PORT_ORFS) clean_cts
+	cp $(PORT_BUILD)/place.odb $(PORT_RESULTS)/3_place.odb
+	cp $(PORT_BUILD)/place.sdc $(PORT_RESULTS)/3_place.sdc
+	$(PORT_ORFS) do-cts
+	cp $(PORT_RESULTS)/4_cts.sdc $(PORT_BUILD)/cts.sdc
+	cp $(PORT_RESULTS)/4_cts.odb $@
+
+# Global route is a stage of its own, so that congestion and slack can be
+# judged before the long detailed route starts.
+$(PORT_BUILD)/grt.odb: $(PORT_BUILD)/grt.inputs
+	$(PORT_ORFS) clean_route
+	cp $(PORT_BUILD)/cts.odb $(PORT_RESULTS)/4_cts.odb
+	cp $(PORT_BUILD)/cts.sdc $(PORT_RESULTS)/4_cts.sdc
+	$(PORT_ORFS) do-5_1_grt
+	cp $(PORT_RESULTS)/5_1_grt.sdc $(PORT_BUILD)/grt.sdc
+	cp $(PORT_RESULTS)/5_1_grt.odb $@
+
+$(PORT_BUILD)/route.odb: $(PORT_BUILD)/route.inputs
+	rm -f $(PORT_RESULTS)/5_2_route.odb $(PORT_RESULTS)/5_3_fillcell.odb \
+	      $(PORT_RESULTS)/5_route.odb $(PORT_RESULTS)/5_route.sdc
+	cp $(PORT_BUILD)/grt.odb $(PORT_RESULTS)/5_1_grt.odb
+	cp $(PORT_BUILD)/grt.sdc $(PORT_RESULTS)/5_1_grt.sdc
+	$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PORT_RESULTS)/5_route.sdc $(PORT_BUILD)/route.sdc
+	cp $(PORT_RESULTS)/5_route.odb $@
+
+# Finishing writes the final database, netlist, parasitics and GDS
+PORT_FINAL_FILES := final.sdc final.v final.spef final.def final.gds
+
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/final.inputs
+	$(PORT_ORFS) clean_finish
+	cp $(PORT_BUILD)/route.odb $(PORT_RESULTS)/5_route.odb
+	cp $(PORT_BUILD)/route.sdc $(PORT_RESULTS)/5_route.sdc
+	$(PORT_ORFS) do-finish
+	$(PORT_ORFS) do-gds
+	$(foreach file,$(PORT_FINAL_FILES),cp $(PORT_RESULTS)/6_$(file) $(PORT_BUILD)/$(file) &&) true
+	cp $(PORT_RESULTS)/6_final.odb $@
+
+$(addprefix $(PORT_BUILD)/,$(PORT_FINAL_FILES)): $(PORT_BUILD)/final.odb
+
 # Floorplan and scan targets on the placed database
 port-check: $(PORT_BUILD)/place.odb
 	CHECK_DB=$< CHECK_SETTINGS=$(PORT_CONFIG) \
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
-port-image: $(PORT_BUILD)/place.png
-$(PORT_BUILD)/place.png: $(PORT_BUILD)/place.odb $(FLOW_DIR)/common/save_image.tcl
+port-image: $(PORT_BUILD)/place.png $(PORT_BUILD)/final.png
+$(PORT_BUILD)/%.png: $(PORT_BUILD)/%.odb $(FLOW_DIR)/common/save_image.tcl
 	IMAGE_DB=$< IMAGE_FILE=$@ xvfb-run -a openroad -no_splash -exit $(FLOW_DIR)/common/save_image.tcl

@@ -1,40 +1,165 @@
 # ----------------------------------------------------------------------------
-# flow_top.mk  Top level stages through placement
+# flow_top.mk  Implementation stages of the top level
 # ----------------------------------------------------------------------------
 
-TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_BUILD   := $(TOP_PROJECT)/build/shuf
-TOP_CORES   ?= 4
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_PROJECT  := $(abspath $(TOP_FLOW_DIR)/..)
+FLOW_HOME    ?= /opt/orfs/flow
+TOP_CORES    ?= 4
+
+# Each stage saves its database under build/shuf and runs again only when the
+# content of one of its inputs changed. A stage starts from the saved database
+# of the stage before, never from a newer file left in the flow's results.
+
+TOP_RTL_DIR ?= $(TOP_PROJECT)/rtl
 PORT_VIEWS  ?= $(TOP_PROJECT)/build/shuf_port/views
+TOP_BUILD   := $(TOP_PROJECT)/build/shuf
+TOP_WORK    := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/shuf/base
+TOP_LOGS    := $(TOP_WORK)/logs/asap7/shuf/base
+TOP_CONFIG  := $(TOP_FLOW_DIR)/shuf/config.mk
+TOP_SDC     := $(TOP_PROJECT)/constraints/shuf_func.sdc
 
-# DFFHQx4 has no scan twin, so synthesis must not map flops to it. The
-# platform sets these three after the design's config.mk, so they are given
-# on the command line.
+# The platform sets these after the design's own settings, so they are given
+# on the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_SETTINGS := DONT_USE_CELLS='$(TOP_DONT_USE)' ADDER_MAP_FILE= SYNTH_ARGS=-noabc \
+                NUM_CORES=$(TOP_CORES) RTL_DIR=$(TOP_RTL_DIR) PORT_VIEWS=$(PORT_VIEWS)
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(TOP_PROJECT)/flow/shuf/config.mk \
-	WORK_HOME=$(TOP_BUILD)/orfs \
-	NUM_CORES=$(TOP_CORES) \
-	PORT_VIEWS=$(PORT_VIEWS) \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" \
-	ADDER_MAP_FILE= \
-	SYNTH_ARGS=-noabc
+# Threads are pinned to TOP_CORES cores of a shared machine.
+TOP_CPUS ?= 11-14
+TOP_ORFS := taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
+            $(TOP_SETTINGS)
 
-TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/shuf/base
+TOP_RTL := $(shell tclsh $(TOP_FLOW_DIR)/common/rtl_files.tcl $(TOP_RTL_DIR) shuf 2>/dev/null)
+TOP_VIEW_FILES := $(PORT_VIEWS)/shuf_port.lef $(PORT_VIEWS)/shuf_port_SS.lib $(PORT_VIEWS)/shuf_port_FF.lib
+TOP_VIEW_GDS   := $(wildcard $(PORT_VIEWS)/shuf_port.gds)
 
-.PHONY: top-synth top-floorplan top-place
+# A stage reads only its own sections of config.mk, so a placement setting
+# leaves synthesis and floorplan alone.
+top-section = $(shell awk '/^\# [A-Z]/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(TOP_CONFIG) | sha256sum)
 
-top-synth:
-	mkdir -p $(TOP_BUILD)
-	$(TOP_ORFS) synth
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_FLOW_DIR)/common/synth.tcl $(TOP_FLOW_DIR)/common/rtl_files.tcl \
+                    $(TOP_FLOW_DIR)/shuf/canonicalize.tcl $(TOP_SDC)
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES) \
+                    $(TOP_FLOW_DIR)/shuf/floorplan.tcl $(TOP_FLOW_DIR)/shuf/straps.tcl $(TOP_FLOW_DIR)/shuf/pins.tcl \
+                    $(TOP_FLOW_DIR)/shuf/pdn.tcl $(TOP_FLOW_DIR)/shuf/post_pdn.tcl \
+                    $(TOP_FLOW_DIR)/common/scan_swap.tcl $(TOP_FLOW_DIR)/common/netlist_edit.tcl $(TOP_SDC)
+TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/pins.tcl \
+                    $(TOP_FLOW_DIR)/shuf/straps.tcl $(TOP_FLOW_DIR)/common/scan_stitch.tcl \
+                    $(TOP_FLOW_DIR)/common/netlist_edit.tcl $(TOP_SDC)
+TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/clock_trunk.tcl \
+                    $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
+TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_SDC)
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-images top-inputs-changed
+top-synth:     $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place:     $(TOP_BUILD)/place.odb
+top-cts:       $(TOP_BUILD)/cts.odb
+top-grt:       $(TOP_BUILD)/grt.odb
+top-route:     $(TOP_BUILD)/route.odb
+top-final:     $(TOP_BUILD)/final.gds
+top-images:    $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
+
+# Fingerprint of a stage's inputs, rewritten only when it changes
+define top-fingerprint
+	@test -n "$(TOP_RTL)" || { echo "flow_top.mk: no shuf.v in $(TOP_RTL_DIR)"; exit 1; }
+	@mkdir -p $(@D) $(TOP_BUILD)/logs
+	@{ echo "$(TOP_SETTINGS)"; echo "config.mk $(call top-section,$(2))"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top.mk: $@ changed"; fi
+endef
+
+$(TOP_BUILD)/synth.inputs: top-inputs-changed
+	$(call top-fingerprint,$(TOP_SYNTH_INPUTS),Design|Libraries and macros|Synthesis)
+
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v top-inputs-changed
+	$(call top-fingerprint,$(TOP_FLOORPLAN_INPUTS),Design|Libraries and macros|Floorplan)
+
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb top-inputs-changed
+	$(call top-fingerprint,$(TOP_PLACE_INPUTS),Design|Libraries and macros|Floorplan|Placement)
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb top-inputs-changed
+	$(call top-fingerprint,$(TOP_CTS_INPUTS),Design|Libraries and macros|Clock tree)
+
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb top-inputs-changed
+	$(call top-fingerprint,$(TOP_GRT_INPUTS),Design|Libraries and macros|Routing)
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb top-inputs-changed
+	$(call top-fingerprint,$(TOP_ROUTE_INPUTS),Design|Libraries and macros|Routing)
+
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb top-inputs-changed
+	$(call top-fingerprint,$(TOP_FINAL_INPUTS),Design|Libraries and macros|Finish)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Restore the saved inputs of a stage into the flow's results
+define top-restore
+	$(foreach pair,$(1),cp $(TOP_BUILD)/$(firstword $(subst :, ,$(pair))) $(TOP_RESULTS)/$(lastword $(subst :, ,$(pair)));)
+endef
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	$(TOP_ORFS) clean_synth synth
+	cp $(TOP_RESULTS)/1_synth.sdc $(TOP_BUILD)/synth.sdc
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
-	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	$(TOP_ORFS) clean_floorplan
+	$(call top-restore,synth.odb:1_synth.odb synth.sdc:1_synth.sdc)
+	$(TOP_ORFS) do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan.sdc
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
-top-place: top-floorplan
-	$(TOP_ORFS) place
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
+	$(TOP_ORFS) clean_place
+	$(call top-restore,floorplan.odb:2_floorplan.odb floorplan.sdc:2_floorplan.sdc)
+	$(TOP_ORFS) do-place
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(TOP_ORFS) clean_cts
+	$(call top-restore,place.odb:3_place.odb place.sdc:3_place.sdc)
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
+	$(TOP_ORFS) clean_route
+	$(call top-restore,cts.odb:4_cts.odb cts.sdc:4_cts.sdc)
+	$(TOP_ORFS) do-grt
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc
+	cp $(TOP_RESULTS)/route.guide $(TOP_BUILD)/route.guide
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.*
+	$(call top-restore,grt.odb:5_1_grt.odb grt.sdc:5_1_grt.sdc route.guide:route.guide)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# The partition's GDS is merged when its views carry one. Early views have
+# none, so the partition then stays an empty cell in the stream, like the
+# kit's SRAMs, which ship no layout.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
+	$(TOP_ORFS) clean_finish
+	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) $(if $(TOP_VIEW_GDS),,GDS_ALLOW_EMPTY='fakeram.*|shuf_port') do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/final.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb $(TOP_FLOW_DIR)/common/save_image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ xvfb-run -a openroad -no_splash -exit $(TOP_FLOW_DIR)/common/save_image.tcl

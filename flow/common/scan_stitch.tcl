@@ -2,8 +2,9 @@
 # scan_stitch.tcl  Scan chains by clock domain and location
 # ----------------------------------------------------------------------------
 
-# SCAN_CHAINS names the clock port of each chain in order of scan_in[i]. A
-# clock named several times has its flops split over that many chains. Each
+# SCAN_CHAINS names the clock port of each chain in order of scan_in[i],
+# counted from SCAN_CHAIN_FIRST (0 if unset). A clock named several times has
+# its flops split over that many chains. Each
 # chain holds flops of its own clock only, so no lock-up latch is needed.
 # SDFH has only QN, so every stage inverts the shifted data.
 
@@ -104,9 +105,10 @@ proc port_net {name} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
+set first [expr {[info exists ::env(SCAN_CHAIN_FIRST)] ? $::env(SCAN_CHAIN_FIRST) : 0}]
 set chain 0
 foreach clock [lsort -unique $chains] {
-  set indices [lsearch -all $chains $clock]
+  set indices [lmap index [lsearch -all $chains $clock] {expr {$index + $first}}]
   set ordered [snake [dict get $flops $clock]]
   set share   [expr {int(ceil(double([llength $ordered]) / [llength $indices]))}]
   foreach index $indices {

@@ -12,13 +12,24 @@ set db     [ord::get_db]
 set limit  [expr {$::env(SLVT_LIMIT_PCT) / 100.0}]
 set margin 0.050
 
+# Clock tree buffers keep their SLVT, which holds the tree's insertion delay
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set cells 0
 set fast  {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} continue
   incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+  if {[string match *_ASAP7_75t_SL [$master getName]] && ![clock_cell $inst]} {
     lappend fast $inst
   }
 }

@@ -22,6 +22,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = shuf_port
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/canonicalize.tcl
 export SDC_FILE           = $(PROJECT)/constraints/shuf_func.sdc
+export TOP_SDC_FILE       = $(PROJECT)/constraints/shuf_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # ----------------------------------------------------------------------------
@@ -32,11 +33,12 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/shuf_port_SS.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/shuf_port_FF.lib
+export SLVT_LIMIT_PCT  = 25
 
 SRAM_LIB                = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LIBS  = $(SRAM_LIB)
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_VIEWS)/shuf_port.lef
-export ADDITIONAL_GDS   = $(PORT_VIEWS)/shuf_port.gds
+export ADDITIONAL_GDS   = $(wildcard $(PORT_VIEWS)/shuf_port.gds)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -49,19 +51,59 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# 1,300 x 217 um (6:1): port buffer strip, partitions, north band, SRAM row,
-# south band. floorplan.tcl places the macros and pins by query.
-export DIE_AREA          = 0 0 1300.05 217.08
-export CORE_AREA         = 1.08 1.08 1298.97 216.0
-export FOOTPRINT_TCL     = $(TOP_FLOW)/floorplan.tcl
-export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL      = $(TOP_FLOW)/post_pdn.tcl
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# 1,600.56 x 266.76 um (6:1), 29,640 sites by 988 rows. Eight partitions of
+# 187.38 um with channels of 9 um take 1,562 um of the core's 1,598 um.
+# floorplan.tcl places the macros and pins by query.
+export DIE_AREA           = 0 0 1600.56 266.76
+export CORE_AREA          = 1.08 1.08 1599.48 265.68
+export FOOTPRINT_TCL      = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(TOP_FLOW)/post_pdn.tcl
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.55
+# The top's chains are scan_in[48] to scan_in[50]; the 48 below them pass
+# through the partitions.
+export PLACE_DENSITY                 = 0.55
+export SCAN_CHAINS                   = core_clk core_clk ring_clk
+export SCAN_CHAIN_FIRST              = 48
+export SCAN_BAND_HEIGHT              = 8.64
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+
+# The place stage drops FOOTPRINT_TCL, so the stock pin step moves every pin;
+# the floorplan's pins are put back before global placement.
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON)/vt_limit.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# clock_trunk.tcl builds the core_clk trunk and hands its tap nets, and the
+# ring clock's, to the tree builder. Timing repair waits for post_cts.tcl,
+# which reads the constraints again once the tree is built.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
+export CTS_ARGS               = -sink_clustering_enable
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
+
+# Repair at global route works on the worst tenth of the failing endpoints.
+# The rest are the top's known RTL paths, which repair can't mend.
+export TNS_END_PERCENT      = 10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

@@ -4,8 +4,7 @@
 
 # ORFS sources this file inside a procedure, so the names that the procedures
 # below share are declared global.
-global block dbu core_left strap_first strap_width strap_spacing strap_pitch strap_offset \
-  m5_pitch m5_offset sram_width sram_bottom sram_top pair_channel
+global block dbu sram_width sram_bottom pair_channel
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -30,7 +29,6 @@ set core_bottom [um [$core yMin]]
 set core_top    [um [$core yMax]]
 set row_height  0.27
 set m5_pitch    0.048
-set m5_offset   0.012
 
 # Instances of one master, in the order of the numbers in their names
 proc instances_of {master} {
@@ -90,7 +88,6 @@ foreach row [$block getRows] {
   }
 }
 
-set strap_offset [expr {fmod($partition_left + $strap_first - $core_left, $strap_pitch)}]
 puts "floorplan: partitions step $step um, channel [format %.3f $channel] um, M5 straps every $strap_pitch um"
 
 # ----------------------------------------------------------------------------
@@ -99,7 +96,16 @@ puts "floorplan: partitions step $step um, channel [format %.3f $channel] um, M5
 # One upright row. Each pair faces pin edge to pin edge across a channel that
 # holds its registers and hold buffers: the west SRAM is mirrored, the east
 # one is not. Pairs abut back to back, so no row piece is left between them.
-set north_band   30.0
+#
+# The north band carries what runs along the strip: the core_clk trunk, the
+# router bus out to the transmit buffers and the partitions' write streams in
+# to the receive buffers, each with a register stage about every 250 um, and
+# the registers at the partitions' south pins. These are a few thousand flops
+# spread over the whole width, so 40 um is enough. The rest of the height
+# goes to the south band, where ingress, hash, local set, merge, final set and
+# egress meet the south pins and the centre SRAMs. That logic is most of the
+# top's cells and gathers at the centre, so a taller band keeps it compact.
+set north_band   40.0
 set sram_margin  3.0
 set pair_channel 20.0
 
@@ -163,110 +169,8 @@ set outer_east [snap [expr {$partition_left + 6 * $step + $partition_width + $ch
 place_pairs [lrange $bank(txbuf) 6 7] $outer_east
 
 puts "floorplan: SRAM row at y $sram_bottom to $sram_top, centre group from $centre_left um"
+puts [format "floorplan: die %.2f x %.2f um, partition band %.2f to %.2f, north band %.2f um, south band %.2f um" \
+  [um [$die dx]] [um [$die dy]] $partition_bottom $partition_top \
+  [expr {$partition_bottom - $sram_top}] [expr {$sram_bottom - $core_bottom}]]
 
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-set die_left   [um [$die xMin]]
-set die_right  [um [$die xMax]]
-set die_bottom [um [$die yMin]]
-set die_top    [um [$die yMax]]
-set pin_depth  0.5
-
-# A port's single net reaches the partition pin whose x the top pin takes.
-proc partition_pin_x {bterm} {
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "shuf_port"} {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        return [um $x]
-      }
-    }
-  }
-  return ""
-}
-
-# North: every lane port straight above its partition pin
-set north_count 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^p[0-7]_} [$bterm getName]]} continue
-  set x [partition_pin_x $bterm]
-  if {$x eq ""} {
-    utl::error FLW 915 "floorplan.tcl: [$bterm getName] reaches no partition pin"
-  }
-  place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_top] \
-    -pin_size [list 0.024 $pin_depth] -force_to_die_boundary -placed_status
-  incr north_count
-}
-
-# M5 tracks along an edge, clear of the top's straps
-proc free_tracks {left right} {
-  set pitch  $::strap_pitch
-  set origin [expr {$::core_left + $::strap_offset}]
-  set pair   [expr {2 * $::strap_width + $::strap_spacing}]
-  set tracks {}
-  set x [expr {$::m5_offset + ceil(($left - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
-  for {} {$x <= $right} {set x [expr {$x + $::m5_pitch}]} {
-    set phase [expr {fmod($x - $origin + 100 * $pitch, $pitch)}]
-    if {$phase < $pair + 0.1 || $phase > $pitch - 0.1} continue
-    lappend tracks $x
-  }
-  return $tracks
-}
-
-# Ports of one bus in ascending bit order, or one scalar port
-proc port_bits {name} {
-  set bits {}
-  foreach bterm [$::block getBTerms] {
-    set port [$bterm getName]
-    if {$port eq $name} {
-      return [list $port]
-    }
-    if {[regexp {^(.*)\[(\d+)\]$} $port -> base index] && $base eq $name} {
-      lappend bits [list $index $port]
-    }
-  }
-  if {![llength $bits]} {
-    utl::error FLW 916 "floorplan.tcl: no port $name"
-  }
-  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
-}
-
-# South: centred, row input west of the clock and reset, outputs east, scan
-# ports on both flanks
-set south [concat [lrange [port_bits scan_in] 0 25] \
-                  [port_bits s_row_tdata] s_row_tvalid s_row_tlast s_row_tready \
-                  scan_en scan_mode core_rst_n core_clk \
-                  m_distinct_tready m_distinct_tvalid m_distinct_tlast [port_bits m_distinct_tdata] \
-                  m_spill_tready m_spill_tvalid m_spill_tlast [port_bits m_spill_tdata] \
-                  [lrange [port_bits scan_in] 26 end] [port_bits scan_out]]
-set south_pitch 0.48
-set south_span  [expr {[llength $south] * $south_pitch * 1.2}]
-set tracks [free_tracks [expr {$die_middle - $south_span / 2}] [expr {$die_middle + $south_span / 2}]]
-set stride [expr {double([llength $tracks]) / [llength $south]}]
-for {set i 0} {$i < [llength $south]} {incr i} {
-  set x [lindex $tracks [expr {int(($i + 0.5) * $stride)}]]
-  place_pin -pin_name [lindex $south $i] -layer M5 -location [list $x $die_bottom] \
-    -pin_size [list 0.024 $pin_depth] -force_to_die_boundary -placed_status
-}
-
-# West and east: the ring enters west and leaves east, at the south band
-set ring_pitch 0.96
-set ring_y [expr {$core_bottom + 10.0}]
-set west [concat ring_clk ring_rst_n [port_bits ring_in]]
-for {set i 0} {$i < [llength $west]} {incr i} {
-  place_pin -pin_name [lindex $west $i] -layer M4 -location [list $die_left [expr {$ring_y + $i * $ring_pitch}]] \
-    -pin_size [list $pin_depth 0.024] -force_to_die_boundary -placed_status
-}
-set east [port_bits ring_out]
-for {set i 0} {$i < [llength $east]} {incr i} {
-  place_pin -pin_name [lindex $east $i] -layer M4 -location [list $die_right [expr {$ring_y + $i * $ring_pitch}]] \
-    -pin_size [list $pin_depth 0.024] -force_to_die_boundary -placed_status
-}
-
-set listed [expr {$north_count + [llength $south] + [llength $west] + [llength $east]}]
-set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
-if {$listed != $ports} {
-  utl::error FLW 917 "floorplan.tcl: $listed of $ports ports placed"
-}
-puts "floorplan: $north_count north, [llength $south] south, [llength $west] west, [llength $east] east pins"
+source [file join [file dirname [info script]] pins.tcl]

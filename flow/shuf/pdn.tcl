@@ -29,7 +29,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($strap_dbu)}]
 set strap_origin [expr {0.012 + ceil(($core_left + $strap_width - 0.012) / 0.048 - 1e-6) * 0.048}]
 set partition_left [expr {[lindex [$first_partition getLocation] 0] / double($strap_dbu)}]
-set strap_offset [expr {fmod($partition_left + $strap_first - $strap_origin + 100 * $strap_pitch, $strap_pitch)}]
+set strap_offset [expr {fmod($partition_left + $strap_lead_first - $strap_origin + 100 * $strap_pitch, $strap_pitch)}]
+# With -starts_with GROUND pdngen still puts the power strap at the offset
+# and the ground strap one width and gap before it.
+if {$strap_lead eq "GROUND"} {
+  set strap_offset [expr {fmod($strap_offset + $strap_width + $strap_spacing, $strap_pitch)}]
+}
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
@@ -39,7 +44,8 @@ add_pdn_stripe -grid core -layer M5 \
   -width   $strap_width \
   -spacing $strap_spacing \
   -pitch   $strap_pitch \
-  -offset  $strap_offset
+  -offset  $strap_offset \
+  -starts_with $strap_lead
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 12.8 -offset 3.0
 

@@ -71,3 +71,48 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
 # placement.
 export PRE_GLOBAL_PLACE_TCL          = $(PORT_FLOW)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON)/vt_limit.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Read by the repair after the clock tree and at global route, at both
+# corners. The floorplan's own repair fixes setup only, so the margin leaves
+# it alone. Hold is repaired with 5 ps to spare, for the flat top and for
+# fresh extraction. On the first tree, 20 ps took 6,800 hold buffers (+12%
+# area) and 5 ps took 2,950, since most scan hops sit within 20 ps of hold.
+export HOLD_SLACK_MARGIN      = 5
+
+# The kit's delay cells, which the platform bars with every *xp* cell, fix
+# the lane inputs' hold with fewer cells. With buffers alone, the repair
+# stalled on them until it reached its buffer limit.
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock nets route on M4 and M5, so the tree is built and timed with M5's
+# resistance rather than the platform's clock wire estimate. With LVT buffers
+# core_clk reached 235 ps at SS against its 220 ps, with SLVT 206 ps.
+export PRE_CTS_TCL            = $(COMMON)/clock_wire.tcl
+export CLOCK_WIRE_LAYER       = M5
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
+
+# The stock repair after the tree is replaced by POST_CTS_TCL, which reads
+# the constraints again so that port budgets follow the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON)/cts_repair.tcl
+export TIMING_SDC             = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# M2 carries the pin access, so global route leaves more of it free.
+export PRE_GLOBAL_ROUTE_TCL   = $(PORT_FLOW)/grt_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Fill after routing takes filler cells only. Decap cells carry M1 shapes
+# that can break spacing to the finished wires.
+export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
