@@ -22,6 +22,9 @@ P2   shuf_port  detailed placement  +164.8     0          -2.5       n/a       n
 P3   shuf_port  detailed placement  +171.1     0          -2.5       0.099     n/a  32,647 placed, 55.3% of 9,602 um2
 T1   shuf       synthesis           not timed  not timed  n/a        n/a       n/a  99,209 cells, 52,660 um2
 T2   shuf       detailed placement  -348.8     -21,979    -2.0       n/a       n/a  104,184 placed (placeholder partitions)
+T3C  shuf       detailed placement  -231.4     -4,882     n/a        n/a       n/a  96,067 cells (placeholder partitions)
+T4   shuf       clock tree, trunk   not valid  not valid  n/a        n/a       n/a  6:1 outline, early views
+P4   shuf_port  clock tree, repair  +357.6     0          +82.0 FF   0         n/a  37,790 cells, 61.2% of 9,602 um2
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -50,6 +53,8 @@ B4   bench with the filter runs   11 of 12 runs pass, filter with two lost marke
 B5   bench after the resync fix   12 of 12 runs pass, 56 of 56 items, 1000 in and 1000 final
 X3   mutants, forged blocks and   26 of 30 and 15 of 20 control caught (pass)
      a shifted peer stream
+K1   own checks on placed         Gray buses, SLVT and outline pass; flat
+     databases                    timing fails (-348.8 ps, hold -18.7 ps)
 C1   signoff coverage, both       3 of 3 items pass at each level
 S1   scan shift on P3             6 of 6 chains shift at their traced lengths
 Z1   four-state reset run         no unknown control output, 1.96 us
