@@ -205,8 +205,11 @@ the fix and the test or run that covers it. Bench runs are named by their
 ====================
 
 On the current commit every bench run named above passes, with the sustained
-rate at 1000 rows per 1,000 cycles in and through the final set (run B3). Both
-Murphi models pass, and the four-state reset simulation passes. The routed
-timing of R3, the clock-tree runs of R10, the hold and setup of R11 on SRAM
-inputs and the routed utilisation of R12 have not been run. After placement,
-the G1 leg of R3 misses setup by 349 ps at SS (run T2).
+rate at 1000 rows per 1,000 cycles in and through the final set (run B5), and
+the mutant check passes (run X3). Both Murphi models pass (runs M1 and M3), and
+the four-state reset simulation passes. After two rounds of RTL fixes the G1
+and G2 legs of R3 are no longer among the worst placed paths (run T3). The
+routed timing of R3, the clock trees of R10 through the hierarchy, the hold and
+setup of R11 on SRAM inputs and the routed utilisation of R12 have not been
+run. The partition's own trees of R10 were built in run P4, where core_clk
+took 239 ps against its 220 ps share.

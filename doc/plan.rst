@@ -249,21 +249,26 @@ trees and repair add 8 to 24%, and the utilisation of 58% is measured on the
 final partition, so its core is about 8,000 um2. The first outline was
 150 x 54 um. The first synthesis needs about 9,600 um2 of core, so the
 partition is now 187.38 x 54 um (run P3). Eight partitions and seven channels
-of at most 12 um then need 8 x 187.38 + 7 x 12 = 1,583 um, so the top becomes
-about 1,600 um wide and, at 6:1, 267 um tall. The placed top of run T2 still
-has the first outline of 1,300 x 217 um, which the heights below add up to,
-and is set again from the routed partition at RTL freeze.
+of at most 12 um then need 8 x 187.38 + 7 x 12 = 1,583 um. The top is
+therefore 1,600.56 x 266.76 um (6:1, 988 rows). The partitions step by
+196.416 um, a whole number of the 2.976 um strap pitch, which leaves channels
+of 9.036 um (run T4). The clock tree and hold repair of run P4 took the
+partition to 61.2%, so its outline grows to about 195 um at RTL freeze, and
+the channels then shrink to suit.
 
-======================================  ======
+The table gives the bands of the top from north to south (run T4).
+
+======================================  =========
 Band                                    Height
-======================================  ======
-Port buffer strip                       4 um
+======================================  =========
+Port buffer strip                       4.05 um
 Partitions                              54 um
-North band (clock spine, router bus)    30 um
-SRAM band (84 um macros)                90 um
-South band (ingress, merge, final set)  35 um
-Total                                   213 um
-======================================  ======
+North band (clock trunk, router bus)    43.71 um
+SRAM band (84 um macros)                84 um
+South band (ingress, merge, final set)  78.84 um
+Core margins                            2.16 um
+Total                                   266.76 um
+======================================  =========
 
 5.2 Top
 -------
