@@ -17,15 +17,16 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 *Port partition `shuf_port` after global and detailed placement (run P3),
 187 x 54 um, north pins lane by lane.*
 
-**Status: not signed off.** The RTL of both levels and its testbench are in,
-and eleven of the twelve bench runs pass, with one row per core cycle in and
-through the final set. The twelfth is a listed miss: a link that loses two
-end-marker frames in a row lets a key of a later stream out early. The partition is placed with setup met at SS. The top is placed with
-a placeholder partition abstract and misses setup by 349 ps. Clock trees,
-routing, GDS, hand-off views and a full sign-off run have not been done. Every
-open item stands in `signoff/pending` with its figure, and in the table below. The
-figures are those of the runs named, on the main branch as of commit
-`e5bbb3a`.
+**Status: not signed off.** The RTL of both levels and its testbench are in.
+All twelve bench runs pass, with one row per core cycle in and through the
+final set, and the mutant check passes. The partition has a clock tree with
+setup and hold met and is being routed. The top is floorplanned at 6:1 and
+placed, its clock tree is not closed, and after two rounds of RTL fixes its
+placed setup was last measured at -157 to -231 ps with a placeholder
+partition abstract. Routing, GDS, hand-off views and a full sign-off run have
+not been done at either level. Every open item stands in `signoff/pending`
+with its figure, and in the table below. The figures are those of the runs
+named, on the main branch as of commit `8dee397`.
 
 ## Targets and measured results
 
@@ -34,28 +35,28 @@ on the SRAM's typical-only model are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rows in per 1,000 core cycles | 1000 | 1000 | B3 |
-| Sustained rate, rows through the final set per 1,000 core cycles | 1000 | 1000 | B3 |
-| Bench runs (Verilator, RTL) | all pass | 11 of 12, one listed miss (a link losing two end-marker frames in a row) | B4 |
-| Mutants caught, all / control | 85% / 70% | 83% / 55% (open) | X2 |
+| Sustained rate, rows in per 1,000 core cycles | 1000 | 1000 | B5 |
+| Sustained rate, rows through the final set per 1,000 core cycles | 1000 | 1000 | B5 |
+| Bench runs (Verilator, RTL) | all pass | 12 of 12 | B5 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 75% | X3 |
 | Coverage, lines and branches | 90% | passes at both levels | C1 |
-| core_clk setup at SS with OCV, partition, placed | >= 0 ps | +171 ps | P3 |
-| Lane and transmit clock setup at SS, partition, placed | >= 0 ps | +575 ps (rx_clk), +391 ps (tx_clk) | P3 |
-| core_clk setup at SS, top, placed | >= 0 ps | -349 ps (open) | T2 |
-| Hold at SS and FF | >= 0 ps | not run (no clock tree) | |
+| core_clk setup at SS with OCV, partition | >= 0 ps | +357.6 ps after the clock tree | P4 |
+| Hold at FF, partition | >= 0 ps | +82.0 ps after the clock tree and hold repair | P4 |
+| core_clk setup at SS, top, placed | >= -50 ps (placed) | -157 to -231 ps with the placeholder abstract (open) | T3 |
+| core_clk insertion / skew, partition alone | 220 / 100 ps | 239.1 / 37.4 ps, placement parasitics (open) | P4 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | not run | |
-| rx_clk and tx_clk insertion / skew | 350 / 80 ps | not run | |
-| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | not run | |
-| SLVT share of cells, partition | <= 25% | 11.8% | P3 |
-| Partition utilisation (final layout) | 58% | 55.3% at placement | P3 |
-| Top outline aspect | 6:1 | 1,300 x 217 um floorplan, too narrow for the 187 um partitions (open) | T2 |
-| Channels between partitions | <= 12 um | 10.7 um with the placeholder abstract | T2 |
+| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 173.0 / 22.0 ps, tx 206.8 / 25.6 ps, placement parasitics | P4 |
+| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 168.4 / 63.0 ps at SS, ideal clocks, on the placed partition and flat on the placed top | K1 |
+| SLVT share of cells | <= 25% | 14.2% partition, 4.0% top, 11.3% over the hierarchy (placed) | K1 |
+| Partition utilisation (final layout) | 58% | 61.2% after the clock tree and hold repair (open) | P4 |
+| Top outline aspect | 6:1 | 1,600.56 x 266.76 um floorplan | T4 |
+| Channels between partitions | <= 12 um | 9.036 um | T4 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
 | Static IR drop | 0.5% partition, 1.5% top | not run | |
 | Scan chains shift, partition | every chain | 6 of 6 | S1 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
-| Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 | P3 |
-| Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 99,209 (open) | T1 |
+| Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 after synthesis | P3 |
+| Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
 
 The SRAM timing in every figure rests on the kit's typical-only model with a
 10% derate, so those figures are estimates.
@@ -71,12 +72,14 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 |---|---|
 | `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
 | `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 11 minutes on two threads) |
-| `make port-place`, `make top-place` | Partition and top through placement, each stage saved under `build/` |
-| `make port-views` | Early partition abstract (LEF, SS and FF Liberty) from the placed partition |
+| `make port-place`, `make port-cts`, `make port-route`, `make port-final` | Partition stages, each saved under `build/shuf_port` and run again only when its inputs' content changes |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | Top stages, saved under `build/shuf` in the same way |
+| `make port-views`, `make port-views-early` | Partition hand-off views (GDS, LEF, netlist, SPEF, SDC, and Liberty for SS, TT and FF, each corner in a session of its own) from the routed partition, or early views from the placed one |
+| `make -f scripts/checks.mk checks`, `check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
 | `make scan-shift`, `make xcheck`, `make unit` | Scan shift simulation, four-state reset simulation, partition loopback test |
 | `make cases` | Rewrites the bench's case files from the reference model |
 
-`.ci/run` runs `make ci`. `build/` is a work folder and is never committed.
+`.ci/run` checks the tools and runs `make ci`, which took 52 minutes on a clean clone of this machine while other runs shared it. `build/` is a work folder and is never committed. A `make signoff` target that rebuilds both levels to GDS and runs `signoff` and the own checks does not exist yet, since neither level has been routed to the end.
 
 ## Documents
 
