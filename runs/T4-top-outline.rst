@@ -36,3 +36,5 @@ then delayed the partition pins towards them. The trunk needs shorter
 segments on M6 and M7 with the leaves split, and the top's register tree
 needs clusters, before the clock can meet 600 ps through the hierarchy. The
 top's clock tree, routing and sign-off have not been run.
+
+.. image:: images/T4-top-place.png
