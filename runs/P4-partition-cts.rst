@@ -48,7 +48,8 @@ The hold buffers took utilisation to 61.2%, above the specification's 58%, so
 the partition's outline must grow. At 58% the cell area of this run needs a
 core of 10,128 um2, about 195.4 um wide at the present height. The first
 detailed route was stopped after its first pass left thousands of violations
-and fill cells were moved after routing. The second pass of the rerun came to
-1,622 violations. Detailed routing had not ended when this record was written,
+and fill cells were moved after routing. The rerun's passes left 12,285, then
+1,622, then 1,172 violations, each pass taking 30 to 40 minutes on six
+threads. Detailed routing had not ended when this record was written,
 so no DRC count, GDS or routed views exist from this run, and the partition
 has not been rebuilt on the RTL with the resynchronisation fix.
