@@ -6,9 +6,9 @@
 P4: partition clock trees, hold repair and routing
 ====================================================
 
-The partition of run P3 (the RTL before the resynchronisation fix) was taken
-through the new clock-tree, global-route and detailed-route stages of the
-flow. The trees were built with clock wires estimated on M5, and timing was
+The partition was synthesised again on the RTL with the resynchronisation fix
+(a constraint change started a new synthesis) and taken through the new
+clock-tree, global-route, detailed-route and final stages of the flow. The trees were built with clock wires estimated on M5, and timing was
 repaired after the tree at both corners, with the scan enable left free so
 that shift paths also got hold repair.
 
@@ -32,24 +32,44 @@ tx_clk     969     206.8           350         25.6       80
 core_clk misses the plan's 220 ps share inside the partition by 19 ps. The
 lane and transmit trees meet their limits.
 
-=================================  ==================
-Figure after the tree and repair   Value
-=================================  ==================
-Setup at SS, worst                 +357.6 ps, TNS 0
-Hold at SS, worst                  +187.5 ps
-Hold at FF, worst                  +82.0 ps
-Cells                              37,790
-Cell area                          5,874.5 um2
-Utilisation of the core            61.18%
-Global route overflow              0 on M2 to M5
-=================================  ==================
+The figures after each stage, from the flow's reports (placement parasitics
+after the tree and global-route parasitics after global routing, extracted
+parasitics at the final stage):
 
-The hold buffers took utilisation to 61.2%, above the specification's 58%, so
+==========  ==========  ===========  =============  ======  ===========
+Stage       Run time    Setup at SS  Hold (worst)   Cells   Utilisation
+==========  ==========  ===========  =============  ======  ===========
+Tree        5 m 14 s    +57.7 ps     +4.8 ps at FF  37,790  61.2%
+Global      12 m 14 s   +41.2 ps     +4.4 ps        38,005  61.3%
+Detailed    150 m 42 s  n/a          n/a            n/a     n/a
+Final       6 m 19 s    +71.6 ps     +0.8 ps        n/a     61.3%
+==========  ==========  ===========  =============  ======  ===========
+
+Global routing had no overflow on M2 to M5. Detailed routing went from
+12,285 to 1,622, 1,172, 36, 8 and 0 violations in six passes, with no antenna
+violation. The own clock script on the final database (SS, extracted) gave
+core_clk 219.5 ps insertion and 32.5 ps skew, rx_clk 166.2 and 17.2 ps at
+worst, and tx_clk 180.5 and 16.3 ps. An earlier figure of setup +357.6 ps in
+this record came from a script that sorted paths wrongly and was withdrawn.
+
+The hold buffers took utilisation to 61.3%, above the specification's 58%, so
 the partition's outline must grow. At 58% the cell area of this run needs a
-core of 10,128 um2, about 195.4 um wide at the present height. The first
-detailed route was stopped after its first pass left thousands of violations
-and fill cells were moved after routing. The rerun's passes left 12,285, then
-1,622, then 1,172 violations, each pass taking 30 to 40 minutes on six
-threads. Detailed routing had not ended when this record was written,
-so no DRC count, GDS or routed views exist from this run, and the partition
-has not been rebuilt on the RTL with the resynchronisation fix.
+core of about 10,100 um2, about 195 um wide at the present height. The
+placement density of 0.68 packed the middle of the partition to about 75%
+after repair while its ends stayed empty, which is why detailed routing took
+two and a half hours.
+
+A full sign-off run on the routed partition (40 minutes) passed these checks
+on their own items: slack (SS +67 ps func and +84 ps shift setup, hold +12 ps
+at SS, +6 ps at TT, +1.6 ps at FF), electrical, clocks (latency 188 ps, skew
+29 ps), sdc, constrained, exceptions, corners, parasitics, routing, placement,
+grid, power (14.8 mW), IR drop (0.19% against 0.5%), DRC (no judged marker),
+LVS, equivalence, antenna, macros, design, size, bench, coverage and mutants.
+Each of these still fails on its stale pending row. It failed on gatesim,
+whose tests stop at 0 ns on an assertion of the top's final set that random
+start states trip, on rtl (263 of 7,519 registers in the transmit queue's
+second row and the framer's pair row unmatched), on structure (the unread
+``rxq_free`` inputs are not listed as allowed) and on crossings (13 crossings
+with no entry). None of these was investigated further in this round.
+
+.. image:: images/P4-partition-final.png

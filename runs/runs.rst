@@ -24,7 +24,7 @@ T1   shuf       synthesis           not timed  not timed  n/a        n/a       n
 T2   shuf       detailed placement  -348.8     -21,979    -2.0       n/a       n/a  104,184 placed (placeholder partitions)
 T3C  shuf       detailed placement  -231.4     -4,882     n/a        n/a       n/a  96,067 cells (placeholder partitions)
 T4   shuf       clock tree, trunk   not valid  not valid  n/a        n/a       n/a  6:1 outline, early views
-P4   shuf_port  clock tree, repair  +357.6     0          +82.0 FF   0         n/a  37,790 cells, 61.2% of 9,602 um2
+P4   shuf_port  routed, final       +71.6      0          +0.8       0         0    38,005 cells, 61.3% of 9,602 um2
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that

@@ -19,12 +19,12 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 
 **Status: not signed off.** The RTL of both levels and its testbench are in.
 All twelve bench runs pass, with one row per core cycle in and through the
-final set, and the mutant check passes. The partition has a clock tree with
-setup and hold met and is being routed. The top is floorplanned at 6:1 and
+final set, and the mutant check passes. The partition is routed to GDS with setup and hold met
+at every corner, and its sign-off run fails only on gate-level simulation,
+register matching, one structure item and crossing entries. The top is floorplanned at 6:1 and
 placed, its clock tree is not closed, and after two rounds of RTL fixes its
 placed setup was last measured at -157 to -231 ps with a placeholder
-partition abstract. Routing, GDS, hand-off views and a full sign-off run have
-not been done at either level. Every open item stands in `signoff/pending`
+partition abstract. The top has not been routed. Every open item stands in `signoff/pending`
 with its figure, and in the table below. The figures are those of the runs
 named, on the main branch as of commit `8dee397`.
 
@@ -40,19 +40,20 @@ on the SRAM's typical-only model are estimates.
 | Bench runs (Verilator, RTL) | all pass | 12 of 12 | B5 |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 75% | X3 |
 | Coverage, lines and branches | 90% | passes at both levels | C1 |
-| core_clk setup at SS with OCV, partition | >= 0 ps | +357.6 ps after the clock tree | P4 |
-| Hold at FF, partition | >= 0 ps | +82.0 ps after the clock tree and hold repair | P4 |
+| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67 ps func, +84 ps shift | P4 |
+| Hold at SS, TT and FF, partition, routed (sign-off) | >= 0 ps | +12, +6, +1.6 ps | P4 |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | -157 to -231 ps with the placeholder abstract (open) | T3 |
-| core_clk insertion / skew, partition alone | 220 / 100 ps | 239.1 / 37.4 ps, placement parasitics (open) | P4 |
+| core_clk insertion / skew, partition alone | 220 / 100 ps | 219.5 / 32.5 ps, routed | P4 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | not run | |
-| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 173.0 / 22.0 ps, tx 206.8 / 25.6 ps, placement parasitics | P4 |
+| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 166.2 / 17.2 ps, tx 180.5 / 16.3 ps, routed | P4 |
 | Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 168.4 / 63.0 ps at SS, ideal clocks, on the placed partition and flat on the placed top | K1 |
 | SLVT share of cells | <= 25% | 14.2% partition, 4.0% top, 11.3% over the hierarchy (placed) | K1 |
-| Partition utilisation (final layout) | 58% | 61.2% after the clock tree and hold repair (open) | P4 |
+| Partition utilisation (final layout) | 58% | 61.3% routed (open) | P4 |
+| Static IR drop, partition | 0.5% | 0.19% | P4 |
 | Top outline aspect | 6:1 | 1,600.56 x 266.76 um floorplan | T4 |
 | Channels between partitions | <= 12 um | 9.036 um | T4 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
-| Static IR drop | 0.5% partition, 1.5% top | not run | |
+| Static IR drop, top | 1.5% | not run | |
 | Scan chains shift, partition | every chain | 6 of 6 | S1 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
 | Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 after synthesis | P3 |
@@ -79,7 +80,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make scan-shift`, `make xcheck`, `make unit` | Scan shift simulation, four-state reset simulation, partition loopback test |
 | `make cases` | Rewrites the bench's case files from the reference model |
 
-`.ci/run` checks the tools and runs `make ci`, which took 52 minutes on a clean clone of this machine while other runs shared it. `build/` is a work folder and is never committed. A `make signoff` target that rebuilds both levels to GDS and runs `signoff` and the own checks does not exist yet, since neither level has been routed to the end.
+`.ci/run` checks the tools and runs `make ci`, which took 52 minutes on a clean clone of this machine while other runs shared it. `build/` is a work folder and is never committed. A `make signoff` target that rebuilds both levels to GDS and runs `signoff` and the own checks does not exist yet, since the top has not been routed.
 
 ## Documents
 
