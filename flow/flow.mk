@@ -100,7 +100,8 @@ $(PORT_BUILD)/final.inputs: $(PORT_BUILD)/route.odb flow-inputs-changed
 	$(call port-fingerprint,$(PORT_FINAL_INPUTS),Design|Libraries|Finishing)
 
 $(PORT_BUILD)/synth.odb: $(PORT_BUILD)/synth.inputs
-	$(PORT_ORFS) clean_synth synth
+	$(PORT_ORFS) clean_synth
+	$(PORT_ORFS) synth
 	cp $(PORT_RESULTS)/1_2_yosys.v $(PORT_BUILD)/synth.v
 	cp $(PORT_RESULTS)/1_synth.sdc $(PORT_BUILD)/synth.sdc
 	cp $(PORT_RESULTS)/1_synth.odb $@

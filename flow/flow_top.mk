@@ -103,7 +103,8 @@ define top-restore
 endef
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
-	$(TOP_ORFS) clean_synth synth
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_synth.sdc $(TOP_BUILD)/synth.sdc
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
