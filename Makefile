@@ -8,8 +8,9 @@ CORES  ?= 4
 include flow/flow.mk
 -include flow/flow_top.mk
 -include formal/formal.mk
+include scripts/checks.mk
 
-.PHONY: all ci ci-bench ci-port ci-top scan-shift port-views port-views-early bench early early-port early-top lint unit cases refmodel xcheck
+.PHONY: all ci ci-bench ci-port ci-top signoff scan-shift scan-shift-final port-views port-views-early bench early early-port early-top lint unit cases refmodel xcheck
 
 all: ci
 
@@ -65,6 +66,10 @@ port-views-early: $(PORT_BUILD)/place.odb
 scan-shift: port-place
 	scripts/scan_shift.sh build/shuf_port/place.odb build/scan_shift/run
 
+# Shift through every chain of the routed partition
+scan-shift-final: $(PORT_BUILD)/final.odb
+	scripts/scan_shift.sh $(PORT_BUILD)/final.odb build/scan_shift/final
+
 # Four-state reset simulation in Icarus
 xcheck:
 	tests/xcheck/run_xcheck.sh
@@ -103,7 +108,7 @@ ci-top: ci-port
 	$(MAKE) early-top
 
 bench:
-	signoff run signoff/shuf.toml -j $(CORES) --out build/signoff/shuf.bench --only lock,design,bench,mutants
+	signoff run signoff/shuf.toml -j $(CORES) --out build/signoff/shuf.bench --only lock,design,bench,mutants,coverage
 	signoff run signoff/shuf_port.toml -j $(CORES) --out build/signoff/shuf_port.design --only lock,design
 
 early-port:
@@ -113,3 +118,18 @@ early-top:
 	signoff run signoff/shuf.toml -j 4 --out build/signoff/shuf.early --early build/shuf/synth.v
 
 early: early-port early-top
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from the committed files to GDS, the sign-off command on each,
+# then the project's own checks on the routed databases. Every step runs, and
+# the target fails if any of them failed.
+signoff: port-views top-final
+	status=0; \
+	signoff run signoff/shuf_port.toml -j $(CORES) --out build/signoff/shuf_port || status=1; \
+	signoff run signoff/shuf.toml -j $(CORES) --out build/signoff/shuf || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) scan-shift-final || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
