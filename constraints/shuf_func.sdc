@@ -41,8 +41,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode holds the scan controls low, so only the capture paths are timed.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the scan controls low, so only the capture paths are
+# timed. The flow leaves scan_en free (see the scan ports below), so that its
+# net gets a buffer tree and the shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------
@@ -105,6 +109,15 @@ lappend chain_clocks core_clk core_clk ring_clk
 
 foreach clock [lsort -unique $chain_clocks] {
     set chain_outside($clock) [at_mean_arrival $clock]
+}
+
+# Scan enable in the flow: not timed. It changes only between shift and
+# capture with the clocks stopped, and a 1 GHz budget on its 28,000 loads
+# serves no mode.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core_outside -max 300 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 }
 
 set chain 0

@@ -108,6 +108,7 @@ proc port_bits {name} {
 # ----------------------------------------------------------------------------
 # Every lane port straight above its partition pin
 set north_count 0
+set north_x {}
 foreach bterm [$pin_block getBTerms] {
   if {![regexp {^p[0-7]_} [$bterm getName]]} continue
   set x [partition_pin_x $bterm]
@@ -116,7 +117,27 @@ foreach bterm [$pin_block getBTerms] {
   }
   place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_top] \
     -pin_size [list 0.024 $pin_depth] -force_to_die_boundary -placed_status
+  lappend north_x $x
   incr north_count
+}
+
+# The chains that pass through a partition start and end on the north edge
+# above it. From the south edge a chain end crossed up to 800 um of die, and
+# the func mode's 450 ps port budget failed by 400 ps.
+set north_scan {}
+foreach name {scan_in scan_out} {
+  foreach port [port_bits $name] {
+    set x [partition_pin_x [$pin_block findBTerm $port]]
+    if {$x eq ""} continue
+    if {[lsearch -exact $north_x $x] >= 0} {
+      utl::error FLW 919 "pins.tcl: $port would share a north track"
+    }
+    place_pin -pin_name $port -layer M5 -location [list $x $die_top] \
+      -pin_size [list 0.024 $pin_depth] -force_to_die_boundary -placed_status
+    lappend north_x $x
+    lappend north_scan $port
+    incr north_count
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -130,6 +151,7 @@ set south [concat [lrange [port_bits scan_in] 0 25] \
                   m_distinct_tready m_distinct_tvalid m_distinct_tlast [port_bits m_distinct_tdata] \
                   m_spill_tready m_spill_tvalid m_spill_tlast [port_bits m_spill_tdata] \
                   [lrange [port_bits scan_in] 26 end] [port_bits scan_out]]
+set south [lmap port $south {expr {[lsearch -exact $north_scan $port] < 0 ? $port : [continue]}}]
 set south_pitch 0.48
 set south_span  [expr {[llength $south] * $south_pitch * 1.2}]
 set tracks [free_tracks [expr {$die_middle - $south_span / 2}] [expr {$die_middle + $south_span / 2}]]
