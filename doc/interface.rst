@@ -125,7 +125,7 @@ Port                            Dir  Width  Clock                  Description
 ``stat_error``                  out  1      core_clk               sticky link error
 ``stat_crc_error``              out  1      core_clk               one-cycle pulse for each discarded frame
 ``scan_en``                     in   1      scan shift enable
-``scan_mode``                   in   1      scan test mode
+``scan_mode``                   in   1                             scan test mode, unread in the partition
 ``scan_in``                     in   6      scan chain inputs
 ``scan_out``                    out  6      scan chain outputs
 ==============================  ===  =====  =====================  ==========================================
@@ -159,8 +159,10 @@ reads out of the receive buffer. ``rxq_free`` is 256 minus the rows that the
 buffer holds, committed or not. Both pass through the same number of register
 stages and lag the buffer by 3 cycles. A late release only makes the
 partition's credit smaller. A write reaches the buffer 3 cycles after the pins,
-so ``rxq_free`` can read high just after writes, and the partition takes it only
-at a link restart, when no frame is in flight.
+so ``rxq_free`` can read high just after writes. The partition's credit
+follows its own count of writes, aborts and releases (5.7), which a link
+restart keeps, so the partition's logic never reads ``rxq_free``. Only an RTL
+assertion compares it with that count.
 
 4 Rows and streams
 ==================

@@ -338,7 +338,10 @@ Crossing                       Content                                      Sche
 ``rx_clk{L}`` to ``core_clk``  deskew write pointer (Gray) and FIFO words   qualified
 ``core_clk`` to ``rx_clk{L}``  deskew read pointer (Gray)                   synchroniser
 ``core_clk`` and ``tx_clk``    transmit FIFO pointers (Gray) and rows       qualified
-``core_clk`` to ``tx_clk``     credit limit (Gray), link state bits         synchroniser
+``core_clk`` to ``tx_clk``     credit limit (Gray)                          synchroniser
+``core_clk`` and ``tx_clk``    status word (state, epoch, echo) behind a    qualified
+                               request and acknowledge toggle
+``tx_clk`` to ``core_clk``     flush report, a level                        synchroniser
 ``core_clk`` to ``tx_clk``     accepted end-marker count during reset       qualified
 ``ring_clk`` and ``core_clk``  register request and acknowledge, held data  qualified
 reset inputs                   reset synchronisers                          reset

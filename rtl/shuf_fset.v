@@ -47,6 +47,16 @@ module shuf_fset (
     reg          g6_push;
     reg          g6_way;
 
+    // Checks wait until rst_n has been low for 8 cycles. A random start can
+    // hold fewer in the reset pipeline, and every reset lasts at least 16.
+    // Only assertions read this count.
+    reg [3:0] reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n && !reset_cycles[3])
+            reset_cycles <= reset_cycles + 4'd1;
+    end
+
     // Clear sweep
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -124,7 +134,7 @@ module shuf_fset (
 
             // Only the bank of the row at G4 may drive the lookup results
             always @(posedge clk) begin
-                if (rst_n && !(g4_valid && (g4_bank == b)))
+                if (rst_n && reset_cycles[3] && !(g4_valid && (g4_bank == b)))
                     assert ((bank_present[b] == 2'd0) && (bank_equal[b] == 2'd0) &&
                             (bank_word0[b] == 127'd0) && (bank_word1[b] == 127'd0));
             end
@@ -232,7 +242,7 @@ module shuf_fset (
     end
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_cycles[3]) begin
             if (g5_valid)
                 assert (stamp - g5_tag == 3'd6);
             assert (!(row_valid && sweep_busy));

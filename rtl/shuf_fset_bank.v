@@ -214,9 +214,19 @@ module shuf_fset_bank (
 
     assign space = (fill != DEPTH) | drain;
 
+    // Checks wait until rst_n has been low for 8 cycles. A random start can
+    // hold fewer in the reset pipeline, and every reset lasts at least 16.
+    // Only assertions read this count.
+    reg [3:0] reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n && !reset_cycles[3])
+            reset_cycles <= reset_cycles + 4'd1;
+    end
+
     // Protocol checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_cycles[3]) begin
             if (push)
                 assert ((fill != DEPTH) || drain);
             if (push)

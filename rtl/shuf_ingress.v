@@ -146,11 +146,21 @@ module shuf_ingress #(
         .east_data    (east_data)
     );
 
+    // Checks wait until rst_n has been low for 8 cycles. A random start can
+    // hold fewer in the reset pipeline, and every reset lasts at least 16.
+    // Only assertions read this count.
+    reg [3:0] reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n && !reset_cycles[3])
+            reset_cycles <= reset_cycles + 4'd1;
+    end
+
     // local queue never overfilled
     always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n && reset_cycles[3])
             assert (local_free <= LOCAL_DEPTH);
-        if (rst_n && local_valid)
+        if (rst_n && reset_cycles[3] && local_valid)
             assert (local_free != 5'd0);
     end
 

@@ -49,6 +49,16 @@ module shuf_merge (
     integer i_below;
     integer i_pick;
 
+    // Checks wait until rst_n has been low for 8 cycles. A random start can
+    // hold fewer in the reset pipeline, and every reset lasts at least 16.
+    // Only assertions read this count.
+    reg [3:0] reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n && !reset_cycles[3])
+            reset_cycles <= reset_cycles + 4'd1;
+    end
+
     // End marker at the merge register
     // Rows of the same source granted behind the marker are dropped: those in
     // G0 and G1 at once, and a row granted in the marker's own cycle one cycle
@@ -139,7 +149,7 @@ module shuf_merge (
             end
 
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (rst_n && reset_cycles[3]) begin
                     if (grant[i])
                         assert (count[i] != {8'd0, g0_source[i]});
                     assert (blocked[i] == (g0_source[i] && (count[i] == 9'd1)));
@@ -237,7 +247,7 @@ module shuf_merge (
 
     // Protocol checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_cycles[3]) begin
             assert (!(|(grant & end_seen)));
             assert (!(|(grant & marker_late)));
             assert (!(ending && (|grant)));

@@ -120,9 +120,19 @@ module shuf_rxbuf (
         end
     end
 
+    // Checks wait until rst_n has been low for 8 cycles. A random start can
+    // hold fewer in the reset pipeline, and every reset lasts at least 16.
+    // Only assertions read this count.
+    reg [3:0] reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n && !reset_cycles[3])
+            reset_cycles <= reset_cycles + 4'd1;
+    end
+
     // Protocol checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_cycles[3]) begin
             if (wr_valid)
                 assert (held != 9'd256);
             assert (!(wr_valid && (wr_commit || wr_abort)));

@@ -155,11 +155,21 @@ module shuf_txbuf #(
     assign txq_valid = skid_valid;
     assign txq_data  = skid_row[skid_head];
 
+    // Checks wait until rst_n has been low for 8 cycles. A random start can
+    // hold fewer in the reset pipeline, and every reset lasts at least 16.
+    // Only assertions read this count.
+    reg [3:0] reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n && !reset_cycles[3])
+            reset_cycles <= reset_cycles + 4'd1;
+    end
+
     // buffer and skid never overrun
     always @(posedge clk) begin
-        if (rst_n && write_request)
+        if (rst_n && reset_cycles[3] && write_request)
             assert (stored != 9'd256);
-        if (rst_n && forward_valid1)
+        if (rst_n && reset_cycles[3] && forward_valid1)
             assert (skid_count != SKID_DEPTH || pop);
     end
 

@@ -77,6 +77,30 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# Synthesis stores the transmit FIFO's eight 128-bit words as two 512-bit
+# words, so the netlist's rows[W][128*K+B] holds the RTL's rows[4*W+K][B]. The
+# RTL's rows[1] then shares its names with the netlist's rows[1][0:127], which
+# hold rows[4], and must not be paired with them by name.
+[[retimed]]
+registers = ["u_tx.u_queue.rows[1]"]
+reason    = "synthesis merged the transmit FIFO's words into two 512-bit words, which moved rows[1] to rows[0][255:128] of the netlist and gave its names to rows[4]"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["rxq_free"]
+reason = "the receive credit follows the partition's own count of writes, aborts and releases, which a link restart keeps, so rxq_free feeds only an RTL assertion on that count and synthesis drops it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition needs no test-mode logic, because its clock gates take their test enable from scan_en and its reset synchronisers stay off the chains while the tester holds the resets inactive. The port keeps the interface of the top"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -106,23 +130,35 @@ reason = "one side's synchronised reset joined into the other side's reset synch
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_deskew.write_gray", "*u_deskew.read_gray", "*u_deskew.write_binary"]
-reason = "deskew FIFO write and read pointers, Gray-coded, between each rx_clk and core_clk; synthesis shares the Gray and binary top bit"
+from   = ["*u_deskew.write_gray", "*u_deskew.read_gray", "*u_deskew.write_binary[4]", "*u_deskew.read_binary[4]"]
+reason = "deskew FIFO write and read pointers, Gray-coded, between each rx_clk and core_clk. The Gray and binary top bits are equal, so synthesis keeps one flop under either name"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx.u_queue.write_gray", "u_tx.u_framer.read_gray", "u_tx.u_framer.read_pointer[3]"]
-reason = "transmit FIFO write and read pointers, Gray-coded, between core_clk and tx_clk; synthesis shares the Gray and binary top bit"
+from   = ["u_tx.u_queue.write_gray", "u_tx.u_framer.read_gray"]
+reason = "transmit FIFO write and read pointers, Gray-coded, between core_clk and tx_clk"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_rx.u_credit.limit_gray"]
+gated_by = ["u_tx.u_framer.link_up"]
+reason   = "credit limit, a Gray count that moves at most one step each core cycle. Both stages are cleared synchronously while the tx_clk side sees the link down, because the core's limit falls to 0 some cycles after the link goes down"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx.u_credit.limit_gray"]
-reason = "credit limit, a Gray count that moves at most one step each core cycle"
+from   = ["u_tx.u_framer.request", "u_tx.u_framer.acknowledge"]
+reason = "toggle request and acknowledge of the status word handshake, each held until the other side has answered"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link.state_aligned", "u_link.link_up", "u_tx.u_framer.rows_flushed"]
-reason = "link state bits to tx_clk and the flush report back to core_clk, each a level held for many cycles"
+from   = ["u_tx.u_framer.rows_flushed"]
+reason = "flush report back to core_clk, a level held until the next session"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx.u_framer.word_hold"]
+to     = ["u_tx.u_framer.word"]
+reason = "status word (state, epoch, echo), held in core_clk until acknowledged and loaded in tx_clk only when the synchronised request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
