@@ -25,12 +25,16 @@ T2   shuf       detailed placement  -348.8     -21,979    -2.0       n/a       n
 T3C  shuf       detailed placement  -231.4     -4,882     n/a        n/a       n/a  96,067 cells (placeholder partitions)
 T4   shuf       clock tree, trunk   not valid  not valid  n/a        n/a       n/a  6:1 outline, early views
 P4   shuf_port  routed, final       +71.6      0          +0.8       0         0    38,005 cells, 61.3% of 9,602 um2
+T5   shuf       detailed placement  -451.2     -5,926     -13.7      n/a       n/a  144,192 placed, routed partition views
+T5C  shuf       clock tree          -780       -10,400    -201       n/a       n/a  setup repair only, hold not repaired
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
 added the partition's epochs and loopback test. The worst slack of P2 and P3 is
 on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
-380 ps in every run.
+380 ps in every run. T5's worst figure is a reset delivery wire; its worst
+``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
+clocks from the tree's estimate.
 
 2 Verification runs
 ===================
@@ -56,6 +60,12 @@ X3   mutants, forged blocks and   26 of 30 and 15 of 20 control caught (pass)
 K1   own checks on placed         Gray buses, SLVT and outline pass; flat
      databases                    timing fails (-348.8 ps, hold -18.7 ps)
 C1   signoff coverage, both       3 of 3 items pass at each level
+P5   partition sign-off,          SIGNOFF PASS, 26 checks, recorded
+     routed P4 database
+K2   own checks on the routed     clock trees and Gray buses pass at SS and FF
+     partition
+C2   signoff coverage, top,       99.3% of lines, 98.8% of branches (pass),
+     one thread                   565 s
 S1   scan shift on P3             6 of 6 chains shift at their traced lengths
 Z1   four-state reset run         no unknown control output, 1.96 us
 ===  ===========================  ==================================================

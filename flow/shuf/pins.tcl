@@ -124,13 +124,34 @@ foreach bterm [$pin_block getBTerms] {
 # The chains that pass through a partition start and end on the north edge
 # above it. From the south edge a chain end crossed up to 800 um of die, and
 # the func mode's 450 ps port budget failed by 400 ps.
+proc track_order {centre a b} {
+  return [expr {abs($a - $centre) < abs($b - $centre) ? -1 : 1}]
+}
+
+proc track_used {used x} {
+  foreach other $used {
+    if {abs($other - $x) < 0.047} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set north_scan {}
 foreach name {scan_in scan_out} {
   foreach port [port_bits $name] {
-    set x [partition_pin_x [$pin_block findBTerm $port]]
-    if {$x eq ""} continue
-    if {[lsearch -exact $north_x $x] >= 0} {
-      utl::error FLW 919 "pins.tcl: $port would share a north track"
+    set pin_x [partition_pin_x [$pin_block findBTerm $port]]
+    if {$pin_x eq ""} continue
+    # The partition's scan pins share their tracks with lane pins on its
+    # north edge, so each takes the nearest free track.
+    set x ""
+    foreach track [lsort -command [list track_order $pin_x] [free_tracks [expr {$pin_x - 3.0}] [expr {$pin_x + 3.0}]]] {
+      if {[track_used $north_x $track]} continue
+      set x $track
+      break
+    }
+    if {$x eq ""} {
+      utl::error FLW 919 "pins.tcl: no free north track near $port"
     }
     place_pin -pin_name $port -layer M5 -location [list $x $die_top] \
       -pin_size [list 0.024 $pin_depth] -force_to_die_boundary -placed_status

@@ -19,14 +19,17 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 
 **Status: not signed off.** The RTL of both levels and its testbench are in.
 All twelve bench runs pass, with one row per core cycle in and through the
-final set, and the mutant check passes. The partition is routed to GDS with setup and hold met
-at every corner, and its sign-off run fails only on gate-level simulation,
-register matching, one structure item and crossing entries. The top is floorplanned at 6:1 and
-placed, its clock tree is not closed, and after two rounds of RTL fixes its
-placed setup was last measured at -157 to -231 ps with a placeholder
-partition abstract. The top has not been routed. Every open item stands in `signoff/pending`
-with its figure, and in the table below. The figures are those of the runs
-named, on the main branch as of commit `8dee397`.
+final set, and the mutant and coverage checks pass. The port partition is
+routed to GDS and its sign-off run passes in full and is recorded (run P5);
+its utilisation of 61.3% is still over the 58% target. The top is placed at
+6:1 with the routed partition's views, where every `core_clk` register path
+meets timing (run T5), and its `core_clk` tree is built and estimated at 543
+to 699 ps through the hierarchy with the partition pins at 402 ps (run T5C),
+over the 600 ps and 300 ps budgets. The top has not been routed: global
+routing overflowed on the clock subtrees' root nets. Every open item stands
+in `signoff/pending` with its figure, and in the table below. The figures are
+those of the runs named, on the main branch as of the commit that adds this
+text.
 
 ## Targets and measured results
 
@@ -39,14 +42,16 @@ on the SRAM's typical-only model are estimates.
 | Sustained rate, rows through the final set per 1,000 core cycles | 1000 | 1000 | B5 |
 | Bench runs (Verilator, RTL) | all pass | 12 of 12 | B5 |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 75% | X3 |
-| Coverage, lines and branches | 90% | passes at both levels | C1 |
-| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67 ps func, +84 ps shift | P4 |
-| Hold at SS, TT and FF, partition, routed (sign-off) | >= 0 ps | +12, +6, +1.6 ps | P4 |
-| core_clk setup at SS, top, placed | >= -50 ps (placed) | -157 to -231 ps with the placeholder abstract (open) | T3 |
+| Coverage, lines and branches | 90% | 99.3% and 98.8% (top bench) | C2 |
+| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps func, +84 ps shift | P5, P4 |
+| Hold at SS, TT and FF, partition, routed (sign-off) | >= 0 ps | +12, +6, +1.6 ps | P4, P5 |
+| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, recorded | P5 |
+| core_clk setup at SS, top, placed | >= -50 ps (placed) | +48.6 ps on register paths; -451.2 ps on the reset delivery wire and south scan ports (open) | T5 |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 219.5 / 32.5 ps, routed | P4 |
-| core_clk insertion / skew through the hierarchy | 600 / 100 ps | not run | |
+| core_clk insertion / skew through the hierarchy | 600 / 100 ps | 543 to 699 ps, 98% of registers within 552 to 602 ps, estimated after the tree, not routed (open) | T5C |
+| core_clk to a partition pin (plan) | 300 ps | 402 ps estimated (open) | T5C |
 | rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 166.2 / 17.2 ps, tx 180.5 / 16.3 ps, routed | P4 |
-| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 168.4 / 63.0 ps at SS, ideal clocks, on the placed partition and flat on the placed top | K1 |
+| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 339.0 / 56.2 ps at SS on the routed partition with its trees; flat with the top's tree not run | K2 |
 | SLVT share of cells | <= 25% | 14.2% partition, 4.0% top, 11.3% over the hierarchy (placed) | K1 |
 | Partition utilisation (final layout) | 58% | 61.3% routed (open) | P4 |
 | Static IR drop, partition | 0.5% | 0.19% | P4 |
@@ -71,16 +76,17 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
+| `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants,coverage` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
 | `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 11 minutes on two threads) |
 | `make port-place`, `make port-cts`, `make port-route`, `make port-final` | Partition stages, each saved under `build/shuf_port` and run again only when its inputs' content changes |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | Top stages, saved under `build/shuf` in the same way |
 | `make port-views`, `make port-views-early` | Partition hand-off views (GDS, LEF, netlist, SPEF, SDC, and Liberty for SS, TT and FF, each corner in a session of its own) from the routed partition, or early views from the placed one |
-| `make -f scripts/checks.mk checks`, `check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
+| `make checks`, `make check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
+| `make signoff` | Both levels from the committed files to GDS, `signoff run` on each, then the own checks, the scan shift on the routed partition and the four-state run; it fails if any step fails |
 | `make scan-shift`, `make xcheck`, `make unit` | Scan shift simulation, four-state reset simulation, partition loopback test |
 | `make cases` | Rewrites the bench's case files from the reference model |
 
-`.ci/run` checks the tools and runs `make ci`, which took 52 minutes on a clean clone of this machine while other runs shared it. `build/` is a work folder and is never committed. A `make signoff` target that rebuilds both levels to GDS and runs `signoff` and the own checks does not exist yet, since the top has not been routed.
+`.ci/run` checks the tools and runs `make ci`. `build/` is a work folder and is never committed. `make signoff` has not yet run to its end, since the top has not been routed.
 
 ## Documents
 
