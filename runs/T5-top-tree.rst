@@ -92,23 +92,28 @@ Global route
 
 Global routing (``SKIP_INCREMENTAL_REPAIR=1``) ran on the tree of the scripts
 as they stood before the ``ring_clk`` buffer was added, which gave the same
-``core_clk`` figures and -411 ps of hold. It needed its overflow iterations. The congestion report names the root nets of the
-tree builder's subtrees (``clknet_0_*``), which ``flow/shuf/grt.tcl`` keeps on
-M6 and M7, at a usage of about 200 against a capacity of about 20 in single
-grid cells, together with a scatter of signal cells at an overflow of 1 or 2::
+``core_clk`` figures and -411 ps of hold. It needed its overflow iterations.
+The congestion report named the root nets of the tree builder's subtrees
+(``clknet_0_*``), which ``flow/shuf/grt.tcl`` held to M6 and M7, at a usage of
+about 200 against a capacity of about 20 in single grid cells::
 
     srcs: net:clknet_0__094824_
     comment: capacity:19 usage:200 overflow:181
 
 The run was stopped after eight of its thirty extra iterations (about four
-minutes each), since those spots did not clear. The cause is not found yet.
-Each subtree net carries a rule of the tree builder's own (``CTS_NDR_*``,
-240 of them), but at double spacing and default width, which cannot make a
-usage of 200 alone. The M6 and M7 restriction, which was meant for the trunk
-and reaches every subtree root, is the first suspect; the next global route
-keeps it to the trunk's nets. ``scan_en`` reached 28,309 pins unbuffered, since the
-flow held it at 0 by case analysis; the flow now leaves it free with a false
-path, as the partition's does.
+minutes each), since those spots did not clear. The subtree nets carry the
+tree builder's own rules (``CTS_NDR_*``, 240 of them) at double spacing and
+default width, which cannot make such a usage alone. A second global route of
+the same database with clock nets allowed on M2 to M7 left 504 congested grid
+cells after five extra iterations, against 1,803, none with an overflow over
+2. They lie among the final set's SRAM read data and the receive buffers'
+read buses. The restriction, which was meant for the trunk, is gone from the
+flow; the trunk keeps its wide rule on M6 and M7. The second run's final
+overflow and timing at global route were not reached in this session.
+
+``scan_en`` reached 28,309 pins unbuffered, since the flow held it at 0 by
+case analysis. The flow now leaves it free with a false path, as the
+partition's does.
 
 Open
 ====
