@@ -125,3 +125,34 @@ buffer limit, the subtree root rule, and the placement again with the chain
 ports on the north edge.
 
 .. image:: images/T5-top-place.png
+
+Second placement (T6)
+=====================
+
+The top was placed again from the committed flow, with the chain ports on the
+north edge, ``scan_en`` free in the flow and the assertion guards in the RTL
+(105,622 synthesised cells, 144,182 instances after placement). Placed timing,
+read in the same way as above:
+
+==============================================  ==========  ==========
+Figure                                           T5          T6
+==============================================  ==========  ==========
+Worst setup, every group                         -451.2 ps   -392.8 ps
+Total negative slack                             -5,926 ps   -15,046 ps
+Worst core_clk register endpoint                 +48.6 ps    -132.6 ps
+Worst partition chain port                       -397.2 ps   meets
+Reset delivery to ``u_port0``                    -451.2 ps   -338.2 ps
+Worst hold at FF, before repair                  -13.7 ps    -13.2 ps
+==============================================  ==========  ==========
+
+The chain ports of the partitions now meet. The top's own chain still ends
+on the south edge (``scan_out[49]``, -307.3 ps). The register paths came out
+180 ps worse than in T5 on the same logic: the worst are the final set's
+``decision_victim`` registers (-132.6 ps), so T5's margin was a property of
+one placement, and the victim path needs another look in the RTL. The clock
+tree stage gave partition pins at 325.9 ps before and 427.3 ps after
+balancing and groups up to 838 ps, with two clock gates cloned again (8
+registers each at 837 ps), -827.8 ps setup and -256.9 ps hold; it is worse
+than T5C and was not routed.
+
+.. image:: images/T6-top-place.png

@@ -27,6 +27,8 @@ T4   shuf       clock tree, trunk   not valid  not valid  n/a        n/a       n
 P4   shuf_port  routed, final       +71.6      0          +0.8       0         0    38,005 cells, 61.3% of 9,602 um2
 T5   shuf       detailed placement  -451.2     -5,926     -13.7      n/a       n/a  144,192 placed, routed partition views
 T5C  shuf       clock tree          -780       -10,400    -201       n/a       n/a  setup repair only, hold not repaired
+T6   shuf       detailed placement  -392.8     -15,046    -13.2      n/a       n/a  144,182 placed, chain ports north
+T6C  shuf       clock tree          -827.8     n/a        -256.9     n/a       n/a  setup repair only, not routed
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that

@@ -23,7 +23,8 @@ final set, and the mutant and coverage checks pass. The port partition is
 routed to GDS and its sign-off run passes in full and is recorded (run P5);
 its utilisation of 61.3% is still over the 58% target. The top is placed at
 6:1 with the routed partition's views, where every `core_clk` register path
-meets timing (run T5), and its `core_clk` tree is built and estimated at 543
+met timing in one placement (run T5) and missed by 132.6 ps in the next (run
+T6), and its `core_clk` tree is built and estimated at 543
 to 699 ps through the hierarchy with the partition pins at 402 ps (run T5C),
 over the 600 ps and 300 ps budgets. The top has not been routed: global
 routing overflowed on the clock subtrees' root nets. Every open item stands
@@ -46,7 +47,7 @@ on the SRAM's typical-only model are estimates.
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps func, +84 ps shift | P5, P4 |
 | Hold at SS, TT and FF, partition, routed (sign-off) | >= 0 ps | +12, +6, +1.6 ps | P4, P5 |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, recorded | P5 |
-| core_clk setup at SS, top, placed | >= -50 ps (placed) | +48.6 ps on register paths; -451.2 ps on the reset delivery wire and south scan ports (open) | T5 |
+| core_clk setup at SS, top, placed | >= -50 ps (placed) | -132.6 ps on register paths (+48.6 ps in T5 on the same logic); -392.8 ps worst, on the reset delivery into the partitions (open) | T6, T5 |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 219.5 / 32.5 ps, routed | P4 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | 543 to 699 ps, 98% of registers within 552 to 602 ps, estimated after the tree, not routed (open) | T5C |
 | core_clk to a partition pin (plan) | 300 ps | 402 ps estimated (open) | T5C |
