@@ -139,17 +139,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # ----------------------------------------------------------------------------
 # Crossings: lane and transmit clocks against the core clock
 # ----------------------------------------------------------------------------
-# These paths lie inside the partitions, so they exist only when the partitions
-# are timed flat with the top. A hardened partition brings them bounded already.
-set partitions [get_cells -quiet -hierarchical -filter "ref_name == shuf_port"]
-
-if {[llength $partitions] && [get_property [lindex $partitions 0] is_hierarchical]} {
-    # Gray pointers, the credit limit and link state bits pass two-stage
-    # synchronisers, and FIFO words are read only after their pointer has
-    # crossed. Each path is bounded to 800 ps from the launch flop, clock
-    # latency excluded, and has no hold check between unrelated clocks.
-    set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clocks
-    set_max_delay 800 -ignore_clock_latency -from $lane_clocks -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
-    set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
-}
+# Flat, these paths lie inside the partitions. With the partitions hardened,
+# the core reset delivered by the top reaches each partition's lane and
+# transmit reset synchronisers through the view's core_rst_n arcs, checked
+# against the lane clocks, and the same bound applies there.
+# Gray pointers, the credit limit and link state bits pass two-stage
+# synchronisers, FIFO words are read only after their pointer has crossed,
+# and the delivered reset reaches only reset synchronisers. Each path is
+# bounded to 800 ps from the launch flop, clock latency excluded, and has no
+# hold check between unrelated clocks.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clocks
+set_max_delay 800 -ignore_clock_latency -from $lane_clocks -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
+set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]

@@ -87,6 +87,18 @@ copy of the row, and only the results of the row's bank are gated onto the
 final set's OR. The egress holds two decisions in output slots, so the ready
 inputs reach only the slot flags and the offer pointer.
 
+The four banks stand beside their SRAMs, up to 250 um apart, so no G6 decision
+waits for a round trip from a bank to the centre and back. The merge registers
+one read flag for each bank with the row at G2, from which each bank decides
+its own drain. Each bank knows its own room: the row's bank is offered the
+miss and writes it only with room, while the centre forms the full-queue
+outcome for the decision flags alone. The victim word is chosen without the
+room as well; a row spilled in its own decision is taken from the decision's
+row by the egress. Each source's request flag is a complement of its end
+flag kept in flops of its own, so that the flag stays beside the arbiter. The
+merge and the final set assert that each copy equals the signal it stands
+for in every cycle.
+
 2.3 Cycle budget at the slow corner
 -----------------------------------
 

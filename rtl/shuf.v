@@ -204,7 +204,8 @@ module shuf (
     // Resets
     // ------------------------------------------------------------------------
     wire [7:0] port_rst_n;
-    wire [3:0] top_rst_n;
+    wire [7:0] txbuf_rst_n;
+    wire [2:0] top_rst_n;
     wire       ring_node_rst_n;
     wire       ring_handshake_rst_n;
     wire       core_handshake_rst_n;
@@ -215,6 +216,7 @@ module shuf (
         .ring_clk             (ring_clk),
         .ring_rst_n           (ring_rst_n),
         .port_rst_n           (port_rst_n),
+        .txbuf_rst_n          (txbuf_rst_n),
         .top_rst_n            (top_rst_n),
         .ring_node_rst_n      (ring_node_rst_n),
         .ring_handshake_rst_n (ring_handshake_rst_n),
@@ -222,9 +224,8 @@ module shuf (
     );
 
     wire ingress_rst_n = top_rst_n[0];
-    wire txbuf_rst_n   = top_rst_n[1];
-    wire regs_rst_n    = top_rst_n[2];
-    wire final_rst_n   = top_rst_n[3];
+    wire regs_rst_n    = top_rst_n[1];
+    wire final_rst_n   = top_rst_n[2];
 
     // ------------------------------------------------------------------------
     // Register ring and registers
@@ -325,7 +326,7 @@ module shuf (
 
     shuf_txbuf u_txbuf0 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[0]),
         .write_request (buffer_write[0]),
         .write_data    (west_data),
         .room          (buffer_room[0]),
@@ -336,7 +337,7 @@ module shuf (
 
     shuf_txbuf u_txbuf1 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[1]),
         .write_request (buffer_write[1]),
         .write_data    (west_data),
         .room          (buffer_room[1]),
@@ -347,7 +348,7 @@ module shuf (
 
     shuf_txbuf u_txbuf2 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[2]),
         .write_request (buffer_write[2]),
         .write_data    (west_data),
         .room          (buffer_room[2]),
@@ -358,7 +359,7 @@ module shuf (
 
     shuf_txbuf u_txbuf3 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[3]),
         .write_request (buffer_write[3]),
         .write_data    (west_data),
         .room          (buffer_room[3]),
@@ -369,7 +370,7 @@ module shuf (
 
     shuf_txbuf u_txbuf4 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[4]),
         .write_request (buffer_write[4]),
         .write_data    (east_data),
         .room          (buffer_room[4]),
@@ -380,7 +381,7 @@ module shuf (
 
     shuf_txbuf u_txbuf5 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[5]),
         .write_request (buffer_write[5]),
         .write_data    (east_data),
         .room          (buffer_room[5]),
@@ -391,7 +392,7 @@ module shuf (
 
     shuf_txbuf u_txbuf6 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[6]),
         .write_request (buffer_write[6]),
         .write_data    (east_data),
         .room          (buffer_room[6]),
@@ -402,7 +403,7 @@ module shuf (
 
     shuf_txbuf u_txbuf7 (
         .clk           (core_clk),
-        .rst_n         (txbuf_rst_n),
+        .rst_n         (txbuf_rst_n[7]),
         .write_request (buffer_write[7]),
         .write_data    (east_data),
         .room          (buffer_room[7]),

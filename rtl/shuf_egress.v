@@ -57,8 +57,10 @@ module shuf_egress (
     reg         offer;
     reg         load;
 
+    // A row spilled in its own decision (push_same) is its own victim.
+    wire [126:0] victim   = push_same ? push_row : push_victim;
     wire [256:0] incoming = end_push ? {3'b101, 254'd0}
-                                     : {push_spill, push_same, 1'b0, push_row, push_victim};
+                                     : {push_spill, push_same, 1'b0, push_row, victim};
     wire         arrive   = push | end_push;
 
     wire [1:0] slot_full   = slot_distinct | slot_spill | slot_armed;

@@ -97,6 +97,7 @@ module shuf_final (
     wire         row_valid;
     wire [126:0] row_data;
     wire [1:0]   row_bank;
+    wire [3:0]   row_read;
     wire [2:0]   row_tag;
     wire         sweep_start;
     wire         end_push;
@@ -126,6 +127,7 @@ module shuf_final (
         .row_valid       (row_valid),
         .row_data        (row_data),
         .row_bank        (row_bank),
+        .row_read        (row_read),
         .row_tag         (row_tag),
         .sweep_start     (sweep_start),
         .end_push        (end_push)
@@ -144,6 +146,7 @@ module shuf_final (
         .row_valid       (row_valid),
         .row_data        (row_data),
         .row_bank        (row_bank),
+        .row_read        (row_read),
         .row_tag         (row_tag),
         .sweep_start     (sweep_start),
         .busy            (final_busy),

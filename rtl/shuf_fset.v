@@ -7,6 +7,7 @@ module shuf_fset (
     input  wire         row_valid,
     input  wire [126:0] row_data,
     input  wire [1:0]   row_bank,
+    input  wire [3:0]   row_read,
     input  wire [2:0]   row_tag,
     input  wire         sweep_start,
     output wire         busy,
@@ -82,7 +83,9 @@ module shuf_fset (
         .fidx  (fidx)
     );
 
-    wire [3:0] bank_read = {4{row_valid}} & (4'b0001 << row_bank);
+    // One read flag a bank, registered in the merge: row_valid and row_bank
+    // decoded one cycle early.
+    wire [3:0] bank_read = row_read;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -186,6 +189,11 @@ module shuf_fset (
     // G6: the previous row's insert, hit test, victim and outputs
     // The queue is full when it holds 6 writes in this cycle, the previous
     // row's push included, and none of them leaves for the SRAM in this cycle.
+    // Each bank knows its own room: the row's bank is offered the miss and
+    // takes it only with room, so that the room never travels to the centre
+    // and back before the bank's own registers. The victim word does not wait
+    // for the room either: a row spilled in its own decision (decision_same)
+    // is taken from decision_row by the output queue.
     wire [1:0] bypass = {2{g6_push & g5_prev_same}} & {g6_way, ~g6_way};
     wire [1:0] present = g5_present | bypass;
     wire [1:0] equal   = (bypass & {2{g5_prev_equal}}) | (~bypass & g5_equal);
@@ -199,7 +207,7 @@ module shuf_fset (
     wire insert = miss & ~full;
     wire evict  = victim ? present[1] : present[0];
 
-    assign bank_push = {4{insert}} & (4'b0001 << g5_bank);
+    assign bank_push = {4{miss}} & (4'b0001 << g5_bank);
     assign push_way  = victim;
 
     always @(posedge clk) begin
@@ -219,7 +227,7 @@ module shuf_fset (
         if (g5_valid) begin
             g6_way          <= victim;
             decision_row    <= g5_row;
-            decision_victim <= full ? g5_row : (victim ? word1 : word0);
+            decision_victim <= victim ? word1 : word0;
         end
     end
 
@@ -248,6 +256,7 @@ module shuf_fset (
             assert (!(row_valid && sweep_busy));
             if (row_valid)
                 assert (row_bank == fidx[9:8]);
+            assert (row_read == ({4{row_valid}} & (4'b0001 << row_bank)));
             assert (!(sweep_start && busy));
         end
     end

@@ -46,8 +46,10 @@ module shuf_fset_bank (
     wire [958:0]    queue_view;
 
     // Drain in a cycle without a read
-    wire       drain = entry_valid[0] & ~read & ~sweep;
-    wire [2:0] slot  = drain ? fill - 3'd1 : fill;
+    // push offers the row at G5; it is written only with room in the queue.
+    wire       drain  = entry_valid[0] & ~read & ~sweep;
+    wire [2:0] slot   = drain ? fill - 3'd1 : fill;
+    wire       insert = push & space;
 
     // SRAM input registers
     always @(posedge clk) begin
@@ -100,7 +102,7 @@ module shuf_fset_bank (
         if (!rst_n || clear)
             fill <= 3'd0;
         else
-            fill <= fill + {2'd0, push} - {2'd0, drain};
+            fill <= fill + {2'd0, insert} - {2'd0, drain};
     end
 
     // The row at G5 is written into the free slot whether or not it is
@@ -110,7 +112,7 @@ module shuf_fset_bank (
     genvar k;
     generate
         for (k = 0; k < DEPTH; k = k + 1) begin : g_slot
-            wire         load       = push && (slot == k);
+            wire         load       = insert && (slot == k);
             wire         fill_entry = candidate && (slot == k);
             wire         above      = (k < DEPTH - 1) ? entry_valid[(k + 1) % DEPTH] : 1'b0;
             wire [7:0]   above_set  = entry_set[(k + 1) % DEPTH];
@@ -227,7 +229,7 @@ module shuf_fset_bank (
     // Protocol checks
     always @(posedge clk) begin
         if (rst_n && reset_cycles[3]) begin
-            if (push)
+            if (insert)
                 assert ((fill != DEPTH) || drain);
             if (push)
                 assert (candidate);

@@ -20,6 +20,7 @@ module shuf_merge (
     output wire          row_valid,
     output wire [126:0]  row_data,
     output reg  [1:0]    row_bank,
+    output reg  [3:0]    row_read,
     output wire [2:0]    row_tag,
     output wire          sweep_start,
     output wire          end_push
@@ -32,6 +33,7 @@ module shuf_merge (
     reg [8:0]   blocked;
     reg [7:0]   rotate_mask;
     reg [8:0]   end_seen;
+    reg [8:0]   open;
     reg         ending;
     reg [8:0]   marker_late;
     reg [80:0]  added_late;
@@ -77,7 +79,7 @@ module shuf_merge (
     // Requests
     // The output queues give their room for both outcomes of the previous
     // grant, which only this side knows in time.
-    wire [8:0] request     = nonzero & ~blocked & ~end_seen & ~{1'b0, write_busy};
+    wire [8:0] request     = nonzero & ~blocked & open & ~{1'b0, write_busy};
     wire       output_room = g0_granted ? room_granted : room_idle;
     wire       enable      = output_room & ~sweep_busy & ~ending;
 
@@ -203,6 +205,16 @@ module shuf_merge (
         end
     end
 
+    // The bank read of the row at G2, one flag a bank, registered here so
+    // that each bank's drain decision starts from a flop of its own and not
+    // from the valid, marker and bank bits of the row.
+    always @(posedge clk) begin
+        if (!rst_n)
+            row_read <= 4'd0;
+        else
+            row_read <= {4{|(g1_source & ~marker) & ~picked[127]}} & (4'b0001 << picked_fidx[9:8]);
+    end
+
     assign granted   = g0_granted;
     assign consume   = g2_source;
     assign rewind    = marker_late;
@@ -232,6 +244,20 @@ module shuf_merge (
         end
     end
 
+    // A source may request while its marker has not come: the complement of
+    // end_seen in flops of its own, which read only the requests and so stay
+    // beside the arbiter, while end_seen serves the barrier.
+    always @(posedge clk) begin
+        if (!rst_n)
+            open <= 9'h1FF;
+        else if (end_push)
+            open <= open;
+        else if (ending & ~sweep_busy & output_idle)
+            open <= 9'h1FF;
+        else
+            open <= open & ~marker;
+    end
+
     // Grant stamps, for the latency check in the final set
     always @(posedge clk) begin
         if (!rst_n)
@@ -249,6 +275,8 @@ module shuf_merge (
     always @(posedge clk) begin
         if (rst_n && reset_cycles[3]) begin
             assert (!(|(grant & end_seen)));
+            assert (open == ~end_seen);
+            assert (row_read == ({4{row_valid}} & (4'b0001 << row_bank)));
             assert (!(|(grant & marker_late)));
             assert (!(ending && (|grant)));
         end

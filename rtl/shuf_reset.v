@@ -9,7 +9,8 @@ module shuf_reset #(
     input  wire       ring_clk,
     input  wire       ring_rst_n,
     output wire [7:0] port_rst_n,
-    output wire [3:0] top_rst_n,
+    output wire [7:0] txbuf_rst_n,
+    output wire [2:0] top_rst_n,
     output wire       ring_node_rst_n,
     output wire       ring_handshake_rst_n,
     output wire       core_handshake_rst_n
@@ -26,12 +27,14 @@ module shuf_reset #(
 
     // Every copy runs through its own chain of equal length, so the partitions
     // and the top leave reset in the same cycle. The chains carry no reset of
-    // their own because they span the strip.
-    wire [11:0] delivered;
+    // their own because they span the strip. Each transmit buffer has a copy
+    // of its own: one copy for all eight crossed 1,400 um of the strip and
+    // missed the cycle by 154 ps at placement.
+    wire [18:0] delivered;
 
     genvar copy;
     generate
-        for (copy = 0; copy < 12; copy = copy + 1) begin : g_delivery
+        for (copy = 0; copy < 19; copy = copy + 1) begin : g_delivery
             reg [STAGES-1:0] chain;
 
             // Kept apart, because synthesis would merge the equal chains into
@@ -45,8 +48,9 @@ module shuf_reset #(
         end
     endgenerate
 
-    assign port_rst_n = delivered[7:0];
-    assign top_rst_n  = delivered[11:8];
+    assign port_rst_n  = delivered[7:0];
+    assign txbuf_rst_n = delivered[15:8];
+    assign top_rst_n   = delivered[18:16];
 
     // ring node
     shuf_sync_reset u_sync_ring (
@@ -72,6 +76,6 @@ module shuf_reset #(
     );
 
     // The core side also waits for the registers behind it.
-    assign core_handshake_rst_n = core_handshake_synced & delivered[10];
+    assign core_handshake_rst_n = core_handshake_synced & delivered[17];
 
 endmodule

@@ -189,6 +189,11 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Every trunk buffer's output is a node: its place and its number of stages
+# from the port.
+set ::trunk_nodes {}
+set ::trunk_depth [dict create]
+
 proc trunk_buffer {name master x y input_net} {
   global trunk_cells trunk_nets
   set block [ord::get_db_block]
@@ -203,6 +208,10 @@ proc trunk_buffer {name master x y input_net} {
   [$inst findITerm Y] connect $output
   lappend trunk_cells $name
   lappend trunk_nets ${name}_out
+  set input_name [$input_net getName]
+  set depth [expr {[dict exists $::trunk_depth $input_name] ? [dict get $::trunk_depth $input_name] + 1 : 1}]
+  dict set ::trunk_depth ${name}_out $depth
+  lappend ::trunk_nodes [list $x $y $output $depth $name]
   return $output
 }
 
@@ -264,18 +273,15 @@ set root [trunk_path clock_trunk_root $trunk_buffer \
         [list $channel_x $trunk_y] [list $root_x $trunk_y]] $riser $segment_length]
 
 set partition_leaves {}
-set feeds [list [list $root_x $root]]
 foreach side {0 1} half {west east} {
   set node_x [mean [lrange $pin_x [expr {4 * $side}] [expr {4 * $side + 3}]]]
   set node [trunk_path clock_trunk_${half} $trunk_buffer \
     [list [list $root_x $trunk_y] [list $node_x $trunk_y]] $root $segment_length]
-  lappend feeds [list $node_x $node]
   foreach pair {0 1} {
     set index [expr {4 * $side + 2 * $pair}]
     set pair_x [mean [lrange $pin_x $index [expr {$index + 1}]]]
     set branch [trunk_path clock_trunk_pair${index} $trunk_buffer \
       [list [list $node_x $trunk_y] [list $pair_x $trunk_y]] $node $segment_length]
-    lappend feeds [list $pair_x $branch]
     foreach column [list $index [expr {$index + 1}]] {
       set x [lindex $pin_x $column]
       set leaf [trunk_path clock_leaf${column} $trunk_buffer \
@@ -288,19 +294,36 @@ foreach side {0 1} half {west east} {
 }
 
 # A column's own sinks need about 250 ps below their tap, against about 170
-# inside a partition, so each tap is fed from the earliest trunk node half a
-# column pitch away (the root for the middle columns, a half's node or a
-# pair's node for the others). A small buffer at the node keeps the tap's
-# wire off the trunk, and post_cts.tcl delays each tap to its target.
-set feed_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
+# inside a partition, so each tap is fed from the trunk node with the fewest
+# stages within three quarters of a column pitch, repeaters included (the
+# root for the middle columns, the first repeater of a half for the next
+# ones). With only the ends of each branch as feeds, the third and sixth
+# columns hung one stage later than they need (48 ps) and their gated groups
+# reached 600 to 668 ps. A buffer at the node keeps the tap's wire off the
+# trunk; a BUFx6f there gave the tap 64 ps of slow edge over 100 um.
+# post_cts.tcl delays each tap to its target.
+set feed_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 set pitch [expr {([lindex $pin_x 7] - [lindex $pin_x 0]) / 7.0}]
 set taps {}
 set tap_nets {}
 foreach column {0 1 2 3 4 5 6 7} {
   set x [lindex $pin_x $column]
-  foreach feed $feeds {
-    lassign $feed feed_x feed_net
-    if {abs($feed_x - $x) < 0.75 * $pitch} break
+  set feed_x ""
+  set best ""
+  foreach node $::trunk_nodes {
+    lassign $node node_x node_y node_net depth name
+    if {[string match clock_leaf* $name] || abs($node_y - $trunk_y) > 1.0} continue
+    if {abs($node_x - $x) >= 0.75 * $pitch} continue
+    set key [list $depth [expr {abs($node_x - $x)}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
+        ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+      set best $key
+      set feed_x $node_x
+      set feed_net $node_net
+    }
+  }
+  if {$feed_x eq ""} {
+    utl::error FLW 943 "clock_trunk.tcl: no trunk node within reach of column $column"
   }
   set feed [trunk_buffer clock_tap${column}_feed $feed_buffer $feed_x [expr {$trunk_y - 2.0}] $feed_net]
   set tap [trunk_buffer clock_tap${column} $trunk_buffer $x [expr {$trunk_y - 2.0}] $feed]
@@ -355,11 +378,24 @@ proc split_groups {members size} {
                  [split_groups [lrange $members $half end] $size]]
 }
 
+# Each gate drives a tree of up to 135 registers. The synthesised ICGx1 (RVT)
+# took 89 ps from a slow input edge and gave the first buffer below it a slow
+# edge too; the gates of core_clk take the fourfold LVT gate, like the tree
+# builder's LVT buffers.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 944 "clock_trunk.tcl: no ICGx4_ASAP7_75t_L"
+}
+set sized_gates 0
 set free_nets {}
 set gated_nets {}
 set counts {}
 foreach column {0 1 2 3 4 5 6 7} tap $taps {
   foreach iterm $gates($column) {
+    if {[[[$iterm getInst] getMaster] getName] ne [$gate_master getName]} {
+      [$iterm getInst] swapMaster $gate_master
+      incr sized_gates
+    }
     $iterm connect $tap
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
@@ -380,7 +416,7 @@ foreach column {0 1 2 3 4 5 6 7} tap $taps {
   }
   lappend counts "[llength $gates($column)]+$index"
 }
-utl::info FLW 942 "clock_trunk.tcl: gates+register groups by column $counts, $moved_gates gates moved to their registers, [llength $sram_clock_pins] SRAM clock pins held off"
+utl::info FLW 942 "clock_trunk.tcl: gates+register groups by column $counts, $moved_gates gates moved to their registers, $sized_gates gates sized up, [llength $sram_clock_pins] SRAM clock pins held off"
 
 # Trunk wires five times the default width on M6 and M7
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.08}

@@ -161,6 +161,59 @@ foreach name {scan_in scan_out} {
   }
 }
 
+# The top's own chains are stitched by location after the first placement,
+# and this script runs again before the next. An end whose flop lies in the
+# northern half of the core stands on the north edge above that flop: from
+# the south edge, the chain end in the north band missed the func mode's
+# 450 ps port budget by 307 ps. Before stitching, every such port stays south.
+proc chain_flop_xy {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set want [expr {[$bterm getIoType] eq "INPUT" ? "SI" : "QN"}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne $want} continue
+    if {![$inst isPlaced]} {
+      return ""
+    }
+    lassign [$inst getLocation] x y
+    return [list [pin_um $x] [pin_um $y]]
+  }
+  return ""
+}
+
+set core_top    [pin_um [$core yMax]]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+foreach name {scan_in scan_out} {
+  foreach port [port_bits $name] {
+    if {[lsearch -exact $north_scan $port] >= 0} continue
+    set bterm [$pin_block findBTerm $port]
+    if {[partition_pin_x $bterm] ne ""} continue
+    set xy [chain_flop_xy $bterm]
+    if {$xy eq ""} continue
+    lassign $xy flop_x flop_y
+    if {$flop_y < $core_middle} continue
+    set x ""
+    foreach track [lsort -command [list track_order $flop_x] [free_tracks [expr {$flop_x - 20.0}] [expr {$flop_x + 20.0}]]] {
+      if {[track_used $north_x $track]} continue
+      set x $track
+      break
+    }
+    if {$x eq ""} {
+      utl::error FLW 924 "pins.tcl: no free north track near the chain end of $port"
+    }
+    place_pin -pin_name $port -layer M5 -location [list $x $die_top] \
+      -pin_size [list 0.024 $pin_depth] -force_to_die_boundary -placed_status
+    lappend north_x $x
+    lappend north_scan $port
+    incr north_count
+    puts "pins: $port on the north edge at x $x, above its chain end at ($flop_x, $flop_y)"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # South
 # ----------------------------------------------------------------------------

@@ -307,8 +307,12 @@ for {set round 0} {$round < 5} {incr round} {
   }
 
   # Groups later than the partitions' registers hold them back, all but the
-  # latest twentieth, which are reported above as structural faults.
+  # latest twentieth, which are reported above as structural faults, and
+  # never past the specification's 300 ps to a partition pin (less 5 ps for
+  # routing). Held back to the top's groups, the pins reached 427 ps.
   set count [expr {int(floor(($latest - $target - $step / 2) / $step + 0.5))}]
+  set room  [expr {int(floor((295.0 - $pin_arrival) / $step))}]
+  set count [expr {min($count, $room)}]
   if {$count > 0} {
     foreach pin $partition_pins {
       delay_ahead {*}[split [get_full_name $pin] /] $count
@@ -345,10 +349,15 @@ report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
 # TOP_HOLD_REPAIR = 0 leaves hold to a later round, for a quick route.
-if {[info exists ::env(TOP_HOLD_REPAIR)] && !$::env(TOP_HOLD_REPAIR)} {
-  repair_timing_helper -setup
-} else {
-  repair_timing_helper
+# Hold repair may use the HB delay cells, which the platform's *xp* pattern
+# bars with the small cells, and more buffers than the default fifth of the
+# instances: at the default it stopped (RSZ-0060) after 30,240 buffers, since
+# each of about 3,800 SRAM inputs needs 50 ps and each scan input whose
+# predecessor sits in an earlier group needs a few.
+repair_timing_helper -setup
+if {![info exists ::env(TOP_HOLD_REPAIR)] || $::env(TOP_HOLD_REPAIR)} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  repair_timing_helper -hold -max_buffer_percent 40
 }
 
 set_placement_padding -global \
