@@ -29,6 +29,9 @@ T5   shuf       detailed placement  -451.2     -5,926     -13.7      n/a       n
 T5C  shuf       clock tree          -780       -10,400    -201       n/a       n/a  setup repair only, hold not repaired
 T6   shuf       detailed placement  -392.8     -15,046    -13.2      n/a       n/a  144,182 placed, chain ports north
 T6C  shuf       clock tree          -827.8     n/a        -256.9     n/a       n/a  setup repair only, not routed
+T6G  shuf       global route        not read   not read   not read   0         n/a  T6C routed globally, 2.58 m of wire
+T7   shuf       detailed placement  -154.0     -13,158    -13.9      n/a       n/a  RTL fixes; all misses in transmit buffers' reset
+T7C  shuf       clock tree          -65.1      -3,678     -84.1      n/a       n/a  reworked tree, setup repair only
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -36,7 +39,9 @@ added the partition's epochs and loopback test. The worst slack of P2 and P3 is
 on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
 380 ps in every run. T5's worst figure is a reset delivery wire; its worst
 ``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
-clocks from the tree's estimate.
+clocks from the tree's estimate. T7's failing endpoints all lie in the
+transmit buffers, behind one shared reset copy; outside them the worst is
++2.6 ps. T7C's figures are the tree stage's own estimate, hold not repaired.
 
 2 Verification runs
 ===================
@@ -70,4 +75,6 @@ C2   signoff coverage, top,       99.3% of lines, 98.8% of branches (pass),
      one thread                   565 s
 S1   scan shift on P3             6 of 6 chains shift at their traced lengths
 Z1   four-state reset run         no unknown control output, 1.96 us
+B6   bench after the final-set,   56 of 56 items pass, 1000 in and 1000 final
+     merge and reset changes
 ===  ===========================  ==================================================
