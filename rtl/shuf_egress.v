@@ -57,11 +57,26 @@ module shuf_egress (
     reg         offer;
     reg         load;
 
+    // The end marker enters one cycle after the merge's end_push, from a flop
+    // beside the queue: end_push is formed from the merge's pipeline flags
+    // across the merge, and in the same cycle it selected all 257 bits of an
+    // arrival and enabled the queue and slots (-94 ps at placement). No
+    // decision can arrive in that cycle, because end_push waits for an empty
+    // pipeline and final set, and the room it saw can only have grown.
+    reg end_arrive;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            end_arrive <= 1'b0;
+        else
+            end_arrive <= end_push;
+    end
+
     // A row spilled in its own decision (push_same) is its own victim.
     wire [126:0] victim   = push_same ? push_row : push_victim;
-    wire [256:0] incoming = end_push ? {3'b101, 254'd0}
-                                     : {push_spill, push_same, 1'b0, push_row, victim};
-    wire         arrive   = push | end_push;
+    wire [256:0] incoming = end_arrive ? {3'b101, 254'd0}
+                                       : {push_spill, push_same, 1'b0, push_row, victim};
+    wire         arrive   = push | end_arrive;
 
     wire [1:0] slot_full   = slot_distinct | slot_spill | slot_armed;
     wire       stored      = (count != 5'd0);
@@ -202,6 +217,7 @@ module shuf_egress (
     always @(posedge clk) begin
         if (rst_n && reset_cycles[3]) begin
             assert (!(push && end_push));
+            assert (!(push && end_arrive));
             if (write)
                 assert (count != DEPTH);
             assert (count_next == filled - {4'd0, take});
