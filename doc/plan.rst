@@ -97,7 +97,11 @@ room as well; a row spilled in its own decision is taken from the decision's
 row by the egress. Each source's request flag is a complement of its end
 flag kept in flops of its own, so that the flag stays beside the arbiter. The
 merge and the final set assert that each copy equals the signal it stands
-for in every cycle.
+for in every cycle. The egress takes the end marker one cycle after the
+merge's end_push, from a flop beside its queue: no decision can arrive in that
+cycle, since end_push waits for an empty pipeline and final set, and the
+queue's room can only have grown. The transmit buffers each take their own
+copy of the delivered core reset, like the partitions.
 
 2.3 Cycle budget at the slow corner
 -----------------------------------

@@ -115,10 +115,70 @@ Worst setup after setup repair                   -827.8 ps   -65.1 ps
 Worst hold, not repaired                         -256.9 ps   -84.1 ps
 ==============================================  ==========  ==========
 
-The groups now arrive with the partitions' registers, and no group is more
-than 100 ps from the partition registers' window. The worst setup paths are
+The groups now arrive with the partitions' registers: the medians of all
+groups and the partitions' register range lie within 95 ps (476 to 571 ps). The worst setup paths are
 the transmit buffers' reset, fixed in the RTL above. The stage's estimate
 reads the partition pins 35 ps later than a separate reading of the same
 database with the same wire settings (291.1 ps, ``report_arrival`` at
 ``u_port0/core_clk``); the cause is not yet found, and the pin budget of
 300 ps will be judged on the routed database.
+
+Hold repair on the T7C tree (H1)
+================================
+
+The flow's new hold step was run alone on the T7C database (eight threads,
+the same estimate): ``repair_timing -hold`` with a 15 ps margin, the HB delay
+cells allowed and a limit of 40% more buffers.
+
+==============================================  ==========  ==========
+Figure                                           Before      After
+==============================================  ==========  ==========
+Endpoints failing hold with the margin           24,872      a few
+Worst hold at FF                                 -84.1 ps    -22.9 ps
+Worst setup at SS                                -65.1 ps    -65.1 ps
+Total negative setup slack                       -3,678 ps   -3,996 ps
+Instances                                        150,736     172,038
+Hold buffers (21,267 of them HB cells)                       21,302
+Run time                                                     936 s
+==============================================  ==========  ==========
+
+The step ended with RSZ-0064 (some endpoints not repaired within the margin):
+the remaining misses, down to -22.9 ps, are scan inputs in the router and the
+local set and the merge's G2 data. Most of the 21,302 buffers sit on scan
+inputs, because the chains are stitched by location across clock groups, and
+on the SRAM inputs; chains ordered by clock group would need far fewer. Setup
+is unchanged.
+
+Placement with one reset copy per transmit buffer (T8)
+======================================================
+
+The RTL with one reset copy per transmit buffer was synthesised and placed
+again (six threads). The transmit buffers now meet, but this placement put
+the egress far from the merge: worst -94.0 ps, TNS -57,194 ps, 1,928 failing
+``core_clk`` endpoints, every one in the egress (1,427 queue entries, 480
+output slot words, the queue tail and slot flags). They all begin at the
+merge's pipeline flags and pass ``end_push``, which in the same cycle selected
+all 257 bits of an arrival and enabled the queue and the slots. The egress
+now takes the end marker one cycle later from a flop of its own (the bench
+passes 56 of 56 items; the reasoning is in the plan's section on the merge
+and the final set).
+
+The tree stage ran on the T8 placement with the same scripts and was stopped
+in its hold step, once its tree figures were in (the placement it served was
+already superseded):
+
+==============================================  ==========
+Figure                                           T8C
+==============================================  ==========
+Groups before balancing                          367 to 530 ps (95% by 497)
+Partition pins                                   327.1 ps
+Partition registers                              476 to 516 ps
+Top groups after balancing                       481 to 564 ps (95% by 538)
+Delay buffers                                    62
+==============================================  ==========
+
+The reworked tree gives the same picture on a second placement: the medians
+of the top's groups and the partitions' register range lie within 88 ps of
+each other (476 to 564 ps), and nothing is delayed past the partition pins.
+These are group medians from the stage's estimate; the spread of single
+registers and the routed figures are not yet known.

@@ -32,6 +32,8 @@ T6C  shuf       clock tree          -827.8     n/a        -256.9     n/a       n
 T6G  shuf       global route        not read   not read   not read   0         n/a  T6C routed globally, 2.58 m of wire
 T7   shuf       detailed placement  -154.0     -13,158    -13.9      n/a       n/a  RTL fixes; all misses in transmit buffers' reset
 T7C  shuf       clock tree          -65.1      -3,678     -84.1      n/a       n/a  reworked tree, setup repair only
+H1   shuf       hold repair on T7C  -65.1      -3,996     -22.9      n/a       n/a  21,302 hold buffers, 172,038 instances
+T8   shuf       detailed placement  -94.0      -57,194    -14.1      n/a       n/a  reset copies; all misses in the egress
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -76,5 +78,9 @@ C2   signoff coverage, top,       99.3% of lines, 98.8% of branches (pass),
 S1   scan shift on P3             6 of 6 chains shift at their traced lengths
 Z1   four-state reset run         no unknown control output, 1.96 us
 B6   bench after the final-set,   56 of 56 items pass, 1000 in and 1000 final
-     merge and reset changes
+     merge, reset and egress
+     changes
+X4   mutants and coverage on the  27 of 30 caught (2 proved equivalent, 1 set
+     RTL of B6                    aside), 15 of 20 control; 99.3% of lines,
+                                  98.8% of branches (pass)
 ===  ===========================  ==================================================
