@@ -149,6 +149,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # bounded to 800 ps from the launch flop, clock latency excluded, and has no
 # hold check between unrelated clocks.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clocks
-set_max_delay 800 -ignore_clock_latency -from $lane_clocks -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
-set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
+
+# The other direction exists only flat: a hardened partition's views give no
+# path from a lane clock to the top's core_clk registers.
+set partitions [get_cells -quiet -hierarchical -filter "ref_name == shuf_port"]
+if {[llength $partitions] && [get_property [lindex $partitions 0] is_hierarchical]} {
+    set_max_delay 800 -ignore_clock_latency -from $lane_clocks -to [get_clocks core_clk]
+    set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
+}

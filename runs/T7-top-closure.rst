@@ -182,3 +182,31 @@ of the top's groups and the partitions' register range lie within 88 ps of
 each other (476 to 564 ps), and nothing is delayed past the partition pins.
 These are group medians from the stage's estimate; the spread of single
 registers and the routed figures are not yet known.
+
+Placement with the egress fix (T9)
+==================================
+
+The RTL with the egress's end-marker flop was synthesised and placed again
+(six threads, commit ``e75efc0``; 105,196 synthesised cells). Placed timing at SS with ideal clocks,
+placement parasitics, OCV and the constraints' uncertainty, read in the same
+way as T5 to T8:
+
+==============================================  ==========  ==========
+Figure                                           T7          T9
+==============================================  ==========  ==========
+Worst setup, every group                         -154.0 ps   +9.4 ps
+Total negative slack                             -13,158 ps  0
+Worst core_clk endpoint                          -154.0 ps   +9.4 ps
+Worst lane clock endpoint                        > +270 ps   +272.4 ps
+Worst max_delay path (crossings, resets)         +553.3 ps   +93.1 ps
+Worst hold at FF, before repair                  -13.9 ps    -14.2 ps
+==============================================  ==========  ==========
+
+Every path of the top meets at placement. The worst is the merge's grant
+into a receive buffer's SRAM enable (``u_merge.open[1]`` to
+``g_port[1].u_rxbuf.ram_ce``, +9.4 ps), whose last stage crosses to the
+buffer. The worst max_delay path is now a crossing other than the reset
+delivery and was not read further. The tree, hold repair, global and detailed
+routing of this placement were not run in this session.
+
+.. image:: images/T9-top-place.png

@@ -34,6 +34,7 @@ T7   shuf       detailed placement  -154.0     -13,158    -13.9      n/a       n
 T7C  shuf       clock tree          -65.1      -3,678     -84.1      n/a       n/a  reworked tree, setup repair only
 H1   shuf       hold repair on T7C  -65.1      -3,996     -22.9      n/a       n/a  21,302 hold buffers, 172,038 instances
 T8   shuf       detailed placement  -94.0      -57,194    -14.1      n/a       n/a  reset copies; all misses in the egress
+T9   shuf       detailed placement  +9.4       0          -14.2      n/a       n/a  egress end-marker flop; every path meets
 ===  =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that

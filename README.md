@@ -22,12 +22,16 @@ All twelve bench runs pass, with one row per core cycle in and through the
 final set, and the mutant and coverage checks pass. The port partition is
 routed to GDS and its sign-off run passes in full and is recorded (run P5);
 its utilisation of 61.3% is still over the 58% target. The top is placed at
-6:1 with the routed partition's views, where every `core_clk` register path
-met timing in one placement (run T5) and missed by 132.6 ps in the next (run
-T6), and its `core_clk` tree is built and estimated at 543
-to 699 ps through the hierarchy with the partition pins at 402 ps (run T5C),
-over the 600 ps and 300 ps budgets. The top has not been routed: global
-routing overflowed on the clock subtrees' root nets. Every open item stands
+6:1 with the routed partition's views. The paths read after each placement
+were fixed in the RTL (final set, merge, egress, reset copies) and the
+constraints (runs T6 to T9); every path of the top now meets at placement (+9.4 ps worst, run T9). Its `core_clk` tree was reworked:
+the top's register groups now arrive with the partitions' registers (group
+medians and partition registers within 476 to 571 ps, run T7C) and the
+partition pins are no longer delayed (291 to 327 ps by two readings of one
+estimate, against 300 ps); hold repair with the HB delay cells mends all but a
+few scan inputs (-22.9 ps left, run H1). The top routes globally with no
+overflow (run T6G) but has not been routed in detail, so it has no GDS and no
+sign-off run yet. Every open item stands
 in `signoff/pending` with its figure, and in the table below. The figures are
 those of the runs named, on the main branch as of the commit that adds this
 text.
@@ -47,10 +51,10 @@ on the SRAM's typical-only model are estimates.
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps func, +84 ps shift | P5, P4 |
 | Hold at SS, TT and FF, partition, routed (sign-off) | >= 0 ps | +12, +6, +1.6 ps | P4, P5 |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, recorded | P5 |
-| core_clk setup at SS, top, placed | >= -50 ps (placed) | -132.6 ps on register paths (+48.6 ps in T5 on the same logic); -392.8 ps worst, on the reset delivery into the partitions (open) | T6, T5 |
+| core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 219.5 / 32.5 ps, routed | P4 |
-| core_clk insertion / skew through the hierarchy | 600 / 100 ps | 543 to 699 ps, 98% of registers within 552 to 602 ps, estimated after the tree, not routed (open) | T5C |
-| core_clk to a partition pin (plan) | 300 ps | 402 ps estimated (open) | T5C |
+| core_clk insertion / skew through the hierarchy | 600 / 100 ps | group medians and partition registers within 476 to 571 ps, estimated after the tree; single registers and routed figures not known (open) | T7C, T8C |
+| core_clk to a partition pin (plan) | 300 ps | 291.1 ps (`report_arrival`) or 326.8 ps (the tree stage's own reading) estimated, not routed (open) | T7C |
 | rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 166.2 / 17.2 ps, tx 180.5 / 16.3 ps, routed | P4 |
 | Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 339.0 / 56.2 ps at SS on the routed partition with its trees; flat with the top's tree not run | K2 |
 | SLVT share of cells | <= 25% | 14.2% partition, 4.0% top, 11.3% over the hierarchy (placed) | K1 |
