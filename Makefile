@@ -10,7 +10,7 @@ include flow/flow.mk
 -include formal/formal.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-bench ci-port ci-top signoff scan-shift scan-shift-final port-views port-views-early bench early early-port early-top lint unit cases refmodel xcheck
+.PHONY: all ci ci-bench ci-port ci-top signoff scan-shift scan-shift-final scan-shift-top port-views port-views-early bench early early-port early-top lint unit cases refmodel xcheck
 
 all: ci
 
@@ -69,6 +69,10 @@ scan-shift: port-place
 # Shift through every chain of the routed partition
 scan-shift-final: $(PORT_BUILD)/final.odb
 	scripts/scan_shift.sh $(PORT_BUILD)/final.odb build/scan_shift/final
+
+# Shift through every chain of the routed top, on the partition's netlist
+scan-shift-top: $(TOP_BUILD)/final.gds $(PORT_VIEW_DIR)/shuf_port.gds
+	scripts/scan_shift.sh $(TOP_BUILD)/final.odb build/scan_shift/top $(PORT_VIEW_DIR)/shuf_port.v
 
 # Four-state reset simulation in Icarus
 xcheck:

@@ -1,14 +1,17 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# scan_shift.sh  Gate-level shift test of a partition's scan chains
+# scan_shift.sh  Gate-level shift test of the scan chains
 # ----------------------------------------------------------------------------
-# Usage: scripts/scan_shift.sh [DB [WORK]]
+# Usage: scripts/scan_shift.sh [DB [WORK [PARTITION_NETLIST]]]
 # DB defaults to build/shuf_port/place.odb and WORK to build/scan_shift/run.
+# With PARTITION_NETLIST, DB is the top, and the chains that pass through
+# the partitions are simulated on that netlist.
 # The exit status is 0 only if every chain shifts at its traced length.
 set -u
 cd "$(dirname "$0")/.."
 db=${1:-build/shuf_port/place.odb}
 work=${2:-build/scan_shift/run}
+partition_netlist=${3:-}
 threads=4
 limit=1800
 
@@ -32,6 +35,19 @@ for group in AO INVBUF OA SEQ SIMPLE; do
     cells+=("$file")
 done
 [ -r "$db" ] || fail "cannot read $db"
+if [ -n "$partition_netlist" ]; then
+    [ -r "$partition_netlist" ] || fail "cannot read $partition_netlist"
+    lefs=()
+    for file in asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a; do
+        [ -r "$FLOW_HOME/platforms/asap7/lef/$file.lef" ] || fail "no $file.lef"
+        lefs+=("$FLOW_HOME/platforms/asap7/lef/$file.lef")
+    done
+    sram=rtl/model/fakeram_256x128.v
+    [ -r $sram ] || fail "cannot read $sram"
+
+    # The top's core_clk run takes well over an hour on one core.
+    limit=21600
+fi
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot write $work"
 start=$SECONDS
@@ -39,6 +55,18 @@ start=$SECONDS
 # ----------------------------------------------------------------------------
 # Netlist and chain trace
 # ----------------------------------------------------------------------------
+# The partition's chains first, traced on the netlist that is simulated
+if [ -n "$partition_netlist" ]; then
+    partition=$(awk '$1 == "module" { print $2; exit }' "$partition_netlist")
+    mkdir -p "$work/partition"
+    SCAN_NETLIST=$(realpath "$partition_netlist") SCAN_DESIGN=$partition SCAN_LEFS="${lefs[*]}" \
+        SCAN_OUT=$(realpath "$work/partition") \
+        timeout $limit openroad -no_init -no_splash -exit -threads $threads scripts/scan_chains.tcl \
+        > "$work/partition/trace.log" 2>&1 || { tail -n 20 "$work/partition/trace.log"; fail "partition chain trace"; }
+    grep "^scan_chains:" "$work/partition/trace.log" | sed "s/^scan_chains:/scan_chains: $partition/"
+    export SCAN_PARTITION=$partition SCAN_PARTITION_CHAINS=$(realpath "$work/partition/chains.txt")
+fi
+
 SCAN_DB=$(realpath "$db") SCAN_OUT=$(realpath "$work") \
     timeout $limit openroad -no_init -no_splash -exit -threads $threads scripts/scan_chains.tcl \
     > "$work/trace.log" 2>&1 || { tail -n 20 "$work/trace.log"; fail "chain trace"; }
@@ -49,12 +77,20 @@ grep "^scan_chains:" "$work/trace.log"
 # function, so every cell is simulated as its RVT twin.
 sed -E 's/_ASAP7_75t_(L|SL|R)\b/_ASAP7_75t_R/g' "$work/netlist.v" > "$work/netlist_rvt.v" \
     || fail "netlist"
+sources=("$work/netlist_rvt.v")
+defines=()
+if [ -n "$partition_netlist" ]; then
+    sed -E 's/_ASAP7_75t_(L|SL|R)\b/_ASAP7_75t_R/g' "$partition_netlist" > "$work/partition/netlist_rvt.v" \
+        || fail "partition netlist"
+    sources+=("$work/partition/netlist_rvt.v" $sram)
+    defines=(-DTOP_LEVEL)
+fi
 
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-timeout $limit iverilog -o "$work/scan_shift.vvp" -s scan_shift_tb \
-    tests/scan/scan_shift_tb.v "$work/netlist_rvt.v" "${cells[@]}" \
+timeout $limit iverilog -o "$work/scan_shift.vvp" -s scan_shift_tb "${defines[@]}" \
+    tests/scan/scan_shift_tb.v "${sources[@]}" "${cells[@]}" \
     > "$work/build.log" 2>&1 || { grep -v "sorry: ifnone" "$work/build.log" | tail -n 20; fail "build"; }
 
 # ----------------------------------------------------------------------------
@@ -74,12 +110,29 @@ masks=$(sort -k2,2nr "$work/chains.txt" | awk -v count=$count -v runs=$((threads
               for (chain = count - 1; chain >= 0; chain--) mask = mask (index(member[run] " ", " " chain " ") ? "1" : "0")
               print mask } }')
 
+# At the top, core_clk reaches every partition, so its ten chains share one
+# run and every other chain goes to a second. The two runs follow each
+# other, since each holds the whole design in memory. A chain that the trace
+# could not follow fails without a run.
+if [ -n "$partition_netlist" ]; then
+    masks=$(awk -v count=$count '
+        $2 >= 0 { member[$4 == "core_clk"] = member[$4 == "core_clk"] " " $1 }
+        END { for (run = 1; run >= 0; run--) if (member[run] != "") {
+                  mask = ""
+                  for (chain = count - 1; chain >= 0; chain--) mask = mask (index(member[run] " ", " " chain " ") ? "1" : "0")
+                  print mask } }' "$work/chains.txt")
+fi
+
 pids=()
+status=0
 for mask in $masks; do
     timeout $limit vvp -n "$work/scan_shift.vvp" $plusargs +chains=$mask > "$work/shift_$mask.log" 2>&1 &
-    pids+=($!)
+    if [ -n "$partition_netlist" ]; then
+        wait $! || status=1
+    else
+        pids+=($!)
+    fi
 done
-status=0
 for pid in "${pids[@]}"; do
     wait $pid || status=1
 done

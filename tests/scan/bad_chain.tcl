@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Run under openroad with BAD_DB (input .odb), BAD_OUT (output .odb),
-# BAD_KIND and BAD_STAGE. Stage BAD_STAGE of chain 0 (counted from 1 at
-# scan_in[0]) gets one of these faults:
+# BAD_KIND and BAD_STAGE, and optionally BAD_CHAIN (0 if unset) and
+# BAD_CLOCK (tx_clk if unset). Stage BAD_STAGE of chain BAD_CHAIN (counted
+# from 1 at its scan_in) gets one of these faults:
 #   cut    its SI pin is disconnected
-#   clock  it and the next stage are clocked by tx_clk
+#   clock  it and the next stage are clocked by BAD_CLOCK
 
 proc stop {message} {
   puts "bad_chain: $message"
@@ -20,6 +21,14 @@ foreach name {BAD_DB BAD_OUT BAD_KIND BAD_STAGE} {
 }
 read_db $::env(BAD_DB)
 set block [ord::get_db_block]
+set chain 0
+if {[info exists ::env(BAD_CHAIN)]} {
+  set chain $::env(BAD_CHAIN)
+}
+set clock_name tx_clk
+if {[info exists ::env(BAD_CLOCK)]} {
+  set clock_name $::env(BAD_CLOCK)
+}
 
 # The SI pin fed by a net, through buffers
 proc next_si {net} {
@@ -42,12 +51,12 @@ proc next_si {net} {
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-set net [[$block findBTerm "scan_in\[0\]"] getNet]
+set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
 set stages {}
 while {[llength $stages] < $::env(BAD_STAGE) + 1} {
   set si [next_si $net]
   if {$si eq ""} {
-    stop "chain 0 ends before stage $::env(BAD_STAGE)"
+    stop "chain $chain ends before stage $::env(BAD_STAGE)"
   }
   lappend stages [$si getInst]
   set net [[[$si getInst] findITerm QN] getNet]
@@ -61,15 +70,15 @@ set next  [lindex $stages end]
 switch $::env(BAD_KIND) {
   cut {
     [$stage findITerm SI] disconnect
-    puts "bad_chain: SI of [$stage getName] (chain 0, stage $::env(BAD_STAGE)) disconnected"
+    puts "bad_chain: SI of [$stage getName] (chain $chain, stage $::env(BAD_STAGE)) disconnected"
   }
   clock {
-    set clock [[$block findBTerm tx_clk] getNet]
+    set clock [[$block findBTerm $clock_name] getNet]
     foreach inst [list $stage $next] {
       set pin [$inst findITerm CLK]
       $pin disconnect
       $pin connect $clock
-      puts "bad_chain: CLK of [$inst getName] moved to tx_clk"
+      puts "bad_chain: CLK of [$inst getName] moved to $clock_name"
     }
   }
   default {
