@@ -99,6 +99,9 @@ timeout $limit iverilog -o "$work/scan_shift.vvp" -s scan_shift_tb "${defines[@]
 # Only the clocks of a run's chains toggle. The chains are shared among up
 # to three runs by length, the longest first into the lightest run.
 count=$(wc -l < "$work/chains.txt")
+planned=6
+[ -z "$partition_netlist" ] || planned=51
+[ "$count" -eq "$planned" ] || fail "$count chains traced, $planned planned"
 plusargs=$(awk '{printf "+length%d=%d +inversions%d=%d ", $1, $2, $1, $3}' "$work/chains.txt")
 masks=$(sort -k2,2nr "$work/chains.txt" | awk -v count=$count -v runs=$((threads - 1)) '
     { best = 0
@@ -140,6 +143,22 @@ done
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+# Each chain must be clocked by exactly its planned clock. At the top, the
+# partitions' chains come first, six each, with the partition's own clocks
+# behind its pN_ prefix, and the top's three follow.
+expected_clock() {
+    local chain=$1 partition_clocks=(core_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3)
+    if [ -z "$partition_netlist" ]; then
+        echo "${partition_clocks[$chain]:-none}"
+    elif [ "$chain" -lt 48 ]; then
+        local clock=${partition_clocks[$((chain % 6))]}
+        [ "$clock" = core_clk ] && echo core_clk || echo "p$((chain / 6))_$clock"
+    else
+        local top_clocks=(core_clk core_clk ring_clk)
+        echo "${top_clocks[$((chain - 48))]:-none}"
+    fi
+}
+
 failed=0
 [ $status -eq 0 ] || { echo "scan shift: a simulation run stopped or timed out"; failed=1; }
 if grep -h -e "^ERROR" -e "^VVP error" "$work"/shift_*.log; then
@@ -153,6 +172,11 @@ while read -r chain length inversions clocks first last; do
         *)     failed=1 ;;
     esac
     echo "$line" | sed "s/^chain $chain /chain $chain  $clocks /"
+    expected=$(expected_clock $chain)
+    if [ "$clocks" != "$expected" ]; then
+        echo "chain $chain  clocked by $clocks, planned $expected  FAIL"
+        failed=1
+    fi
 done < "$work/chains.txt"
 
 elapsed=$((SECONDS - start))
