@@ -60,23 +60,25 @@ PORT_CTS_INPUTS := $(PORT_BUILD)/place.odb $(PORT_BUILD)/place.sdc $(FLOW_DIR)/s
                      $(PROJECT_ROOT)/constraints/shuf_port_func.sdc
 PORT_GRT_INPUTS := $(PORT_BUILD)/cts.odb $(PORT_BUILD)/cts.sdc $(FLOW_DIR)/shuf_port/grt_layers.tcl
 PORT_ROUTE_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_BUILD)/grt.sdc
-PORT_FINAL_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc
+PORT_ECO_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc $(FLOW_DIR)/common/eco_hold.tcl
+PORT_FINAL_INPUTS := $(PORT_BUILD)/eco.odb $(PORT_BUILD)/route.sdc
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final \
-        port-check port-image flow-inputs-changed
+        port-eco port-check port-image flow-inputs-changed
 port-synth:     $(PORT_BUILD)/synth.odb
 port-floorplan: $(PORT_BUILD)/floorplan.odb
 port-place:     $(PORT_BUILD)/place.odb
 port-cts:       $(PORT_BUILD)/cts.odb
 port-grt:       $(PORT_BUILD)/grt.odb
 port-route:     $(PORT_BUILD)/route.odb
+port-eco:       $(PORT_BUILD)/eco.odb
 port-final:     $(PORT_BUILD)/final.odb
 
 # Fingerprint of a stage's inputs, rewritten only when it changes
 define port-fingerprint
 	@test -n "$(PORT_RTL)" || { echo "flow.mk: no shuf_port.v in $(PORT_RTL_DIR)"; exit 1; }
 	@mkdir -p $(@D)
-	@{ echo "$(PORT_SETTINGS)"; echo "config.mk $(call port-section,$(2))"; sha256sum $(1); } > $@.new
+	@{ echo "$(PORT_SETTINGS)"; $(if $(3),echo "$(3)";) echo "config.mk $(call port-section,$(2))"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow.mk: $@ changed"; fi
 endef
 
@@ -98,7 +100,10 @@ $(PORT_BUILD)/grt.inputs: $(PORT_BUILD)/cts.odb flow-inputs-changed
 $(PORT_BUILD)/route.inputs: $(PORT_BUILD)/grt.odb flow-inputs-changed
 	$(call port-fingerprint,$(PORT_ROUTE_INPUTS),Design|Libraries|Detailed route)
 
-$(PORT_BUILD)/final.inputs: $(PORT_BUILD)/route.odb flow-inputs-changed
+$(PORT_BUILD)/eco.inputs: $(PORT_BUILD)/route.odb flow-inputs-changed
+	$(call port-fingerprint,$(PORT_ECO_INPUTS),Design|Libraries,$(PORT_ECO_SETTINGS))
+
+$(PORT_BUILD)/final.inputs: $(PORT_BUILD)/eco.odb flow-inputs-changed
 	$(call port-fingerprint,$(PORT_FINAL_INPUTS),Design|Libraries|Finishing)
 
 $(PORT_BUILD)/synth.odb: $(PORT_BUILD)/synth.inputs
@@ -151,12 +156,25 @@ $(PORT_BUILD)/route.odb: $(PORT_BUILD)/route.inputs
 	cp $(PORT_RESULTS)/5_route.sdc $(PORT_BUILD)/route.sdc
 	cp $(PORT_RESULTS)/5_route.odb $@
 
+# The last hold misses are mended on the extracted routed database by Vt
+# swap, which moves no cell and no wire. Every endpoint is held to 6 ps at
+# both corners, since hold inside the block reads a few ps worse in flat
+# timing at the top.
+PORT_ECO_SETTINGS := ECO_HOLD_MARGIN=6 ECO_SETUP_KEEP=5
+
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/eco.inputs
+	rm -f $(PORT_RESULTS)/5_eco.odb
+	cp $(PORT_BUILD)/route.odb $(PORT_RESULTS)/5_route.odb
+	cp $(PORT_BUILD)/route.sdc $(PORT_RESULTS)/5_route.sdc
+	$(PORT_ORFS) $(PORT_ECO_SETTINGS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(PORT_RESULTS)/5_eco.odb $@
+
 # Finishing writes the final database, netlist, parasitics and GDS
 PORT_FINAL_FILES := final.sdc final.v final.spef final.def final.gds
 
 $(PORT_BUILD)/final.odb: $(PORT_BUILD)/final.inputs
 	$(PORT_ORFS) clean_finish
-	cp $(PORT_BUILD)/route.odb $(PORT_RESULTS)/5_route.odb
+	cp $(PORT_BUILD)/eco.odb $(PORT_RESULTS)/5_route.odb
 	cp $(PORT_BUILD)/route.sdc $(PORT_RESULTS)/5_route.sdc
 	$(PORT_ORFS) do-finish
 	$(PORT_ORFS) do-gds

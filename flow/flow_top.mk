@@ -63,15 +63,17 @@ TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shu
                     $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
 TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
+TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_SDC)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-images top-inputs-changed
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-images top-inputs-changed
 top-synth:     $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place:     $(TOP_BUILD)/place.odb
 top-cts:       $(TOP_BUILD)/cts.odb
 top-grt:       $(TOP_BUILD)/grt.odb
 top-route:     $(TOP_BUILD)/route.odb
+top-eco:       $(TOP_BUILD)/eco.odb
 top-final:     $(TOP_BUILD)/final.gds
 top-images:    $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 
@@ -79,7 +81,7 @@ top-images:    $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 define top-fingerprint
 	@test -n "$(TOP_RTL)" || { echo "flow_top.mk: no shuf.v in $(TOP_RTL_DIR)"; exit 1; }
 	@mkdir -p $(@D) $(TOP_BUILD)/logs
-	@{ echo "$(TOP_SETTINGS) NUM_CORES=$(or $(3),$(TOP_CORES))"; echo "config.mk $(call top-section,$(2))"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOP_SETTINGS) NUM_CORES=$(or $(3),$(TOP_CORES))"; $(if $(4),echo "$(4)";) echo "config.mk $(call top-section,$(2))"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top.mk: $@ changed"; fi
 endef
 
@@ -101,7 +103,10 @@ $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb top-inputs-changed
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_ROUTE_INPUTS),Design|Libraries and macros|Routing,$(TOP_ROUTE_CORES))
 
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb top-inputs-changed
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb top-inputs-changed
+	$(call top-fingerprint,$(TOP_ECO_INPUTS),Design|Libraries and macros,,$(TOP_ECO_SETTINGS))
+
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_FINAL_INPUTS),Design|Libraries and macros|Finish)
 
 # ----------------------------------------------------------------------------
@@ -155,12 +160,23 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# The last hold misses are mended on the extracted routed database by Vt
+# swap, which moves no cell and no wire. The tree's hold repair leaves a few
+# endpoints short (RSZ-0064), and the partitions keep their own margin.
+TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=3 ECO_SETUP_KEEP=5
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	rm -f $(TOP_RESULTS)/5_eco.odb
+	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_eco.odb $@
+
 # The partition's GDS is merged when its views carry one. Early views have
 # none, so the partition then stays an empty cell in the stream, like the
 # kit's SRAMs, which ship no layout.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 	$(TOP_ORFS) clean_finish
-	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
+	$(call top-restore,eco.odb:5_route.odb route.sdc:5_route.sdc)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) $(if $(TOP_VIEW_GDS),,GDS_ALLOW_EMPTY='fakeram.*|shuf_port') do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb

@@ -91,7 +91,11 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export CTS_ARGS               = -sink_clustering_enable
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+
+# At 15 ps the tree's hold repair put in 21,145 cells, 15,918 of them on scan
+# hops into an SI pin (run T10C). The routed database gets a hold ECO by Vt
+# swap, so the repair here keeps 5 ps, as in the partition.
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

@@ -84,9 +84,10 @@ export POST_DETAIL_PLACE_TCL         = $(COMMON)/vt_limit.tcl
 # ----------------------------------------------------------------------------
 # Read by the repair after the clock tree and at global route, at both
 # corners. The floorplan's own repair fixes setup only, so the margin leaves
-# it alone. Hold is repaired with 5 ps to spare, for the flat top and for
-# fresh extraction. On the first tree, 20 ps took 6,800 hold buffers (+12%
-# area) and 5 ps took 2,950, since most scan hops sit within 20 ps of hold.
+# it alone. On the first tree, 20 ps took 6,800 hold buffers (+12% area) and
+# 5 ps took 2,950, since most scan hops sit within 20 ps of hold. A margin of
+# 12 ps took the partition to 58.6% at global route (run P8), so the repair
+# keeps 5 ps and the hold ECO on the routed database adds the rest by Vt swap.
 export HOLD_SLACK_MARGIN      = 5
 
 # The kit's delay cells, which the platform bars with every *xp* cell, fix
