@@ -135,5 +135,6 @@ signoff: port-views top-final
 	signoff run signoff/shuf.toml -j $(CORES) --out build/signoff/shuf || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) scan-shift-final || status=1; \
+	$(MAKE) scan-shift-top || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status

@@ -87,7 +87,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | Top stages, saved under `build/shuf` in the same way |
 | `make port-views`, `make port-views-early` | Partition hand-off views (GDS, LEF, netlist, SPEF, SDC, and Liberty for SS, TT and FF, each corner in a session of its own) from the routed partition, or early views from the placed one |
 | `make checks`, `make check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
-| `make signoff` | Both levels from the committed files to GDS, `signoff run` on each, then the own checks, the scan shift on the routed partition and the four-state run; it fails if any step fails |
+| `make signoff` | Both levels from the committed files to GDS, `signoff run` on each, then the own checks, the scan shift on the routed partition and on the routed top, and the four-state run; it fails if any step fails |
 | `make scan-shift`, `make xcheck`, `make unit` | Scan shift simulation, four-state reset simulation, partition loopback test |
 | `make cases` | Rewrites the bench's case files from the reference model |
 
