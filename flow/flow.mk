@@ -60,7 +60,7 @@ PORT_CTS_INPUTS := $(PORT_BUILD)/place.odb $(PORT_BUILD)/place.sdc $(FLOW_DIR)/s
                      $(PROJECT_ROOT)/constraints/shuf_port_func.sdc
 PORT_GRT_INPUTS := $(PORT_BUILD)/cts.odb $(PORT_BUILD)/cts.sdc $(FLOW_DIR)/shuf_port/grt_layers.tcl
 PORT_ROUTE_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_BUILD)/grt.sdc
-PORT_ECO_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc $(FLOW_DIR)/common/eco_hold.tcl
+PORT_ECO_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/eco_hold.tcl
 PORT_FINAL_INPUTS := $(PORT_BUILD)/eco.odb $(PORT_BUILD)/route.sdc
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final \
@@ -163,11 +163,17 @@ $(PORT_BUILD)/route.odb: $(PORT_BUILD)/route.inputs
 PORT_ECO_SETTINGS := ECO_HOLD_MARGIN=6 ECO_SETUP_KEEP=5
 
 $(PORT_BUILD)/eco.odb: $(PORT_BUILD)/eco.inputs
-	rm -f $(PORT_RESULTS)/5_eco.odb
+	rm -f $(PORT_RESULTS)/5_eco.odb $(PORT_RESULTS)/5_eco.spef
 	cp $(PORT_BUILD)/route.odb $(PORT_RESULTS)/5_route.odb
 	cp $(PORT_BUILD)/route.sdc $(PORT_RESULTS)/5_route.sdc
+	$(PORT_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(PORT_ORFS) $(PORT_ECO_SETTINGS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(PORT_RESULTS)/5_eco.odb $@
+
+# KLayout splits a DEF path whose first or last segment is shorter than half
+# its width, and loses a piece of it (nine M2 wires of run P9). Read as
+# joined paths, such wires stream whole.
+joined-paths = grep -q '<joined-paths>' $(1) || sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $(1)
 
 # Finishing writes the final database, netlist, parasitics and GDS
 PORT_FINAL_FILES := final.sdc final.v final.spef final.def final.gds
@@ -177,7 +183,10 @@ $(PORT_BUILD)/final.odb: $(PORT_BUILD)/final.inputs
 	cp $(PORT_BUILD)/eco.odb $(PORT_RESULTS)/5_route.odb
 	cp $(PORT_BUILD)/route.sdc $(PORT_RESULTS)/5_route.sdc
 	$(PORT_ORFS) do-finish
-	$(PORT_ORFS) do-gds
+	$(PORT_ORFS) do-klayout_tech do-klayout do-klayout_wrap
+	$(call joined-paths,$(PORT_WORK)/objects/asap7/shuf_port/base/klayout.lyt)
+	$(PORT_ORFS) do-gds-merged
+	cp $(PORT_RESULTS)/6_1_merged.gds $(PORT_RESULTS)/6_final.gds
 	$(foreach file,$(PORT_FINAL_FILES),cp $(PORT_RESULTS)/6_$(file) $(PORT_BUILD)/$(file) &&) true
 	cp $(PORT_RESULTS)/6_final.odb $@
 

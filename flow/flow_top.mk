@@ -63,7 +63,7 @@ TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shu
                     $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
 TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
-TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_SDC)
+TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-images top-inputs-changed
@@ -166,8 +166,9 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=3 ECO_SETUP_KEEP=5
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	rm -f $(TOP_RESULTS)/5_eco.odb
+	rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_eco.spef
 	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_eco.odb $@
 
@@ -178,7 +179,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 	$(TOP_ORFS) clean_finish
 	$(call top-restore,eco.odb:5_route.odb route.sdc:5_route.sdc)
 	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) $(if $(TOP_VIEW_GDS),,GDS_ALLOW_EMPTY='fakeram.*|shuf_port') do-gds
+	$(TOP_ORFS) do-klayout_tech do-klayout do-klayout_wrap
+	$(call joined-paths,$(TOP_WORK)/objects/asap7/shuf/base/klayout.lyt)
+	$(TOP_ORFS) $(if $(TOP_VIEW_GDS),,GDS_ALLOW_EMPTY='fakeram.*|shuf_port') do-gds-merged
+	cp $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/final.sdc

@@ -23,9 +23,11 @@ set db          [ord::get_db]
 # ----------------------------------------------------------------------------
 # Extracted parasitics, read for each corner
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# eco_extract.tcl writes them in a session of its own, since extraction drops
+# the router's patch wires from the database that this script writes.
+if {![file readable $spef]} {
+  error "eco_hold.tcl: no parasitics in $spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -119,5 +121,4 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set left [short_endpoints 0]
 puts "eco: $swapped cells swapped, $undone swaps undone for setup"
 puts "eco: after, worst setup [worst max] ps, worst hold [worst min] ps, [llength $left] endpoints below 0 ps, [llength [short_endpoints $hold_margin]] below $hold_margin ps"
-file delete $spef
 orfs_write_db $output
