@@ -39,6 +39,9 @@ P6   shuf_port  routed, final       +53.6      0          +4.5       0         0
 T10P shuf       global route        -2.3       n/a        -17.6      0         n/a  preview on the early placement, 5,133 hold buffers
 T10C shuf       clock tree          +0.3       n/a        -23.3      n/a       n/a  P6 views, 20,605 hold buffers, pins 325.4 ps
 P7   shuf_port  global route        +37.8      0          +5.0       0         n/a  clock gates sized to ICGx4 before the tree
+P8   shuf_port  global route        n/a        n/a        +12.0      n/a       n/a  12 ps hold margin, 58.6% at global route, stopped
+T11  shuf       global route        -445.6     n/a        -312.6     0         n/a  T10C into global route; stopped in hold repair
+P9   shuf_port  routed, final       +67.8      0          +6.0       0         0    hold ECO by Vt swap, 56.4% of 10,302 um2
 ==== =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -46,7 +49,8 @@ added the partition's epochs and loopback test. The worst slack of P2 and P3 is
 on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
 380 ps in every run. P6's hold is at the tree stage, and its setup is the
 final stage's report, with extracted parasitics. T10P and T10C are the tree
-stage's own estimates after repair. T5's worst figure is a reset delivery wire; its worst
+stage's own estimates after repair. P9's hold is after its ECO, on extracted
+parasitics, and T11's figures are global-route estimates before repair. T5's worst figure is a reset delivery wire; its worst
 ``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
 clocks from the tree's estimate. T7's failing endpoints all lie in the
 transmit buffers, behind one shared reset copy; outside them the worst is
@@ -96,4 +100,10 @@ K3   own checks on P6             partition utilisation 57.1% (pass), core_clk
                                   insertion 225.6 ps against 220 (fail)
 P6S  partition sign-off on P6     26 checks pass; record fails on P4's areas,
                                   figures rewritten from the run
+S2   scan shift of the chains,    partition 6 of 6 (P7 placed, P6 routed); top 51
+     top and partition            of 51 on the placed top and after its tree (T10C)
+K4   own checks on P9             core_clk 199.7 ps, skew 28.4 ps, utilisation
+                                  56.4%, SLVT 17.1% (all pass)
+P9S  partition sign-off on P9     SIGNOFF PASS, 26 checks pass; setup +67.4 ps,
+                                  hold +6.0 ps, 14.82 mW, figures recorded
 ===  ===========================  ==================================================

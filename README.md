@@ -19,21 +19,19 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 
 **Status: not signed off.** The RTL of both levels and its testbench are in.
 All twelve bench runs pass, with one row per core cycle in and through the
-final set, and the mutant and coverage checks pass. The port partition now
-stands in a 206-row core at 57.1% utilisation (run P6). Its sign-off run
-passed every check that finished, drc and gatesim among them, but its core
-clock reached 225.6 ps against 220 ps by the own clock script. The clock gates
-are now sized up before the tree is built (212.4 ps estimated at global route,
-run P7), and P7 has not been routed in detail yet. The top is placed at 6:1
-with the routed partition's views. Every path of the top met at placement
-(+9.4 ps, run T9), and after the tree and hold repair setup is +0.3 ps and
-hold -23.3 ps on a few endpoints that the repair left (run T10C, estimate).
-The partition pins are reached at 325 ps by the tree stage's estimate,
-against the plan's 300 ps. The top routes globally with no overflow (runs
-T6G, T10P) but has not been routed in detail, so it has no GDS and no sign-off
-run yet. Every open item stands in `signoff/pending` with its figure, and in
-the table below. The figures are those of the runs named, on the main branch
-as of the commit that adds this text.
+final set, and the mutant and coverage checks pass. The port partition is
+routed to GDS at 56.4% utilisation (run P9), with its clock gates sized up
+before the tree (core_clk 199.7 ps against 220 ps) and a hold ECO on the
+routed database that swaps cells on short paths to RVT, so that every
+endpoint keeps 6 ps of hold for flat timing at the top. Its sign-off run ends in SIGNOFF PASS with 26 checks passing, +67.4 ps of setup and +6.0 ps of hold (run P9S). The top is
+placed at 6:1 and has its tree on the earlier partition's views (run T10C).
+Carried into global route, it routed with no overflow after 18 extra
+iterations, but its timing there read -445.6 ps setup and -312.6 ps hold at
+partition pins against +0.3 and -23.3 ps at the tree stage (run T11, stopped
+in hold repair). The top has no detailed route, GDS or sign-off run yet.
+Every open item stands in `signoff/pending` with its figure, and in the table
+below. The figures are those of the runs named, on the main branch as of the
+commit that adds this text.
 
 ## Targets and measured results
 
@@ -47,24 +45,24 @@ on the SRAM's typical-only model are estimates.
 | Bench runs (Verilator, RTL) | all pass | 12 of 12 | B5 |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 75% | X3 |
 | Coverage, lines and branches | 90% | 99.3% and 98.8% (top bench) | C2 |
-| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +52.9 ps | P6 |
-| Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +0.2 ps | P6 |
-| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | P6: 26 checks pass, record failed on P4's recorded areas and was then rewritten from P6's figures (not run again); P7 not signed off (open) | P6 |
+| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps | P9S |
+| Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
+| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | +0.3 / -23.3 ps, 20,605 hold buffers, a few endpoints left by the repair (open) | T10C |
-| core_clk insertion / skew, partition alone | 220 / 100 ps | 225.6 / 32.3 ps routed in the taller core (open); the clock gates are now sized up before the tree, 212.4 ps estimated at global route | P6, P7 |
+| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | +0.3 / -23.3 ps at the tree stage, 20,605 hold buffers; -445.6 / -312.6 ps at global route before repair, partition pins worst (open) | T10C, T11 |
+| core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | group medians and partition registers within 478 to 563 ps, estimated after the tree; single registers and routed figures not known (open) | T10C |
 | core_clk to a partition pin (plan) | 300 ps | 325.4 ps by the tree stage's own estimate, not routed (open); 291.1 ps by `report_arrival` on the T7C database | T10C, T7C |
-| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 164.7 / 15.2 ps, tx 182.8 / 18.0 ps, routed | P6 |
+| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 143.5 / 9.7 ps, tx 163.3 / 9.9 ps, routed | P9 |
 | Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 339.0 / 56.2 ps at SS on the routed partition with its trees; flat with the top's tree not run | K2 |
-| SLVT share of cells | <= 25% | 14.2% partition, 4.0% top, 11.3% over the hierarchy (placed) | K1 |
-| Partition utilisation (final layout) | 58% | 57.1% routed, 206-row core | P6 |
+| SLVT share of cells | <= 25% | 17.1% partition (routed), 3.2% top (after its tree), 12.6% over the hierarchy | K4 |
+| Partition utilisation (final layout) | 58% | 56.4% routed, 206-row core | P9 |
 | Static IR drop, partition | 0.5% | 0.19% | P4 |
 | Top outline aspect | 6:1 | 1,600.56 x 266.76 um floorplan | T4 |
 | Channels between partitions | <= 12 um | 9.036 um | T4 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
 | Static IR drop, top | 1.5% | not run | |
-| Scan chains shift, partition | every chain | 6 of 6 | S1 |
+| Scan chains shift, partition and top | every chain | partition 6 of 6 placed and routed; top 51 of 51 through the partitions on the placed top and after its tree, not yet routed | S1, S2 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
 | Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 after synthesis | P3 |
 | Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
@@ -83,12 +81,12 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 |---|---|
 | `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants,coverage` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
 | `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 11 minutes on two threads) |
-| `make port-place`, `make port-cts`, `make port-route`, `make port-final` | Partition stages, each saved under `build/shuf_port` and run again only when its inputs' content changes |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | Top stages, saved under `build/shuf` in the same way |
+| `make port-place`, `make port-cts`, `make port-route`, `make port-eco`, `make port-final` | Partition stages, each saved under `build/shuf_port` and run again only when its inputs' content changes; `port-eco` is the hold ECO by Vt swap on the routed database |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | Top stages, saved under `build/shuf` in the same way |
 | `make port-views`, `make port-views-early` | Partition hand-off views (GDS, LEF, netlist, SPEF, SDC, and Liberty for SS, TT and FF, each corner in a session of its own) from the routed partition, or early views from the placed one |
 | `make checks`, `make check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
 | `make signoff` | Both levels from the committed files to GDS, `signoff run` on each, then the own checks, the scan shift on the routed partition and on the routed top, and the four-state run; it fails if any step fails |
-| `make scan-shift`, `make xcheck`, `make unit` | Scan shift simulation, four-state reset simulation, partition loopback test |
+| `make scan-shift`, `make scan-shift-final`, `make scan-shift-top`, `make xcheck`, `make unit` | Scan shift simulation (placed and routed partition, routed top), four-state reset simulation, partition loopback test |
 | `make cases` | Rewrites the bench's case files from the reference model |
 
 `.ci/run` checks the tools and runs `make ci`. `build/` is a work folder and is never committed. `make signoff` has not yet run to its end, since the top has not been routed.
