@@ -47,8 +47,11 @@ TOP_VIEW_FILES := $(PORT_VIEWS)/shuf_port.lef $(PORT_VIEWS)/shuf_port_SS.lib $(P
 TOP_VIEW_GDS   := $(wildcard $(PORT_VIEWS)/shuf_port.gds)
 
 # A stage reads only its own sections of config.mk, so a placement setting
-# leaves synthesis and floorplan alone.
-top-section = $(shell awk '/^\# [A-Z]/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(TOP_CONFIG) | sha256sum)
+# leaves synthesis and floorplan alone. A section title stands between two
+# ruled lines; any other comment belongs to the section above it.
+top-section = $(shell awk '/^\# -+$$/ && before ~ /^\# -+$$/ && last ~ /^\# [A-Z]/ { \
+                             keep = (last ~ /^\# ($(1))$$/) } \
+                           { before = last; last = $$0 } keep' $(TOP_CONFIG) | sha256sum)
 
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_FLOW_DIR)/common/synth.tcl $(TOP_FLOW_DIR)/common/rtl_files.tcl \
                     $(TOP_FLOW_DIR)/shuf/canonicalize.tcl $(TOP_SDC)
@@ -60,6 +63,7 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)
                     $(TOP_FLOW_DIR)/shuf/straps.tcl $(TOP_FLOW_DIR)/common/scan_stitch.tcl \
                     $(TOP_FLOW_DIR)/common/netlist_edit.tcl $(TOP_SDC)
 TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/clock_trunk.tcl \
+                    $(TOP_FLOW_DIR)/common/scan_reorder.tcl $(TOP_FLOW_DIR)/common/netlist_edit.tcl \
                     $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
 TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)

@@ -98,14 +98,29 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
+# Setup repair works on the worst tenth of the failing endpoints. The rest
+# are the top's known RTL paths, which repair can't mend.
+export TNS_END_PERCENT        = 10
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
 
-# Repair at global route works on the worst tenth of the failing endpoints.
-# The rest are the top's known RTL paths, which repair can't mend.
-export TNS_END_PERCENT      = 10
+# The router's layer assignment keeps wires low, and M2 and M3 are two to
+# four times as resistive as M5 to M7, which the top barely uses (M7 1.9% in
+# run T12G). Resistance-aware routing lifts the long wires of the worst
+# tenth of nets by slack onto the low-resistance layers.
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -critical_nets_percentage 10 -verbose
+
+# Repair at global route reroutes each changed net incrementally; over the
+# top's 139,580 nets repair_design alone went at about 400 nets a minute
+# (run T12G, stopped after 55 minutes), and T11's took 85 minutes before its
+# timing repair began. Setup is repaired at the tree stage and hold by the
+# ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Finish

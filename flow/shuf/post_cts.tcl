@@ -343,6 +343,14 @@ utl::info FLW 955 "post_cts.tcl: $inserted delay buffers"
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The chains were stitched by location before the tree existed. Stitched
+# again leaf by leaf, most hops launch and capture on one leaf net and need
+# no hold buffer (scan_reorder.tcl). The step drops the repeaters of the old
+# hops and port wires, so the new ones are buffered here.
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+estimate_clock
+repair_design_helper
 estimate_clock
 report_worst_slack -max
 report_worst_slack -min
