@@ -4,7 +4,7 @@
 
 # ORFS sources this file inside a procedure, so the names that the procedures
 # below share are declared global.
-global block dbu sram_width sram_bottom pair_channel
+global block dbu sram_width sram_bottom sram_height pair_channel channel_density
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -143,13 +143,33 @@ set sram_top    [expr {$sram_bottom + $sram_height}]
 
 # SRAMs in pairs, eastward from x
 proc place_pairs {srams x} {
-  global sram_width sram_bottom pair_channel
+  global sram_width sram_bottom sram_height pair_channel channel_density
   foreach {west east} $srams {
     place_fixed $west $x $sram_bottom MY
     place_fixed $east [expr {$x + $sram_width + $pair_channel}] $sram_bottom R0
+    set blockage [odb::dbBlockage_create $::block [dbu [expr {$x + $sram_width}]] [dbu $sram_bottom] \
+      [dbu [expr {$x + $sram_width + $pair_channel}]] [dbu [expr {$sram_bottom + $sram_height}]]]
+    $blockage setMaxDensity $channel_density
+    $blockage setSoft
     set x [expr {$x + 2 * $sram_width + $pair_channel}]
   }
 }
+
+# Each pair channel is for the cells on the SRAMs' pins and their hold
+# buffers: on T13C's tree the first took 1 to 4% of a channel and the second
+# at most 1.5%. The SRAMs block M1 to M4, so a net between two channels
+# crosses the SRAM row on M6 or goes round it through a band. On T12C's tree
+# the placer had filled the centre channels to 33 to 43% with the final
+# set's and receive buffers' logic, and the global router took a 109 um net
+# of the worst path round the row in 380 um of guides, mostly on M2 and M3,
+# which alone cost 160 ps at SS. A partial blockage holds each channel to
+# 20% in global placement, so the rest of that logic goes to the bands, where
+# nets run freely east-west. It is soft: global placement fills its share of
+# it all the same, while detailed placement, which takes any other blockage
+# as a hard one, and the repairs keep the channel free for the SRAM pins'
+# cells and hold buffers. As a hard blockage, detailed placement of T14 was
+# still moving cells out of the channels after 20 minutes (4 minutes in T12).
+set channel_density 20.0
 
 # Receive buffers, local set and final set at the centre, beside the merge
 set centre [concat [lrange $bank(rxbuf) 0 3] [lrange $bank(lset) 0 1] $bank(fset) \

@@ -31,11 +31,16 @@ clock nets held to M5 to M7 at its wide rule, its horizontal runs lie on M6
 and the partition pins read 265 to 309 ps in a global route of T10C's tree (run T12). The top
 was placed again on P9's views, with its tree (+6.8 ps setup, -39.2 ps hold
 after 14,400 hold buffers, run T12C) and a global route with no overflow
-after 25 extra iterations (run T12G). Its timing at global route, read
-before repair on a route with three congestion iterations, is -315.8 ps
-setup in the final set, whose logic crowds the channels between its SRAMs,
-and -127.6 ps hold on scan hops; the repair at global route was stopped in
-its first step. The top has no detailed route, GDS or sign-off run yet.
+after 25 extra iterations (run T12G). Its worst paths at global route were
+traced net by net (run T13): logic, and with it whole clock-gated groups,
+spread over several SRAM pair channels, so that data and clock nets cross
+the SRAM row, which blocks M1 to M4, and hold buffers of scan hops sat on
+functional nets. With the scan chains stitched again by clock leaf after the
+tree, the tree's hold repair needs 3,633 buffers instead of 14,400 and ends
+at +0.2 ps (+2.8 ps setup, run T13C), all 51 chains still shift (run S3), and
+a probe route of that tree reads -158.1 ps setup and -63.5 ps hold before
+repair (run T13G; T12's read -315.8 and -127.6 ps). The top has no detailed
+route, GDS or sign-off run yet.
 Every open item stands in `signoff/pending` with its figure, and in the table
 below. The figures are those of the runs named, on the main branch as of the
 commit that adds this text.
@@ -56,7 +61,7 @@ on the SRAM's typical-only model are estimates.
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | +6.8 / -39.2 ps at the tree stage, 14,400 hold buffers; -315.8 / -127.6 ps at global route before repair, final set and scan hops worst (open); T11 on the earlier views read -445.6 / -312.6 ps with the trunk on M2 | T12C, T12G, T11 |
+| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | +2.8 / +0.2 ps at the tree stage with chains by clock leaf, 3,633 hold buffers; -158.1 / -63.5 ps at global route before repair, final set worst (open); T12 read +6.8 / -39.2 and -315.8 / -127.6 ps | T13C, T13G, T12C, T12G |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | register groups 460.0 to 536.8 ps and partition registers 460.3 to 495.1 ps, estimated after the tree; single registers and routed figures not known (open) | T12C |
 | core_clk to a partition pin (plan) | 300 ps | 300.7 to 303.4 ps at global route before repair, trunk on M6 (open, not routed); 325.5 ps by the tree stage's own trunk model | T12G, T12C |
@@ -69,7 +74,7 @@ on the SRAM's typical-only model are estimates.
 | Channels between partitions | <= 12 um | 9.036 um | T4 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
 | Static IR drop, top | 1.5% | not run | |
-| Scan chains shift, partition and top | every chain | partition 6 of 6 placed and routed; top 51 of 51 through the partitions on the placed top and after its tree, not yet routed | S1, S2 |
+| Scan chains shift, partition and top | every chain | partition 6 of 6 placed and routed; top 51 of 51 through the partitions on the placed top and after its tree, also with the chains stitched by clock leaf; not yet routed | S1, S2, S3 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
 | Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 after synthesis | P3 |
 | Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
