@@ -135,16 +135,51 @@ Both losses have one cause: logic, and with it whole clock-gated groups,
 spread over several pair channels, so that data and clock nets cross the
 SRAM row.
 
-Next
-====
+T14: the pair channels held to 20%
+==================================
 
-T14 places the top again with each SRAM pair channel under a soft partial
-blockage of 20% (``floorplan.tcl``), so that global placement moves the
-logic that is not on an SRAM pin out to the bands.
+``floorplan.tcl`` now puts a soft partial blockage of 20% over each SRAM pair
+channel. Global placement fills only that share of it; detailed placement
+and the repairs ignore soft blockages, so the SRAM pins' cells and hold
+buffers may still sit there. (A first try made the blockage hard: detailed
+placement, which takes every blockage that is not soft as hard, was still
+moving cells out of the channels after 20 minutes against 4 in T12, and the
+run was stopped.) ``make top-cts`` on eight threads from the floorplan:
+
+==============================  ======================  ======================
+Figure                          T13C (T12's placement)  T14C
+==============================  ======================  ======================
+Global placement                63 min                  58 min
+Centre channels full (x = 656   21 to 43%               4 to 6%
+to 890 um), after placement
+Channel area, all 14 channels   SRAM-pin cells 398.5,   SRAM-pin cells 312.3,
+(um2)                           other 3,349.6           other 575.8
+Hold buffers                    3,633                   3,644
+Setup after repair (SS)         +2.8 ps                 -253.8 ps at
+                                                        ``scan_out[49]``; every
+                                                        register +0.87 ps or
+                                                        more, one partition pin
+                                                        -0.5 ps; TNS -254.3 ps
+Hold after repair (FF)          +0.2 ps                 +4.7 ps
+Partition pins, groups          325.5 ps, 460.0 to      325.2 ps, 462.8 to
+                                536.8 ps                544.5 ps
+==============================  ======================  ======================
+
+The picture after placement (``runs/images/T14-top-place.png``) shows the
+channels nearly empty and the logic in the bands around the centre group.
+The miss at ``scan_out[49]`` is the wire from chain 49's last flop, which
+the leaf-by-leaf order leaves wherever the visiting order ends, to its port,
+against the port's 450 ps budget in the flow's functional constraints.
+T14C was not routed in this session.
 
 Open
 ====
 
+- ``scan_reorder.tcl`` ends each chain wherever its share of the visiting
+  order ends; T14C's chain 49 ends far from ``scan_out[49]`` (-253.8 ps).
+  The chain should end, and begin, at the flops nearest its ports.
+- T14C's global route: whether the empty channels remove the detours and the
+  gated subtrees that cross the SRAM row is not yet read.
 - Hold buffers on functional nets: after the leaf-by-leaf chains few remain
   on scan hops, but the repair still inserts at the driver of a net that
   also feeds functional loads.

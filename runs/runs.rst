@@ -46,6 +46,7 @@ T12C shuf       clock tree          +6.8       n/a        -39.2      n/a       n
 T12G shuf       global route        -315.8     -91,018    -127.6     0         n/a  trunk on M6; 25 extra iterations; not repaired
 T13C shuf       clock tree          +2.8       n/a        +0.2       n/a       n/a  chains by clock leaf, 3,633 hold buffers
 T13G shuf       global route        -158.1     -54,691    -63.5      1,159     n/a  probe of T13C, resistance-aware, 3 iterations
+T14C shuf       clock tree          -253.8     -254       +4.7       n/a       n/a  channels held to 20%; scan_out[49] wire only
 ==== =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -54,7 +55,7 @@ on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
 380 ps in every run. P6's hold is at the tree stage, and its setup is the
 final stage's report, with extracted parasitics. T10P and T10C are the tree
 stage's own estimates after repair. P9's hold is after its ECO, on extracted
-parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T5's worst figure is a reset delivery wire; its worst
+parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T5's worst figure is a reset delivery wire; its worst
 ``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
 clocks from the tree's estimate. T7's failing endpoints all lie in the
 transmit buffers, behind one shared reset copy; outside them the worst is

@@ -39,8 +39,12 @@ functional nets. With the scan chains stitched again by clock leaf after the
 tree, the tree's hold repair needs 3,633 buffers instead of 14,400 and ends
 at +0.2 ps (+2.8 ps setup, run T13C), all 51 chains still shift (run S3), and
 a probe route of that tree reads -158.1 ps setup and -63.5 ps hold before
-repair (run T13G; T12's read -315.8 and -127.6 ps). The top has no detailed
-route, GDS or sign-off run yet.
+repair (run T13G; T12's read -315.8 and -127.6 ps). Placed again with each
+SRAM pair channel held to 20% by a soft blockage, the centre channels hold 4
+to 6% instead of 21 to 43%, and after the tree every register path meets
+(+0.87 ps worst), hold is +4.7 ps, and the one miss is chain 49's wire to its
+scan_out port (-253.8 ps, run T14C). The top has no detailed route, GDS or
+sign-off run yet.
 Every open item stands in `signoff/pending` with its figure, and in the table
 below. The figures are those of the runs named, on the main branch as of the
 commit that adds this text.
@@ -61,7 +65,7 @@ on the SRAM's typical-only model are estimates.
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | +2.8 / +0.2 ps at the tree stage with chains by clock leaf, 3,633 hold buffers; -158.1 / -63.5 ps at global route before repair, final set worst (open); T12 read +6.8 / -39.2 and -315.8 / -127.6 ps | T13C, T13G, T12C, T12G |
+| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | -253.8 / +4.7 ps at the tree stage with channels held to 20%, the setup miss only on the scan_out[49] port wire, every register path +0.87 ps or more, 3,644 hold buffers (open, not routed); on T12's placement +2.8 / +0.2 ps at the tree stage and -158.1 / -63.5 ps at global route before repair | T14C, T13C, T13G |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | register groups 460.0 to 536.8 ps and partition registers 460.3 to 495.1 ps, estimated after the tree; single registers and routed figures not known (open) | T12C |
 | core_clk to a partition pin (plan) | 300 ps | 300.7 to 303.4 ps at global route before repair, trunk on M6 (open, not routed); 325.5 ps by the tree stage's own trunk model | T12G, T12C |
