@@ -95,6 +95,123 @@ proc scan_reorder::prune {net} {
   }
 }
 
+# Centre of a placed port, in database units
+proc scan_reorder::port_xy {bterm} {
+  set box [$bterm getBBox]
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    utl::error FLW 936 "scan_reorder.tcl: port [$bterm getName] is not placed"
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_reorder::distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A chain's flops, given in leaf order, ordered again so that it begins on the
+# leaf nearest the scan_in port and ends on the leaf nearest the scan_out port.
+# The leaves between follow horizontal bands; of the four ways to walk the
+# bands (south or north first, west or east first) the one with the shortest
+# hops from the first leaf and to the last is taken. Flops of the first leaf
+# run outward from scan_in, those of the last inward to scan_out.
+proc scan_reorder::anchor_ends {members in_xy out_xy band} {
+  # Leaves in the order given, each with its flops and mean location
+  set leaves {}
+  set current ""
+  foreach inst $members {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $current} {
+      lappend leaves [list $leaf {}]
+      set current $leaf
+    }
+    lset leaves end 1 [concat [lindex $leaves end 1] [list $inst]]
+  }
+  set entries {}
+  foreach entry $leaves {
+    lassign $entry leaf insts
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    lappend entries [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}] $insts]
+  }
+  if {[llength $entries] == 1} {
+    set head [lindex $entries 0]
+    set tail {}
+    set middle {}
+  } else {
+    set nearest_in  [lindex [lsort -real -index 0 [lmap e $entries {list [distance $e $in_xy] $e}]] 0 1]
+    set rest [lsearch -all -inline -not -exact $entries $nearest_in]
+    set nearest_out [lindex [lsort -real -index 0 [lmap e $rest {list [distance $e $out_xy] $e}]] 0 1]
+    set head $nearest_in
+    set tail $nearest_out
+    set middle [lsearch -all -inline -not -exact $rest $nearest_out]
+  }
+
+  # Bands between the ends
+  set best ""
+  set best_cost ""
+  foreach rows_down {0 1} {
+    foreach first_west {1 0} {
+      set keyed {}
+      foreach e $middle {
+        lassign $e x y
+        lappend keyed [list [expr {int($y / $band)}] $x $e]
+      }
+      set rows [lsort -integer -unique [lmap k $keyed {lindex $k 0}]]
+      if {$rows_down} {
+        set rows [lreverse $rows]
+      }
+      set walk {}
+      set turn 0
+      foreach row $rows {
+        set in_row [lsearch -all -inline -index 0 -integer $keyed $row]
+        set in_row [lsort -real -index 1 $in_row]
+        if {($turn % 2 == 0) != $first_west} {
+          set in_row [lreverse $in_row]
+        }
+        foreach k $in_row {
+          lappend walk [lindex $k 2]
+        }
+        incr turn
+      }
+      if {[llength $walk]} {
+        set cost [expr {[distance $head [lindex $walk 0]] + [distance [lindex $walk end] $tail]}]
+      } else {
+        set cost 0
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best $walk
+      }
+    }
+  }
+
+  # Flops: outward from scan_in on the first leaf, in band order on the
+  # middle leaves, inward to scan_out on the last
+  set ordered {}
+  foreach inst [lsort -real -index 0 [lmap inst [lindex $head 2] {
+      list [distance [$inst getLocation] $in_xy] $inst}]] {
+    lappend ordered [lindex $inst 1]
+  }
+  foreach e $best {
+    set ordered [concat $ordered [lindex $e 2]]
+  }
+  if {$tail ne ""} {
+    foreach inst [lsort -real -decreasing -index 0 [lmap inst [lindex $tail 2] {
+        list [distance [$inst getLocation] $out_xy] $inst}]] {
+      lappend ordered [lindex $inst 1]
+    }
+  }
+  if {[llength $ordered] != [llength $members]} {
+    utl::error FLW 937 "scan_reorder.tcl: reordering a chain lost flops ([llength $ordered] of [llength $members])"
+  }
+  return $ordered
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock, then by leaf net
 # ----------------------------------------------------------------------------
@@ -208,6 +325,14 @@ proc scan_reorder::run {} {
     # ------------------------------------------------------------------------
     # Stitch
     # ------------------------------------------------------------------------
+    # The visiting order above decides which flops form each chain. Within a
+    # chain, the leaf nearest its scan_in port comes first and the leaf
+    # nearest its scan_out port last, with the rest in bands between them:
+    # pins.tcl put each port beside the chain's end in the first stitch, and
+    # the visiting order's own ends can lie across the core from it (run
+    # T14C: chain 49 ended 990 um from scan_out[49] and missed the port's
+    # budget by 253.8 ps). A long hop inside the chain has a whole cycle;
+    # a port has only what its input or output delay leaves.
     set indices [lmap index [lsearch -all $chains $clock] {expr {$index + $first}}]
     set share   [expr {int(ceil(double([llength $ordered]) / [llength $indices]))}]
     foreach index $indices {
@@ -220,6 +345,8 @@ proc scan_reorder::run {} {
       if {$scan_in eq "NULL"} {
         utl::error FLW 933 "scan_reorder.tcl: no port scan_in\[$index\]"
       }
+      set members [anchor_ends $members [port_xy $scan_in] \
+                     [port_xy [$block findBTerm "scan_out\[$index\]"]] $band]
       set net [$scan_in getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$index\]"]
