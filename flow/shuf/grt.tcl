@@ -17,3 +17,16 @@
 # subtree roots had overflowed single grid cells by 180 tracks (run T5).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M5-$::env(MAX_ROUTING_LAYER)
+
+# The SRAMs block M1 to M4, so a net that crosses the SRAM row from east to
+# west has only M6 there. In a probe route of T14C's tree (three congestion
+# iterations) M6 carried 4 to 8 wires in most 0.57 um grid rows over the
+# final set's SRAMs, against 6 tracks after the platform's 25% adjustment,
+# and the router took nets round the row's end on M2 and M3 instead: one
+# net of 118 um between two pair channels got 393 um of guides and 331 ps of
+# wire delay, on the worst setup path (-358.5 ps). M6 over the SRAM row has
+# no pins and few vias, so it keeps its full capacity. The same probe with M6
+# at full capacity: overflow 83 against 567 after three iterations, setup
+# -292.0 ps against -358.5 (TNS -116,537 ps against -209,906), hold -42.4 ps
+# (run T15G's probe, recorded with T15).
+set_global_routing_layer_adjustment M6 0.0
