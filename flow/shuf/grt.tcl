@@ -28,5 +28,5 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # no pins and few vias, so it keeps its full capacity. The same probe with M6
 # at full capacity: overflow 83 against 567 after three iterations, setup
 # -292.0 ps against -358.5 (TNS -116,537 ps against -209,906), hold -42.4 ps
-# (run T15G's probe, recorded with T15).
+# (probes T14G and T14H, recorded in runs/T15-top-route.rst).
 set_global_routing_layer_adjustment M6 0.0
