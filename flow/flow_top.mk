@@ -67,7 +67,7 @@ TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shu
                     $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
 TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
-TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_SDC)
+TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_FLOW_DIR)/common/eco_buffer.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-images top-inputs-changed
@@ -108,7 +108,7 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_ROUTE_INPUTS),Design|Libraries and macros|Routing,$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb top-inputs-changed
-	$(call top-fingerprint,$(TOP_ECO_INPUTS),Design|Libraries and macros,,$(TOP_ECO_SETTINGS))
+	$(call top-fingerprint,$(TOP_ECO_INPUTS),Design|Libraries and macros,,$(TOP_ECO_SETTINGS) ROUTE_CORES=$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_FINAL_INPUTS),Design|Libraries and macros|Finish)
@@ -164,17 +164,22 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# The last hold misses are mended on the extracted routed database by Vt
-# swap, which moves no cell and no wire. The tree's hold repair leaves a few
-# endpoints short (RSZ-0064), and the partitions keep their own margin.
+# The last hold misses are mended on the extracted routed database, first by
+# Vt swap, which moves no cell and no wire, then by hold buffers on the
+# endpoints that the swap leaves short, with only their nets routed again
+# (eco_buffer.tcl). The tree's hold repair leaves a few endpoints short
+# (RSZ-0064), the routed clock and data wires differ from the tree stage's
+# estimates (T15G: -24.3 ps at global route, 381 endpoints), and the
+# partitions keep their own margin.
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=3 ECO_SETUP_KEEP=5
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_eco.spef
+	rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_eco.spef $(TOP_RESULTS)/5_eco_buffer.odb
 	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(TOP_RESULTS)/5_eco.odb $@
+	$(TOP_ROUTE_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_5_eco_buffer
+	cp $(TOP_RESULTS)/5_eco_buffer.odb $@
 
 # The partition's GDS is merged when its views carry one. Early views have
 # none, so the partition then stays an empty cell in the stream, like the

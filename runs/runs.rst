@@ -47,6 +47,10 @@ T12G shuf       global route        -315.8     -91,018    -127.6     0         n
 T13C shuf       clock tree          +2.8       n/a        +0.2       n/a       n/a  chains by clock leaf, 3,633 hold buffers
 T13G shuf       global route        -158.1     -54,691    -63.5      1,159     n/a  probe of T13C, resistance-aware, 3 iterations
 T14C shuf       clock tree          -253.8     -254       +4.7       n/a       n/a  channels held to 20%; scan_out[49] wire only
+T14G shuf       global route        -358.5     -209,906   n/r        567       n/a  probe of T14C, 3 iterations, M6 at 25%
+T14H shuf       global route        -292.0     -116,537   -42.4      83        n/a  probe of T14C, 3 iterations, M6 at full capacity
+T15C shuf       clock tree          -7.2       -7         +4.7       n/a       n/a  chain ends at their ports; one partition pin short
+T15G shuf       global route        -30.5      -329       -24.3      0         n/a  T15C, 10 of 30 extra iterations, 49 min, not repaired
 ==== =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -55,7 +59,7 @@ on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
 380 ps in every run. P6's hold is at the tree stage, and its setup is the
 final stage's report, with extracted parasitics. T10P and T10C are the tree
 stage's own estimates after repair. P9's hold is after its ECO, on extracted
-parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T5's worst figure is a reset delivery wire; its worst
+parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T14G and T14H are probes of T14C with three congestion iterations and overflow left, before repair; T14H's hold is on global-route parasitics. T15C's figures are the tree stage's own estimate after repair. T15G's are the flow's global route (no overflow) read with global-route parasitics in a scratch session, before any repair (the flow repairs nothing at global route). T5's worst figure is a reset delivery wire; its worst
 ``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
 clocks from the tree's estimate. T7's failing endpoints all lie in the
 transmit buffers, behind one shared reset copy; outside them the worst is
@@ -113,4 +117,6 @@ P9S  partition sign-off on P9     SIGNOFF PASS, 26 checks pass; setup +67.4 ps,
                                   hold +6.0 ps, 14.82 mW, figures recorded
 S3   scan shift on T13C's tree    51 of 51 chains shift with the top's chains
      (chains by clock leaf)       stitched leaf by leaf (5,967 s)
+S4   scan shift on T15C's tree    51 of 51 chains shift with the top's chains
+     (chain ends at their ports)  ordered from port to port (6,214 s)
 ===  ===========================  ==================================================

@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# eco_buffer.tcl  Hold buffers on the routed database, after the Vt swap
+# ----------------------------------------------------------------------------
+
+# eco_hold.tcl mends hold by swapping cells to RVT, which moves no cell and
+# no wire, but a path short by more than its cells' swap can give stays
+# short. This step gives each such endpoint hold buffers and routes only
+# the nets that they touch:
+#
+#   1. read the Vt-swapped database and the routed parasitics of each corner;
+#   2. stop if no endpoint is short of the hold margin;
+#   3. take the fillers out and lock every placed cell, so that only the new
+#      buffers move in detailed placement;
+#   4. repair hold with buffers (repair_timing -hold), keeping the setup
+#      margin, between global_route -start_incremental and -end_incremental;
+#   5. unlock the cells, destroy the wires of every net on a new buffer, so
+#      that the global router gives them guides, and route in detail;
+#   6. put the fillers back and write the database.
+#
+# The parasitics of the new nets are the resizer's estimates until the final
+# stage extracts the routed database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set hold_margin [setting ECO_HOLD_MARGIN 5]
+set setup_keep  [setting ECO_SETUP_KEEP 5]
+set buffer_max  [setting ECO_BUFFER_PERCENT 2]
+set output      $::env(RESULTS_DIR)/5_eco_buffer.odb
+set spef        $::env(RESULTS_DIR)/5_eco.spef
+set block       [ord::get_db_block]
+
+if {![file readable $spef]} {
+  error "eco_buffer.tcl: no parasitics in $spef"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc short_count {limit} {
+  return [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max $limit]]
+}
+
+proc worst {kind} {
+  return [format %.1f [sta::worst_slack -$kind]]
+}
+
+set short [short_count $hold_margin]
+puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $short endpoints below $hold_margin ps"
+if {$short == 0} {
+  puts "eco_buffer: nothing to do"
+  orfs_write_db $output
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Fillers out, every placed cell locked
+# ----------------------------------------------------------------------------
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+set locked {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco_buffer: $fillers fillers removed, [llength $locked] cells locked"
+
+# ----------------------------------------------------------------------------
+# Hold repair with buffers
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_keep \
+  -max_buffer_percent $buffer_max -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on a new cell lose their wires, so that the global router routes them
+set added 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_buffer: $added cells added, wires of $destroyed of [dict size $nets] touched nets destroyed"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route of the touched nets, fillers back
+# ----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_buffer_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$drt_args
+if {![design_is_routed]} {
+  error "eco_buffer.tcl: nets left unrouted"
+}
+if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
+  filler_placement $::env(FILL_CELLS)
+}
+check_placement
+
+puts "eco_buffer: after, worst setup [worst max] ps, worst hold [worst min] ps (new nets estimated, the rest as extracted before the step)"
+orfs_write_db $output

@@ -43,8 +43,19 @@ repair (run T13G; T12's read -315.8 and -127.6 ps). Placed again with each
 SRAM pair channel held to 20% by a soft blockage, the centre channels hold 4
 to 6% instead of 21 to 43%, and after the tree every register path meets
 (+0.87 ps worst), hold is +4.7 ps, and the one miss is chain 49's wire to its
-scan_out port (-253.8 ps, run T14C). The top has no detailed route, GDS or
-sign-off run yet.
+scan_out port (-253.8 ps, run T14C). With each top chain now ordered from the
+leaf nearest its scan_in port to the leaf nearest its scan_out port, that miss
+is gone: -7.2 ps at one partition pin and +4.7 ps hold after the tree (run
+T15C), and all 51 chains shift (run S4). The SRAM row leaves M6 as the only
+horizontal layer over it, and at the platform's 25% adjustment M6 there was
+full, so the global router took nets round the row on M2 and M3; with M6 at
+full capacity the flow's global route of T15C has no overflow after 10
+iterations and reads -30.5 ps setup (25 endpoints) and -24.3 ps hold (about
+380 endpoints) before any repair (run T15G). Its detailed route was stopped
+by the machine's memory at 80% of the first iteration (44,496 violations
+open, 1 h 31 min), when a scratch test ran beside it (run T15R); a second
+detailed route of the first iteration only is recorded in run T15R with its
+result. The top has no complete detailed route, GDS or sign-off run yet.
 Every open item stands in `signoff/pending` with its figure, and in the table
 below. The figures are those of the runs named, on the main branch as of the
 commit that adds this text.
@@ -65,7 +76,7 @@ on the SRAM's typical-only model are estimates.
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | -253.8 / +4.7 ps at the tree stage with channels held to 20%, the setup miss only on the scan_out[49] port wire, every register path +0.87 ps or more, 3,644 hold buffers (open, not routed); on T12's placement +2.8 / +0.2 ps at the tree stage and -158.1 / -63.5 ps at global route before repair | T14C, T13C, T13G |
+| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | -7.2 / +4.7 ps at the tree stage (one partition pin short, every register path meets, 3,646 hold buffers) and -30.5 / -24.3 ps at global route before any repair (25 setup and about 380 hold endpoints short; open, not routed in detail) | T15C, T15G |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | register groups 460.0 to 536.8 ps and partition registers 460.3 to 495.1 ps, estimated after the tree; single registers and routed figures not known (open) | T12C |
 | core_clk to a partition pin (plan) | 300 ps | 300.7 to 303.4 ps at global route before repair, trunk on M6 (open, not routed); 325.5 ps by the tree stage's own trunk model | T12G, T12C |
@@ -78,7 +89,7 @@ on the SRAM's typical-only model are estimates.
 | Channels between partitions | <= 12 um | 9.036 um | T4 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
 | Static IR drop, top | 1.5% | not run | |
-| Scan chains shift, partition and top | every chain | partition 6 of 6 placed and routed; top 51 of 51 through the partitions on the placed top and after its tree, also with the chains stitched by clock leaf; not yet routed | S1, S2, S3 |
+| Scan chains shift, partition and top | every chain | partition 6 of 6 placed and routed; top 51 of 51 through the partitions on the placed top and after its tree, also with the chains stitched by clock leaf and ordered from port to port; not yet routed | S1, S2, S3, S4 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
 | Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 after synthesis | P3 |
 | Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
@@ -98,7 +109,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants,coverage` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
 | `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 11 minutes on two threads) |
 | `make port-place`, `make port-cts`, `make port-route`, `make port-eco`, `make port-final` | Partition stages, each saved under `build/shuf_port` and run again only when its inputs' content changes; `port-eco` is the hold ECO by Vt swap on the routed database |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | Top stages, saved under `build/shuf` in the same way |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | Top stages, saved under `build/shuf` in the same way; `top-eco` swaps Vt as `port-eco` does, then gives hold buffers to the endpoints still short and routes only their nets again |
 | `make port-views`, `make port-views-early` | Partition hand-off views (GDS, LEF, netlist, SPEF, SDC, and Liberty for SS, TT and FF, each corner in a session of its own) from the routed partition, or early views from the placed one |
 | `make checks`, `make check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
 | `make signoff` | Both levels from the committed files to GDS, `signoff run` on each, then the own checks, the scan shift on the routed partition and on the routed top, and the four-state run; it fails if any step fails |
