@@ -65,7 +65,7 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)
 TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/clock_trunk.tcl \
                     $(TOP_FLOW_DIR)/common/scan_reorder.tcl $(TOP_FLOW_DIR)/common/netlist_edit.tcl \
                     $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
-TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_SDC)
+TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_FLOW_DIR)/common/grt_repair.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
 TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_FLOW_DIR)/common/eco_buffer.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)

@@ -132,6 +132,17 @@ ECO ran beside it on another database and had grown to 13.7 GB. No routed
 database was written. A detailed route of the top needs the machine to
 itself; the partition's took 16.5 GB alone (run P9).
 
+The first iteration alone was then run again from T15G in a scratch work
+folder with nothing else on the machine (fourteen threads, the flow's
+settings with ``DETAILED_ROUTE_END_ITERATION = 1``): pin access 16 minutes,
+then the first iteration ended with 70,392 violations after 1 h 22 min, at a
+peak of 37.2 GB; its counts at each tenth matched T15R's. The router went on
+into a second iteration, which could not end within the session, and was
+stopped, so no database or violation report was written. For scale, the
+routed partition P9 went from 11,404 violations after its first iteration
+(15 min) to 1,222, 785 and 32 in the next three (19, 14 and 7 min): at the
+same ratio the top's detailed route would take four to five hours.
+
 Scan shift on T15C (S4)
 =======================
 
@@ -158,3 +169,49 @@ locked; the detailed route then reached 70% of its first iteration with
 1,138 violations open, and stopped at its 16 GB memory cap. An earlier try
 on a stale copy of the partition's database, which had lost its wires,
 routed the whole partition again. The step has not yet run to its end.
+
+Repair at global route (grt_repair.tcl)
+=======================================
+
+A hold ECO on the routed database routes its buffers in a second detailed
+route, and the partition test above showed that the detailed router walks
+the whole die in its first iteration even when few nets are open (15
+minutes there, as long as the partition's full route). The top's global
+route stage therefore gets ``grt_repair.tcl`` as its POST_GLOBAL_ROUTE_TCL:
+setup repair on the worst tenth of the failing endpoints, then hold repair
+with buffers (at most 10% more cells), between ``global_route
+-start_incremental`` and ``-end_incremental``, without the flow's
+``repair_design``. The Vt swap and ``eco_buffer.tcl`` stay in the ECO
+stage for what is left after the detailed route.
+
+Tried on a copy of the partition's tree (P9's ``cts.odb``) in a scratch work
+folder, one thread, the partition's own flow settings, with the hook and a
+hold margin raised to force work:
+
+==============================  =====================  =====================
+Figure                          Margin 12 ps           Margin 8 ps
+==============================  =====================  =====================
+Before repair (setup / hold)    +37.8 / -5.5 ps        +37.8 / -5.5 ps
+Endpoints below the margin      2,358                  1,326
+Hold buffers                    1,858, then RSZ-0060   1,333
+                                (the cap of 5% then)
+After repair (setup / hold)     stopped                +37.8 / +7.3 ps
+Hook runtime                    n/r                    481 s
+==============================  =====================  =====================
+
+The cap is now 10%. The hook has not yet run on the top.
+
+Open
+====
+
+- The top's detailed route: four to five hours by the partition's ratio,
+  about 37 GB. Global-route adjustments that move wires off M2 and M3
+  (reported to halve detailed routing on other kits) are the next thing to
+  judge at global route, with the violations of a first iteration read by
+  place and layer; the route needs the machine to itself.
+- T15G's global route again with ``grt_repair.tcl``, then the detailed
+  route, ECO, GDS, sign-off and the own checks on the routed top.
+- ``eco_buffer.tcl`` has not run to its end on any database.
+- Partition pins 325.2 ps by the tree stage's model against the plan's 300;
+  not read at T15G (the scratch read crashed in OpenROAD, signal 11).
+- The top's cell count against 60,000; RTL freeze not declared.

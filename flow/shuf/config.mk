@@ -122,6 +122,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# In its place, grt_repair.tcl repairs setup on the worst tenth of the
+# failing endpoints and hold with buffers, with global-route parasitics and
+# incremental global routing, so that the detailed router routes the hold
+# buffers in its one pass. T15G read -30.5 ps setup (25 endpoints) and
+# -24.3 ps hold (about 380) before repair; on a copy of the partition's tree
+# with an 8 ps margin the hook put in 1,333 hold buffers in 8 minutes on one
+# thread and took hold from -5.5 to +7.3 ps (recorded with run T15).
+export POST_GLOBAL_ROUTE_TCL = $(COMMON)/grt_repair.tcl
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

@@ -53,9 +53,13 @@ full capacity the flow's global route of T15C has no overflow after 10
 iterations and reads -30.5 ps setup (25 endpoints) and -24.3 ps hold (about
 380 endpoints) before any repair (run T15G). Its detailed route was stopped
 by the machine's memory at 80% of the first iteration (44,496 violations
-open, 1 h 31 min), when a scratch test ran beside it (run T15R); a second
-detailed route of the first iteration only is recorded in run T15R with its
-result. The top has no complete detailed route, GDS or sign-off run yet.
+open, 1 h 31 min), when a scratch test ran beside it (run T15R); run again
+alone, the first iteration ended with 70,392 violations after 1 h 22 min,
+which points to four to five hours for the whole detailed route. The top has
+no complete detailed route, GDS or sign-off run yet. The top's global route stage now
+repairs setup and hold itself (`flow/common/grt_repair.tcl`), so that hold
+buffers are routed in the one detailed route; it has run only on a copy of
+the partition's tree (run T15).
 Every open item stands in `signoff/pending` with its figure, and in the table
 below. The figures are those of the runs named, on the main branch as of the
 commit that adds this text.
