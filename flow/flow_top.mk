@@ -105,7 +105,7 @@ $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_GRT_INPUTS),Design|Libraries and macros|Routing)
 
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb top-inputs-changed
-	$(call top-fingerprint,$(TOP_ROUTE_INPUTS),Design|Libraries and macros|Routing,$(TOP_ROUTE_CORES))
+	$(call top-fingerprint,$(TOP_ROUTE_INPUTS),Design|Libraries and macros|Routing|Detailed route,$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_ECO_INPUTS),Design|Libraries and macros,,$(TOP_ECO_SETTINGS) ROUTE_CORES=$(TOP_ROUTE_CORES))

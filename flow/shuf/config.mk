@@ -135,3 +135,12 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON)/grt_repair.tcl
 # Finish
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# The flow's own arguments (64 iterations at most), with a violation report
+# after every iteration in place of every fifth: the first iteration of the
+# top's route takes over an hour (run T15R), and its report shows where the
+# router struggles while the later iterations run.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1

@@ -30,3 +30,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # -292.0 ps against -358.5 (TNS -116,537 ps against -209,906), hold -42.4 ps
 # (probes T14G and T14H, recorded in runs/T15-top-route.rst).
 set_global_routing_layer_adjustment M6 0.0
+
+# The first detailed-route iteration of T15G's global route left 70,392
+# violations, 34,299 of them on M2 (eolKeepOut 15,345, Recheck 8,543, Short
+# 5,697) and 14,757 on M3, while M5 and M7 carried 183,000 and 37,000 um of
+# wire against 507,000 on M2 and 543,000 on M3. The partition, whose M2 had
+# the same share at 25% on every layer and left about 14,000 violations after
+# the first iteration, routes with less M2 and M3 capacity (grt_layers.tcl);
+# its routed P9 left 11,404. Less capacity on M2 and M3 moves the longer
+# wires up to M4, M5 and M7. On T15C's tree M2's demand fell by 23% and M4
+# and M5 took it up, with no overflow (runs T16A and T16B).
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M7 0.15
