@@ -83,3 +83,104 @@ rounds stop once a round gains less than a tenth of the shortfall, or after
 four. On a copy of the partition's tree with an 8 ps margin (scratch, one
 thread) the first round mended all 1,326 endpoints (hold -5.5 to +7.3 ps,
 575 s), as the single command had.
+
+The global route stage again from T15C with the new adjustments and the
+rounds (T16C, ``make top-grt`` on eight threads, alone on the machine):
+pin access 11 minutes, global routing 43 minutes with no overflow after 14
+extra iterations, the hook 44 minutes; 1 h 43 min and 10.2 GB in all.
+
+=============================  ================================================
+Hook step                      T16C
+=============================  ================================================
+Before repair                  setup -36.8 ps (41 endpoints), hold -24.8 ps
+Setup repair (2 min)           +0.5 ps: 11 buffers, 33 cells resized (32 to a
+                               faster Vt)
+Hold round 1 (735 passes)      735 endpoints 6,045.6 ps short of 5 ps, left 76
+                               (430.4 ps short); 917 buffers, stalled at
+                               -8.5 ps from about the 390th pass as in T16A
+                               and T16B: the progress table's total stayed
+                               at -155 ps over the last 345 buffers
+Hold round 2 (76 passes)       none left below 5 ps; 82 buffers, 250 s
+Legalisation                   123,638 cells, at most 18.9 um moved
+After incremental routing      setup +0.6 ps, hold +2.5 ps (global-route
+                               parasitics), no overflow
+=============================  ================================================
+
+Round 2 mended in 76 passes what round 1 had not mended in its last 345
+(why the first call stalls was not found). The buffers that round 1 added
+after its stall stay in the design, about 0.3% of the top's cells.
+
+Read in a scratch session on one thread with the global-route parasitics
+(``grt_read``: the flow's libraries and constraints, propagated clocks):
+
+=============================  ================================================
+Figure                         T16C, global-route parasitics
+=============================  ================================================
+Setup (SS)                     +0.58 ps at ``u_final.u_fset.g5_word0[73]``;
+                               no endpoint below 0 at either corner; next a
+                               clock gate enable (+1.9 ps) and
+                               ``u_port4/txq_data[12]`` (+2.9 ps)
+Hold (FF)                      +2.45 ps at a local-set SRAM address pin
+                               (``g_bank[3]`` ``addr_in[4]``); next
+                               ``u_ingress.in_row`` (+4.2 ps)
+Other clocks                   every rx and tx clock group over +225 ps
+core_clk at the partition      289.2 to 290.6 ps late and 171.3 to 172.2 ps
+pins (SS)                      early, against the plan's 300 ps
+=============================  ================================================
+
+This is the first read of the top at global route with every endpoint met
+at both corners, and the first with the partition pins under the plan's
+300 ps (T12G read 300.7 to 303.4 ps). Timing is met as far as global-route
+parasitics tell, so the detailed route started from T16C.
+
+Detailed route (T16R)
+=====================
+
+``make top-route`` from T16C on fourteen threads, with nothing else on the
+machine: pin access and track assignment about 8 minutes, then the first
+iteration ended after 1 h 27 min at a peak of 38.3 GB (T15R: 1 h 22 min,
+37.2 GB):
+
+==============  ==================  ==================
+After first     T15R (from T15G)    T16R (from T16C)
+iteration
+==============  ==================  ==================
+Violations      70,392              61,634
+on M2           34,299              24,524
+on M3           14,757              11,676
+on M4            9,014              11,978
+on M5            2,908               3,256
+on M6            5,254               5,669
+Wire on M2      506,759 um          405,751 um
+Wire on M4      530,358 um          593,886 um
+Wire on M5      182,739 um          236,127 um
+==============  ==================  ==================
+
+Its tenths ran as T15R's did (10% after 3 min 35 s with 673 violations
+against 6 min 10 s with 810; 80% after 58 min 54 s with 39,360 against
+55 min 51 s with 44,496), so the new adjustments took 12% off the
+violations and a third off M2's but none off the time. The router writes
+its per-iteration violation report only after the second iteration, and the
+second iteration, which would have ended more than an hour later, was
+stopped early since it could not end in the time left. No routed database
+or violation report was written.
+
+What limits the route
+=====================
+
+The first iteration walks the whole die in about 85 minutes however many
+violations it leaves, and the later ones depend on how many. The partition
+went from 11,404 after its first iteration to 32 after its fourth; the top,
+from five to six times as many, would need four to five hours on this
+machine, which needs the whole of its memory and cores for it. Where the
+violations lie is not yet known: the report after the second iteration,
+or a first iteration run alone with ``-droute_end_iter 1`` and
+its database read, shows that. Candidates by the layout are the SRAM pair
+channels, where each pair's pins (all on one edge, M4) face each other, and
+the dense logic below the final set's SRAMs.
+
+Images
+======
+
+No new layout picture: T16 routed nothing in detail, and its placement is
+T14's (``runs/images/T14-top-place.png``).

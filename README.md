@@ -55,11 +55,17 @@ iterations and reads -30.5 ps setup (25 endpoints) and -24.3 ps hold (about
 by the machine's memory at 80% of the first iteration (44,496 violations
 open, 1 h 31 min), when a scratch test ran beside it (run T15R); run again
 alone, the first iteration ended with 70,392 violations after 1 h 22 min,
-which points to four to five hours for the whole detailed route. The top has
-no complete detailed route, GDS or sign-off run yet. The top's global route stage now
-repairs setup and hold itself (`flow/common/grt_repair.tcl`), so that hold
-buffers are routed in the one detailed route; it has run only on a copy of
-the partition's tree (run T15).
+which points to four to five hours for the whole detailed route. The top's global route stage now
+repairs setup and hold itself (`flow/common/grt_repair.tcl`, hold in rounds
+of one pass per short endpoint), and the global router gets less capacity on
+M2 and M3, which took 23% of M2's demand up to M4 and M5. From T15C's tree
+it routes with no overflow and, read with global-route parasitics, meets
+every endpoint at SS and FF (+0.58 ps setup, +2.45 ps hold, 999 hold
+buffers) with the partition pins at 289.2 to 290.6 ps (run T16C). Its
+detailed route's first iteration left 61,634 violations after 1 h 27 min at
+38.3 GB (run T16R, against 70,392 in T15R), and was stopped early in the
+second; the whole detailed route needs four to five hours with the machine
+to itself. The top has no complete detailed route, GDS or sign-off run yet.
 Every open item stands in `signoff/pending` with its figure, and in the table
 below. The figures are those of the runs named, on the main branch as of the
 commit that adds this text.
@@ -80,10 +86,10 @@ on the SRAM's typical-only model are estimates.
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | -7.2 / +4.7 ps at the tree stage (one partition pin short, every register path meets, 3,646 hold buffers) and -30.5 / -24.3 ps at global route before any repair (25 setup and about 380 hold endpoints short; open, not routed in detail) | T15C, T15G |
+| Top setup / hold after the tree and hold repair (estimate) | >= 0 ps | +0.58 / +2.45 ps at global route after the stage's own repair, every endpoint met at SS and FF with global-route parasitics (999 hold buffers there); -7.2 / +4.7 ps at the tree stage; not routed in detail (open) | T16C, T15C |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | register groups 460.0 to 536.8 ps and partition registers 460.3 to 495.1 ps, estimated after the tree; single registers and routed figures not known (open) | T12C |
-| core_clk to a partition pin (plan) | 300 ps | 300.7 to 303.4 ps at global route before repair, trunk on M6 (open, not routed); 325.5 ps by the tree stage's own trunk model | T12G, T12C |
+| core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
 | rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 143.5 / 9.7 ps, tx 163.3 / 9.9 ps, routed | P9 |
 | Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 339.0 / 56.2 ps at SS on the routed partition with its trees; flat with the top's tree not run | K2 |
 | SLVT share of cells | <= 25% | 17.1% partition (routed), 3.2% top (after its tree), 12.6% over the hierarchy | K4 |
