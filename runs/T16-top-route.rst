@@ -175,9 +175,21 @@ from five to six times as many, would need four to five hours on this
 machine, which needs the whole of its memory and cores for it. Where the
 violations lie is not yet known: the report after the second iteration,
 or a first iteration run alone with ``-droute_end_iter 1`` and
-its database read, shows that. Candidates by the layout are the SRAM pair
-channels, where each pair's pins (all on one edge, M4) face each other, and
-the dense logic below the final set's SRAMs.
+its database read, shows that. The global route points to one zone. Its
+guides on M2 to M4 (``route.guide`` of T16C), summed by length over tiles of
+100 by 30 um, give the median tile 2,540 um, while the six tiles of x = 700
+to 900 um, y = 0 to 90 um, the dense logic between the south pins and the
+final set's SRAMs, hold 31% of the die's 2.04 m; the two fullest hold
+146,517 and 143,491 um, 66% and 64% of the raw track length of M2 to M4 in
+a tile (scratch count, guides count whole grid cells). Standard cells
+cover 35.9 to 53.9% of the area of the four lower ones of those tiles
+(x = 700 to 900 um, y = 0 to 60 um) in T16C's database, against 16.0% and
+10.5% in the tiles beside them at x = 600 and 900 um. The SRAM pair
+channels, where each pair's pins (all on one edge, M4) face each other, are
+the other candidate. A lower placement density in that zone, where the
+core west and east of it is nearly empty, is the change that this points
+to, at some cost in wire; it needs a new placement, tree and global route,
+and the timing that T16C met has to be met again.
 
 Images
 ======
