@@ -67,9 +67,9 @@ TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shu
                     $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
 TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_FLOW_DIR)/common/grt_repair.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
-TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/eco_clock.tcl \
-                    $(TOP_FLOW_DIR)/shuf/sram_clock.tcl $(TOP_FLOW_DIR)/common/eco_extract.tcl \
-                    $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_FLOW_DIR)/common/eco_buffer.tcl $(TOP_SDC)
+TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl \
+                    $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_FLOW_DIR)/common/eco_buffer.tcl \
+                    $(TOP_FLOW_DIR)/common/sram_clock.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-images top-inputs-changed
@@ -166,22 +166,20 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# SRAM clock pins that the tree stage left on a gated leaf move to an ungated
-# one first (eco_clock.tcl), with their nets routed again. The last hold
-# misses are then mended on the extracted routed database, first by
+# The last hold misses are mended on the extracted routed database, first by
 # Vt swap, which moves no cell and no wire, then by hold buffers on the
 # endpoints that the swap leaves short, with only their nets routed again
-# (eco_buffer.tcl). The tree's hold repair leaves a few endpoints short
+# (eco_buffer.tcl). SRAM clock pins that the tree stage left on a gated leaf
+# move to an ungated one in the same step, since each detailed route of the
+# top walks the whole die. The tree's hold repair leaves a few endpoints short
 # (RSZ-0064), the routed clock and data wires differ from the tree stage's
 # estimates (T15G: -24.3 ps at global route, 381 endpoints), and the
 # partitions keep their own margin.
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=3 ECO_SETUP_KEEP=5
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	rm -f $(TOP_RESULTS)/5_eco_clock.odb $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_eco.spef $(TOP_RESULTS)/5_eco_buffer.odb
+	rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_eco.spef $(TOP_RESULTS)/5_eco_buffer.odb
 	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
-	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/shuf/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
-	mv $(TOP_RESULTS)/5_eco_clock.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_ROUTE_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_5_eco_buffer

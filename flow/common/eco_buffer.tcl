@@ -8,20 +8,26 @@
 # the nets that they touch:
 #
 #   1. read the Vt-swapped database and the routed parasitics of each corner;
-#   2. stop if no endpoint is short of the hold margin;
+#   2. stop if no endpoint is short of the hold margin and no SRAM clock pin
+#      sits on a gated leaf;
 #   3. take the fillers out and lock every placed cell, so that only the new
 #      buffers move in detailed placement;
-#   4. repair hold with buffers (repair_timing -hold), keeping the setup
-#      margin, between global_route -start_incremental and -end_incremental;
-#   5. unlock the cells, destroy the wires of every net on a new buffer, so
-#      that the global router gives them guides, and route in detail;
+#   4. between global_route -start_incremental and -end_incremental, move
+#      each SRAM clock pin on a gated leaf to the nearest ungated one
+#      (sram_clock.tcl), then repair hold with buffers (repair_timing -hold),
+#      keeping the setup margin;
+#   5. unlock the cells, destroy the wires of every net on a new buffer or a
+#      moved clock pin, so that the global router gives them guides, and
+#      route in detail;
 #   6. put the fillers back and write the database.
 #
 # The parasitics of the new nets are the resizer's estimates until the final
-# stage extracts the routed database.
+# stage extracts the routed database. A moved SRAM clock pin has none in the
+# extracted parasitics, so its wire counts as zero here.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco.odb 5_route.sdc
+source [file join [file dirname [file normalize [info script]]] sram_clock.tcl]
 set_propagated_clock [all_clocks]
 
 proc setting {name default} {
@@ -55,8 +61,9 @@ proc worst {kind} {
 }
 
 set short [short_count $hold_margin]
-puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $short endpoints below $hold_margin ps"
-if {$short == 0} {
+set moves [sram_clock_moves $block]
+puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $short endpoints below $hold_margin ps, [llength $moves] SRAM clock pins on gated leaves"
+if {$short == 0 && ![llength $moves]} {
   puts "eco_buffer: nothing to do"
   orfs_write_db $output
   return
@@ -84,9 +91,27 @@ foreach inst [$block getInsts] {
 puts "eco_buffer: $fillers fillers removed, [llength $locked] cells locked"
 
 # ----------------------------------------------------------------------------
-# Hold repair with buffers
+# SRAM clocks and hold buffers
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+set nets [dict create]
+foreach move $moves {
+  lassign $move inst old new
+  set iterm [$inst findITerm clk]
+  $iterm disconnect
+  $iterm connect $new
+  puts "eco_buffer: [$inst getName]/clk from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$new getName]"
+  foreach net [list $old $new] {
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+unset -nocomplain ::clock_net_state
+if {[llength [sram_clock_moves $block]]} {
+  error "eco_buffer.tcl: SRAM clock pins still on gated leaves"
+}
+
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -97,9 +122,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets on a new cell lose their wires, so that the global router routes them
+# Nets on a new cell or a moved clock pin lose their wires, so that the
+# global router routes them
 set added 0
-set nets [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue
   incr added
@@ -118,7 +143,7 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-puts "eco_buffer: $added cells added, wires of $destroyed of [dict size $nets] touched nets destroyed"
+puts "eco_buffer: $added cells added, [llength $moves] clock pins moved, wires of $destroyed of [dict size $nets] touched nets destroyed"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
