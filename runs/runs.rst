@@ -123,4 +123,6 @@ S3   scan shift on T13C's tree    51 of 51 chains shift with the top's chains
      (chains by clock leaf)       stitched leaf by leaf (5,967 s)
 S4   scan shift on T15C's tree    51 of 51 chains shift with the top's chains
      (chain ends at their ports)  ordered from port to port (6,214 s)
+E1   sign-off netlist checks on   8 SRAM clock pins on gated leaves (equiv);
+     T16C's global route          with them moved, equiv, rtl and crossings pass
 ===  ===========================  ==================================================
