@@ -1,24 +1,25 @@
 # ----------------------------------------------------------------------------
-# eco_buffer.tcl  Hold buffers on the routed database, after the Vt swap
+# eco_buffer.tcl  Setup sizing and hold buffers on the routed database
 # ----------------------------------------------------------------------------
 
 # eco_hold.tcl mends hold by swapping cells to RVT, which moves no cell and
 # no wire, but a path short by more than its cells' swap can give stays
-# short. This step gives each such endpoint hold buffers and routes only
-# the nets that they touch:
+# short, and the swap mends no setup miss. This step sizes and buffers the
+# paths that miss setup, gives each short endpoint hold buffers, and routes
+# again only the nets that they touch:
 #
 #   1. read the Vt-swapped database and the routed parasitics of each corner;
-#   2. stop if no endpoint is short of the hold margin and no SRAM clock pin
-#      sits on a gated leaf;
-#   3. take the fillers out and lock every placed cell, so that only the new
-#      buffers move in detailed placement;
+#   2. stop if no endpoint fails setup or is short of the hold margin and no
+#      SRAM clock pin sits on a gated leaf;
+#   3. take the fillers out and record every cell's master and place;
 #   4. between global_route -start_incremental and -end_incremental, move
 #      each SRAM clock pin on a gated leaf to the nearest ungated one
-#      (sram_clock.tcl), then repair hold with buffers (repair_timing -hold),
-#      keeping the setup margin;
-#   5. unlock the cells, destroy the wires of every net on a new buffer or a
-#      moved clock pin, so that the global router gives them guides, and
-#      route in detail;
+#      (sram_clock.tcl), repair setup by sizing and buffering, then lock
+#      every placed cell and repair hold with buffers (repair_timing -hold),
+#      keeping the setup margin, so that only the new buffers move;
+#   5. unlock the cells, destroy the wires of every net on a new, resized or
+#      moved cell or a moved clock pin, so that the global router gives them
+#      guides, and route in detail;
 #   6. put the fillers back and write the database.
 #
 # The parasitics of the new nets are the resizer's estimates until the final
@@ -61,16 +62,18 @@ proc worst {kind} {
 }
 
 set short [short_count $hold_margin]
+set late  [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0]]
 set moves [sram_clock_moves $block]
-puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $short endpoints below $hold_margin ps, [llength $moves] SRAM clock pins on gated leaves"
-if {$short == 0 && ![llength $moves]} {
+puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $late endpoints below 0 ps setup, $short below $hold_margin ps hold, [llength $moves] SRAM clock pins on gated leaves"
+if {$short == 0 && $late == 0 && ![llength $moves]} {
   puts "eco_buffer: nothing to do"
   orfs_write_db $output
   return
 }
 
 # ----------------------------------------------------------------------------
-# Fillers out, every placed cell locked
+# Fillers out, placement recorded
 # ----------------------------------------------------------------------------
 set fillers 0
 foreach inst [$block getInsts] {
@@ -79,21 +82,20 @@ foreach inst [$block getInsts] {
     incr fillers
   }
 }
-set locked {}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-puts "eco_buffer: $fillers fillers removed, [llength $locked] cells locked"
+puts "eco_buffer: $fillers fillers removed"
+
+global_route -start_incremental
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # ----------------------------------------------------------------------------
-# SRAM clocks and hold buffers
+# SRAM clocks
 # ----------------------------------------------------------------------------
-global_route -start_incremental
 set nets [dict create]
 foreach move $moves {
   lassign $move inst old new
@@ -112,8 +114,27 @@ if {[llength [sram_clock_moves $block]]} {
   error "eco_buffer.tcl: SRAM clock pins still on gated leaves"
 }
 
-if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
-  set_dont_use $::env(DONT_USE_CELLS)
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# Cells are sized and buffered before any is locked, since an upsized cell
+# needs its neighbours to make room. Buffer removal and gate cloning stay
+# off, so that no hold buffer goes and no clock gate is copied.
+if {$late > 0} {
+  repair_timing -setup -setup_margin $setup_keep -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers, every other cell locked
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_keep \
   -max_buffer_percent $buffer_max -verbose
@@ -122,12 +143,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets on a new cell or a moved clock pin lose their wires, so that the
-# global router routes them
+# Nets on a new, resized or moved cell or a moved clock pin lose their
+# wires, so that the global router routes them
 set added 0
+set changed 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  incr added
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    incr changed
+  } else {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -143,7 +171,7 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-puts "eco_buffer: $added cells added, [llength $moves] clock pins moved, wires of $destroyed of [dict size $nets] touched nets destroyed"
+puts "eco_buffer: $added cells added, $changed resized or moved, [llength $moves] clock pins moved, wires of $destroyed of [dict size $nets] touched nets destroyed"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
