@@ -95,7 +95,7 @@ the capture clock arrives 55 ps before the launch clock. The global route
 stage repaired setup on its worst tenth only, with +0.6 ps left, and the
 routed wires took the rest. The ECO stage had no setup repair; it now sizes
 and buffers the failing paths on the routed database before its hold
-buffers (``eco_buffer.tcl``). That version has not yet run.
+buffers (``eco_buffer.tcl``).
 
 The ECO stage then ran as far as its detailed route: the Vt swap took hold
 from -15.3 to -5.8 ps (336 cells to RVT, 23 endpoints below 0 ps and 51
@@ -104,11 +104,31 @@ to ungated leaves and put 49 hold buffers in. This was the version without
 the setup repair, and its detailed route was stopped before its first
 iteration ended.
 
+The new ``eco_buffer.tcl`` then ran on a scratch copy of the Vt-swapped
+database as far as its detailed route, which was stopped at its start. Its
+setup repair resized 39 cells (11 up, 28 to a faster Vt) and swapped pins
+on 6, which took setup from -42.1 to +5.5 ps with no endpoint below 0 ps;
+its hold repair put 49 buffers in (+3.0 ps), and detailed placement moved
+no cell by more than 0.6 um. These are the resizer's figures, with
+estimated parasitics on the 253 nets that the step touched, so they hold
+only until the detailed route and the final stage's extraction:
+
+==============  ===========  ==========
+Step            Setup (ps)   Hold (ps)
+==============  ===========  ==========
+Routed          -42.1        -15.3
+Vt swap         -42.1        -5.8
+Sizing          +5.5         n/r
+Hold buffers    n/r          +3.0
+==============  ===========  ==========
+
 Not yet run
 ===========
 
 The ECO stage with its setup repair, the final stage's GDS, the sign-off
-run and the project's own checks on the routed top have not run. Of the
-sign-off checks only antenna ran on the routed database, which has nothing
-to judge since the kit has no antenna rules; the router found no antenna
-violation.
+run and the project's own checks on the routed top have not run to their
+end. Four sign-off checks ran on the routed database with ``--only``:
+placement and macros pass, antenna has nothing to judge since the kit has
+no antenna rules (the router found no antenna violation), and grid finds
+1,935,184 supply pins on no net, those of the fillers and buffers added
+after the floorplan, which the final stage's ``global_connect`` ties.

@@ -94,7 +94,7 @@ on the SRAM's typical-only model are estimates.
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold, routed (estimate) | >= 0 ps | -42.1 / -15.3 ps with extracted parasitics before the ECO stage (64 and 181 endpoints), hold -5.8 ps after its Vt swap; the ECO stage's setup sizing and hold buffers not yet run to their end (open); +0.58 / +2.45 ps at global route after that stage's repair | T17, T16C |
+| Top setup / hold, routed (estimate) | >= 0 ps | -42.1 / -15.3 ps with extracted parasitics before the ECO stage (64 and 181 endpoints), hold -5.8 ps after its Vt swap, +5.5 / +3.0 ps after its sizing and hold buffers by the resizer's estimate on a scratch copy, before the ECO's detailed route (open); +0.58 / +2.45 ps at global route after that stage's repair | T17, T16C |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | register groups 460.0 to 536.8 ps and partition registers 460.3 to 495.1 ps, estimated after the tree; single registers and routed figures not known (open) | T12C |
 | core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
