@@ -69,7 +69,8 @@ TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
 TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl \
                     $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_FLOW_DIR)/common/eco_buffer.tcl \
-                    $(TOP_FLOW_DIR)/common/sram_clock.tcl $(TOP_SDC)
+                    $(TOP_FLOW_DIR)/common/sram_clock.tcl $(TOP_FLOW_DIR)/common/eco_retry.sh \
+                    $(TOP_FLOW_DIR)/common/eco_pins.py $(TOP_FLOW_DIR)/common/eco_route.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-images top-inputs-changed
@@ -174,16 +175,31 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 # top walks the whole die. The tree's hold repair leaves a few endpoints short
 # (RSZ-0064), the routed clock and data wires differ from the tree stage's
 # estimates (T15G: -24.3 ps at global route, 381 endpoints), and the
-# partitions keep their own margin.
+# partitions keep their own margin. The touched nets are routed in a session
+# of its own (eco_route.tcl), with the nets of pins that the router may not
+# reach cleared first (eco_pins.py); a route that still stops on a pin
+# without an access point (DRT-1231) runs again with that pin's net cleared
+# too (eco_retry.sh), four runs at most.
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=3 ECO_SETUP_KEEP=5
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_eco.spef $(TOP_RESULTS)/5_eco_buffer.odb
+	rm -f $(addprefix $(TOP_RESULTS)/,5_eco.odb 5_eco.spef 5_eco_buffer_placed.odb 5_eco_buffer.odb \
+	  5_eco_pins.txt 5_eco_reroute_pins.txt)
 	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(TOP_ROUTE_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_5_eco_buffer
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_5_eco_buffer
+	test -f $(TOP_RESULTS)/5_eco_buffer.odb || $(MAKE) --no-print-directory top-eco-route
 	cp $(TOP_RESULTS)/5_eco_buffer.odb $@
+
+# The ECO's detailed route, on the database that eco_buffer.tcl leaves
+.PHONY: top-eco-route
+top-eco-route:
+	ECO_PINS_DB=$(TOP_RESULTS)/5_eco_buffer_placed.odb ECO_PINS_OUT=$(TOP_RESULTS)/5_eco_pins.txt \
+	  taskset -c $(TOP_CPUS) openroad -python -no_init -no_splash -exit $(TOP_FLOW_DIR)/common/eco_pins.py
+	$(TOP_FLOW_DIR)/common/eco_retry.sh $(TOP_LOGS)/5_6_eco_route.log $(TOP_RESULTS)/5_eco_reroute_pins.txt 4 \
+	  $(TOP_ROUTE_ORFS) ECO_REROUTE_PINS='$(TOP_RESULTS)/5_eco_pins.txt $(TOP_RESULTS)/5_eco_reroute_pins.txt' \
+	  run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 
 # The partition's GDS is merged when its views carry one. Early views have
 # none, so the partition then stays an empty cell in the stream, like the

@@ -19,8 +19,10 @@
 #      keeping the setup margin, so that only the new buffers move;
 #   5. unlock the cells, destroy the wires of every net on a new, resized or
 #      moved cell or a moved clock pin, so that the global router gives them
-#      guides, and route in detail;
-#   6. put the fillers back and write the database.
+#      guides, and write the database as 5_eco_buffer_placed.odb;
+#   6. eco_route.tcl routes it in detail in a session of its own, puts the
+#      fillers back and writes 5_eco_buffer.odb. With nothing to do, this
+#      step writes both databases unchanged.
 #
 # The parasitics of the new nets are the resizer's estimates until the final
 # stage extracts the routed database. A moved SRAM clock pin has none in the
@@ -68,6 +70,7 @@ set moves [sram_clock_moves $block]
 puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $late endpoints below 0 ps setup, $short below $hold_margin ps hold, [llength $moves] SRAM clock pins on gated leaves"
 if {$short == 0 && $late == 0 && ![llength $moves]} {
   puts "eco_buffer: nothing to do"
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_buffer_placed.odb
   orfs_write_db $output
   return
 }
@@ -174,22 +177,8 @@ dict for {name net} $nets {
 puts "eco_buffer: $added cells added, $changed resized or moved, [llength $moves] clock pins moved, wires of $destroyed of [dict size $nets] touched nets destroyed"
 global_route -end_incremental
 
-# ----------------------------------------------------------------------------
-# Detailed route of the touched nets, fillers back
-# ----------------------------------------------------------------------------
+# The detailed route runs in a session of its own (eco_route.tcl), so that a
+# route that stops can start again from here
 set_propagated_clock [all_clocks]
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_buffer_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$drt_args
-if {![design_is_routed]} {
-  error "eco_buffer.tcl: nets left unrouted"
-}
-if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
-  filler_placement $::env(FILL_CELLS)
-}
-check_placement
-
 puts "eco_buffer: after, worst setup [worst max] ps, worst hold [worst min] ps (new nets estimated, the rest as extracted before the step)"
-orfs_write_db $output
+orfs_write_db $::env(RESULTS_DIR)/5_eco_buffer_placed.odb
