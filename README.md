@@ -72,8 +72,18 @@ moves them to ungated leaves before its hold repair, and on a copy with them
 moved the equivalence, RTL and crossing checks pass (run E1). The tree stage
 still picks such leaves until the tree is built again. Routed, the top misses
 setup by 42.1 ps on 64 endpoints (the final set's sweep enables) and hold by
-15.3 ps before its ECO stage, which now sizes and buffers setup misses as
-well; that stage, the GDS and the sign-off run have not yet run to their end.
+15.3 ps before its ECO stage, which sizes and buffers setup misses, swaps Vt
+and adds 49 hold buffers (+5.5 / +3.0 ps by the resizer's estimate). The
+ECO's detailed route first stopped on a scan-enable pin that its kept wire
+meets on a router window's edge (DRT-1231); the route now runs in a session
+of its own with the nets of such pins cleared first, and got through its
+first iterations (5,190, 2,367, 2,271, 58 violations, 2 h 38 min) and ended
+after 3 h 50 min with one M5 spacing violation on the core_clk trunk, a net
+that the ECO did not touch (run T18). Extracted, it misses setup by 7.2 ps on
+2 endpoints and hold by 38.5 ps on 197, the worst at an SRAM's write data:
+the ECO's hold estimate counted the eight moved SRAM clock wires as zero. The final stage (GDS, final
+extraction), the sign-off run and the own checks on the routed top have not
+yet run.
 Every open item stands in `signoff/pending` with its figure, and in the table
 below. The figures are those of the runs named, on the main branch as of the
 commit that adds this text.
@@ -94,7 +104,7 @@ on the SRAM's typical-only model are estimates.
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold, routed (estimate) | >= 0 ps | -42.1 / -15.3 ps with extracted parasitics before the ECO stage (64 and 181 endpoints), hold -5.8 ps after its Vt swap, +5.5 / +3.0 ps after its sizing and hold buffers by the resizer's estimate on a scratch copy, before the ECO's detailed route (open); +0.58 / +2.45 ps at global route after that stage's repair | T17, T16C |
+| Top setup / hold, routed (estimate) | >= 0 ps | -7.2 / -38.5 ps (2 and 197 endpoints) with extracted parasitics after the ECO stage's route, hold worst at bank 0's SRAM write data (open); -42.1 / -15.3 ps before the ECO stage; +0.58 / +2.45 ps at global route after that stage's repair | T18, T17, T16C |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | register groups 460.0 to 536.8 ps and partition registers 460.3 to 495.1 ps, estimated after the tree; single registers and routed figures not known (open) | T12C |
 | core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
@@ -106,7 +116,7 @@ on the SRAM's typical-only model are estimates.
 | Top outline aspect | 6:1 | 1,600.56 x 266.76 um floorplan | T4 |
 | Channels between partitions | <= 12 um | 9.036 um | T4 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
-| Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); ECO stage, GDS and sign-off not yet run | T17 |
+| Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); after the ECO stage's route one M5 spacing violation on the core_clk trunk (open); GDS and sign-off not yet run | T17, T18 |
 | Static IR drop, top | 1.5% | not run | |
 | Scan chains shift, partition and top | every chain | partition 6 of 6 placed and routed; top 51 of 51 through the partitions on the placed top and after its tree, also with the chains stitched by clock leaf and ordered from port to port; not yet routed | S1, S2, S3, S4 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
@@ -128,7 +138,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants,coverage` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
 | `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 11 minutes on two threads) |
 | `make port-place`, `make port-cts`, `make port-route`, `make port-eco`, `make port-final` | Partition stages, each saved under `build/shuf_port` and run again only when its inputs' content changes; `port-eco` is the hold ECO by Vt swap on the routed database |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | Top stages, saved under `build/shuf` in the same way; `top-eco` swaps Vt as `port-eco` does, then moves SRAM clock pins off gated clock leaves, sizes and buffers paths that miss setup, gives hold buffers to the endpoints still short, and routes the nets that it touched again |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | Top stages, saved under `build/shuf` in the same way; `top-eco` swaps Vt as `port-eco` does, then moves SRAM clock pins off gated clock leaves, sizes and buffers paths that miss setup, gives hold buffers to the endpoints still short, and routes the nets that it touched again in a session of its own (`make top-eco-route`), with the nets of pins that a kept wire meets on a router window's edge cleared first, and once more for each further pin on which the route stops (DRT-1231) |
 | `make port-views`, `make port-views-early` | Partition hand-off views (GDS, LEF, netlist, SPEF, SDC, and Liberty for SS, TT and FF, each corner in a session of its own) from the routed partition, or early views from the placed one |
 | `make checks`, `make check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
 | `make signoff` | Both levels from the committed files to GDS, `signoff run` on each, then the own checks, the scan shift on the routed partition and on the routed top, and the four-state run; it fails if any step fails |
