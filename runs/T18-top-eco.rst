@@ -125,8 +125,10 @@ The step's own estimate before the route was +5.5 / +3.0 ps. It counted the
 wire of each moved SRAM clock pin as zero, since the extracted parasitics
 had none for them: the eight moved pins add an SRAM's clock load and a new
 wire to eight ungated leaves, which delays those leaves and any SRAM or
-register on them. That this is what moved bank 0's clock was not confirmed
-in the layout. The next ECO round has to read the moved clock wires first
+register on them. Bank 0's ``u_fset_ram0`` sits on the leaf
+``clknet_3_5__leaf_clock_free3_11_out``, to which the step moved bank 0's
+``u_fset_ram1`` (13 pins on that leaf after the move); the leaf's arrival
+before and after the move was not read. The next ECO round has to read the moved clock wires first
 (estimated or extracted) and repair hold after that.
 
 Not run
