@@ -64,16 +64,17 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)
                     $(TOP_FLOW_DIR)/common/netlist_edit.tcl $(TOP_SDC)
 TOP_CTS_INPUTS   := $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/clock_trunk.tcl \
                     $(TOP_FLOW_DIR)/common/scan_reorder.tcl $(TOP_FLOW_DIR)/common/netlist_edit.tcl \
-                    $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_SDC)
+                    $(TOP_FLOW_DIR)/shuf/post_cts.tcl $(TOP_FLOW_DIR)/common/sram_clock.tcl $(TOP_SDC)
 TOP_GRT_INPUTS   := $(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/shuf/grt.tcl $(TOP_FLOW_DIR)/common/grt_repair.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
 TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl \
                     $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_FLOW_DIR)/common/eco_buffer.tcl \
                     $(TOP_FLOW_DIR)/common/sram_clock.tcl $(TOP_FLOW_DIR)/common/eco_retry.sh \
                     $(TOP_FLOW_DIR)/common/eco_pins.py $(TOP_FLOW_DIR)/common/eco_route.tcl $(TOP_SDC)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
+TOP_ECO2_INPUTS  := $(TOP_BUILD)/eco.odb $(wordlist 2,$(words $(TOP_ECO_INPUTS)),$(TOP_ECO_INPUTS))
+TOP_FINAL_INPUTS := $(TOP_BUILD)/eco2.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-images top-inputs-changed
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco2 top-final top-images top-inputs-changed
 top-synth:     $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place:     $(TOP_BUILD)/place.odb
@@ -81,6 +82,7 @@ top-cts:       $(TOP_BUILD)/cts.odb
 top-grt:       $(TOP_BUILD)/grt.odb
 top-route:     $(TOP_BUILD)/route.odb
 top-eco:       $(TOP_BUILD)/eco.odb
+top-eco2:      $(TOP_BUILD)/eco2.odb
 top-final:     $(TOP_BUILD)/final.gds
 top-images:    $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 
@@ -113,7 +115,10 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb top-inputs-changed
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_ECO_INPUTS),Design|Libraries and macros,,$(TOP_ECO_SETTINGS) ROUTE_CORES=$(TOP_ROUTE_CORES))
 
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb top-inputs-changed
+$(TOP_BUILD)/eco2.inputs: $(TOP_BUILD)/eco.odb top-inputs-changed
+	$(call top-fingerprint,$(TOP_ECO2_INPUTS),Design|Libraries and macros,,$(TOP_ECO_SETTINGS) ROUTE_CORES=$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco2.odb top-inputs-changed
 	$(call top-fingerprint,$(TOP_FINAL_INPUTS),Design|Libraries and macros|Finish)
 
 # ----------------------------------------------------------------------------
@@ -182,15 +187,27 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 # too (eco_retry.sh), four runs at most.
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=3 ECO_SETUP_KEEP=5
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+define top-eco-round
 	rm -f $(addprefix $(TOP_RESULTS)/,5_eco.odb 5_eco.spef 5_eco_buffer_placed.odb 5_eco_buffer.odb \
 	  5_eco_pins.txt 5_eco_reroute_pins.txt)
-	$(call top-restore,route.odb:5_route.odb route.sdc:5_route.sdc)
+	$(call top-restore,$(1):5_route.odb route.sdc:5_route.sdc)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_5_eco_buffer
 	test -f $(TOP_RESULTS)/5_eco_buffer.odb || $(MAKE) --no-print-directory top-eco-route
 	cp $(TOP_RESULTS)/5_eco_buffer.odb $@
+endef
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call top-eco-round,route.odb)
+
+# A second round on the first round's routed database. The first round counts
+# the wires of the SRAM clock pins that it moves as zero, since they have no
+# extracted parasitics until they are routed; the second reads them extracted
+# and mends the hold that they cost (run T18: -38.5 ps on 197 endpoints, at
+# the SRAMs' write data). With nothing short, it writes the database unchanged.
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.inputs
+	$(call top-eco-round,eco.odb)
 
 # The ECO's detailed route, on the database that eco_buffer.tcl leaves
 .PHONY: top-eco-route
@@ -206,7 +223,7 @@ top-eco-route:
 # kit's SRAMs, which ship no layout.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 	$(TOP_ORFS) clean_finish
-	$(call top-restore,eco.odb:5_route.odb route.sdc:5_route.sdc)
+	$(call top-restore,eco2.odb:5_route.odb route.sdc:5_route.sdc)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-klayout_tech do-klayout do-klayout_wrap
 	$(call joined-paths,$(TOP_WORK)/objects/asap7/shuf/base/klayout.lyt)

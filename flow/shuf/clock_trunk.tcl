@@ -432,6 +432,10 @@ foreach name $trunk_nets {
 }
 
 # The free buffers are sinks of the tree builder, which must reconnect them.
+# The trunk's cells are tied to the supplies first: global_connect skips a
+# cell marked dont_touch (ODB-0383), which left the supply pins of the
+# trunk's 73 buffers on no net in the routed top (run T19's grid check).
+global_connect
 foreach name $trunk_cells {
   if {![string match clock_free* $name]} {
     set_dont_touch [get_cells $name]
@@ -476,6 +480,7 @@ set ring_tap [trunk_path clock_ring_tap $trunk_buffer \
 foreach iterm $ring_sinks {
   $iterm connect $ring_tap
 }
+global_connect
 set_dont_touch [get_cells clock_ring_*]
 set ring_net [concat [list [$ring_tap getName]] $ring_gated]
 set ::env(CTS_ARGS) [list -sink_clustering_enable \

@@ -66,6 +66,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin joins the leaf net of the nearest register that a tree
 # buffer drives, so the SRAM and its address and data registers share a leaf.
+# Leaves under a clock gate, or under any cell with more than one input, are
+# left out (sram_clock.tcl's rule): an SRAM there would be clocked only while
+# an unrelated enable is high. The ECO stage, which moved such pins after the
+# route, then finds none to move.
+source [file join [file dirname [file normalize [info script]]] .. common sram_clock.tcl]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
@@ -73,9 +78,11 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL"} continue
   set driver [$clock getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {[clock_net_gated $clock]} continue
   lassign [$inst getLocation] x y
   lappend leaves [list $x $y $clock [$inst getName]/CLK]
 }
+unset -nocomplain ::clock_net_state
 
 # Of the ten nearest leaves the earliest is taken, since balancing below
 # only delays a group. A gate whose enable is held at 1 passes no edge to
