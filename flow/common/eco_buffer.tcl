@@ -14,7 +14,8 @@
 #   3. take the fillers out and record every cell's master and place;
 #   4. between global_route -start_incremental and -end_incremental, move
 #      each SRAM clock pin on a gated leaf to the nearest ungated one
-#      (sram_clock.tcl), repair setup by sizing and buffering, then lock
+#      (sram_clock.tcl), repair slew and capacitance over the Liberty limits
+#      (repair_design), repair setup by sizing and buffering, then lock
 #      every placed cell and repair hold with buffers (repair_timing -hold),
 #      keeping the setup margin, so that only the new buffers move;
 #   5. unlock the cells, destroy the wires of every net on a new, resized or
@@ -63,12 +64,14 @@ proc worst {kind} {
   return [format %.1f [sta::worst_slack -$kind]]
 }
 
+set slews [sta::max_slew_violation_count]
+set caps  [sta::max_capacitance_violation_count]
 set short [short_count $hold_margin]
 set late  [llength [find_timing_paths -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max 0]]
 set moves [sram_clock_moves $block]
-puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $late endpoints below 0 ps setup, $short below $hold_margin ps hold, [llength $moves] SRAM clock pins on gated leaves"
-if {$short == 0 && $late == 0 && ![llength $moves]} {
+puts "eco_buffer: before, worst setup [worst max] ps, worst hold [worst min] ps, $late endpoints below 0 ps setup, $short below $hold_margin ps hold, $slews pins over the slew limit, $caps over the capacitance limit, [llength $moves] SRAM clock pins on gated leaves"
+if {$short == 0 && $late == 0 && $slews == 0 && $caps == 0 && ![llength $moves]} {
   puts "eco_buffer: nothing to do"
   orfs_write_db $::env(RESULTS_DIR)/5_eco_buffer_placed.odb
   orfs_write_db $output
@@ -115,6 +118,21 @@ foreach move $moves {
 unset -nocomplain ::clock_net_state
 if {[llength [sram_clock_moves $block]]} {
   error "eco_buffer.tcl: SRAM clock pins still on gated leaves"
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# The routed wires of the dense logic run two to three times their pins'
+# span (run T19: 281 um of wire for a 96 um span), so the tree stage's
+# repair, on estimates from placement, left 583 pins at SS over the 320 ps
+# slew limit, the worst at 857 ps. The violating nets are found with the
+# extracted parasitics and buffered or their drivers upsized; the margin
+# covers the detour that the estimate of a new net does not see.
+if {$slews > 0 || $caps > 0} {
+  repair_design -slew_margin [setting ECO_SLEW_MARGIN 20] -cap_margin 10 -verbose
+  detailed_placement
+  puts "eco_buffer: after repair_design, [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
 }
 
 # ----------------------------------------------------------------------------
