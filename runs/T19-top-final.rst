@@ -1,0 +1,148 @@
+.. ----------------------------------------------------------------------------
+.. T19-top-final.rst  The top's final stage and its first sign-off checks
+.. ----------------------------------------------------------------------------
+
+=====================================================
+T19: the top's final stage and its first sign-off run
+=====================================================
+
+T19 is ``make top-final`` on T18's routed ECO database (the flow as of the
+commit that recorded T18, eight threads), followed by the sign-off command
+on the result in groups of checks (``--only``, each with its own
+``--out``), the project's own checks and the scan shift simulation. A run
+with ``--only`` is no sign-off; the groups together were meant to cover
+every check of the top's configuration, and the list below says which ran
+to their end.
+
+Final stage
+===========
+
+``make top-final`` took 69 min (fill, final database, netlist, extraction,
+the flow's own report and the GDS merge with the partition's views). The
+flow's report gives a static drop of 0.73% on VDD from its own analysis,
+which is not the sign-off figure.
+
+Sign-off checks
+===============
+
+==============  ==========  ====================================================
+Check           Status      Figure or failure
+==============  ==========  ====================================================
+lock, design    pass
+size            open        96,737 cells with buffers and ties aside (60,000)
+structure       pass        (the pending row asks to go)
+equiv           pass        every output and macro input proved against the
+                            synthesised netlist (the pending row asks to go)
+rtl             pass        final netlist against the RTL
+crossings       pass        (the pending row asks to go)
+gatesim         fail, then  every run stopped at 0 ns on the Gray step check
+                pass        of a partition's synchroniser; 24 of 24 runs pass
+                            with the check's fix (below)
+placement       pass
+antenna         pass        the kit has no antenna rules
+grid            open        146 supply pins of the trunk's 73 buffers on no
+                            net (below)
+ir              open        not counted: the same 73 buffers have no supply net
+power           pass
+corners         pass
+parasitics      open        one net with its extracted RC split in two:
+                            ``clock_trunk_pair4_out`` (below)
+electrical      open        583 pins over the 320 ps slew limit at SS, worst
+                            857 ps; ``scan_out[48]`` to ``[50]`` meet a flop
+                            with no buffer
+slack           open        setup -7.2 ps (2 endpoints, SS), hold -38.5 ps
+                            (197 endpoints, FF), -8.7 ps at TT (1)
+==============  ==========  ====================================================
+
+Gate simulation
+---------------
+
+At the top the partitions are simulated as their RTL. Every run, on the
+synthesised and on the final netlist, stopped at 0 ns::
+
+    %Error: shuf_sync_gray.v:41: Assertion failed in
+    shuf_tb.dut.u_u_port0.u_rx.g_lane[2].u_deskew.u_sync_read_pointer
+
+The check compares each source value with the last one while ``src_rst_n``
+and ``d_last_valid`` are high; a random start holds both high before any
+reset has acted. The partition's other checks already wait until their
+reset has been low for 8 cycles; the Gray check now does the same. With it,
+gate simulation passes 24 of 24 runs on both netlists (1,764 s), the top's
+bench passes 56 of 56 items with coverage and mutants, and the partition's
+whole sign-off run passes again (run P9R). The change is in simulation-only
+code, so the routed netlists stand for the new RTL (the rtl check proves
+the final netlist against it); a partition synthesised again from it holds
+the same count of each cell type with its cells numbered differently, so
+every stage of both levels runs again from synthesis.
+
+Supply pins of the trunk
+------------------------
+
+The trunk's buffers (``clock_trunk_*``, ``clock_tap*``, ``clock_leaf*``,
+``clock_free*``, ``clock_ring_*``) are created at the tree stage after the
+grid and marked dont_touch, and global_connect skips dont_touch cells
+(ODB-0383 in the final report's log), so their supply pins stayed on no net.
+The pins' shapes sit on the rows' rails, so the GDS holds the connection,
+but the grid and ir checks count by net. ``clock_trunk.tcl`` now runs
+global_connect before it marks the cells; on a copy of the final database,
+global_connect with dont_touch lifted tied them to VDD and VSS by the
+database's stored rules.
+
+Open trunk net after the ECO route
+----------------------------------
+
+Extracted, ``clock_trunk_pair4_out`` (the trunk pair that feeds partitions 4
+and 5) falls into two parts: the driver with ``clock_leaf4/A``, and
+``clock_leaf5/A`` with the wire towards it. Its largest resistor is 2,876 ohm
+on a 97 um M2 segment at y = 201.07 um. In T17's route the same net was one
+piece, its largest resistor 1,166 ohm. No step of the ECO touched the net and
+``eco_pins.py`` did not list it: the ECO's detailed route tore it up while
+mending other violations in its incremental iterations, like the spacing
+violation that it left on ``clock_trunk_pair2_out`` (two parallel M5 wires of
+the same net 72 nm apart, joined on M6 at both ends). The trunk's wires need
+protecting from the ECO's route; not yet done.
+
+Slew
+----
+
+At SS 583 pins exceed 320 ps (192 at TT, 199 at FF), on 295 nets: small
+drivers (BUFx2 and BUFx3 placement buffers, INVx1 and INVx2, AO21x1, hold
+buffers) on wires that the router took two to three times their pins' span
+through the dense logic at x = 700 to 900 um (``net41593``: 96 um span,
+281 um of wire, 173 um of it on M5 and 89 um on M6). The tree stage's
+repair works on placement estimates and cannot see that detour. The ECO
+stage now runs repair_design on the extracted database first; on a scratch
+copy of the Vt-swapped T18 database it resized 129 cells and put 609
+buffers on 597 nets, which left 59 of 609 violations with the new nets
+unextracted and took setup from -7.2 to -0.8 ps.
+
+Timing
+------
+
+The slack check's figures repeat T18's scratch reading: setup -7.2 ps at
+``u_txbuf3.stored[8]``, hold -38.5 ps at bank 0's ``u_fset_ram0`` write data
+with 197 endpoints short at FF. The ECO's second round (``make top-eco2``)
+would start from these.
+
+Own checks
+==========
+
+- Scan shift simulation on the routed top, with the partition's netlist:
+  51 of 51 chains shift (5,769 s).
+- Flat timing, functional mode at SS, both netlists and SPEFs with
+  propagated clocks: core_clk setup -88.7 ps on 38 endpoints, the worst from
+  a top register (``_171536_``) into ``u_port4``'s transmit queue
+  (``u_tx.u_queue.rows[1][337]``); every other group meets, core_clk hold
+  +17.3 ps at SS. The top's own timing with the partition's Liberty reads
+  -7.2 ps; the gap is not yet explained.
+
+Not run
+=======
+
+See the closing section, filled in as the remaining checks end.
+
+Layout picture
+==============
+
+``runs/images/T19-top-final.png`` (the final database, from
+``flow/common/save_image.tcl``).

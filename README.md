@@ -81,9 +81,25 @@ first iterations (5,190, 2,367, 2,271, 58 violations, 2 h 38 min) and ended
 after 3 h 50 min with one M5 spacing violation on the core_clk trunk, a net
 that the ECO did not touch (run T18). Extracted, it misses setup by 7.2 ps on
 2 endpoints and hold by 38.5 ps on 197, the worst at an SRAM's write data:
-the ECO's hold estimate counted the eight moved SRAM clock wires as zero. The final stage (GDS, final
-extraction), the sign-off run and the own checks on the routed top have not
-yet run.
+the ECO's hold estimate counted the eight moved SRAM clock wires as zero. The
+final stage then wrote the top's GDS, and the sign-off command ran on it in
+groups of checks (run T19): the netlist checks (equivalence, RTL, structure,
+crossings) pass, as do placement, power and corners; gate simulation, with
+the partitions as RTL, stopped at 0 ns in every run on a partition's Gray
+step check, which judged a random start before any reset, and passes 24 of
+24 runs once that check waits for its reset, as the others do (an RTL change
+in simulation-only code, after which the partition's whole sign-off run
+passes again, run P9R). Still open on the routed top: hold (-38.5 ps, 197
+endpoints) and setup (-7.2 ps, 2), 583 pins over the slew limit on wires
+that the router took two to three times their span, the trunk's 73 buffers
+with their supply pins on no net (global_connect skips dont_touch cells, so
+grid and IR cannot count them), one trunk net extracted open after the ECO's
+route, and, flat, core_clk skew of 129.2 ps (insertion 585.6 ps) and a
+-88.7 ps setup miss into a partition. The scan shift passes on the routed
+top (51 of 51 chains). The tree stage now keeps SRAM clocks off gated leaves
+and ties the trunk's supplies, and the ECO stage repairs slew first and runs a
+second round; with the RTL change both levels are built again from
+synthesis.
 Every open item stands in `signoff/pending` with its figure, and in the table
 below. The figures are those of the runs named, on the main branch as of the
 commit that adds this text.
@@ -103,10 +119,11 @@ on the SRAM's typical-only model are estimates.
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps | P9S |
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
+| Top gate simulation (sign-off gatesim, synthesised and final netlists) | every run | 24 of 24 runs pass with the Gray check waiting for its reset; all stopped at 0 ns before | T19 |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
-| Top setup / hold, routed (estimate) | >= 0 ps | -7.2 / -38.5 ps (2 and 197 endpoints) with extracted parasitics after the ECO stage's route, hold worst at bank 0's SRAM write data (open); -42.1 / -15.3 ps before the ECO stage; +0.58 / +2.45 ps at global route after that stage's repair | T18, T17, T16C |
+| Top setup / hold, routed (estimate) | >= 0 ps | -7.2 / -38.5 ps (2 and 197 endpoints), sign-off slack check on the final database, hold worst at bank 0's SRAM write data (open); -42.1 / -15.3 ps before the ECO stage; +0.58 / +2.45 ps at global route after that stage's repair | T19, T17, T16C |
 | core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
-| core_clk insertion / skew through the hierarchy | 600 / 100 ps | register groups 460.0 to 536.8 ps and partition registers 460.3 to 495.1 ps, estimated after the tree; single registers and routed figures not known (open) | T12C |
+| core_clk insertion / skew through the hierarchy | 600 / 100 ps | 585.6 / 129.2 ps flat at SS on the routed top with the partition's netlist and SPEF (skew open, sinks not yet traced) | T19 |
 | core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
 | rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 143.5 / 9.7 ps, tx 163.3 / 9.9 ps, routed | P9 |
 | Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 339.0 / 56.2 ps at SS on the routed partition with its trees; flat with the top's tree not run | K2 |
@@ -116,9 +133,9 @@ on the SRAM's typical-only model are estimates.
 | Top outline aspect | 6:1 | 1,600.56 x 266.76 um floorplan | T4 |
 | Channels between partitions | <= 12 um | 9.036 um | T4 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
-| Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); after the ECO stage's route one M5 spacing violation on the core_clk trunk (open); GDS and sign-off not yet run | T17, T18 |
-| Static IR drop, top | 1.5% | not run | |
-| Scan chains shift, partition and top | every chain | partition 6 of 6 placed and routed; top 51 of 51 through the partitions on the placed top and after its tree, also with the chains stitched by clock leaf and ordered from port to port; not yet routed | S1, S2, S3, S4 |
+| Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); after the ECO stage's route one M5 spacing violation on the core_clk trunk and one trunk net extracted open (open) | T17, T18, T19 |
+| Static IR drop, top | 1.5% | not counted by the sign-off check: the trunk's 73 buffers have no supply net (open); 0.73% by the flow's own report | T19 |
+| Scan chains shift, partition and top | every chain | top 51 of 51 on the routed top, through the partitions' netlist; partition 6 of 6 placed and routed (P6) | T19, S1, S2 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
 | Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 after synthesis | P3 |
 | Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
