@@ -104,6 +104,34 @@ proc scan_reorder::port_xy {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A chain's last flop drives its scan_out port through a buffer at the port,
+# as every other output port is driven: the sign-off electrical check found
+# scan_out[48] to [50] meeting a flop with no buffer (run T19). The buffer
+# stands at the core's edge nearest the port; the stage's detailed placement
+# legalises it.
+proc scan_reorder::port_buffer {bterm net} {
+  variable block
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    utl::error FLW 937 "scan_reorder.tcl: no master BUFx4f_ASAP7_75t_R"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 938 "scan_reorder.tcl: cannot create $name"
+  }
+  set out [odb::dbNet_create $block "${name}_out"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $bterm connect $out
+  lassign [port_xy $bterm] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc scan_reorder::distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -361,7 +389,7 @@ proc scan_reorder::run {} {
           $qn connect $net
         }
       }
-      [$block findBTerm "scan_out\[$index\]"] connect $net
+      port_buffer [$block findBTerm "scan_out\[$index\]"] $net
       utl::info FLW 934 "scan_reorder.tcl: chain $index on $clock, [llength $members] flops"
     }
   }
