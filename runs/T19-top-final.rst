@@ -52,6 +52,11 @@ electrical      open        583 pins over the 320 ps slew limit at SS, worst
                             with no buffer
 slack           open        setup -7.2 ps (2 endpoints, SS), hold -38.5 ps
                             (197 endpoints, FF), -8.7 ps at TT (1)
+macros          pass        (the pending row asks to go)
+lvs             open        1 of 128,593 nets open in the GDS:
+                            ``clock_trunk_pair4_out`` (below)
+drc             not ended   870 windows at about three a minute on six jobs
+routing         not run     stopped by the machine's memory beside other runs
 ==============  ==========  ====================================================
 
 Gate simulation
@@ -91,16 +96,20 @@ database's stored rules.
 Open trunk net after the ECO route
 ----------------------------------
 
-Extracted, ``clock_trunk_pair4_out`` (the trunk pair that feeds partitions 4
-and 5) falls into two parts: the driver with ``clock_leaf4/A``, and
+Extracted, ``clock_trunk_pair4_out`` (the trunk net that feeds ``clock_leaf4``
+and ``clock_leaf5``) falls into two parts: the driver with ``clock_leaf4/A``, and
 ``clock_leaf5/A`` with the wire towards it. Its largest resistor is 2,876 ohm
 on a 97 um M2 segment at y = 201.07 um. In T17's route the same net was one
 piece, its largest resistor 1,166 ohm. No step of the ECO touched the net and
 ``eco_pins.py`` did not list it: the ECO's detailed route tore it up while
 mending other violations in its incremental iterations, like the spacing
 violation that it left on ``clock_trunk_pair2_out`` (two parallel M5 wires of
-the same net 72 nm apart, joined on M6 at both ends). The trunk's wires need
-protecting from the ECO's route; not yet done.
+the same net 72 nm apart, joined on M6 at both ends). The sign-off LVS check
+confirms the open in the GDS: ``clock_leaf5/A`` does not reach
+``clock_leaf4/A``, while the router's own report after its last iteration
+named only the spacing violation. The trunk's wires need protecting from the
+ECO's route, for instance by marking their wires fixed before it (the
+database offers a net's wire type); not yet done or tested.
 
 Slew
 ----
@@ -127,19 +136,36 @@ would start from these.
 Own checks
 ==========
 
+Each ran on the final databases of both levels (the top's T19 and the
+partition's P9), with the partition's netlist and SPEF under every instance.
+
 - Scan shift simulation on the routed top, with the partition's netlist:
   51 of 51 chains shift (5,769 s).
-- Flat timing, functional mode at SS, both netlists and SPEFs with
-  propagated clocks: core_clk setup -88.7 ps on 38 endpoints, the worst from
-  a top register (``_171536_``) into ``u_port4``'s transmit queue
-  (``u_tx.u_queue.rows[1][337]``); every other group meets, core_clk hold
-  +17.3 ps at SS. The top's own timing with the partition's Liberty reads
-  -7.2 ps; the gap is not yet explained.
-
-Not run
-=======
-
-See the closing section, filled in as the remaining checks end.
+- Flat timing, functional mode at SS, propagated clocks: core_clk setup
+  -88.7 ps on 38 endpoints, the worst from a top register (``_171536_``)
+  into ``u_port4``'s transmit queue (``u_tx.u_queue.rows[1][337]``); every
+  other group meets, core_clk hold +17.3 ps at SS. The top's own timing with
+  the partition's Liberty reads -7.2 ps; the gap is not traced beyond the
+  late clock of ``u_port4`` below. The FF and shift-mode runs were stopped to
+  leave the machine's memory to the sign-off checks and have not run.
+- Clock trees, flat at SS: core_clk insertion 585.6 ps (limit 600) and skew
+  129.2 ps (limit 100, fail) over 61,781 sinks with the 28 SRAMs; every rx
+  and tx tree passes (145.3 / 9.7 ps and 165.0 / 9.9 ps). A probe of the same
+  reading listed the sinks: the earliest at 456.5 ps are
+  ``u_final.g_port[3].u_link``'s registers and two register-block
+  synchronisers; 169 top sinks lie from 570 to 585.6 ps, and the latest 25
+  (the probe printed no more) all belong to one clock gate's group,
+  ``u_txbuf7.forward_data0``; partition 4's registers
+  reach 550 to 570 ps (2,232 of them), behind the trunk net that the ECO's
+  route rebuilt with a 97 um M2 segment (above). SRAM clock pins read 474.8
+  to 562.3 ps, bank 0's ``u_fset_ram0`` latest.
+- Gray and synchronised buses, flat at SS: 122 buses, 546 bits, worst
+  701.8 ps from launch to first stage (limit 800, partition 4's deskew read
+  pointers) and 53.9 ps spread (limit 200): pass.
+- Outline: partition utilisation 56.4%, widest channel 9.04 um, one row,
+  aspect 6.000 (1,600.56 x 266.76 um): pass.
+- SLVT share: partition 17.1%, top 3.7% of 123,687 cells, 13.1% over the
+  hierarchy: pass.
 
 Layout picture
 ==============

@@ -93,10 +93,12 @@ passes again, run P9R). Still open on the routed top: hold (-38.5 ps, 197
 endpoints) and setup (-7.2 ps, 2), 583 pins over the slew limit on wires
 that the router took two to three times their span, the trunk's 73 buffers
 with their supply pins on no net (global_connect skips dont_touch cells, so
-grid and IR cannot count them), one trunk net extracted open after the ECO's
-route, and, flat, core_clk skew of 129.2 ps (insertion 585.6 ps) and a
+grid and IR cannot count them), one trunk net left open in the GDS by the
+ECO's route (LVS), and, flat, core_clk skew of 129.2 ps (insertion 585.6 ps) and a
 -88.7 ps setup miss into a partition. The scan shift passes on the routed
-top (51 of 51 chains). The tree stage now keeps SRAM clocks off gated leaves
+top (51 of 51 chains), and the flat Gray-bus, outline and SLVT checks pass.
+The sign-off DRC check, which runs the deck on 870 windows of the top (about
+five hours on six jobs), and the routing check have not run to their end. The tree stage now keeps SRAM clocks off gated leaves
 and ties the trunk's supplies, and the ECO stage repairs slew first and runs a
 second round; with the RTL change both levels are built again from
 synthesis.
@@ -126,14 +128,14 @@ on the SRAM's typical-only model are estimates.
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | 585.6 / 129.2 ps flat at SS on the routed top with the partition's netlist and SPEF (skew open, sinks not yet traced) | T19 |
 | core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
 | rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 143.5 / 9.7 ps, tx 163.3 / 9.9 ps, routed | P9 |
-| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 339.0 / 56.2 ps at SS on the routed partition with its trees; flat with the top's tree not run | K2 |
-| SLVT share of cells | <= 25% | 17.1% partition (routed), 3.2% top (after its tree), 12.6% over the hierarchy | K4 |
+| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 701.8 / 53.9 ps flat at SS on the routed top with the partition's netlist; 339.0 / 56.2 ps at SS on the routed partition alone | T19, K2 |
+| SLVT share of cells | <= 25% | 17.1% partition, 3.7% top, 13.1% over the hierarchy, routed | T19 |
 | Partition utilisation (final layout) | 58% | 56.4% routed, 206-row core | P9 |
 | Static IR drop, partition | 0.5% | 0.19% | P4 |
-| Top outline aspect | 6:1 | 1,600.56 x 266.76 um floorplan | T4 |
-| Channels between partitions | <= 12 um | 9.036 um | T4 |
+| Top outline aspect | 6:1 | 6.000 (1,600.56 x 266.76 um), routed | T19 |
+| Channels between partitions | <= 12 um | 9.04 um, routed | T19 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
-| Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); after the ECO stage's route one M5 spacing violation on the core_clk trunk and one trunk net extracted open (open) | T17, T18, T19 |
+| Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); after the ECO stage's route one M5 spacing violation on the core_clk trunk, and one trunk net open in the GDS by the sign-off LVS check (open); sign-off DRC not ended | T17, T18, T19 |
 | Static IR drop, top | 1.5% | not counted by the sign-off check: the trunk's 73 buffers have no supply net (open); 0.73% by the flow's own report | T19 |
 | Scan chains shift, partition and top | every chain | top 51 of 51 on the routed top, through the partitions' netlist; partition 6 of 6 placed and routed (P6) | T19, S1, S2 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
@@ -155,14 +157,14 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 | `make ci` | The test command: reference-model self-test, partition loopback test, four-state reset simulation, then side by side `signoff run --only lock,design,bench,mutants,coverage` on the top, the partition through placement with its floorplan check, scan shift and early constraint check, and the top's synthesis with its early constraint check |
 | `make model` | Murphi models of the link protocol and the final-set pipeline (outside CI, about 11 minutes on two threads) |
 | `make port-place`, `make port-cts`, `make port-route`, `make port-eco`, `make port-final` | Partition stages, each saved under `build/shuf_port` and run again only when its inputs' content changes; `port-eco` is the hold ECO by Vt swap on the routed database |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | Top stages, saved under `build/shuf` in the same way; `top-eco` swaps Vt as `port-eco` does, then moves SRAM clock pins off gated clock leaves, sizes and buffers paths that miss setup, gives hold buffers to the endpoints still short, and routes the nets that it touched again in a session of its own (`make top-eco-route`), with the nets of pins that a kept wire meets on a router window's edge cleared first, and once more for each further pin on which the route stops (DRT-1231) |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-final` | Top stages, saved under `build/shuf` in the same way; `top-eco` swaps Vt as `port-eco` does, then moves SRAM clock pins off gated clock leaves, repairs slew and capacitance, sizes and buffers paths that miss setup, gives hold buffers to the endpoints still short, and routes the nets that it touched again in a session of its own (`make top-eco-route`), with the nets of pins that a kept wire meets on a router window's edge cleared first, and once more for each further pin on which the route stops (DRT-1231); `top-eco2` runs the same steps again on the first round's routed database, and `top-final` starts from it |
 | `make port-views`, `make port-views-early` | Partition hand-off views (GDS, LEF, netlist, SPEF, SDC, and Liberty for SS, TT and FF, each corner in a session of its own) from the routed partition, or early views from the placed one |
 | `make checks`, `make check-fails` | The project's own checks (flat timing, Gray buses, clock insertion and skew, SLVT share, outline) and the tests that show each fails on a bad input |
 | `make signoff` | Both levels from the committed files to GDS, `signoff run` on each, then the own checks, the scan shift on the routed partition and on the routed top, and the four-state run; it fails if any step fails |
 | `make scan-shift`, `make scan-shift-final`, `make scan-shift-top`, `make xcheck`, `make unit` | Scan shift simulation (placed and routed partition, routed top), four-state reset simulation, partition loopback test |
 | `make cases` | Rewrites the bench's case files from the reference model |
 
-`.ci/run` checks the tools and runs `make ci`. `build/` is a work folder and is never committed. `make signoff` has not yet run to its end, since the top has not been routed.
+`.ci/run` checks the tools and runs `make ci`. `build/` is a work folder and is never committed. `make signoff` has not yet run to its end. On the routed top the sign-off command needs the machine to itself: its process reached 28.6 to 31.9 GB while it wrote the DRC windows (run T19), and its DRC check runs the deck on 870 windows, about five hours on six jobs.
 
 ## Documents
 
