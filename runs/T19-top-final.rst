@@ -161,11 +161,36 @@ partition's P9), with the partition's netlist and SPEF under every instance.
   to 562.3 ps, bank 0's ``u_fset_ram0`` latest.
 - Gray and synchronised buses, flat at SS: 122 buses, 546 bits, worst
   701.8 ps from launch to first stage (limit 800, partition 4's deskew read
-  pointers) and 53.9 ps spread (limit 200): pass.
+  pointers) and 53.9 ps spread (limit 200): pass; at FF 492.3 ps and
+  26.2 ps: pass.
 - Outline: partition utilisation 56.4%, widest channel 9.04 um, one row,
   aspect 6.000 (1,600.56 x 266.76 um): pass.
 - SLVT share: partition 17.1%, top 3.7% of 123,687 cells, 13.1% over the
   hierarchy: pass.
+
+Memory and run time
+===================
+
+The first layout group (placement, grid, routing, antenna, DRC and LVS) and
+the first DRC and LVS group were stopped by the kernel's out-of-memory killer
+while other runs shared the machine: the sign-off process held 28.6 GB and
+31.9 GB. Run with no other large job, its memory rose to 29.7 GB while it
+wrote the DRC windows and fell to 10.1 GB once the deck ran. The DRC check
+runs the deck on 870 windows of the top, about three a minute on six jobs,
+so a whole run takes about five hours. Grid took about 40 minutes, IR and
+power about 95, and the constraint audit 93 minutes in functional mode.
+
+Not run
+=======
+
+- The sign-off routing check (stopped by memory, not run again) and the end
+  of the DRC check (380 of 870 windows run by 10:00).
+- The constraint checks (sdc, constrained, exceptions), clocks and levels:
+  their group's constraint audit had not ended in shift mode when the
+  session closed, so they did not report.
+- Flat timing at FF and in shift mode on the routed databases.
+- A second ECO round (``make top-eco2``), the slew repair and the scan_out
+  buffers: committed after this run and not yet built.
 
 Layout picture
 ==============

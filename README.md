@@ -128,7 +128,7 @@ on the SRAM's typical-only model are estimates.
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | 585.6 / 129.2 ps flat at SS on the routed top with the partition's netlist and SPEF (skew open, sinks not yet traced) | T19 |
 | core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
 | rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 143.5 / 9.7 ps, tx 163.3 / 9.9 ps, routed | P9 |
-| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 701.8 / 53.9 ps flat at SS on the routed top with the partition's netlist; 339.0 / 56.2 ps at SS on the routed partition alone | T19, K2 |
+| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 701.8 / 53.9 ps at SS and 492.3 / 26.2 ps at FF, flat on the routed top with the partition's netlist; 339.0 / 56.2 ps at SS on the routed partition alone | T19, K2 |
 | SLVT share of cells | <= 25% | 17.1% partition, 3.7% top, 13.1% over the hierarchy, routed | T19 |
 | Partition utilisation (final layout) | 58% | 56.4% routed, 206-row core | P9 |
 | Static IR drop, partition | 0.5% | 0.19% | P4 |
