@@ -109,7 +109,12 @@ confirms the open in the GDS: ``clock_leaf5/A`` does not reach
 ``clock_leaf4/A``, while the router's own report after its last iteration
 named only the spacing violation. The trunk's wires need protecting from the
 ECO's route, for instance by marking their wires fixed before it (the
-database offers a net's wire type); not yet done or tested.
+database offers a net's wire type); not yet done. A test on a copy of the
+routed partition, with one net's wire type set to FIXED and a small
+obstruction on its M4 wire, ran the detailed router from that database and
+stopped with DRT-1231 on a scan-enable pin in its third iteration (392
+violations after the first two) before writing a database, so it decided
+nothing.
 
 Slew
 ----
