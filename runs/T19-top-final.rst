@@ -43,7 +43,6 @@ antenna         pass        the kit has no antenna rules
 grid            open        146 supply pins of the trunk's 73 buffers on no
                             net (below)
 ir              open        not counted: the same 73 buffers have no supply net
-power           pass
 corners         pass
 parasitics      open        one net with its extracted RC split in two:
                             ``clock_trunk_pair4_out`` (below)
@@ -53,6 +52,14 @@ electrical      open        583 pins over the 320 ps slew limit at SS, worst
 slack           open        setup -7.2 ps (2 endpoints, SS), hold -38.5 ps
                             (197 endpoints, FF), -8.7 ps at TT (1)
 macros          pass        (the pending row asks to go)
+sdc,            pass        constraint audit, 16,808 s for the group
+constrained,
+exceptions
+levels          pass        the partition's run P9R passes on the same GDS
+clocks          open        clock slew at TT over 60 ps on 43 of 28,175
+                            clock pins, worst 222.85 ps at bank 0's
+                            ``ram_ce0`` register
+power           pass        366.85 mW (estimate: the SRAM's model)
 lvs             open        1 of 128,593 nets open in the GDS:
                             ``clock_trunk_pair4_out`` (below)
 drc             not ended   870 windows at about three a minute on six jobs
@@ -183,16 +190,13 @@ while other runs shared the machine: the sign-off process held 28.6 GB and
 wrote the DRC windows and fell to 10.1 GB once the deck ran. The DRC check
 runs the deck on 870 windows of the top, about three a minute on six jobs,
 so a whole run takes about five hours. Grid took about 40 minutes, IR and
-power about 95, and the constraint audit 93 minutes in functional mode.
+power about 95, and the constraint audit about 90 minutes a mode (the group ended after 4 h 40 min).
 
 Not run
 =======
 
 - The sign-off routing check (stopped by memory, not run again) and the end
   of the DRC check (380 of 870 windows run by 10:00).
-- The constraint checks (sdc, constrained, exceptions), clocks and levels:
-  their group's constraint audit had not ended in shift mode when the
-  session closed, so they did not report.
 - Flat timing at FF and in shift mode on the routed databases.
 - A second ECO round (``make top-eco2``), the slew repair and the scan_out
   buffers: committed after this run and not yet built.

@@ -84,7 +84,8 @@ that the ECO did not touch (run T18). Extracted, it misses setup by 7.2 ps on
 the ECO's hold estimate counted the eight moved SRAM clock wires as zero. The
 final stage then wrote the top's GDS, and the sign-off command ran on it in
 groups of checks (run T19): the netlist checks (equivalence, RTL, structure,
-crossings) pass, as do placement, power and corners; gate simulation, with
+crossings) pass, as do placement, macros, power (366.85 mW, an estimate on
+the SRAM's model), corners, the constraint checks and levels; gate simulation, with
 the partitions as RTL, stopped at 0 ns in every run on a partition's Gray
 step check, which judged a random start before any reset, and passes 24 of
 24 runs once that check waits for its reset, as the others do (an RTL change
@@ -95,7 +96,8 @@ that the router took two to three times their span, the trunk's 73 buffers
 with their supply pins on no net (global_connect skips dont_touch cells, so
 grid and IR cannot count them), one trunk net left open in the GDS by the
 ECO's route (LVS), and, flat, core_clk skew of 129.2 ps (insertion 585.6 ps) and a
--88.7 ps setup miss into a partition. The scan shift passes on the routed
+-88.7 ps setup miss into a partition, and clock slew over 60 ps at TT on 43
+clock pins. The scan shift passes on the routed
 top (51 of 51 chains), and the flat Gray-bus, outline and SLVT checks pass.
 The sign-off DRC check, which runs the deck on 870 windows of the top (about
 five hours on six jobs), and the routing check have not run to their end. The tree stage now keeps SRAM clocks off gated leaves
