@@ -103,7 +103,7 @@ ci:
 ci-bench: bench
 
 ci-port:
-	$(MAKE) port-place port-check
+	$(MAKE) port-place port-check port-check-fails
 	$(MAKE) early-port scan-shift
 
 ci-top: ci-port

@@ -370,6 +370,10 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns,
 ``scan_en`` and ``scan_mode`` are 1, and the chains never mix clock domains.
 Each partition has six chains (``core_clk``, ``tx_clk`` and the four lane
 clocks) and the top has three (two on ``core_clk``, one on ``ring_clk``).
+Reset synchronisers and every flop that drives an asynchronous reset (the
+partition's ``writer_rst_n`` and the top's core reset delivery stages) stay off
+the chains, so that no reset moves in ``shift`` while the tester holds the
+reset pins inactive.
 
 8 Protocol models
 =================

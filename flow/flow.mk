@@ -63,7 +63,7 @@ PORT_ROUTE_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_BUILD)/grt.sdc
 PORT_ECO_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/eco_hold.tcl
 PORT_FINAL_INPUTS := $(PORT_BUILD)/eco.odb $(PORT_BUILD)/route.sdc
 
-.PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final \
+.PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-check-fails \
         port-eco port-check port-image flow-inputs-changed
 port-synth:     $(PORT_BUILD)/synth.odb
 port-floorplan: $(PORT_BUILD)/floorplan.odb
@@ -195,6 +195,16 @@ $(addprefix $(PORT_BUILD)/,$(PORT_FINAL_FILES)): $(PORT_BUILD)/final.odb
 # Floorplan and scan targets on the placed database
 port-check: $(PORT_BUILD)/place.odb
 	CHECK_DB=$< CHECK_SETTINGS=$(PORT_CONFIG) \
+	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# The floorplan check on a bad input: writer_rst_n, which drives a reset
+# synchroniser, made a scan flop
+port-check-fails: $(PORT_BUILD)/place.odb
+	mkdir -p $(PORT_BUILD)/bad
+	BAD_SOURCE_DB=$< BAD_DB=$(PORT_BUILD)/bad/reset_scan.odb \
+	  openroad -exit -no_init $(PROJECT_ROOT)/tests/checks/scan_reset_flop.tcl > $(PORT_BUILD)/bad/reset_scan_make.log 2>&1
+	$(PROJECT_ROOT)/tests/checks/expect_fail.sh $(PORT_BUILD)/bad/reset_scan.log "scan flops drive an asynchronous reset" \
+	  env CHECK_DB=$(PORT_BUILD)/bad/reset_scan.odb CHECK_SETTINGS=$(PORT_CONFIG) \
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 port-image: $(PORT_BUILD)/place.png $(PORT_BUILD)/final.png

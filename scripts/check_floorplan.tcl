@@ -418,8 +418,39 @@ foreach load [loads $scan_enable] {
     dict set enabled [[$load getInst] getName] 1
   }
 }
+# Flops behind an asynchronous reset, traced back from every SETN and RESETN
+# pin and every reset pin of a hard macro, through logic and flops alike
+set behind_reset [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && ($pin in {SETN RESETN} || ([[$inst getMaster] isBlock] && [string match -nocase *rst_n* $pin]))} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+set traced [dict create]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $traced [$net getName]]} continue
+  dict set traced [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
+    dict set behind_reset [$inst getName] 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] ni {CLK SE SI}} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+
 set missing {}
 set unswapped {}
+set resetting {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name   [$inst getName]
@@ -427,7 +458,11 @@ foreach inst [$block getInsts] {
     if {![dict exists $on_chain $name] || ![dict exists $enabled $name]} {
       lappend missing $name
     }
-  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {(^|[./])u_sync} $name]} {
+    if {[dict exists $behind_reset $name]} {
+      lappend resetting $name
+    }
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {(^|[./])u_sync} $name]
+            && ![dict exists $behind_reset $name]} {
     lappend unswapped $name
   } elseif {[string match ICG* $master] && ![dict exists $enabled $name]} {
     lappend missing $name
@@ -439,7 +474,12 @@ if {[llength $missing]} {
   pass "every scan flop on one chain, every scan flop and clock gate on scan_en"
 }
 if {[llength $unswapped]} {
-  fail "[llength $unswapped] flops or latches without scan outside synchronisers: [lrange $unswapped 0 4]"
+  fail "[llength $unswapped] flops or latches without scan outside synchronisers and reset drivers: [lrange $unswapped 0 4]"
+}
+if {[llength $resetting]} {
+  fail "[llength $resetting] scan flops drive an asynchronous reset: [lrange $resetting 0 4]"
+} else {
+  pass "no scan flop drives an asynchronous reset"
 }
 
 } message]} {

@@ -98,7 +98,7 @@ reason = "the receive credit follows the partition's own count of writes, aborts
 [[allow]]
 what   = "unread_input"
 names  = ["scan_mode"]
-reason = "the partition needs no test-mode logic, because its clock gates take their test enable from scan_en and its reset synchronisers stay off the chains while the tester holds the resets inactive. The port keeps the interface of the top"
+reason = "the partition needs no test-mode logic, because its clock gates take their test enable from scan_en, and its reset synchronisers and the flops that drive them (writer_rst_n) stay off the chains, so no reset moves in shift while the tester holds the reset pins inactive. The port keeps the interface of the top"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -107,7 +107,7 @@ reason = "the partition needs no test-mode logic, because its clock gates take t
 scheme = "other"
 modes  = ["shift"]
 from   = ["rx_rst_n", "tx_rst_n", "core_rst_n", "writer_rst_n", "u_sync_tx_reset.rst_n", "u_rx.g_reset*.u_sync_write_reset.rst_n"]
-reason = "resets in scan shift, where the tester holds them inactive and no reset synchroniser is on a chain"
+reason = "resets in scan shift, where the tester holds the reset pins inactive, and neither a reset synchroniser nor a flop that drives one (writer_rst_n, and at the top the core reset's delivery stages) is on a chain"
 
 [[crossing]]
 scheme = "reset"

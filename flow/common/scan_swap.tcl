@@ -24,15 +24,68 @@ if {$scan_enable eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset drivers
+# ----------------------------------------------------------------------------
+# A flop that drives an asynchronous reset, directly or through logic, stays
+# off the chains, as do the flops before it. On a chain it would clear the
+# reset synchronisers with shift data, while the tester holds the reset pins
+# inactive. The cone runs back from every SETN and RESETN pin and from every
+# reset pin of a hard macro, whose synchronisers are inside.
+proc reset_cone {block} {
+  set queue {}
+  foreach inst [$block getInsts] {
+    set macro [[$inst getMaster] isBlock]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {SETN RESETN} || ($macro && [string match -nocase *rst_n* $pin])} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+
+  set seen  [dict create]
+  set flops [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst   [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+        dict set flops [$inst getName] 1
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] ne "CLK"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set reset_flops [reset_cone $block]
+
+# ----------------------------------------------------------------------------
 # Flops
 # ----------------------------------------------------------------------------
 set swapped 0
 set kept    0
+set held    0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
   if {[regexp {(^|[./])u_sync} $name]} {
     incr kept
+    continue
+  }
+  if {[dict exists $reset_flops $name]} {
+    utl::info FLW 914 "scan_swap.tcl: $name drives a reset and stays off the chains"
+    incr held
     continue
   }
 
@@ -52,7 +105,7 @@ foreach inst [$block getInsts] {
   $scan rename $name
   incr swapped
 }
-utl::info FLW 912 "scan_swap.tcl: $swapped flops swapped to SDFH, $kept synchroniser flops kept"
+utl::info FLW 912 "scan_swap.tcl: $swapped flops swapped to SDFH, $kept synchroniser flops and $held reset drivers kept"
 
 # ----------------------------------------------------------------------------
 # Clock gates
