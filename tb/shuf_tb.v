@@ -356,6 +356,11 @@ module shuf_tb;
     wire [7:0]   link_aligned;
     wire [31:0]  link_restarts [0:7];
     wire [31:0]  link_errors [0:7];
+    reg  [7:0]   garble;
+    reg  [19:0]  bit_delay [0:7];
+    wire [63:0]  relock_clean_ps [0:7];
+    wire [63:0]  relock_marker_ps [0:7];
+    wire [63:0]  relock_state_ps [0:7];
 
     // shadow of the routing registers
     reg  [127:0] bounds;
@@ -408,7 +413,12 @@ module shuf_tb;
                 .frame_open       (link_frame_open[port_index]),
                 .aligned          (link_aligned[port_index]),
                 .restarts         (link_restarts[port_index]),
-                .errors           (link_errors[port_index])
+                .errors           (link_errors[port_index]),
+                .garble           (garble[port_index]),
+                .bit_delay        (bit_delay[port_index]),
+                .clean_ps         (relock_clean_ps[port_index]),
+                .marker_ps        (relock_marker_ps[port_index]),
+                .state_ps         (relock_state_ps[port_index])
             );
         end
     endgenerate
@@ -1768,6 +1778,114 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Block lock and alignment after random words
+    // ------------------------------------------------------------------------
+    // Every lane of every link carries random words for 300 ns or more, so
+    // every link goes down, and clean blocks start right after a marker. A
+    // lane locks within 65 slips and 64 valid headers, far inside the 511
+    // blocks before the next marker, so that marker must align the link.
+    // The DUT shows it aligned in its next status block, so half a marker
+    // period is a wide bound that still tells the next marker from a later
+    // one. Each round gives every lane a new delay of 0 to 31 bits, which
+    // moves the block boundary within its words.
+
+    // 1,056 words of the slowest tx_clk
+    localparam real    MARKER_PERIOD_NS = 1056 * 1.2048;
+    localparam integer RELOCK_ROUNDS    = 3;
+
+    reg [31:0] relock_base [0:7];
+
+    initial begin
+        garble = 8'd0;
+        for (integer link = 0; link < 8; link = link + 1)
+            bit_delay[link] = 20'd0;
+    end
+
+    task run_relock;
+        integer round;
+        integer lane;
+        reg     waiting;
+        real    start;
+        real    clean_to_marker;
+        real    marker_to_state;
+        begin
+            wait_links_up(8'hFF, 20000);
+
+            for (round = 0; round < RELOCK_ROUNDS; round = round + 1) begin
+                // A lane at 8 words of skew gets no bit delay, so that no two
+                // lanes differ by more than the 8 words the deskew FIFOs absorb
+                for (p = 0; p < 8; p = p + 1) begin
+                    relock_base[p] = link_restarts[p];
+                    for (lane = 0; lane < 4; lane = lane + 1)
+                        bit_delay[p][5*lane +: 5] = lane_skew[p][8*lane +: 8] >= 8'd8 ? 5'd0 : next_random(0) % 32;
+                end
+
+                // random words, then each link resumes at its next marker
+                garble = 8'hFF;
+                #(300.0);
+                for (p = 0; p < 8; p = p + 1) begin
+                    #(next_random(0) % 40);
+                    garble[p] = 1'b0;
+                end
+
+                start = $realtime;
+                waiting = 1'b1;
+                while (waiting && $realtime - start < 4 * MARKER_PERIOD_NS) begin
+                    core_cycles(16);
+                    waiting = 1'b0;
+                    for (p = 0; p < 8; p = p + 1)
+                        if (relock_state_ps[p] == 64'd0)
+                            waiting = 1'b1;
+                end
+
+                // aligned at the first marker after the clean blocks
+                for (p = 0; p < 8; p = p + 1) begin
+                    if (link_restarts[p] == relock_base[p])
+                        fail("random words on every lane did not take the link down");
+                    if (relock_marker_ps[p] == 64'd0 || relock_state_ps[p] == 64'd0) begin
+                        $display("ERROR %0t link %0d round %0d: no status block aligned or up within %0.1f ns",
+                                 $time, p, round, 4 * MARKER_PERIOD_NS);
+                        fail("link did not align after clean blocks");
+                    end else begin
+                        clean_to_marker = $signed(relock_marker_ps[p] - relock_clean_ps[p]) / 1000.0;
+                        marker_to_state = $signed(relock_state_ps[p] - relock_marker_ps[p]) / 1000.0;
+                        $display("INFO %0t link %0d round %0d: lane bit delays %0d %0d %0d %0d, next marker %0.1f ns after the clean blocks start, aligned %0.1f ns after it",
+                                 $time, p, round, bit_delay[p][4:0], bit_delay[p][9:5], bit_delay[p][14:10], bit_delay[p][19:15],
+                                 clean_to_marker, marker_to_state);
+                        if (marker_to_state > MARKER_PERIOD_NS / 2) begin
+                            $display("ERROR %0t link %0d round %0d: aligned at marker %0d after the clean blocks start, not at marker 1",
+                                     $time, p, round, 1 + $rtoi(marker_to_state / MARKER_PERIOD_NS + 0.5));
+                            fail("link not aligned by the first marker after clean blocks");
+                        end
+                    end
+                end
+
+                // up again, and no lane loses lock or alignment afterwards
+                wait_links_up(8'hFF, 10000);
+                reg_write(LINK_ERROR, 32'h000000FF);
+                core_cycles(3 * 1300);
+                reg_read(LINK_ERROR, value);
+                if (value != 32'd0) begin
+                    $display("ERROR %0t LINK_ERROR 0x%h within %0d ns after the links came up again", $time, value, 3 * 1300);
+                    fail("a link went down again after its relock");
+                end
+                reg_expect(LINK_STATUS, 32'h0000FFFF, 32'h0000FFFF);
+                for (p = 0; p < 8; p = p + 1) begin
+                    if (link_restarts[p] != relock_base[p] + 1) begin
+                        $display("ERROR %0t link %0d went down %0d times in round %0d", $time, p, link_restarts[p] - relock_base[p], round);
+                        fail("a link went down again after its relock");
+                    end
+                end
+            end
+
+            // every link still carries rows
+            queue_random_stream(1500, 1'b1);
+            wait_streams(1, 20000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     real watchdog_ns;
@@ -1882,6 +2000,7 @@ module shuf_tb;
             "crc":          run_crc();
             "ring":         run_ring();
             "filter":       run_filter();
+            "relock":       run_relock();
             default:        fail("unknown test");
         endcase
 

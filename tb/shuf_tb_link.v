@@ -49,6 +49,14 @@ module shuf_tb_link (
     output reg  [7:0]   stale_done,
     output reg  [31:0]  stale_key_rows,
 
+    // random words on every lane from garble's rise until the first marker
+    // after its fall, and each lane's bits late by its bit_delay field
+    input  wire         garble,
+    input  wire [19:0]  bit_delay,
+    output reg  [63:0]  clean_ps,
+    output reg  [63:0]  marker_ps,
+    output reg  [63:0]  state_ps,
+
     // monitor view
     output reg  [31:0]  key_rows,
     output reg  [31:0]  end_markers,
@@ -117,6 +125,10 @@ module shuf_tb_link (
             reg         lane_valid = 1'b0;
             reg  [31:0] pin_data = 32'd0;
             reg         pin_valid = 1'b0;
+            reg  [31:0] source;
+            reg  [31:0] last_source = 32'd0;
+            reg  [63:0] delayed;
+            wire [4:0]  delay_bits = bit_delay[5*rx_lane +: 5];
 
             // words change on the falling edge, away from the edge that
             // takes them
@@ -135,8 +147,14 @@ module shuf_tb_link (
             // cycle, which gives up to two words of wander.
             always @(posedge rx_clk[rx_lane]) begin
                 if (level > threshold && !(gap_enable && level == threshold + 1 && $urandom % 8 == 0)) begin
-                    lane_data <= fifo[rx_lane * DEPTH + rd_ptr[rx_lane] % DEPTH];
+                    source = fifo[rx_lane * DEPTH + rd_ptr[rx_lane] % DEPTH];
+                    if (relocking && rd_ptr[rx_lane] < clean_from[rx_lane])
+                        source = $urandom;
+                    delayed = {source, last_source} >> (6'd32 - {1'b0, delay_bits});
+                    lane_data <= delayed[31:0];
+                    last_source = source;
                     lane_valid <= 1'b1;
+                    relock_times(rx_lane, rd_ptr[rx_lane]);
                     rd_ptr[rx_lane] = rd_ptr[rx_lane] + 1;
                 end else begin
                     lane_data <= $urandom;
@@ -145,6 +163,85 @@ module shuf_tb_link (
             end
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Relock after random words
+    // ------------------------------------------------------------------------
+    // A lane sends real words again from the one that holds the end of the
+    // first marker written after garble falls, so clean blocks start right
+    // after a marker. The times kept are the first clean word on any lane,
+    // the last lane's word that ends the next marker, and the first status
+    // block after that with state aligned or up.
+    reg         relocking;
+    reg [31:0]  clean_from [0:3];
+    reg [31:0]  next_marker [0:3];
+    reg [3:0]   resume_armed;
+    reg [3:0]   marker_watch;
+    reg [3:0]   marker_sent;
+
+    initial begin
+        relocking = 1'b0;
+        resume_armed = 4'd0;
+        marker_watch = 4'd0;
+        marker_sent = 4'd0;
+        clean_ps = 64'd0;
+        marker_ps = 64'd0;
+        state_ps = 64'd0;
+        for (init_index = 0; init_index < 4; init_index = init_index + 1) begin
+            clean_from[init_index] = 32'd0;
+            next_marker[init_index] = 32'd0;
+        end
+    end
+
+    always @(posedge garble) begin
+        relocking = 1'b1;
+        resume_armed = 4'd0;
+        marker_watch = 4'd0;
+        marker_sent = 4'd0;
+        clean_ps = 64'd0;
+        marker_ps = 64'd0;
+        state_ps = 64'd0;
+        for (init_index = 0; init_index < 4; init_index = init_index + 1)
+            clean_from[init_index] = 32'hFFFFFFFF;
+    end
+
+    always @(negedge garble) begin
+        resume_armed = 4'hF;
+    end
+
+    function [63:0] now_ps(input integer unused);
+        begin
+            now_ps = $realtime * 1000.0;
+        end
+    endfunction
+
+    // a marker written to the lane FIFO, ending in word marker_word
+    task relock_marker(input integer marker_lane, input [31:0] marker_word);
+        begin
+            if (resume_armed[marker_lane]) begin
+                clean_from[marker_lane] = marker_word;
+                resume_armed[marker_lane] = 1'b0;
+                marker_watch[marker_lane] = 1'b1;
+            end else if (marker_watch[marker_lane] && marker_word > clean_from[marker_lane]) begin
+                next_marker[marker_lane] = marker_word;
+                marker_watch[marker_lane] = 1'b0;
+            end
+        end
+    endtask
+
+    // a word that a receive lane sends
+    task relock_times(input integer send_lane, input [31:0] send_word);
+        begin
+            if (relocking && send_word == clean_from[send_lane] && clean_ps == 64'd0)
+                clean_ps = now_ps(0);
+            if (relocking && !resume_armed[send_lane] && !marker_watch[send_lane] && !marker_sent[send_lane]
+                && clean_from[send_lane] != 32'hFFFFFFFF && send_word == next_marker[send_lane]) begin
+                marker_sent[send_lane] = 1'b1;
+                if (marker_sent == 4'hF)
+                    marker_ps = now_ps(0);
+            end
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Transmit monitor state
@@ -486,6 +583,8 @@ module shuf_tb_link (
                 if (last_epoch[4] && last_epoch[3:0] != payload[51:48])
                     restarts = restarts + 1;
                 last_epoch = {1'b1, payload[51:48]};
+                if (relocking && clean_ps != 64'd0 && state_ps == 64'd0 && payload[9:8] != 2'd0)
+                    state_ps = now_ps(0);
                 if (flip_status_req != flip_status_done && !queue_moved[block_lane][slot])
                     if (flip_payload(block_lane, slot, 20))
                         flip_status_done = flip_status_done + 1;
@@ -671,6 +770,7 @@ module shuf_tb_link (
                         if (block[1:0] == 2'b10 && payload_raw == marker_payload(lane)) begin
                             queue_marker[lane][slot] = 1'b1;
                             queue_payload[lane][slot] = payload_raw;
+                            relock_marker(lane, word_index);
                         end else begin
                             scramble_window = {payload_raw, history[lane]};
                             descrambled = scramble_window[121:58] ^ scramble_window[82:19] ^ scramble_window[63:0];
