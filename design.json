@@ -333,7 +333,8 @@
       "+test=ring",
       "+test=filter",
       "+test=filter +lose_two=5",
-      "+test=relock"
+      "+test=relock",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -112,7 +112,8 @@
       "+test=ring",
       "+test=filter",
       "+test=filter +lose_two=5",
-      "+test=relock"
+      "+test=relock",
+      "+test=ring_reset"
     ],
     "data": [
       "tests/cases"

@@ -1886,6 +1886,98 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Register accesses cut by a core reset
+    // ------------------------------------------------------------------------
+    // Each step sends one access with hop count zero and moves an edge of
+    // core_rst_n one ring_clk cycle later against it, from before the
+    // request is taken to after its response has left, at a random phase
+    // within the cycle. The answer is 0x02, or 0x01 with the register's
+    // value. A write is applied exactly when it is answered 0x01, which
+    // shows after a rising edge. After a falling edge the reset clears the
+    // register either way, so it must read its reset value.
+    localparam integer SWEEP_STEPS = 18;
+
+    task ring_reset_step(input write, input rising, input integer step, output [7:0] status);
+        reg [7:0]  address;
+        reg [31:0] wdata;
+        reg [31:0] data;
+        real       phase_ns;
+        real       edge_ns;
+        begin
+            address = write ? SCRATCH : LINK_ENABLE;
+            wdata = write ? {8'hC0 ^ step[7:0], 8'h5A, 8'hA5, 7'd0, rising} : 32'd0;
+            phase_ns = 0.5 + (next_random(0) % 81) / 10.0;
+
+            // Counted from the edge below, the node takes the header at the
+            // second edge, and a reset that falls there rises 16 cycles later
+            edge_ns = (rising ? 14 - step : step - 2) * (ring_period_fs / 1.0e6) + phase_ns;
+            @(posedge u_ring.ring_clk);
+            fork
+                begin
+                    if (!rising)
+                        ring_cycles(step);
+                    #(phase_ns);
+                    pulse_core_reset(CORE_RESET_NS);
+                end
+                begin
+                    if (rising)
+                        ring_cycles(step);
+                    u_ring.access(write, address, wdata, status, data);
+                end
+            join
+            ring_cycles(3);
+
+            if (status != 8'h01 && status != 8'h02) begin
+                $display("ERROR %0t %0s of 0x%h with core_rst_n %0s %0.1f ns after the node took its header gave status 0x%h",
+                         $time, write ? "write" : "read", address, rising ? "rising" : "falling", edge_ns, status);
+                fail("access meeting a core reset not answered 0x01 or 0x02");
+            end
+            if (!write && status == 8'h01 && data != 32'h000000FF) begin
+                $display("ERROR %0t read of 0x%h with core_rst_n %0s %0.1f ns after the node took its header gave status 0x01 data 0x%h, expected 0x02 or 0x01 with 0x000000ff",
+                         $time, address, rising ? "rising" : "falling", edge_ns, data);
+                fail("read meeting a core reset answered 0x01 without the register's value");
+            end
+            if (write) begin
+                reg_read(SCRATCH, data);
+                if (data != (rising && status == 8'h01 ? wdata : 32'd0)) begin
+                    $display("ERROR %0t write of 0x%h with core_rst_n %0s %0.1f ns after the node took its header gave status 0x%h, SCRATCH reads 0x%h",
+                             $time, wdata, rising ? "rising" : "falling", edge_ns, status, data);
+                    fail("write meeting a core reset applied against its status");
+                end
+            end
+        end
+    endtask
+
+    task run_ring_reset;
+        integer write;
+        integer rising;
+        integer step;
+        reg [7:0] status;
+        reg [1:0] statuses_seen;
+        string    line;
+        begin
+            for (rising = 0; rising < 2; rising = rising + 1) begin
+                for (write = 0; write < 2; write = write + 1) begin
+                    statuses_seen = 2'b00;
+                    line = "";
+                    for (step = 0; step < SWEEP_STEPS; step = step + 1) begin
+                        ring_reset_step(write[0], rising[0], step, status);
+                        if (status == 8'h01) statuses_seen[0] = 1'b1;
+                        if (status == 8'h02) statuses_seen[1] = 1'b1;
+                        line = $sformatf("%0s %h", line, status);
+                    end
+                    $display("INFO %0t %0s with core_rst_n %0s from %0d to %0d ring cycles after the header:%0s",
+                             $time, write ? "writes" : "reads", rising ? "rising" : "falling",
+                             rising ? 14 : -2, rising ? 15 - SWEEP_STEPS : SWEEP_STEPS - 3, line);
+                    if (statuses_seen != 2'b11)
+                        fail("reset sweep did not cross the access window");
+                end
+            end
+            reg_expect(LINK_ENABLE, 32'hFFFFFFFF, 32'h000000FF);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     real watchdog_ns;
@@ -2001,6 +2093,7 @@ module shuf_tb;
             "ring":         run_ring();
             "filter":       run_filter();
             "relock":       run_relock();
+            "ring_reset":   run_ring_reset();
             default:        fail("unknown test");
         endcase
 
