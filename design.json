@@ -332,7 +332,9 @@
       "+test=crc",
       "+test=ring",
       "+test=filter",
-      "+test=filter +lose_two=5"
+      "+test=filter +lose_two=5",
+      "+test=relock",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/interface.rst",

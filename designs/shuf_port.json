@@ -111,7 +111,9 @@
       "+test=crc",
       "+test=ring",
       "+test=filter",
-      "+test=filter +lose_two=5"
+      "+test=filter +lose_two=5",
+      "+test=relock",
+      "+test=ring_reset"
     ],
     "data": [
       "tests/cases"

@@ -356,6 +356,11 @@ module shuf_tb;
     wire [7:0]   link_aligned;
     wire [31:0]  link_restarts [0:7];
     wire [31:0]  link_errors [0:7];
+    reg  [7:0]   garble;
+    reg  [19:0]  bit_delay [0:7];
+    wire [63:0]  relock_clean_ps [0:7];
+    wire [63:0]  relock_marker_ps [0:7];
+    wire [63:0]  relock_state_ps [0:7];
 
     // shadow of the routing registers
     reg  [127:0] bounds;
@@ -408,7 +413,12 @@ module shuf_tb;
                 .frame_open       (link_frame_open[port_index]),
                 .aligned          (link_aligned[port_index]),
                 .restarts         (link_restarts[port_index]),
-                .errors           (link_errors[port_index])
+                .errors           (link_errors[port_index]),
+                .garble           (garble[port_index]),
+                .bit_delay        (bit_delay[port_index]),
+                .clean_ps         (relock_clean_ps[port_index]),
+                .marker_ps        (relock_marker_ps[port_index]),
+                .state_ps         (relock_state_ps[port_index])
             );
         end
     endgenerate
@@ -1768,6 +1778,206 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Block lock and alignment after random words
+    // ------------------------------------------------------------------------
+    // Every lane of every link carries random words for 300 ns or more, so
+    // every link goes down, and clean blocks start right after a marker. A
+    // lane locks within 65 slips and 64 valid headers, far inside the 511
+    // blocks before the next marker, so that marker must align the link.
+    // The DUT shows it aligned in its next status block, so half a marker
+    // period is a wide bound that still tells the next marker from a later
+    // one. Each round gives every lane a new delay of 0 to 31 bits, which
+    // moves the block boundary within its words.
+
+    // 1,056 words of the slowest tx_clk
+    localparam real    MARKER_PERIOD_NS = 1056 * 1.2048;
+    localparam integer RELOCK_ROUNDS    = 3;
+
+    reg [31:0] relock_base [0:7];
+
+    initial begin
+        garble = 8'd0;
+        for (integer link = 0; link < 8; link = link + 1)
+            bit_delay[link] = 20'd0;
+    end
+
+    task run_relock;
+        integer round;
+        integer lane;
+        reg     waiting;
+        real    start;
+        real    clean_to_marker;
+        real    marker_to_state;
+        begin
+            wait_links_up(8'hFF, 20000);
+
+            for (round = 0; round < RELOCK_ROUNDS; round = round + 1) begin
+                // A lane at 8 words of skew gets no bit delay, so that no two
+                // lanes differ by more than the 8 words the deskew FIFOs absorb
+                for (p = 0; p < 8; p = p + 1) begin
+                    relock_base[p] = link_restarts[p];
+                    for (lane = 0; lane < 4; lane = lane + 1)
+                        bit_delay[p][5*lane +: 5] = lane_skew[p][8*lane +: 8] >= 8'd8 ? 5'd0 : next_random(0) % 32;
+                end
+
+                // random words, then each link resumes at its next marker
+                garble = 8'hFF;
+                #(300.0);
+                for (p = 0; p < 8; p = p + 1) begin
+                    #(next_random(0) % 40);
+                    garble[p] = 1'b0;
+                end
+
+                start = $realtime;
+                waiting = 1'b1;
+                while (waiting && $realtime - start < 4 * MARKER_PERIOD_NS) begin
+                    core_cycles(16);
+                    waiting = 1'b0;
+                    for (p = 0; p < 8; p = p + 1)
+                        if (relock_state_ps[p] == 64'd0)
+                            waiting = 1'b1;
+                end
+
+                // aligned at the first marker after the clean blocks
+                for (p = 0; p < 8; p = p + 1) begin
+                    if (link_restarts[p] == relock_base[p])
+                        fail("random words on every lane did not take the link down");
+                    if (relock_marker_ps[p] == 64'd0 || relock_state_ps[p] == 64'd0) begin
+                        $display("ERROR %0t link %0d round %0d: no status block aligned or up within %0.1f ns",
+                                 $time, p, round, 4 * MARKER_PERIOD_NS);
+                        fail("link did not align after clean blocks");
+                    end else begin
+                        clean_to_marker = $signed(relock_marker_ps[p] - relock_clean_ps[p]) / 1000.0;
+                        marker_to_state = $signed(relock_state_ps[p] - relock_marker_ps[p]) / 1000.0;
+                        $display("INFO %0t link %0d round %0d: lane bit delays %0d %0d %0d %0d, next marker %0.1f ns after the clean blocks start, aligned %0.1f ns after it",
+                                 $time, p, round, bit_delay[p][4:0], bit_delay[p][9:5], bit_delay[p][14:10], bit_delay[p][19:15],
+                                 clean_to_marker, marker_to_state);
+                        if (marker_to_state > MARKER_PERIOD_NS / 2) begin
+                            $display("ERROR %0t link %0d round %0d: aligned at marker %0d after the clean blocks start, not at marker 1",
+                                     $time, p, round, 1 + $rtoi(marker_to_state / MARKER_PERIOD_NS + 0.5));
+                            fail("link not aligned by the first marker after clean blocks");
+                        end
+                    end
+                end
+
+                // up again, and no lane loses lock or alignment afterwards
+                wait_links_up(8'hFF, 10000);
+                reg_write(LINK_ERROR, 32'h000000FF);
+                core_cycles(3 * 1300);
+                reg_read(LINK_ERROR, value);
+                if (value != 32'd0) begin
+                    $display("ERROR %0t LINK_ERROR 0x%h within %0d ns after the links came up again", $time, value, 3 * 1300);
+                    fail("a link went down again after its relock");
+                end
+                reg_expect(LINK_STATUS, 32'h0000FFFF, 32'h0000FFFF);
+                for (p = 0; p < 8; p = p + 1) begin
+                    if (link_restarts[p] != relock_base[p] + 1) begin
+                        $display("ERROR %0t link %0d went down %0d times in round %0d", $time, p, link_restarts[p] - relock_base[p], round);
+                        fail("a link went down again after its relock");
+                    end
+                end
+            end
+
+            // every link still carries rows
+            queue_random_stream(1500, 1'b1);
+            wait_streams(1, 20000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register accesses cut by a core reset
+    // ------------------------------------------------------------------------
+    // Each step sends one access with hop count zero and moves an edge of
+    // core_rst_n one ring_clk cycle later against it, from before the
+    // request is taken to after its response has left, at a random phase
+    // within the cycle. The answer is 0x02, or 0x01 with the register's
+    // value. A write is applied exactly when it is answered 0x01, which
+    // shows after a rising edge. After a falling edge the reset clears the
+    // register either way, so it must read its reset value.
+    localparam integer SWEEP_STEPS = 18;
+
+    task ring_reset_step(input write, input rising, input integer step, output [7:0] status);
+        reg [7:0]  address;
+        reg [31:0] wdata;
+        reg [31:0] data;
+        real       phase_ns;
+        real       edge_ns;
+        begin
+            address = write ? SCRATCH : LINK_ENABLE;
+            wdata = write ? {8'hC0 ^ step[7:0], 8'h5A, 8'hA5, 7'd0, rising} : 32'd0;
+            phase_ns = 0.5 + (next_random(0) % 81) / 10.0;
+
+            // Counted from the edge below, the node takes the header at the
+            // second edge, and a reset that falls there rises 16 cycles later
+            edge_ns = (rising ? 14 - step : step - 2) * (ring_period_fs / 1.0e6) + phase_ns;
+            @(posedge u_ring.ring_clk);
+            fork
+                begin
+                    if (!rising)
+                        ring_cycles(step);
+                    #(phase_ns);
+                    pulse_core_reset(CORE_RESET_NS);
+                end
+                begin
+                    if (rising)
+                        ring_cycles(step);
+                    u_ring.access(write, address, wdata, status, data);
+                end
+            join
+            ring_cycles(3);
+
+            if (status != 8'h01 && status != 8'h02) begin
+                $display("ERROR %0t %0s of 0x%h with core_rst_n %0s %0.1f ns after the node took its header gave status 0x%h",
+                         $time, write ? "write" : "read", address, rising ? "rising" : "falling", edge_ns, status);
+                fail("access meeting a core reset not answered 0x01 or 0x02");
+            end
+            if (!write && status == 8'h01 && data != 32'h000000FF) begin
+                $display("ERROR %0t read of 0x%h with core_rst_n %0s %0.1f ns after the node took its header gave status 0x01 data 0x%h, expected 0x02 or 0x01 with 0x000000ff",
+                         $time, address, rising ? "rising" : "falling", edge_ns, data);
+                fail("read meeting a core reset answered 0x01 without the register's value");
+            end
+            if (write) begin
+                reg_read(SCRATCH, data);
+                if (data != (rising && status == 8'h01 ? wdata : 32'd0)) begin
+                    $display("ERROR %0t write of 0x%h with core_rst_n %0s %0.1f ns after the node took its header gave status 0x%h, SCRATCH reads 0x%h",
+                             $time, wdata, rising ? "rising" : "falling", edge_ns, status, data);
+                    fail("write meeting a core reset applied against its status");
+                end
+            end
+        end
+    endtask
+
+    task run_ring_reset;
+        integer write;
+        integer rising;
+        integer step;
+        reg [7:0] status;
+        reg [1:0] statuses_seen;
+        string    line;
+        begin
+            for (rising = 0; rising < 2; rising = rising + 1) begin
+                for (write = 0; write < 2; write = write + 1) begin
+                    statuses_seen = 2'b00;
+                    line = "";
+                    for (step = 0; step < SWEEP_STEPS; step = step + 1) begin
+                        ring_reset_step(write[0], rising[0], step, status);
+                        if (status == 8'h01) statuses_seen[0] = 1'b1;
+                        if (status == 8'h02) statuses_seen[1] = 1'b1;
+                        line = $sformatf("%0s %h", line, status);
+                    end
+                    $display("INFO %0t %0s with core_rst_n %0s from %0d to %0d ring cycles after the header:%0s",
+                             $time, write ? "writes" : "reads", rising ? "rising" : "falling",
+                             rising ? 14 : -2, rising ? 15 - SWEEP_STEPS : SWEEP_STEPS - 3, line);
+                    if (statuses_seen != 2'b11)
+                        fail("reset sweep did not cross the access window");
+                end
+            end
+            reg_expect(LINK_ENABLE, 32'hFFFFFFFF, 32'h000000FF);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     real watchdog_ns;
@@ -1882,6 +2092,8 @@ module shuf_tb;
             "crc":          run_crc();
             "ring":         run_ring();
             "filter":       run_filter();
+            "relock":       run_relock();
+            "ring_reset":   run_ring_reset();
             default:        fail("unknown test");
         endcase
 
