@@ -1768,6 +1768,149 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Frame decoder: blocks that meet in one decoder step
+    // ------------------------------------------------------------------------
+    localparam SPLICE_LINK = 2;
+    localparam BEHIND_LINK = 5;
+
+    reg [31:0] decode_restarts;
+    integer    decode_wait;
+    integer    decode_first;
+    integer    decode_last;
+
+    // +decode_variant=N runs variant N alone
+    task decode_variants;
+        begin
+            decode_first = 0;
+            decode_last = 1;
+            if ($value$plusargs("decode_variant=%d", decode_first))
+                decode_last = decode_first;
+        end
+    endtask
+
+    // A start block that follows a frame whose terminate block was lost ends
+    // that frame as aborted (section 5.8). The frame is counted in
+    // CRC_ERRORS and LINK_ERROR, none of its keys leaves, every other key of
+    // the stream does, and the link stays up. The start block comes second
+    // in its decoder step, beside the last row's high half, then first.
+    task run_decode_frames;
+        integer variant;
+        integer n;
+        begin
+            decode_variants();
+            for (variant = decode_first; variant <= decode_last; variant = variant + 1) begin
+                wait_links_up(8'hFF, 20000);
+                reg_write(CRC_ERRORS, 32'd0);
+                decode_restarts = link_restarts[SPLICE_LINK];
+                streams = u_score.streams_checked;
+                k = u_score.rows_in;
+                queue_random_stream(2000, 1'b0);
+                while (u_score.rows_in < k + 600)
+                    core_cycles(1);
+
+                g_link[SPLICE_LINK].u_link.splice_first = variant == 1;
+                g_link[SPLICE_LINK].u_link.splice_req = g_link[SPLICE_LINK].u_link.splice_done + 8'd1;
+                decode_wait = 0;
+                while (g_link[SPLICE_LINK].u_link.splice_done != g_link[SPLICE_LINK].u_link.splice_req && decode_wait < 3000) begin
+                    core_cycles(1);
+                    decode_wait = decode_wait + 1;
+                end
+                if (g_link[SPLICE_LINK].u_link.splice_done != g_link[SPLICE_LINK].u_link.splice_req) begin
+                    fail("no frame lost its terminate block");
+                end else begin
+                    u_score.discarded.delete();
+                    for (n = 0; n < g_link[SPLICE_LINK].u_link.splice_rows; n = n + 1)
+                        u_score.discarded[g_link[SPLICE_LINK].u_link.splice_keys[n]] = 1'b1;
+                    $display("INFO %0t link %0d: frame of %0d rows without its terminate block, the next start block %0s in its decoder step",
+                             $time, SPLICE_LINK, g_link[SPLICE_LINK].u_link.splice_rows, variant == 1 ? "first" : "second");
+                end
+
+                wait_streams(streams + 1, 30000);
+                if (u_score.unsettled_missing != g_link[SPLICE_LINK].u_link.splice_rows) begin
+                    $display("ERROR %0t %0d keys missing, %0d in the frame without its terminate block",
+                             $time, u_score.unsettled_missing, g_link[SPLICE_LINK].u_link.splice_rows);
+                    fail("keys missing other than those of the aborted frame");
+                end
+                reg_read(CRC_ERRORS, value);
+                if (value != 32'd1 << (4 * SPLICE_LINK)) begin
+                    $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x%h", $time, value, 32'd1 << (4 * SPLICE_LINK));
+                    fail("CRC_ERRORS does not count exactly the frame ended by a start block");
+                end
+                reg_read(LINK_ERROR, value);
+                if (value != 32'd1 << SPLICE_LINK) begin
+                    $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, 32'd1 << SPLICE_LINK);
+                    fail("LINK_ERROR does not show exactly the link of the aborted frame");
+                end
+                settle_stream(0, 8'd1 << SPLICE_LINK);
+                if (link_restarts[SPLICE_LINK] != decode_restarts)
+                    fail("link went down at a start block that ends a frame");
+            end
+            u_score.discarded.delete();
+        end
+    endtask
+
+    // A status block of the session whose sequence number is behind
+    // accounted takes the link down with its error set (section 5.8). The
+    // link is idle, so the block shares its decoder step with another status
+    // block, as the first of the two, then as the second. The restart shows
+    // in the epoch of the link's own status blocks, and LINK_STATUS is read
+    // at once, well within the 64 core cycles that the end stays down.
+    task run_decode_status;
+        integer variant;
+        begin
+            decode_variants();
+            for (variant = decode_first; variant <= decode_last; variant = variant + 1) begin
+                wait_links_up(8'hFF, 20000);
+                queue_random_stream(600, 1'b1);
+                wait_streams(u_score.streams_checked + 1, 20000);
+                settle_stream(2, 8'd0);
+                reg_write(CRC_ERRORS, 32'd0);
+                core_cycles(200);
+
+                decode_restarts = link_restarts[BEHIND_LINK];
+                g_link[BEHIND_LINK].u_link.behind_second = variant == 1;
+                g_link[BEHIND_LINK].u_link.behind_req = g_link[BEHIND_LINK].u_link.behind_done + 8'd1;
+                decode_wait = 0;
+                while (link_restarts[BEHIND_LINK] == decode_restarts && decode_wait < 2000) begin
+                    core_cycles(1);
+                    decode_wait = decode_wait + 1;
+                end
+                if (g_link[BEHIND_LINK].u_link.behind_done != g_link[BEHIND_LINK].u_link.behind_req) begin
+                    fail("status block with its sequence number behind was not sent");
+                end else if (!g_link[BEHIND_LINK].u_link.behind_partner) begin
+                    fail("status block with its sequence number behind had no status block beside it");
+                end
+                if (link_restarts[BEHIND_LINK] == decode_restarts) begin
+                    $display("ERROR %0t link %0d up %0d cycles after a status block with its sequence number behind, %0s in its decoder step",
+                             $time, BEHIND_LINK, decode_wait, variant == 1 ? "second" : "first");
+                    fail("link stayed up after a sequence number behind accounted");
+                end else begin
+                    reg_read(LINK_STATUS, value);
+                    $display("INFO %0t link %0d restarted, LINK_STATUS 0x%h", $time, BEHIND_LINK, value);
+                    if (value[BEHIND_LINK]) begin
+                        $display("ERROR %0t LINK_STATUS 0x%h shows link %0d up while it restarts", $time, value, BEHIND_LINK);
+                        fail("LINK_STATUS shows the link up after a sequence number behind accounted");
+                    end
+                end
+                reg_read(LINK_ERROR, value);
+                if (value != 32'd1 << BEHIND_LINK) begin
+                    $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, 32'd1 << BEHIND_LINK);
+                    fail("LINK_ERROR not set by a sequence number behind accounted");
+                end
+                reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'd0);
+                if (value != 32'd0)
+                    reg_write(LINK_ERROR, value);
+            end
+
+            // the link carries a whole stream again
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(600, 1'b1);
+            wait_streams(u_score.streams_checked + 1, 20000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     real watchdog_ns;
@@ -1882,6 +2025,12 @@ module shuf_tb;
             "crc":          run_crc();
             "ring":         run_ring();
             "filter":       run_filter();
+            "decode": begin
+                run_decode_frames();
+                run_decode_status();
+            end
+            "decode_frames": run_decode_frames();
+            "decode_status": run_decode_status();
             default:        fail("unknown test");
         endcase
 

@@ -466,6 +466,223 @@ module shuf_tb_link (
     endtask
 
     // ------------------------------------------------------------------------
+    // Frames whose terminate block is lost
+    // ------------------------------------------------------------------------
+    // This peer loses one frame's terminate block and sends the next frame's
+    // start block straight after that frame's last row, which must end the
+    // frame as aborted (section 5.8). It holds the frame back behind copies
+    // of the status block ahead of it, drops its terminate block and the
+    // status blocks after it, and sends the frame just ahead of the next
+    // start block. With splice_first that start block comes first in its
+    // decoder step, else second, beside the last row's high half. Later
+    // blocks go out late until two status blocks meet and the first is
+    // dropped. A frame that carries an end marker, or that is followed by
+    // more than 48 status blocks, is sent whole and the next one is tried.
+    localparam SPLICE_IDLE  = 2'd0;
+    localparam SPLICE_HOLD  = 2'd1;
+    localparam SPLICE_DRAIN = 2'd2;
+    localparam SPLICE_DEPTH = 128;
+
+    reg [7:0]   splice_req;
+    reg         splice_first;
+    reg [7:0]   splice_done;
+    reg [119:0] splice_keys [0:15];
+    integer     splice_rows;
+    reg [1:0]   splice_state;
+    reg [63:0]  splice_status;
+    reg         splice_status_up;
+    reg [1:0]   splice_header [0:SPLICE_DEPTH-1];
+    reg [63:0]  splice_payload [0:SPLICE_DEPTH-1];
+    integer     splice_wr;
+    integer     splice_rd;
+    integer     splice_cut;
+    integer     splice_gap;
+    reg         splice_whole;
+    reg         splice_half;
+    reg [63:0]  splice_low;
+
+    initial begin
+        splice_req = 8'd0;
+        splice_first = 1'b0;
+        splice_done = 8'd0;
+        splice_rows = 0;
+        splice_state = SPLICE_IDLE;
+        splice_status = 64'd0;
+        splice_status_up = 1'b0;
+        splice_wr = 0;
+        splice_rd = 0;
+    end
+
+    task splice_push(input [1:0] header, input [63:0] payload);
+        begin
+            if (splice_wr - splice_rd >= SPLICE_DEPTH)
+                report("queue of held blocks overflows");
+            splice_header[splice_wr % SPLICE_DEPTH] = header;
+            splice_payload[splice_wr % SPLICE_DEPTH] = payload;
+            splice_wr = splice_wr + 1;
+        end
+    endtask
+
+    // The block that goes out in place of the current one
+    task splice_send(input [1:0] header, input [63:0] payload, input [1:0] out_header, input [63:0] out_payload);
+        begin
+            if (out_header != header || out_payload != payload) begin
+                moved = 1'b1;
+                moved_header = out_header;
+                moved_payload = out_payload;
+            end
+        end
+    endtask
+
+    task splice_block(input integer block_lane, input [1:0] header, input [63:0] payload);
+        reg     is_status;
+        reg     is_start;
+        integer frame_blocks;
+        begin
+            is_status = is_control(header, payload, 8'h1E);
+            is_start = is_control(header, payload, 8'h78);
+            if (!aligned) begin
+                splice_state = SPLICE_IDLE;
+                splice_status_up = 1'b0;
+            end
+
+            case (splice_state)
+                SPLICE_IDLE: begin
+                    if (is_start && aligned && splice_status_up && splice_req != splice_done) begin
+                        splice_wr = 0;
+                        splice_rd = 0;
+                        splice_cut = -1;
+                        splice_gap = 0;
+                        splice_rows = 0;
+                        splice_half = 1'b0;
+                        splice_whole = 1'b0;
+                        splice_push(header, payload);
+                        splice_send(header, payload, 2'b10, splice_status);
+                        splice_state = SPLICE_HOLD;
+                    end else if (is_status) begin
+                        splice_status = payload;
+                        splice_status_up = payload[9:8] == 2'd2;
+                    end
+                end
+
+                // frame and the blocks after it held back
+                SPLICE_HOLD: begin
+                    splice_push(header, payload);
+                    splice_send(header, payload, 2'b10, splice_status);
+                    if (splice_cut < 0) begin
+                        if (header == 2'b01) begin
+                            if (splice_half) begin
+                                if (payload[63] || splice_rows == 16)
+                                    splice_whole = 1'b1;
+                                else
+                                    splice_keys[splice_rows] = {payload[55:0], splice_low};
+                                splice_rows = splice_rows + 1;
+                            end
+                            splice_low = payload;
+                            splice_half = !splice_half;
+                        end else if (header == 2'b10 && payload[7:0] == 8'h87) begin
+                            splice_cut = splice_wr - 1;
+                            if (splice_half || splice_rows == 0)
+                                splice_whole = 1'b1;
+                        end else begin
+                            splice_whole = 1'b1;
+                            splice_state = SPLICE_DRAIN;
+                        end
+                    end else if (is_start && !splice_whole) begin
+                        // the held frame goes out without its terminate
+                        // block, just ahead of this one
+                        frame_blocks = splice_cut;
+                        splice_wr = splice_cut;
+                        splice_push(header, payload);
+                        if ((block_lane + frame_blocks) % 2 == (splice_first ? 0 : 1)) begin
+                            moved = 1'b0;
+                            splice_send(header, payload, splice_header[splice_rd % SPLICE_DEPTH], splice_payload[splice_rd % SPLICE_DEPTH]);
+                            splice_rd = splice_rd + 1;
+                        end
+                        splice_done = splice_done + 1;
+                        splice_state = SPLICE_DRAIN;
+                    end else if (!is_status || splice_gap >= 48) begin
+                        splice_whole = 1'b1;
+                        splice_state = SPLICE_DRAIN;
+                    end else begin
+                        splice_gap = splice_gap + 1;
+                    end
+                end
+
+                // held blocks out, one status block dropped where two meet
+                SPLICE_DRAIN: begin
+                    splice_push(header, payload);
+                    if (splice_wr - splice_rd >= 2
+                        && is_control(splice_header[splice_rd % SPLICE_DEPTH], splice_payload[splice_rd % SPLICE_DEPTH], 8'h1E)
+                        && is_control(splice_header[(splice_rd + 1) % SPLICE_DEPTH], splice_payload[(splice_rd + 1) % SPLICE_DEPTH], 8'h1E))
+                        splice_rd = splice_rd + 1;
+                    splice_send(header, payload, splice_header[splice_rd % SPLICE_DEPTH], splice_payload[splice_rd % SPLICE_DEPTH]);
+                    splice_rd = splice_rd + 1;
+                    if (splice_rd == splice_wr)
+                        splice_state = SPLICE_IDLE;
+                end
+
+                default: splice_state = SPLICE_IDLE;
+            endcase
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Status blocks with a sequence number behind
+    // ------------------------------------------------------------------------
+    // A status block that says up has its sequence number moved 5 rows
+    // back, a protocol error of the session (section 5.8). With
+    // behind_second the block is the second of its decoder step (lane 1 or
+    // 3) and follows a status block, else the first (lane 0 or 2).
+    // behind_partner tells whether the other block of that step was a status
+    // block too.
+    reg [7:0]   behind_req;
+    reg         behind_second;
+    reg [7:0]   behind_done;
+    reg         behind_partner;
+    reg         behind_waiting;
+    reg         behind_lead_status;
+
+    initial begin
+        behind_req = 8'd0;
+        behind_second = 1'b0;
+        behind_done = 8'd0;
+        behind_partner = 1'b0;
+        behind_waiting = 1'b0;
+        behind_lead_status = 1'b0;
+    end
+
+    function [63:0] behind_payload(input [63:0] payload);
+        reg [63:0] forged;
+        begin
+            forged = payload;
+            forged[47:32] = payload[47:32] - 16'd5;
+            forged[63:56] = crc8(forged[55:0]);
+            behind_payload = forged;
+        end
+    endfunction
+
+    task behind_block(input integer block_lane, input [1:0] header, input [63:0] payload);
+        reg is_status;
+        begin
+            is_status = is_control(header, payload, 8'h1E);
+            if (block_lane % 2 == 1 && behind_waiting) begin
+                behind_partner = is_status;
+                behind_waiting = 1'b0;
+            end
+            if (behind_req != behind_done && aligned && is_status && payload[9:8] == 2'd2
+                && (behind_second ? block_lane % 2 == 1 && behind_lead_status : block_lane % 2 == 0)) begin
+                forge_change = behind_payload(payload) ^ payload;
+                behind_done = behind_done + 1;
+                behind_waiting = !behind_second;
+                behind_partner = behind_second;
+            end
+            if (block_lane % 2 == 0)
+                behind_lead_status = is_status;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Frame parser, one block at a time in stripe order
     // ------------------------------------------------------------------------
     task parse_block(input integer block_lane, input integer slot);
@@ -679,6 +896,8 @@ module shuf_tb_link (
                             queue_payload[lane][slot] = descrambled;
                             forge_change = 64'd0;
                             shift_block(lane, slot, block[1:0], descrambled);
+                            if (!moved)
+                                splice_block(lane, block[1:0], descrambled);
                             if (moved) begin
                                 queue_moved[lane][slot] = 1'b1;
                                 forge_change = moved_payload ^ descrambled;
@@ -694,6 +913,8 @@ module shuf_tb_link (
                                     forge_start_done = forge_start_done + 1;
                                 end
                             end
+                            if (!moved && forge_change == 64'd0)
+                                behind_block(lane, block[1:0], descrambled);
                             if (forge_change != 64'd0 || forge_history[lane] != 58'd0)
                                 forge_block(lane, forge_change, word_index, 31 - remaining);
                         end

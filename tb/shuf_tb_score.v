@@ -588,4 +588,18 @@ module shuf_tb_score (
             since_tlast = since_tlast + 1;
     end
 
+    // ------------------------------------------------------------------------
+    // Keys of frames that the receiver must discard
+    // ------------------------------------------------------------------------
+    bit discarded [bit [119:0]];
+
+    always @(posedge clk) begin
+        if (armed && core_rst_n) begin
+            if (distinct_beat && !m_distinct_tdata[127] && discarded.exists(m_distinct_tdata[119:0]))
+                report("key of a discarded frame on m_distinct", m_distinct_tdata[119:0]);
+            if (spill_beat && !m_spill_tdata[127] && discarded.exists(m_spill_tdata[119:0]))
+                report("key of a discarded frame on m_spill", m_spill_tdata[119:0]);
+        end
+    end
+
 endmodule
