@@ -111,7 +111,8 @@
       "+test=crc",
       "+test=ring",
       "+test=filter",
-      "+test=filter +lose_two=5"
+      "+test=filter +lose_two=5",
+      "+test=decode"
     ],
     "data": [
       "tests/cases"
