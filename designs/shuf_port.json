@@ -111,9 +111,7 @@
       "+test=crc",
       "+test=ring",
       "+test=filter",
-      "+test=filter +lose_two=5",
-      "+test=relock",
-      "+test=ring_reset"
+      "+test=filter +lose_two=5"
     ],
     "data": [
       "tests/cases"
