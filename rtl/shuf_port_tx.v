@@ -85,7 +85,6 @@ module shuf_port_tx (
         .read_select    (read_select),
         .read_row       (read_row),
         .core_end_count (core_end_count),
-        .core_rst_n     (core_rst_n),
         .status_word    (status_word),
         .limit_gray     (rx_limit_gray),
         .rows_flushed   (rows_flushed_tx),

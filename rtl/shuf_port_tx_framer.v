@@ -6,7 +6,6 @@ module shuf_port_tx_framer (
     input  wire         rst_n,
 
     input  wire         core_clk,
-    input  wire         core_rst_n,
     input  wire         limit_check_n,
     input  wire         writer_rst_n,
 
@@ -57,38 +56,29 @@ module shuf_port_tx_framer (
         .q         (write_gray_tx)
     );
 
-    // The core's limit jumps to 0 some cycles after the link goes down, so
-    // the copy here is held in reset from the moment this side sees down
-    reg link_up;
-
-    shuf_sync_gray #(
-        .WIDTH     (16)
-    ) u_sync_limit (
-        .src_clk   (core_clk),
-        .src_rst_n (limit_check_n),
-        .d         (limit_gray),
-        .clk       (clk),
-        .rst_n     (rst_n & link_up),
-        .q         (limit_gray_tx)
-    );
-
     // State, epoch and echo cross as one word under a request and
     // acknowledge handshake, so a status block never mixes two updates. The
-    // core holds the word until this side has taken it.
+    // core holds the word until this side has taken it. Both sides are reset
+    // with the transmit FIFO, and the core offers its word once after every
+    // reset, because this side's copy is lost with it.
     reg  [9:0] word_hold;
+    reg        word_offered;
     reg        request;
     reg        acknowledge;
     reg  [9:0] word;
+    reg        word_loaded;
     wire       acknowledge_core;
     wire       request_tx;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            word_hold <= 10'd0;
-            request   <= 1'b0;
-        end else if (request == acknowledge_core && word_hold != status_word) begin
-            word_hold <= status_word;
-            request   <= !request;
+        if (!writer_rst_n) begin
+            word_hold    <= 10'd0;
+            word_offered <= 1'b0;
+            request      <= 1'b0;
+        end else if (request == acknowledge_core && (!word_offered || word_hold != status_word)) begin
+            word_hold    <= status_word;
+            word_offered <= 1'b1;
+            request      <= !request;
         end
     end
 
@@ -104,9 +94,11 @@ module shuf_port_tx_framer (
     always @(posedge clk) begin
         if (!rst_n) begin
             word        <= 10'd0;
+            word_loaded <= 1'b0;
             acknowledge <= 1'b0;
         end else if (request_tx != acknowledge) begin
             word        <= word_hold;
+            word_loaded <= 1'b1;
             acknowledge <= request_tx;
         end
     end
@@ -115,20 +107,43 @@ module shuf_port_tx_framer (
         .RESET_VALUE (1'b0)
     ) u_sync_acknowledge (
         .clk   (core_clk),
-        .rst_n (core_rst_n),
+        .rst_n (writer_rst_n),
         .d     (acknowledge),
         .q     (acknowledge_core)
     );
 
-    wire [1:0] word_state = word[1:0];
-    wire [3:0] epoch      = word[5:2];
-    wire [3:0] echo       = word[9:6];
-
     // ------------------------------------------------------------------------
     // Link state and credit limit in tx_clk
     // ------------------------------------------------------------------------
-    reg  [2:0] up_age;
+    // link_up and the word that the blocks carry are registered together, so
+    // every field of a status block belongs to one word
+    reg         link_up;
+    reg  [9:0]  block_word;
+    reg         running;
+    reg  [2:0]  up_age;
     reg  [15:0] limit;
+
+    wire [1:0] block_state = block_word[1:0];
+    wire [3:0] epoch       = block_word[5:2];
+    wire [3:0] echo        = block_word[9:6];
+
+    // The framer starts only after the word has been loaded, and the lanes
+    // carry the zeros of reset until then, because the reset value of the
+    // word is not the link's epoch
+    wire       run_n       = rst_n & running;
+
+    // The core's limit jumps to 0 some cycles after the link goes down, so
+    // the copy here is held in reset from the moment this side sees down
+    shuf_sync_gray #(
+        .WIDTH     (16)
+    ) u_sync_limit (
+        .src_clk   (core_clk),
+        .src_rst_n (limit_check_n),
+        .d         (limit_gray),
+        .clk       (clk),
+        .rst_n     (rst_n & link_up),
+        .q         (limit_gray_tx)
+    );
 
     integer bit_index;
     reg [15:0] limit_binary;
@@ -145,18 +160,22 @@ module shuf_port_tx_framer (
     // until then they report aligned, which the peer ignores once up.
     always @(posedge clk) begin
         if (!rst_n) begin
-            link_up <= 1'b0;
-            up_age  <= 3'd0;
-            limit   <= 16'd0;
+            link_up    <= 1'b0;
+            block_word <= 10'd0;
+            running    <= 1'b0;
+            up_age     <= 3'd0;
+            limit      <= 16'd0;
         end else begin
-            link_up <= word_state == 2'd2;
-            up_age  <= !link_up ? 3'd0 : (&up_age) ? up_age : up_age + 3'd1;
-            limit   <= limit_binary;
+            link_up    <= word[1:0] == 2'd2;
+            block_word <= word;
+            running    <= word_loaded;
+            up_age     <= !link_up ? 3'd0 : (&up_age) ? up_age : up_age + 3'd1;
+            limit      <= limit_binary;
         end
     end
 
     wire       status_up    = link_up & (&up_age);
-    wire [1:0] status_state = status_up ? 2'd2 : link_up ? 2'd1 : word_state;
+    wire [1:0] status_state = status_up ? 2'd2 : link_up ? 2'd1 : block_state;
     wire [15:0] status_limit = status_up ? limit : 16'd0;
 
     // ------------------------------------------------------------------------
@@ -177,7 +196,7 @@ module shuf_port_tx_framer (
     wire       produce_data = produce & ~stripe_marker;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!run_n) begin
             slot          <= SLOT_PAUSE;
             stripe        <= 9'd1;
             produce       <= 1'b1;
@@ -226,7 +245,7 @@ module shuf_port_tx_framer (
     wire [15:0] seq_step           = seq + 16'd1;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!run_n) begin
             in_frame     <= 1'b0;
             frame_ended  <= 1'b0;
             frame_rows   <= 5'd0;
@@ -290,7 +309,7 @@ module shuf_port_tx_framer (
     // Pair register
     // ------------------------------------------------------------------------
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!run_n) begin
             pair_valid  <= 1'b0;
             pair_marker <= 1'b0;
             pair_type   <= PAIR_IDLE;
@@ -344,6 +363,24 @@ module shuf_port_tx_framer (
             start_payload <= 64'd0;
         else
             start_payload <= {start_check, start_body};
+    end
+
+    // Checks. They wait until rst_n has been low for 8 cycles: a random start
+    // can hold fewer in the reset pipeline, and every reset lasts at least 16.
+    // Only assertions read this count.
+    reg [3:0] reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n && !reset_cycles[3])
+            reset_cycles <= reset_cycles + 4'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_cycles[3]) begin
+            assert (!pair_valid || running);
+            assert (status_state != 2'd2 || block_state == 2'd2);
+            assert (status_state == 2'd2 || (status_limit == 16'd0 && status_seq == 16'd0));
+        end
     end
 
 endmodule
