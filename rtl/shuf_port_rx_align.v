@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module shuf_port_rx_align #(
     parameter ADDR  = 4,
-    parameter GUARD = 4
+    parameter GUARD = 9
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
@@ -27,7 +27,14 @@ module shuf_port_rx_align #(
     input  wire                  stripe_take
 );
 
-    localparam [ADDR:0] LIMIT = (1 << ADDR) - GUARD;
+    // GUARD leaves room for the 9 words that can arrive in the 11.8 ns before
+    // the writer sees a word read after the level reaches LIMIT (4 core cycles
+    // of write pointer synchronisation and level register, 3 core cycles from
+    // giving up the marker to the first read and 4 lane cycles of read
+    // pointer synchronisation, counting a late resolution in each
+    // synchroniser).
+    localparam [ADDR:0] DEPTH = 1 << ADDR;
+    localparam [ADDR:0] LIMIT = DEPTH - GUARD;
 
     localparam [7:0] TYPE_STATUS = 8'h1E;
     localparam [7:0] TYPE_START  = 8'h78;
@@ -142,9 +149,15 @@ module shuf_port_rx_align #(
             reset_cycles <= reset_cycles + 4'd1;
     end
 
+    // A lane that is not read with the others never fills its FIFO
+    integer check_lane;
+
     always @(posedge clk) begin
-        if (rst_n && reset_cycles[3])
+        if (rst_n && reset_cycles[3]) begin
             assert (!stripe_take || stripe_valid);
+            for (check_lane = 0; check_lane < 4; check_lane = check_lane + 1)
+                assert (aligned || lane_level[(ADDR+1)*check_lane +: ADDR+1] != DEPTH);
+        end
     end
 
 endmodule

@@ -50,6 +50,9 @@ module shuf_port_rx_lane #(
     wire         raw_load   = advance && locked;
     wire         block_load = raw_valid && (!block_valid || block_take);
 
+    // A slip moves on by a whole block and one bit (67 bits), as clause 49
+    // hunts, so that a hunting lane reads at least a block in every step and
+    // keeps up with its FIFO
     reg  [1:0]   drop;
     reg  [4:0]   offset_next;
     always @(*) begin
@@ -59,8 +62,8 @@ module shuf_port_rx_lane #(
             drop = (offset >= 5'd30) ? 2'd3 : 2'd2;
             offset_next = offset + 5'd2;
         end else if (slip) begin
-            drop = (offset == 5'd31) ? 2'd1 : 2'd0;
-            offset_next = offset + 5'd1;
+            drop = (offset >= 5'd29) ? 2'd3 : 2'd2;
+            offset_next = offset + 5'd3;
         end
     end
 
