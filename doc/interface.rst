@@ -630,9 +630,9 @@ An address that is not a multiple of 4 or lies above 0x38 is answered with
 status 0x03 by the ring node itself, without a core access. A read is issued to
 the core domain after its address byte and a write after its last data byte.
 A register access completes in the core domain through a toggle handshake with
-synchronisers. When the core domain is in reset, or the access does not
-complete in time for its response, the response carries status 0x02 and a
-write has not been applied.
+synchronisers. An access that does not complete in time for its response is
+answered with status 0x02, and a write is then not applied. Section 7.2 gives
+the answers to accesses that meet a core reset.
 
 6.2 Registers
 -------------
@@ -723,8 +723,12 @@ a link's transmit lanes carry zeros from 5 ``tx_clk`` cycles after
 - A ring reset makes ``ring_out`` idle (0x00) and cuts off any register access
   in progress. A write whose request had already reached the core domain may
   have been applied. Traffic continues.
-- A core reset during a register access cuts it off. The ring node answers
-  with status 0x02 and the write is not applied.
+- A core reset cuts off register accesses. An access whose header the ring
+  node takes from ``ring_in`` in the 12 ``ring_clk`` cycles before either edge
+  of ``core_rst_n`` may be answered 0x01 or 0x02. Any other access taken while
+  ``core_rst_n`` is low is answered 0x02. A read answered 0x01 carries the
+  register's value, and a write answered 0x01 was applied. A write answered
+  0x02 was not applied, or was applied before the reset and cleared by it.
 
 8 Scan
 ======

@@ -70,7 +70,9 @@ module shuf_regs (
 
     // The ring node holds address and data from its toggle until the
     // acknowledge returns, so they are stable when the toggle arrives here.
-    wire access = request_synced ^ request_seen;
+    // No access is taken in the edge at which a handshake reset clears the
+    // toggles, so a write is applied only together with its acknowledge.
+    wire access = handshake_rst_n & (request_synced ^ request_seen);
     wire write  = access & request_write;
 
     // ------------------------------------------------------------------------
@@ -212,17 +214,23 @@ module shuf_regs (
         endcase
     end
 
-    // The data is loaded with the toggle and holds until the next request.
     always @(posedge clk) begin
         if (!handshake_rst_n) begin
             request_seen       <= 1'b0;
             acknowledge_toggle <= 1'b0;
-            acknowledge_data   <= 32'd0;
         end else if (access) begin
             request_seen       <= request_synced;
             acknowledge_toggle <= ~acknowledge_toggle;
-            acknowledge_data   <= read_value;
         end
+    end
+
+    // The data holds through a handshake reset. The reset reaches the two
+    // sides by different paths, so the ring side can still take an
+    // acknowledge after this side has been cleared, and must then copy the
+    // value that was served.
+    always @(posedge clk) begin
+        if (access)
+            acknowledge_data <= read_value;
     end
 
 endmodule

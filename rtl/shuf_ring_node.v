@@ -124,10 +124,13 @@ module shuf_ring_node (
         .q     (acknowledge_synced)
     );
 
-    wire acknowledged = acknowledge_synced ^ acknowledge_seen;
+    // An acknowledge that arrives in the edge at which the handshake reset
+    // clears the synchroniser is dropped, so its slot answers 0x02.
+    wire acknowledged = handshake_rst_n & (acknowledge_synced ^ acknowledge_seen);
 
-    // A request is issued only while it can still complete in time, so a
-    // write that is answered with an error has never reached the registers.
+    // A request is issued only while it can still complete in time. Unless a
+    // core reset cuts the handshake, a write that is answered with an error
+    // has therefore never reached the registers.
     wire [1:0] eligible;
 
     assign eligible[0] = (slot_state[0] == SLOT_READY)
