@@ -215,8 +215,9 @@ back-pressure on one output also holds the other.
 A stream's result ends when the end markers of all nine sources (eight links
 and the local input) have reached the final set and every row before them has
 been decided. Both outputs then give one beat with ``nokey`` set and ``tlast``
-high, after every key of that stream. Keys of the next stream follow only after
-both ``tlast`` beats have been sent and the final set has been cleared.
+high, after every key of that stream. The two ``tlast`` beats are offered
+together, like the beats of one decision. Keys of the next stream follow only
+after both ``tlast`` beats have been sent and the final set has been cleared.
 
 4.4 What the outputs contain
 ----------------------------
@@ -254,11 +255,11 @@ outcomes.
 ====================================  ===================================================
 Case                                  Outcome
 ====================================  ===================================================
-Same key in consecutive input rows    The local set drops the second row when it still
-                                      holds the first (also before the first's insert
-                                      reaches the SRAM). If the local write queue was
-                                      full, both rows may survive. The final set then
-                                      emits the key once.
+Same key in consecutive input rows    The local set drops a row whose key it holds or
+                                      still has queued for insertion, even when a later
+                                      insert will replace it. If the local write queue
+                                      was full, both rows may survive. The final set
+                                      then emits the key once.
 Same key from two sources             The first granted row misses and is emitted, the
                                       later one hits and is dropped.
 New keys in one final-set set         Hit test and way choice see the SRAM words and
@@ -270,7 +271,10 @@ Final-set write queue full            The new key is emitted on ``m_distinct`` a
                                       and evicted at once. No other key is evicted by
                                       that decision. The merge never stalls for a bank
                                       conflict.
-Local-set write queue full            The insert is dropped. Only the filter weakens.
+Local-set write queue full            Each bank queues 2 inserts and writes one in a
+                                      cycle in which that bank is looked up neither then
+                                      nor in the cycle before. An insert that finds the
+                                      queue full is dropped. Only the filter weakens.
 Link write and merge read on one      The write has priority. The merge does not grant
 receive buffer                        that link in the cycle of the write.
 Router write and partition read on    The write has priority. The read waits for a free
@@ -329,8 +333,9 @@ same number of blocks, and a stripe of four blocks is read together by the
 receiver.
 
 Each lane's payload bits are scrambled by the self-synchronising scrambler
-``1 + x^39 + x^58``. The header and alignment markers are not scrambled, and an
-alignment marker does not advance the scrambler.
+``1 + x^39 + x^58``, in the order in which they are sent. The header and
+alignment markers are not scrambled, and an alignment marker does not advance
+the scrambler.
 
 The transmit gearbox packs 16 blocks into 33 words of each lane, so the framer
 supplies half a block to each lane on 32 of every 33 ``tx_clk`` cycles. The first
@@ -342,14 +347,15 @@ stripe after a transmit reset is an alignment marker.
 Every lane carries an alignment marker after each 511 other blocks, on all four
 lanes in the same stripe. The marker is a control block (header ``2'b10``)
 whose payload bytes 0 to 7 are ``0xC1 0x68 0x21 L 0x3E 0x97 0xDE ~L``, where
-``L`` is the lane number. A marker is the only block with byte 0 equal to
-``0xC1``.
+``L`` is the lane number and ``~L`` is the complement of ``L``. A marker is the
+only block with byte 0 equal to ``0xC1``.
 
 5.3 Control blocks
 ------------------
 
-Byte 0 of a control block's payload gives its type. The receiver ignores a
-control block of any other type and counts it as a framing error (5.8).
+Payload byte i is bits 8i+7 to 8i. Byte 0 of a control block's payload gives
+its type. The receiver ignores a control block of any other type and counts it
+as a framing error (5.8).
 
 ====  =========  ====================================================================
 Type  Name       Fields (payload bits)
@@ -520,7 +526,8 @@ pulses ``stat_crc_error`` and sets ``stat_error``.
 
 A data block outside a frame is ignored and sets ``stat_error``. A terminate
 block or a control block of unknown type outside a frame is ignored. Each of
-these is counted as a framing error.
+these is counted as a framing error. A block with an invalid sync header is
+treated as a control block of unknown type.
 
 A start block whose ``epoch`` differs from the session's peer epoch belongs to
 another session. The receiver ignores it and sets ``stat_error``, so the frame's
@@ -619,12 +626,13 @@ Byte    Name     Contents
                  0x03 no such register
 ======  =======  =======================================================
 
-A byte with bit 7 set that arrives outside a packet starts a packet. Every byte
-leaves the node 8 ``ring_clk`` cycles after it entered. A request with a hop
-count above zero leaves with the count reduced by one. A request with hop count
-zero is served by this node and leaves as a response: a read carries the
-register's value in its data bytes, and a write carries its own data. Responses
-pass unchanged.
+A byte with bit 7 set that arrives outside a packet starts a packet. A byte
+that the node samples from ``ring_in`` on one ``ring_clk`` edge is sampled by
+the next node 8 edges later. A request with a hop count above zero leaves with
+the count reduced by one. A request with hop count zero is served by this node
+and leaves as a response with hop count 0: a read carries the register's value
+in its data bytes, and a write carries its own data. A read answered 0x02 or
+0x03 carries its request's data bytes. Responses pass unchanged.
 
 An address that is not a multiple of 4 or lies above 0x38 is answered with
 status 0x03 by the ring node itself, without a core access. A read is issued to
@@ -646,7 +654,8 @@ Addr  Name               Type  Reset       Description
 0x00  ``ID``             RO    0x53485546  block identifier
 0x04  ``SCRATCH``        RW    0x00000000  no function
 0x08  ``LINK_ENABLE``    RW    0x000000FF  [7:0] ``cfg_link_enable`` of each link
-0x0C  ``LINK_STATUS``    RO    0x00000000  [7:0] link up, [15:8] link aligned
+0x0C  ``LINK_STATUS``    RO    0x00000000  [7:0] ``stat_link_up`` of each link,
+                                           [15:8] ``stat_aligned`` of each link
 0x10  ``LINK_ERROR``     W1C   0x00000000  [7:0] sticky error of each link
 0x14  ``CRC_ERRORS``     RO    0x00000000  4-bit saturating count of aborted frames
                                            for each link ([4P+3:4P]); a write clears all
@@ -706,7 +715,9 @@ reaches the logic through its synchronisers and distribution stages, so the
 outputs follow it within a few cycles: ``m_distinct_tvalid``, ``m_spill_tvalid``
 and ``s_row_tready`` are low from 16 core cycles after ``core_rst_n`` falls, and
 a link's transmit lanes carry zeros from 5 ``tx_clk`` cycles after
-``p{P}_tx_rst_n`` falls. The ring node takes bytes again from the third
+``p{P}_tx_rst_n`` falls and from 8 ``tx_clk`` cycles after ``core_rst_n``
+falls. ``ring_out`` carries 0x00 from the first ``ring_clk`` edge after
+``ring_rst_n`` falls, and the ring node takes bytes again from the third
 ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 - During a core reset ``s_row_tready``, ``m_distinct_tvalid`` and
@@ -716,13 +727,13 @@ a link's transmit lanes carry zeros from 5 ``tx_clk`` cycles after
   comes up again by the handshake of 5.6.
 - A link's receive or transmit reset takes only that link down. Rows committed
   in its receive buffer stay there and are merged. The open receive frame is
-  aborted. Rows in the transmit FIFO are dropped, and ``stat_error`` is set if
-  there were any. ``txq_ready`` of the partition is low until the link is up
-  again. It can stay high for up to 4 core cycles after ``p{P}_tx_rst_n``
-  falls, and rows taken then are counted as dropped. The link's transmit lanes carry zeros during a transmit reset.
-- A ring reset makes ``ring_out`` idle (0x00) and cuts off any register access
-  in progress. A write whose request had already reached the core domain may
-  have been applied. Traffic continues.
+  aborted. The transmit FIFO holds 8 rows. Rows in it are dropped, and
+  ``stat_error`` is set if there were any. ``txq_ready`` of the partition is
+  low until the link is up again. It can stay high for up to 4 core cycles
+  after ``p{P}_tx_rst_n`` falls, and rows taken then are counted as dropped.
+  The link's transmit lanes carry zeros during a transmit reset.
+- A ring reset cuts off any register access in progress. A write whose request
+  had already reached the core domain may have been applied. Traffic continues.
 - A core reset cuts off register accesses. An access whose header the ring
   node takes from ``ring_in`` in the 12 ``ring_clk`` cycles before either edge
   of ``core_rst_n`` may be answered 0x01 or 0x02. Any other access taken while

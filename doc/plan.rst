@@ -168,14 +168,19 @@ input is driven straight from a register, with room for its hold buffers.
 A lane carries 26.5625 Gb/s. After 64b/66b coding the four lanes carry
 103.03 Gb/s. One block in 512 on each lane is an alignment marker. A frame of
 16 rows takes 34 blocks. Blocks leave in pairs, so back-to-back frames carry two
-status blocks between them, and 32 data blocks travel in 36. The link therefore
-carries
+status blocks between them, and 32 data blocks travel in 36. The wire of a link
+therefore carries
 
     103.03 Gb/s x 511/512 x 32/36 / 128 bit = 0.714 rows per ns
 
 against a sustained need of 1/9 row per core cycle (0.111) for each link when
-the ranges are even. The peak write rate into a receive buffer, with back to
-back frames, is 0.80 rows per core cycle.
+the ranges are even. When every row goes to one link, the router writes that
+link's transmit buffer in every cycle in which the input accepts a row, and
+the partition's read gets only the cycles without a write (interface
+specification, section 4.5). Each row then takes one write cycle and one read
+cycle of the single-port buffer, so that link carries at most 0.5 rows per ns.
+The peak write rate into a receive buffer, with back to back frames, is 0.80
+rows per core cycle.
 
 3.2 Credits and buffers
 -----------------------

@@ -38,7 +38,8 @@ sdc  = ["constraints/shuf_port_shift.sdc"]
 # ----------------------------------------------------------------------------
 # North ports face the PHY and keep the top's budgets, timed at the pin. The
 # south ports meet a register of the top in the north band, about 30 um away,
-# so the partition keeps 300 ps of each 1,000 ps cycle for its own side.
+# so the top's side gets 300 ps of each 1,000 ps cycle and the partition keeps
+# the rest.
 [[timing.port]]
 name     = "rx_data*"
 modes    = ["func", "shift"]

@@ -115,8 +115,8 @@ on the SRAM's typical-only model are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rows in per 1,000 core cycles | 1000 | 1000 | B5 |
-| Sustained rate, rows through the final set per 1,000 core cycles | 1000 | 1000 | B5 |
+| Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B5 |
+| Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B5 |
 | Bench runs (Verilator, RTL) | all pass | 12 of 12 | B5 |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 75% | X3 |
 | Coverage, lines and branches | 90% | 99.3% and 98.8% (top bench) | C2 |
