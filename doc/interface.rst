@@ -421,7 +421,7 @@ late.
 The receive gearbox of each lane searches for the block boundary. A lane is
 locked after 64 blocks in a row with a valid header (``01`` or ``10``), and it
 loses lock when 16 of 64 headers are invalid. While hunting it slips one bit
-after each invalid header.
+after each invalid header and tests the next header one block later.
 
 After lock, each lane waits at the first alignment marker that it finds. When
 all four lanes hold a marker with their own lane numbers, they are read together
@@ -702,7 +702,8 @@ Reset              Clears                                                       
                    deskew FIFOs, block lock, alignment and the frame                     (19.3 ns)
                    decoder of link P; link P goes down
 ``p{P}_tx_rst_n``  the framer, scramblers and gearboxes of link P,                       16 ``tx_clk`` cycles
-                   both sides of its transmit FIFO; link P goes down                     (19.3 ns)
+                   both sides of its transmit FIFO and of the status                     (19.3 ns)
+                   word handshake; link P goes down
 ``ring_rst_n``     the ring node and both sides of the ring handshake                    16 ``ring_clk``
                                                                                          cycles (160 ns)
 =================  ====================================================================  ====================
@@ -731,7 +732,9 @@ falls. ``ring_out`` carries 0x00 from the first ``ring_clk`` edge after
   ``stat_error`` is set if there were any. ``txq_ready`` of the partition is
   low until the link is up again. It can stay high for up to 4 core cycles
   after ``p{P}_tx_rst_n`` falls, and rows taken then are counted as dropped.
-  The link's transmit lanes carry zeros during a transmit reset.
+  The link's transmit lanes carry zeros during a transmit reset and until the
+  framer has loaded the status word, 7 ``tx_clk`` cycles after its reset
+  synchroniser releases.
 - A ring reset cuts off any register access in progress. A write whose request
   had already reached the core domain may have been applied. Traffic continues.
 - A core reset cuts off register accesses. An access whose header the ring

@@ -229,8 +229,12 @@ The write pointer takes a write register, two core-clock stages and up to one
 cycle of phase (about 2.5 words), and the read pointer takes the same in lane
 clocks on its way back. Every lane's marker path has the same length, so only
 the phase of the block boundary within a word differs between lanes. A lane
-that waits at a marker gives it up when its FIFO reaches ``DESKEW_DEPTH`` less
-4 words.
+that waits at a marker gives it up when the synchronised level of its FIFO
+reaches ``DESKEW_DEPTH`` less 9 words. Up to 9 more words can arrive before the
+writer sees the first word read after that (11.8 ns: 4 core cycles of write
+pointer synchronisation and level register, 3 core cycles to the first read
+and 4 lane cycles of read pointer synchronisation), so the FIFO cannot
+overflow.
 
 The depth is a power of two because the pointers are Gray-coded. Within the
 accepted range of 12 to 24 words that leaves 16.
