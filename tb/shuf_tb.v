@@ -357,6 +357,18 @@ module shuf_tb;
     wire [31:0]  link_restarts [0:7];
     wire [31:0]  link_errors [0:7];
 
+    // status block checks and forged state down
+    reg  [7:0]   link_quick_lock;
+    reg  [7:0]   link_epoch_check;
+    reg  [7:0]   link_room_check;
+    reg  [15:0]  link_room [0:7];
+    reg  [7:0]   forge_down_req [0:7];
+    wire [7:0]   forge_down_done [0:7];
+    wire [63:0]  link_status_last [0:7];
+    wire [31:0]  link_status_blocks [0:7];
+    wire [31:0]  link_room_blocks [0:7];
+    wire [31:0]  link_quick_locks [0:7];
+
     // shadow of the routing registers
     reg  [127:0] bounds;
     reg  [35:0]  dest;
@@ -402,6 +414,16 @@ module shuf_tb;
                 .shift_done       (shift_done[port_index]),
                 .stale_done       (stale_done[port_index]),
                 .stale_key_rows   (link_stale_rows[port_index]),
+                .quick_lock       (link_quick_lock[port_index]),
+                .epoch_check      (link_epoch_check[port_index]),
+                .room_check       (link_room_check[port_index]),
+                .room             (link_room[port_index]),
+                .forge_down_req   (forge_down_req[port_index]),
+                .forge_down_done  (forge_down_done[port_index]),
+                .status_last      (link_status_last[port_index]),
+                .status_blocks    (link_status_blocks[port_index]),
+                .room_blocks      (link_room_blocks[port_index]),
+                .quick_locks      (link_quick_locks[port_index]),
                 .key_rows         (link_key_rows[port_index]),
                 .end_markers      (link_end_markers[port_index]),
                 .frames           (link_frames[port_index]),
@@ -1768,6 +1790,61 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Credit and status blocks
+    // ------------------------------------------------------------------------
+    reg [31:0] status_quick_base;
+
+    initial begin : link_check_init
+        integer link;
+        link_quick_lock = 8'h00;
+        link_epoch_check = 8'h00;
+        link_room_check = 8'h00;
+        for (link = 0; link < 8; link = link + 1) begin
+            link_room[link] = 16'd0;
+            forge_down_req[link] = 8'd0;
+        end
+    end
+
+    // Status blocks of every link against their epochs, from bring-up on.
+    // Links 1 and 6 go down from up by LINK_ENABLE, link 3 on status blocks
+    // that say down, and link 6 again by a transmit reset, after which the
+    // monitor locks at the first marker so that the first blocks are seen.
+    task run_status_epochs;
+        begin
+            link_epoch_check = 8'hFF;
+            link_quick_lock = 8'hFF;
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(1200, 1'b0);
+            wait_streams(1, 30000);
+            settle_stream(2, 8'd0);
+
+            // disabled while up
+            reg_write(LINK_ENABLE, 32'h000000BD);
+            core_cycles(300);
+            reg_expect(LINK_STATUS, 32'h00000042, 32'd0);
+            reg_write(LINK_ENABLE, 32'h000000FF);
+            wait_links_up(8'hFF, 20000);
+
+            // state down from the peer, and a transmit reset
+            forge_down_req[3] = forge_down_done[3] + 8'd2;
+            status_quick_base = link_quick_locks[6];
+            pulse_tx_reset(6, LINK_RESET_NS);
+            core_cycles(300);
+            wait_links_up(8'hFF, 20000);
+            if (forge_down_done[3] != forge_down_req[3])
+                fail("status block on link 3 not forged");
+            if (link_quick_locks[6] == status_quick_base)
+                fail("monitor of link 6 did not lock at the first marker after the transmit reset");
+
+            queue_random_stream(1200, 1'b1);
+            wait_streams(2, 30000);
+            settle_stream(0, 8'h4A);
+            for (p = 0; p < 8; p = p + 1)
+                $display("INFO link %0d: %0d status blocks checked, last %h", p, link_status_blocks[p], link_status_last[p]);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     real watchdog_ns;
@@ -1882,6 +1959,7 @@ module shuf_tb;
             "crc":          run_crc();
             "ring":         run_ring();
             "filter":       run_filter();
+            "status_epochs": run_status_epochs();
             default:        fail("unknown test");
         endcase
 

@@ -49,6 +49,19 @@ module shuf_tb_link (
     output reg  [7:0]   stale_done,
     output reg  [31:0]  stale_key_rows,
 
+    // status block checks, a forged state down, and lock at the first
+    // marker after a transmit reset
+    input  wire         quick_lock,
+    input  wire         epoch_check,
+    input  wire         room_check,
+    input  wire [15:0]  room,
+    input  wire [7:0]   forge_down_req,
+    output reg  [7:0]   forge_down_done,
+    output reg  [63:0]  status_last,
+    output reg  [31:0]  status_blocks,
+    output reg  [31:0]  room_blocks,
+    output reg  [31:0]  quick_locks,
+
     // monitor view
     output reg  [31:0]  key_rows,
     output reg  [31:0]  end_markers,
@@ -480,6 +493,8 @@ module shuf_tb_link (
             if (header == 2'b10 && block_type == 8'h1E) begin
                 if (crc8(payload[55:0]) != payload[63:56])
                     report("status block check byte");
+                else
+                    check_status(payload);
                 if (payload[9:8] != 2'd2 && payload[47:16] != 32'd0)
                     report($sformatf("status block not up with nonzero limit or seq (payload %h)", payload));
                 // the epoch counts the sender's restarts (section 5.6)
@@ -574,6 +589,161 @@ module shuf_tb_link (
     endtask
 
     // ------------------------------------------------------------------------
+    // Status blocks against their epoch
+    // ------------------------------------------------------------------------
+    reg         epoch_known;
+    reg [3:0]   epoch_now;
+    reg [1:0]   epoch_state;
+    reg [15:0]  epoch_limit;
+    reg [15:0]  epoch_seq;
+    reg         room_tracking;
+    reg [3:0]   room_epoch;
+    reg         room_session;
+    reg         room_aligned;
+    reg         quick_hunt [0:3];
+    reg         quick_stripe;
+    integer     first_set;
+
+    initial begin
+        forge_down_done = 8'd0;
+        status_last = 64'd0;
+        status_blocks = 32'd0;
+        room_blocks = 32'd0;
+        quick_locks = 32'd0;
+        epoch_known = 1'b0;
+        epoch_now = 4'd0;
+        epoch_state = 2'd0;
+        epoch_limit = 16'd0;
+        epoch_seq = 16'd0;
+        room_tracking = 1'b0;
+        room_epoch = 4'd0;
+        room_session = 1'b0;
+        room_aligned = 1'b0;
+        for (init_index = 0; init_index < 4; init_index = init_index + 1)
+            quick_hunt[init_index] = 1'b0;
+        quick_stripe = 1'b0;
+    end
+
+    // A status block that says up becomes one that says down, with the
+    // limit and sequence number that such a block carries (0)
+    function [63:0] down_payload(input [63:0] payload);
+        reg [63:0] forged;
+        begin
+            forged = payload;
+            forged[9:8] = 2'd0;
+            forged[47:16] = 32'd0;
+            forged[63:56] = crc8(forged[55:0]);
+            down_payload = forged;
+        end
+    endfunction
+
+    // The lanes carry zeros during a transmit reset and its first stripe is
+    // a marker, so the first set bit of a lane is bit 1 of the marker's
+    // header. Locking there lets the blocks right after the reset be
+    // checked, which a hunt would miss until the next marker.
+    task quick_start(input integer start_lane);
+        reg [31:0] word;
+        begin
+            word = tx_data[32*start_lane +: 32];
+            if (tx_rst_n && word != 32'd0) begin
+                first_set = 0;
+                while (!word[first_set])
+                    first_set = first_set + 1;
+                bit_buffer[start_lane] = {95'd0, word, 1'b0} >> first_set;
+                bit_count[start_lane] = 33 - first_set;
+                locked[start_lane] = 1'b1;
+                good_run[start_lane] = 64;
+                window_count[start_lane] = 0;
+                window_bad[start_lane] = 0;
+                history[start_lane] = 58'd0;
+                quick_hunt[start_lane] = 1'b0;
+                quick_stripe = 1'b1;
+            end
+        end
+    endtask
+
+    // An end steps its epoch each time it goes down from aligned or up
+    // (section 5.6), so within one epoch its blocks say down, aligned and up
+    // in that order, the first block of the next epoch says down, and limit
+    // and seq do not fall while it is up (section 5.7). With the outputs
+    // held no row leaves the receive buffer, so a session that comes up
+    // while room_check is on may advertise no more than room.
+    task check_status(input [63:0] payload);
+        reg [1:0]  state;
+        reg [15:0] limit;
+        reg [15:0] seq;
+        reg [3:0]  epoch;
+        reg [3:0]  echo;
+        begin
+            state = payload[9:8];
+            limit = payload[31:16];
+            seq = payload[47:32];
+            epoch = payload[51:48];
+            echo = payload[55:52];
+            if (room_check && !room_tracking) begin
+                room_tracking = 1'b1;
+                room_epoch = status_last[51:48];
+                room_session = 1'b0;
+                room_aligned = 1'b0;
+            end
+            status_last = payload;
+            status_blocks = status_blocks + 1;
+
+            // State, limit and seq against the epoch. A block of a wrong
+            // epoch is not taken as the current one, and a new epoch starts
+            // from down, so that each fault is reported once.
+            if (epoch_check) begin
+                if (!epoch_known || epoch == epoch_now) begin
+                    if (epoch_known && state < epoch_state)
+                        report($sformatf("status block state falls from %0d to %0d within epoch %0d (payload %h)",
+                                         epoch_state, state, epoch, payload));
+                    else if (epoch_known && state == 2'd2 && epoch_state == 2'd2 && limit - epoch_limit >= 16'h8000)
+                        report($sformatf("status block limit falls from %0d to %0d within epoch %0d (payload %h)",
+                                         epoch_limit, limit, epoch, payload));
+                    else if (epoch_known && state == 2'd2 && epoch_state == 2'd2 && seq - epoch_seq >= 16'h8000)
+                        report($sformatf("status block seq falls from %0d to %0d within epoch %0d (payload %h)",
+                                         epoch_seq, seq, epoch, payload));
+                    epoch_known = 1'b1;
+                    epoch_now = epoch;
+                    epoch_state = state;
+                    epoch_limit = limit;
+                    epoch_seq = seq;
+                end else if (epoch != epoch_now + 4'd1) begin
+                    report($sformatf("status block with epoch %0d and echo %0d after epoch %0d (payload %h)",
+                                     epoch, echo, epoch_now, payload));
+                end else begin
+                    if (state != 2'd0)
+                        report($sformatf("first status block of epoch %0d says state %0d, limit %0d, seq %0d (payload %h)",
+                                         epoch, state, limit, seq, payload));
+                    epoch_now = epoch;
+                    epoch_state = 2'd0;
+                    epoch_limit = 16'd0;
+                    epoch_seq = 16'd0;
+                end
+            end
+
+            // limit of a new session against the room it began with
+            if (room_check) begin
+                if (epoch != room_epoch) begin
+                    room_epoch = epoch;
+                    room_session = 1'b1;
+                    room_aligned = 1'b0;
+                end
+                if (room_session && state == 2'd1)
+                    room_aligned = 1'b1;
+                if (room_aligned && state == 2'd2) begin
+                    room_blocks = room_blocks + 1;
+                    if (limit > room)
+                        report($sformatf("limit %0d in a session that began with room for %0d rows and the outputs held (payload %h)",
+                                         limit, room, payload));
+                end
+            end else begin
+                room_tracking = 1'b0;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Transmit side: store each word, then decode it
     // ------------------------------------------------------------------------
     reg [63:0]  payload_raw;
@@ -617,12 +787,23 @@ module shuf_tb_link (
             aligned = 1'b0;
             shift_reset();
             parser_reset();
+            // the epoch check runs on across a transmit reset that is
+            // followed from its first marker
+            if (!core_rst_n || !quick_lock)
+                epoch_known = 1'b0;
+            if (!tx_rst_n && quick_lock)
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    quick_hunt[lane] = 1'b1;
         end
 
         // block lock and descrambling
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            bit_buffer[lane] = bit_buffer[lane] | ({96'd0, tx_data[32*lane +: 32]} << bit_count[lane]);
-            bit_count[lane] = bit_count[lane] + 32;
+            if (quick_hunt[lane])
+                quick_start(lane);
+            else begin
+                bit_buffer[lane] = bit_buffer[lane] | ({96'd0, tx_data[32*lane +: 32]} << bit_count[lane]);
+                bit_count[lane] = bit_count[lane] + 32;
+            end
             // a hunting lane slips one bit at a time through every bit it has
             while (bit_count[lane] >= 66) begin
                 block = bit_buffer[lane][65:0];
@@ -650,6 +831,7 @@ module shuf_tb_link (
                     if (!header_valid)
                         window_bad[lane] = window_bad[lane] + 1;
                     if (window_bad[lane] >= 16) begin
+                        epoch_known = 1'b0;
                         locked[lane] = 1'b0;
                         good_run[lane] = 0;
                         forge_history[lane] = 58'd0;
@@ -692,6 +874,10 @@ module shuf_tb_link (
                                 end else if (forge_start_req != forge_start_done && descrambled[7:0] == 8'h78) begin
                                     forge_change = forged_payload(descrambled) ^ descrambled;
                                     forge_start_done = forge_start_done + 1;
+                                end else if (forge_down_req != forge_down_done && descrambled[7:0] == 8'h1E
+                                             && descrambled[9:8] == 2'd2) begin
+                                    forge_change = down_payload(descrambled) ^ descrambled;
+                                    forge_down_done = forge_down_done + 1;
                                 end
                             end
                             if (forge_change != 64'd0 || forge_history[lane] != 58'd0)
@@ -713,13 +899,22 @@ module shuf_tb_link (
                 all_marker = all_marker & queue_marker[lane][queue_rd[lane] % 16];
                 any_marker = any_marker | queue_marker[lane][queue_rd[lane] % 16];
             end
+            if (quick_stripe) begin
+                if (all_marker)
+                    quick_locks = quick_locks + 1;
+                else
+                    epoch_known = 1'b0;
+                quick_stripe = 1'b0;
+            end
             if (all_marker) begin
                 aligned = 1'b1;
                 for (lane = 0; lane < 4; lane = lane + 1)
                     queue_rd[lane] = queue_rd[lane] + 1;
             end else if (any_marker) begin
-                if (aligned)
+                if (aligned) begin
                     parser_reset();
+                    epoch_known = 1'b0;
+                end
                 aligned = 1'b0;
                 for (lane = 0; lane < 4; lane = lane + 1)
                     if (!queue_marker[lane][queue_rd[lane] % 16])
