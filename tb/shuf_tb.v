@@ -1792,7 +1792,14 @@ module shuf_tb;
     // ------------------------------------------------------------------------
     // Credit and status blocks
     // ------------------------------------------------------------------------
+    reg [31:0] credit_routed [0:7];
+    reg [31:0] credit_crossed [0:7];
+    reg [31:0] credit_room_base [0:7];
+    reg [63:0] credit_payload;
+    reg [31:0] credit_lost;
+    reg [31:0] credit_never_sent;
     reg [31:0] status_quick_base;
+    real       credit_start;
 
     initial begin : link_check_init
         integer link;
@@ -1804,6 +1811,93 @@ module shuf_tb;
             forge_down_req[link] = 8'd0;
         end
     end
+
+    task automatic wait_status_blocks(input integer port, input integer count);
+        reg [31:0] start;
+        begin
+            start = link_status_blocks[port];
+            while (link_status_blocks[port] - start < count)
+                @(posedge tx_clk[port]);
+        end
+    endtask
+
+    // Restart with a full receive buffer. Links 2 and 5 take every range
+    // while both outputs are held, until each has used all its credit and
+    // its buffer holds 256 rows. Link 2 then receives status blocks that
+    // say down and link 5 a transmit reset. While the outputs stay held the
+    // new sessions may advertise no credit (sections 3.3 and 5.7). Once they
+    // run, the only keys missing may be rows flushed from a transmit FIFO,
+    // which never crossed the link.
+    task run_restart_full;
+        begin
+            reg_write(DEST0, 32'h55552222);
+            reg_write(DEST1, 32'h00000005);
+            link_quick_lock = 8'h20;
+            ready_mode = 2'd2;
+            wait_links_up(8'hFF, 20000);
+            for (p = 0; p < 8; p = p + 1) begin
+                credit_routed[p] = dest_count[p];
+                credit_crossed[p] = link_key_rows[p];
+            end
+            queue_random_stream(1600, 1'b0);
+            wait_input_idle(2000, 30000);
+            $display("INFO %0t input stalled at %0d rows with both outputs held", $time, u_score.rows_in);
+
+            // out of credit: the limit equals seq
+            for (p = 2; p < 8; p = p + 3) begin
+                wait_status_blocks(p, 4);
+                credit_payload = link_status_last[p];
+                if (credit_payload[9:8] != 2'd2 || credit_payload[31:16] != credit_payload[47:32]) begin
+                    $display("ERROR %0t link %0d status block %h", $time, p, credit_payload);
+                    fail("link did not use all its credit");
+                end
+                link_room[p] = credit_payload[31:16] - credit_payload[47:32];
+                credit_room_base[p] = link_room_blocks[p];
+            end
+            link_room_check = 8'h24;
+
+            // restart both links
+            forge_down_req[2] = forge_down_done[2] + 8'd2;
+            pulse_tx_reset(5, 20.0);
+            credit_start = $realtime;
+            while ((link_room_blocks[2] == credit_room_base[2] || link_room_blocks[5] == credit_room_base[5])
+                   && $realtime - credit_start < 20000)
+                core_cycles(16);
+            if (link_room_blocks[2] == credit_room_base[2] || link_room_blocks[5] == credit_room_base[5]) begin
+                for (p = 2; p < 8; p = p + 3)
+                    $display("ERROR %0t link %0d last status block %h", $time, p, link_status_last[p]);
+                fail("links 2 and 5 did not come up again");
+            end
+            core_cycles(1000);
+            if (forge_down_done[2] != forge_down_req[2])
+                fail("status block on link 2 not forged");
+            $display("INFO %0t links 2 and 5 up again, %0d and %0d status blocks checked against the room",
+                     $time, link_room_blocks[2] - credit_room_base[2], link_room_blocks[5] - credit_room_base[5]);
+
+            // release the outputs
+            link_room_check = 8'h00;
+            ready_mode = 2'd0;
+            wait_streams(1, 40000);
+            credit_lost = u_score.unsettled_missing;
+            credit_never_sent = 0;
+            for (p = 0; p < 8; p = p + 1)
+                credit_never_sent = credit_never_sent + (dest_count[p] - credit_routed[p]) - (link_key_rows[p] - credit_crossed[p]);
+            if (credit_lost > credit_never_sent) begin
+                $display("ERROR %0t %0d keys missing, %0d rows of links 2 and 5 never crossed", $time, credit_lost, credit_never_sent);
+                fail("rows that crossed a link were lost");
+            end
+            settle_stream(0, 8'h24);
+            link_quick_lock = 8'h00;
+            reg_write(DEST0, 32'h76543210);
+            reg_write(DEST1, 32'h00000008);
+
+            // a clean stream afterwards
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(600, 1'b1);
+            wait_streams(2, 30000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
 
     // Status blocks of every link against their epochs, from bring-up on.
     // Links 1 and 6 go down from up by LINK_ENABLE, link 3 on status blocks
@@ -1959,6 +2053,7 @@ module shuf_tb;
             "crc":          run_crc();
             "ring":         run_ring();
             "filter":       run_filter();
+            "restart_full":  run_restart_full();
             "status_epochs": run_status_epochs();
             default:        fail("unknown test");
         endcase
