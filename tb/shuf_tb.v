@@ -1821,6 +1821,28 @@ module shuf_tb;
         end
     endtask
 
+    // An idle link whose receive buffer is empty advertises a limit 256 rows
+    // ahead of the rows that it has been sent (section 5.7). Each link is its
+    // own peer, so the seq of its status blocks counts those rows.
+    task check_credit_ahead(input integer port);
+        reg [15:0] ahead;
+        begin
+            wait_status_blocks(port, 4);
+            credit_payload = link_status_last[port];
+            ahead = credit_payload[31:16] - credit_payload[47:32];
+            if (credit_payload[9:8] != 2'd2) begin
+                $display("ERROR %0t link %0d status block %h does not say up", $time, port, credit_payload);
+                fail("idle link not up");
+            end else if (ahead != 16'd256) begin
+                $display("ERROR %0t link %0d advertises limit %0d at seq %0d with its receive buffer empty, %0d rows ahead",
+                         $time, port, credit_payload[31:16], credit_payload[47:32], ahead);
+                fail("credit not 256 rows ahead once the receive buffer is empty");
+            end else begin
+                $display("INFO %0t link %0d limit %0d at seq %0d", $time, port, credit_payload[31:16], credit_payload[47:32]);
+            end
+        end
+    endtask
+
     // Restart with a full receive buffer. Links 2 and 5 take every range
     // while both outputs are held, until each has used all its credit and
     // its buffer holds 256 rows. Link 2 then receives status blocks that
@@ -1896,6 +1918,39 @@ module shuf_tb;
             queue_random_stream(600, 1'b1);
             wait_streams(2, 30000);
             settle_stream(2, 8'd0);
+        end
+    endtask
+
+    // Receive resets of link 3, which takes every range, each 19.5 to 40 ns
+    // long and falling while a frame arrives. Rows come with gaps, so frames
+    // of 1 to 16 rows. Once the stream has ended and the buffer is empty the
+    // link must again be 256 rows ahead.
+    task run_reset_credit;
+        integer round;
+        integer n;
+        begin
+            reg_write(DEST0, 32'h33333333);
+            reg_write(DEST1, 32'h00000003);
+            for (round = 0; round < 5; round = round + 1) begin
+                wait_links_up(8'hFF, 20000);
+                streams = u_score.streams_checked;
+                k = u_score.rows_in;
+                for (n = 0; n < 400; n = n + 1)
+                    row_queue.push_back(key_row(random_key(0), next_random(0) % 4 == 0 ? next_random(0) % 24 : 0, n == 399));
+                while (u_score.rows_in < k + 100)
+                    core_cycles(1);
+                while (!link_frame_open[3])
+                    @(posedge tx_clk[3]);
+                #(next_random(0) % 40);
+                pulse_rx_reset(3, LINK_RESET_NS + (next_random(0) % 206) / 10.0);
+                wait_streams(streams + 1, 30000);
+                settle_stream(0, 8'h08);
+                wait_links_up(8'hFF, 20000);
+                core_cycles(500);
+                check_credit_ahead(3);
+            end
+            reg_write(DEST0, 32'h76543210);
+            reg_write(DEST1, 32'h00000008);
         end
     endtask
 
@@ -2054,6 +2109,7 @@ module shuf_tb;
             "ring":         run_ring();
             "filter":       run_filter();
             "restart_full":  run_restart_full();
+            "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();
             default:        fail("unknown test");
         endcase
