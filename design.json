@@ -332,7 +332,10 @@
       "+test=crc",
       "+test=ring",
       "+test=filter",
-      "+test=filter +lose_two=5"
+      "+test=filter +lose_two=5",
+      "+test=status_epochs",
+      "+test=restart_full",
+      "+test=reset_credit"
     ]
   },
   "spec": "doc/interface.rst",
