@@ -362,6 +362,18 @@ module shuf_tb;
     wire [63:0]  relock_marker_ps [0:7];
     wire [63:0]  relock_state_ps [0:7];
 
+    // status block checks and forged state down
+    reg  [7:0]   link_quick_lock;
+    reg  [7:0]   link_epoch_check;
+    reg  [7:0]   link_room_check;
+    reg  [15:0]  link_room [0:7];
+    reg  [7:0]   forge_down_req [0:7];
+    wire [7:0]   forge_down_done [0:7];
+    wire [63:0]  link_status_last [0:7];
+    wire [31:0]  link_status_blocks [0:7];
+    wire [31:0]  link_room_blocks [0:7];
+    wire [31:0]  link_quick_locks [0:7];
+
     // shadow of the routing registers
     reg  [127:0] bounds;
     reg  [35:0]  dest;
@@ -407,6 +419,16 @@ module shuf_tb;
                 .shift_done       (shift_done[port_index]),
                 .stale_done       (stale_done[port_index]),
                 .stale_key_rows   (link_stale_rows[port_index]),
+                .quick_lock       (link_quick_lock[port_index]),
+                .epoch_check      (link_epoch_check[port_index]),
+                .room_check       (link_room_check[port_index]),
+                .room             (link_room[port_index]),
+                .forge_down_req   (forge_down_req[port_index]),
+                .forge_down_done  (forge_down_done[port_index]),
+                .status_last      (link_status_last[port_index]),
+                .status_blocks    (link_status_blocks[port_index]),
+                .room_blocks      (link_room_blocks[port_index]),
+                .quick_locks      (link_quick_locks[port_index]),
                 .key_rows         (link_key_rows[port_index]),
                 .end_markers      (link_end_markers[port_index]),
                 .frames           (link_frames[port_index]),
@@ -2121,6 +2143,210 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Credit and status blocks
+    // ------------------------------------------------------------------------
+    reg [31:0] credit_routed [0:7];
+    reg [31:0] credit_crossed [0:7];
+    reg [31:0] credit_room_base [0:7];
+    reg [63:0] credit_payload;
+    reg [31:0] credit_lost;
+    reg [31:0] credit_never_sent;
+    reg [31:0] status_quick_base;
+    real       credit_start;
+
+    initial begin : link_check_init
+        integer link;
+        link_quick_lock = 8'h00;
+        link_epoch_check = 8'h00;
+        link_room_check = 8'h00;
+        for (link = 0; link < 8; link = link + 1) begin
+            link_room[link] = 16'd0;
+            forge_down_req[link] = 8'd0;
+        end
+    end
+
+    task automatic wait_status_blocks(input integer port, input integer count);
+        reg [31:0] start;
+        begin
+            start = link_status_blocks[port];
+            while (link_status_blocks[port] - start < count)
+                @(posedge tx_clk[port]);
+        end
+    endtask
+
+    // An idle link whose receive buffer is empty advertises a limit 256 rows
+    // ahead of the rows that it has been sent (section 5.7). Each link is its
+    // own peer, so the seq of its status blocks counts those rows.
+    task check_credit_ahead(input integer port);
+        reg [15:0] ahead;
+        begin
+            wait_status_blocks(port, 4);
+            credit_payload = link_status_last[port];
+            ahead = credit_payload[31:16] - credit_payload[47:32];
+            if (credit_payload[9:8] != 2'd2) begin
+                $display("ERROR %0t link %0d status block %h does not say up", $time, port, credit_payload);
+                fail("idle link not up");
+            end else if (ahead != 16'd256) begin
+                $display("ERROR %0t link %0d advertises limit %0d at seq %0d with its receive buffer empty, %0d rows ahead",
+                         $time, port, credit_payload[31:16], credit_payload[47:32], ahead);
+                fail("credit not 256 rows ahead once the receive buffer is empty");
+            end else begin
+                $display("INFO %0t link %0d limit %0d at seq %0d", $time, port, credit_payload[31:16], credit_payload[47:32]);
+            end
+        end
+    endtask
+
+    // Restart with a full receive buffer. Links 2 and 5 take every range
+    // while both outputs are held, until each has used all its credit and
+    // its buffer holds 256 rows. Link 2 then receives status blocks that
+    // say down and link 5 a transmit reset. While the outputs stay held the
+    // new sessions may advertise no credit (sections 3.3 and 5.7). Once they
+    // run, the only keys missing may be rows flushed from a transmit FIFO,
+    // which never crossed the link.
+    task run_restart_full;
+        begin
+            reg_write(DEST0, 32'h55552222);
+            reg_write(DEST1, 32'h00000005);
+            link_quick_lock = 8'h20;
+            ready_mode = 2'd2;
+            wait_links_up(8'hFF, 20000);
+            for (p = 0; p < 8; p = p + 1) begin
+                credit_routed[p] = dest_count[p];
+                credit_crossed[p] = link_key_rows[p];
+            end
+            queue_random_stream(1600, 1'b0);
+            wait_input_idle(2000, 30000);
+            $display("INFO %0t input stalled at %0d rows with both outputs held", $time, u_score.rows_in);
+
+            // out of credit: the limit equals seq
+            for (p = 2; p < 8; p = p + 3) begin
+                wait_status_blocks(p, 4);
+                credit_payload = link_status_last[p];
+                if (credit_payload[9:8] != 2'd2 || credit_payload[31:16] != credit_payload[47:32]) begin
+                    $display("ERROR %0t link %0d status block %h", $time, p, credit_payload);
+                    fail("link did not use all its credit");
+                end
+                link_room[p] = credit_payload[31:16] - credit_payload[47:32];
+                credit_room_base[p] = link_room_blocks[p];
+            end
+            link_room_check = 8'h24;
+
+            // restart both links
+            forge_down_req[2] = forge_down_done[2] + 8'd2;
+            pulse_tx_reset(5, 20.0);
+            credit_start = $realtime;
+            while ((link_room_blocks[2] == credit_room_base[2] || link_room_blocks[5] == credit_room_base[5])
+                   && $realtime - credit_start < 20000)
+                core_cycles(16);
+            if (link_room_blocks[2] == credit_room_base[2] || link_room_blocks[5] == credit_room_base[5]) begin
+                for (p = 2; p < 8; p = p + 3)
+                    $display("ERROR %0t link %0d last status block %h", $time, p, link_status_last[p]);
+                fail("links 2 and 5 did not come up again");
+            end
+            core_cycles(1000);
+            if (forge_down_done[2] != forge_down_req[2])
+                fail("status block on link 2 not forged");
+            $display("INFO %0t links 2 and 5 up again, %0d and %0d status blocks checked against the room",
+                     $time, link_room_blocks[2] - credit_room_base[2], link_room_blocks[5] - credit_room_base[5]);
+
+            // release the outputs
+            link_room_check = 8'h00;
+            ready_mode = 2'd0;
+            wait_streams(1, 40000);
+            credit_lost = u_score.unsettled_missing;
+            credit_never_sent = 0;
+            for (p = 0; p < 8; p = p + 1)
+                credit_never_sent = credit_never_sent + (dest_count[p] - credit_routed[p]) - (link_key_rows[p] - credit_crossed[p]);
+            if (credit_lost > credit_never_sent) begin
+                $display("ERROR %0t %0d keys missing, %0d rows of links 2 and 5 never crossed", $time, credit_lost, credit_never_sent);
+                fail("rows that crossed a link were lost");
+            end
+            settle_stream(0, 8'h24);
+            link_quick_lock = 8'h00;
+            reg_write(DEST0, 32'h76543210);
+            reg_write(DEST1, 32'h00000008);
+
+            // a clean stream afterwards
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(600, 1'b1);
+            wait_streams(2, 30000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    // Receive resets of link 3, which takes every range, each 19.5 to 40 ns
+    // long and falling while a frame arrives. Rows come with gaps, so frames
+    // of 1 to 16 rows. Once the stream has ended and the buffer is empty the
+    // link must again be 256 rows ahead.
+    task run_reset_credit;
+        integer round;
+        integer n;
+        begin
+            reg_write(DEST0, 32'h33333333);
+            reg_write(DEST1, 32'h00000003);
+            for (round = 0; round < 5; round = round + 1) begin
+                wait_links_up(8'hFF, 20000);
+                streams = u_score.streams_checked;
+                k = u_score.rows_in;
+                for (n = 0; n < 400; n = n + 1)
+                    row_queue.push_back(key_row(random_key(0), next_random(0) % 4 == 0 ? next_random(0) % 24 : 0, n == 399));
+                while (u_score.rows_in < k + 100)
+                    core_cycles(1);
+                while (!link_frame_open[3])
+                    @(posedge tx_clk[3]);
+                #(next_random(0) % 40);
+                pulse_rx_reset(3, LINK_RESET_NS + (next_random(0) % 206) / 10.0);
+                wait_streams(streams + 1, 30000);
+                settle_stream(0, 8'h08);
+                wait_links_up(8'hFF, 20000);
+                core_cycles(500);
+                check_credit_ahead(3);
+            end
+            reg_write(DEST0, 32'h76543210);
+            reg_write(DEST1, 32'h00000008);
+        end
+    endtask
+
+    // Status blocks of every link against their epochs, from bring-up on.
+    // Links 1 and 6 go down from up by LINK_ENABLE, link 3 on status blocks
+    // that say down, and link 6 again by a transmit reset, after which the
+    // monitor locks at the first marker so that the first blocks are seen.
+    task run_status_epochs;
+        begin
+            link_epoch_check = 8'hFF;
+            link_quick_lock = 8'hFF;
+            wait_links_up(8'hFF, 20000);
+            queue_random_stream(1200, 1'b0);
+            wait_streams(1, 30000);
+            settle_stream(2, 8'd0);
+
+            // disabled while up
+            reg_write(LINK_ENABLE, 32'h000000BD);
+            core_cycles(300);
+            reg_expect(LINK_STATUS, 32'h00000042, 32'd0);
+            reg_write(LINK_ENABLE, 32'h000000FF);
+            wait_links_up(8'hFF, 20000);
+
+            // state down from the peer, and a transmit reset
+            forge_down_req[3] = forge_down_done[3] + 8'd2;
+            status_quick_base = link_quick_locks[6];
+            pulse_tx_reset(6, LINK_RESET_NS);
+            core_cycles(300);
+            wait_links_up(8'hFF, 20000);
+            if (forge_down_done[3] != forge_down_req[3])
+                fail("status block on link 3 not forged");
+            if (link_quick_locks[6] == status_quick_base)
+                fail("monitor of link 6 did not lock at the first marker after the transmit reset");
+
+            queue_random_stream(1200, 1'b1);
+            wait_streams(2, 30000);
+            settle_stream(0, 8'h4A);
+            for (p = 0; p < 8; p = p + 1)
+                $display("INFO link %0d: %0d status blocks checked, last %h", p, link_status_blocks[p], link_status_last[p]);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     real watchdog_ns;
@@ -2243,6 +2469,9 @@ module shuf_tb;
             end
             "decode_frames": run_decode_frames();
             "decode_status": run_decode_status();
+            "restart_full":  run_restart_full();
+            "reset_credit":  run_reset_credit();
+            "status_epochs": run_status_epochs();
             default:        fail("unknown test");
         endcase
 
