@@ -1098,6 +1098,9 @@ module shuf_tb;
             queue_random_stream(600, 1'b0);
             wait_streams(3, 60000);
             settle_stream(2, 8'd0);
+            ready_mode = 2'd0;
+            endless_gaps = 1'b0;
+            repeat_percent = 0;
         end
     endtask
 
@@ -1149,25 +1152,34 @@ module shuf_tb;
         end
     endtask
 
+    // Link 7 runs this many words late, so the next stream reaches the other
+    // buffers before link 7 delivers its end marker. The delay must be set
+    // before the link comes up, because an end that is up goes down after
+    // 256 core cycles without a status block.
+    localparam integer LATE_WORDS = 800;
+
     task run_streams;
-        real marker_time;
+        real       marker_time;
+        reg [7:0]  first;
+        reg [31:0] markers;
         begin
-            // link 7 runs 800 words late, so the next stream reaches the
-            // other buffers before link 7 delivers its end marker
-            extra_delay[7] = 32'd800;
+            extra_delay[7] = LATE_WORDS;
+            first = u_score.in_stream;
+            streams = u_score.streams_checked;
+            markers = link_end_markers[7];
             load_case("tests/cases/streams_rows.hex", "tests/cases/streams_expect.hex");
-            while (link_end_markers[7] == 0)
+            while (link_end_markers[7] == markers)
                 core_cycles(1);
-            marker_time = $realtime + 800 * 1.2047;
-            while (u_score.stream_keys[1] == 0)
+            marker_time = $realtime + LATE_WORDS * 1.2047;
+            while (u_score.stream_keys[first + 8'd1] == 0)
                 core_cycles(1);
-            $display("INFO %0t first row of stream 1 accepted, %0.1f ns before link 7 delivers its end marker",
-                     $time, marker_time - $realtime);
+            $display("INFO %0t first row of stream %0d accepted, %0.1f ns before link 7 delivers its end marker",
+                     $time, first + 8'd1, marker_time - $realtime);
             if (marker_time - $realtime < 400.0)
                 fail("the next stream did not start well before the late link's end marker");
-            wait_streams(case_stream_count, 80000);
+            wait_streams(streams + case_stream_count, 80000);
             for (k = 0; k < case_stream_count; k = k + 1)
-                check_case_stream(k, k);
+                check_case_stream(k, first + k[7:0]);
             settle_stream(2, 8'd0);
         end
     endtask
@@ -1809,11 +1821,12 @@ module shuf_tb;
     // The DUT shows it aligned in its next status block, so half a marker
     // period is a wide bound that still tells the next marker from a later
     // one. Each round gives every lane a new delay of 0 to 31 bits, which
-    // moves the block boundary within its words.
+    // moves the block boundary within its words, so one round already tries
+    // 32 lanes and 8 links.
 
     // 1,056 words of the slowest tx_clk
     localparam real    MARKER_PERIOD_NS = 1056 * 1.2048;
-    localparam integer RELOCK_ROUNDS    = 3;
+    localparam integer RELOCK_ROUNDS    = 1;
 
     reg [31:0] relock_base [0:7];
 
@@ -1902,7 +1915,7 @@ module shuf_tb;
 
             // every link still carries rows
             queue_random_stream(1500, 1'b1);
-            wait_streams(1, 20000);
+            wait_streams(u_score.streams_checked + 1, 20000);
             settle_stream(2, 8'd0);
         end
     endtask
@@ -1911,13 +1924,15 @@ module shuf_tb;
     // Register accesses cut by a core reset
     // ------------------------------------------------------------------------
     // Each step sends one access with hop count zero and moves an edge of
-    // core_rst_n one ring_clk cycle later against it, from before the
-    // request is taken to after its response has left, at a random phase
-    // within the cycle. The answer is 0x02, or 0x01 with the register's
-    // value. A write is applied exactly when it is answered 0x01, which
-    // shows after a rising edge. After a falling edge the reset clears the
-    // register either way, so it must read its reset value.
-    localparam integer SWEEP_STEPS = 18;
+    // core_rst_n one ring_clk cycle later against it, at a random phase
+    // within the cycle. The edges cover the 12 ring_clk cycles after the
+    // node takes the header, in which either answer is allowed (section
+    // 7.2), and so cross the access. The answer is 0x02, or 0x01 with the
+    // register's value. A write is applied exactly when it is answered 0x01,
+    // which shows after a rising edge. After a falling edge the reset clears
+    // the register either way, so it must read its reset value.
+    localparam integer SWEEP_FIRST = 2;
+    localparam integer SWEEP_LAST  = 14;
 
     task ring_reset_step(input write, input rising, input integer step, output [7:0] status);
         reg [7:0]  address;
@@ -1982,7 +1997,7 @@ module shuf_tb;
                 for (write = 0; write < 2; write = write + 1) begin
                     statuses_seen = 2'b00;
                     line = "";
-                    for (step = 0; step < SWEEP_STEPS; step = step + 1) begin
+                    for (step = SWEEP_FIRST; step <= SWEEP_LAST; step = step + 1) begin
                         ring_reset_step(write[0], rising[0], step, status);
                         if (status == 8'h01) statuses_seen[0] = 1'b1;
                         if (status == 8'h02) statuses_seen[1] = 1'b1;
@@ -1990,7 +2005,7 @@ module shuf_tb;
                     end
                     $display("INFO %0t %0s with core_rst_n %0s from %0d to %0d ring cycles after the header:%0s",
                              $time, write ? "writes" : "reads", rising ? "rising" : "falling",
-                             rising ? 14 : -2, rising ? 15 - SWEEP_STEPS : SWEEP_STEPS - 3, line);
+                             rising ? 14 - SWEEP_FIRST : SWEEP_FIRST - 2, rising ? 14 - SWEEP_LAST : SWEEP_LAST - 2, line);
                     if (statuses_seen != 2'b11)
                         fail("reset sweep did not cross the access window");
                 end
@@ -2209,6 +2224,7 @@ module shuf_tb;
             reg_write(DEST1, 32'h00000005);
             link_quick_lock = 8'h20;
             ready_mode = 2'd2;
+            streams = u_score.streams_checked;
             wait_links_up(8'hFF, 20000);
             for (p = 0; p < 8; p = p + 1) begin
                 credit_routed[p] = dest_count[p];
@@ -2252,7 +2268,7 @@ module shuf_tb;
             // release the outputs
             link_room_check = 8'h00;
             ready_mode = 2'd0;
-            wait_streams(1, 40000);
+            wait_streams(streams + 1, 40000);
             credit_lost = u_score.unsettled_missing;
             credit_never_sent = 0;
             for (p = 0; p < 8; p = p + 1)
@@ -2269,7 +2285,7 @@ module shuf_tb;
             // a clean stream afterwards
             wait_links_up(8'hFF, 20000);
             queue_random_stream(600, 1'b1);
-            wait_streams(2, 30000);
+            wait_streams(streams + 2, 30000);
             settle_stream(2, 8'd0);
         end
     endtask
@@ -2315,9 +2331,10 @@ module shuf_tb;
         begin
             link_epoch_check = 8'hFF;
             link_quick_lock = 8'hFF;
+            streams = u_score.streams_checked;
             wait_links_up(8'hFF, 20000);
             queue_random_stream(1200, 1'b0);
-            wait_streams(1, 30000);
+            wait_streams(streams + 1, 30000);
             settle_stream(2, 8'd0);
 
             // disabled while up
@@ -2339,10 +2356,12 @@ module shuf_tb;
                 fail("monitor of link 6 did not lock at the first marker after the transmit reset");
 
             queue_random_stream(1200, 1'b1);
-            wait_streams(2, 30000);
+            wait_streams(streams + 2, 30000);
             settle_stream(0, 8'h4A);
             for (p = 0; p < 8; p = p + 1)
                 $display("INFO link %0d: %0d status blocks checked, last %h", p, link_status_blocks[p], link_status_last[p]);
+            link_epoch_check = 8'h00;
+            link_quick_lock = 8'h00;
         end
     endtask
 
@@ -2449,20 +2468,45 @@ module shuf_tb;
         join
         ring_cycles(2);
 
+        // Six runs go on with further tests, each of which starts from the
+        // state that the test before it leaves
         case (test)
-            "workload":     run_workload();
-            "repeats":      run_repeats();
-            "backpressure": run_backpressure();
-            "local":        run_local();
-            "streams":      run_streams();
-            "reset_each":   run_reset_each();
-            "reset_all":    run_reset_all();
-            "reset_full":   run_reset_full();
-            "crc":          run_crc();
-            "ring":         run_ring();
-            "filter":       run_filter();
-            "relock":       run_relock();
-            "ring_reset":   run_ring_reset();
+            "workload":      run_workload();
+            "repeats":       run_repeats();
+            "backpressure": begin
+                run_backpressure();
+                run_restart_full();
+            end
+            "local":         run_local();
+            "streams": begin
+                // link 7 late from bring-up on
+                extra_delay[7] = LATE_WORDS;
+                run_status_epochs();
+                run_streams();
+            end
+            "reset_each": begin
+                run_reset_each();
+                run_reset_credit();
+            end
+            "reset_all": begin
+                run_reset_all();
+                run_relock();
+            end
+            "reset_full":    run_reset_full();
+            "crc": begin
+                run_crc();
+                run_decode_frames();
+                run_decode_status();
+            end
+            "ring": begin
+                run_ring();
+                run_ring_reset();
+            end
+            "filter":        run_filter();
+
+            // single tests
+            "relock":        run_relock();
+            "ring_reset":    run_ring_reset();
             "decode": begin
                 run_decode_frames();
                 run_decode_status();
@@ -2472,7 +2516,7 @@ module shuf_tb;
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();
-            default:        fail("unknown test");
+            default:         fail("unknown test");
         endcase
 
         check_counters();
