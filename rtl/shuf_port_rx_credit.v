@@ -322,7 +322,10 @@ module shuf_port_rx_credit (
     reg         link_up_last;
     reg  [3:0]  down_wait;
 
-    wire        credit_event   = frozen || loss || abort_now || insert || link_restart;
+    // settle stays loaded while the link is down. The target reaches the new
+    // session's accounted three cycles after the restart, and a step toward
+    // the old session's target could promise a row that has no room.
+    wire        credit_event   = frozen || loss || abort_now || insert || link_restart || !link_up;
     wire        step           = link_up && settle == 2'd0 && target != limit;
     wire [15:0] limit_distance = target - limit;
     wire        going_down     = link_up_last && !link_up;
@@ -364,6 +367,13 @@ module shuf_port_rx_credit (
     // has not yet dropped and by the lag of rxq_free
     wire [9:0] buffer_rows = 10'd256 - {1'b0, rxq_free};
 
+    // While up, the rows that the limit still allows the peer fit in the
+    // buffer's room. In the first cycle of a session accounted still holds
+    // the old session's count.
+    wire [15:0] credit_ahead = limit - accounted;
+    wire [15:0] credit_room  = 16'd256 - {7'd0, held};
+    wire        overpromise  = link_up && !link_restart && !credit_ahead[15] && credit_ahead > credit_room;
+
     // Checks wait until rst_n has been low for 8 cycles. A random start can
     // hold fewer in the reset pipeline, and every reset lasts at least 16.
     // Only assertions read this count.
@@ -372,6 +382,16 @@ module shuf_port_rx_credit (
     always @(posedge clk) begin
         if (!rst_n && !reset_cycles[3])
             reset_cycles <= reset_cycles + 4'd1;
+    end
+
+    // A receive reset clears the decoder, and with it accounted, two cycles
+    // before in_reset rises and the link goes down. An excess of the limit is
+    // therefore judged against in_reset two cycles later. Only assertions
+    // read this register.
+    reg [1:0] overpromise_last = 2'b00;
+
+    always @(posedge clk) begin
+        overpromise_last <= {overpromise_last[0], rst_n && overpromise};
     end
 
     always @(posedge clk) begin
@@ -388,6 +408,7 @@ module shuf_port_rx_credit (
             assert (open_rows <= 5'd17);
             assert (!(link_restart && limit != 16'd0));
             assert (!(step && limit_distance[15]));
+            assert (!(overpromise_last[1] && !in_reset));
         end
     end
 
