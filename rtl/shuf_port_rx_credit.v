@@ -285,8 +285,14 @@ module shuf_port_rx_credit (
     reg        release_delayed;
     reg  [4:0] drop_rows;
     reg        frozen;
+    reg  [1:0] accept_last;
 
     wire loss_earlier = abort_now && open_rows != 5'd0;
+
+    // A row counts in held from decoder stage 1 and reaches row_write two
+    // cycles later. A receive reset clears the decoder's records in between,
+    // so a row accepted two cycles ago and not written now is taken off held.
+    wire stranded = accept_last[1] && !row_write;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -294,11 +300,13 @@ module shuf_port_rx_credit (
             drop_rows       <= 5'd0;
             release_delayed <= 1'b0;
             frozen          <= 1'b0;
+            accept_last     <= 2'b00;
         end else begin
             drop_rows       <= abort_now ? open_rows : 5'd0;
             release_delayed <= rxq_release;
+            accept_last     <= {accept_last[0], row_accept};
             held            <= held + {8'd0, row_accept} + {8'd0, inject_write}
-                               - {8'd0, release_delayed} - {4'd0, drop_rows};
+                               - {8'd0, release_delayed} - {4'd0, drop_rows} - {8'd0, stranded};
             if (check)
                 frozen <= still_missing || loss;
             else
@@ -385,12 +393,14 @@ module shuf_port_rx_credit (
     end
 
     // A receive reset clears the decoder, and with it accounted, two cycles
-    // before in_reset rises and the link goes down. An excess of the limit is
-    // therefore judged against in_reset two cycles later. Only assertions
-    // read this register.
+    // before in_reset rises and the link goes down. Stranded rows and an
+    // excess of the limit are therefore judged against in_reset a little
+    // later. Only assertions read these registers.
+    reg       stranded_last = 1'b0;
     reg [1:0] overpromise_last = 2'b00;
 
     always @(posedge clk) begin
+        stranded_last    <= rst_n && stranded;
         overpromise_last <= {overpromise_last[0], rst_n && overpromise};
     end
 
@@ -400,6 +410,8 @@ module shuf_port_rx_credit (
             assert (!(row_accept && held == 9'd256));
             assert (!(inject_write && held == 9'd256));
             assert (!(release_delayed && held == 9'd0));
+            assert (!(stranded_last && !in_reset));
+            assert (!(row_write && !accept_last[1]));
             assert (!(row_write && (commit_request || abort_request)));
             assert (!(inject_write && (control_now || abort_now)));
             assert (!(resync_load && resync_drop));
