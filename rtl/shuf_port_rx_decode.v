@@ -61,6 +61,7 @@ module shuf_port_rx_decode (
 
     reg         part;
     reg         skip_first;
+    reg         reopened;
     reg         open;
     reg         half;
     reg  [4:0]  rows;
@@ -89,12 +90,12 @@ module shuf_port_rx_decode (
     // frame is dropped, and the next start block waits until they are in.
     wire open_now = open && link_up && !resync;
     wire pause    = resync && (block_start[0] || block_start[1]);
-    wire active   = stripe_valid && !pause;
+    wire active   = stripe_valid && !pause && !reopened;
     wire split    = stripe_valid && !skip_first
                     && ((block_data[0] && (block_start[1] || block_status[1]))
                         || (block_start[1] && !(block_status[0] && !open_now)));
 
-    assign block_use   = {stripe_valid && !pause && !split, stripe_valid && !pause && !skip_first};
+    assign block_use   = {active && !split, active && !skip_first};
     assign stripe_take = active && part && !split;
 
     reg         open_next;
@@ -220,6 +221,10 @@ module shuf_port_rx_decode (
         end
     end
 
+    // A start block that aborts the open frame opens its own, whose first row
+    // could follow in the next record. The step after it is left empty,
+    // because the receive queue cannot take a row write in the cycle of a
+    // commit or abort.
     always @(posedge clk) begin
         if (!rst_n) begin
             part       <= 1'b0;
@@ -227,10 +232,12 @@ module shuf_port_rx_decode (
             open       <= 1'b0;
             half       <= 1'b0;
             rows       <= 5'd0;
+            reopened   <= 1'b0;
         end else begin
-            open <= open_next;
-            half <= half_next;
-            rows <= rows_next;
+            open     <= open_next;
+            half     <= half_next;
+            rows     <= rows_next;
+            reopened <= pair_control != CONTROL_NONE && open_next;
             if (active && split) begin
                 skip_first <= 1'b1;
             end else if (active) begin
