@@ -24,6 +24,8 @@ module shuf_port_rx_align #(
     output reg  [3:0]            stripe_start,
     output reg  [3:0]            stripe_term,
     output reg  [3:0]            stripe_status,
+    output reg  [1:0]            stripe_same_count,
+    output reg  [1:0]            stripe_same_state,
     input  wire                  stripe_take
 );
 
@@ -43,7 +45,10 @@ module shuf_port_rx_align #(
     reg  [3:0]  is_term;
     reg  [3:0]  is_status;
     reg  [3:0]  guard;
+    reg  [1:0]  same_count;
+    reg  [1:0]  same_state;
     integer     lane;
+    integer     pair;
 
     genvar lane_index;
     generate
@@ -64,6 +69,16 @@ module shuf_port_rx_align #(
             is_status[lane] = !lane_bad[lane] && lane_control[lane] && lane_payload[64*lane +: 8] == TYPE_STATUS
                               && lane_payload[64*lane+56 +: 8] == status_check[8*lane +: 8];
             guard[lane]     = lane_level[(ADDR+1)*lane +: ADDR+1] >= LIMIT;
+        end
+    end
+
+    // Field agreement within each decoder pair
+    always @(*) begin
+        for (pair = 0; pair < 2; pair = pair + 1) begin
+            same_count[pair] = lane_payload[128*pair+10 +: 6] == lane_payload[128*pair+74 +: 6]
+                               && lane_payload[128*pair+32 +: 16] == lane_payload[128*pair+96 +: 16];
+            same_state[pair] = lane_payload[128*pair+8 +: 2] == lane_payload[128*pair+72 +: 2]
+                               && lane_payload[128*pair+48 +: 8] == lane_payload[128*pair+112 +: 8];
         end
     end
 
@@ -124,11 +139,13 @@ module shuf_port_rx_align #(
 
     always @(posedge clk) begin
         if (stripe_load) begin
-            stripe_payload <= lane_payload;
-            stripe_data    <= is_data;
-            stripe_start   <= is_start;
-            stripe_term    <= is_term;
-            stripe_status  <= is_status;
+            stripe_payload    <= lane_payload;
+            stripe_data       <= is_data;
+            stripe_start      <= is_start;
+            stripe_term       <= is_term;
+            stripe_status     <= is_status;
+            stripe_same_count <= same_count;
+            stripe_same_state <= same_state;
         end
     end
 

@@ -13,6 +13,8 @@ module shuf_port_rx_decode (
     input  wire [3:0]   stripe_start,
     input  wire [3:0]   stripe_term,
     input  wire [3:0]   stripe_status,
+    input  wire [1:0]   stripe_same_count,
+    input  wire [1:0]   stripe_same_state,
     output wire         stripe_take,
 
     input  wire [3:0]   own_epoch,
@@ -83,17 +85,25 @@ module shuf_port_rx_decode (
 
     // A block that carries a sequence number never shares a record with a
     // row, and a start block never shares one with a frame's commit or abort,
-    // because its marker check counts the commits ahead of it. Both cases
-    // arise only when a terminate is lost or blocks come in an unusual order,
-    // so the extra cycle costs nothing in normal traffic.
+    // because its marker check counts the commits ahead of it. The record
+    // keeps one sequence number, end count and status, so two such blocks
+    // share it only as a status block and a start block with the same
+    // sequence number and end count, or as two status blocks that also agree
+    // on state and epochs. These cases arise only when a terminate is lost,
+    // blocks come in an unusual order or the peer changes state, so the extra
+    // cycle costs nothing in normal traffic.
     // While the receive queue replaces several missing end markers the open
     // frame is dropped, and the next start block waits until they are in.
-    wire open_now = open && link_up && !resync;
-    wire pause    = resync && (block_start[0] || block_start[1]);
-    wire active   = stripe_valid && !pause && !reopened;
-    wire split    = stripe_valid && !skip_first
-                    && ((block_data[0] && (block_start[1] || block_status[1]))
-                        || (block_start[1] && !(block_status[0] && !open_now)));
+    wire same_count = part ? stripe_same_count[1] : stripe_same_count[0];
+    wire same_state = part ? stripe_same_state[1] : stripe_same_state[0];
+    wire open_now   = open && link_up && !resync;
+    wire pause      = resync && (block_start[0] || block_start[1]);
+    wire active     = stripe_valid && !pause && !reopened;
+    wire split      = stripe_valid && !skip_first
+                      && ((block_data[0] && (block_start[1] || block_status[1]))
+                          || (block_start[0] && block_status[1])
+                          || (block_status[0] && block_status[1] && !(same_count && same_state))
+                          || (block_start[1] && !(block_status[0] && !open_now && same_count)));
 
     assign block_use   = {active && !split, active && !skip_first};
     assign stripe_take = active && part && !split;
@@ -596,6 +606,14 @@ module shuf_port_rx_decode (
         status_echo  <= record3_epochs[7:4];
     end
 
+    // Two blocks with sequence numbers share a step only when the record can
+    // keep the fields of both
+    wire [1:0] carries_seq  = block_start | block_status;
+    wire       fields_agree = block_payload[0][47:32] == block_payload[1][47:32]
+                              && block_payload[0][15:10] == block_payload[1][15:10]
+                              && (block_start[1] || (block_payload[0][9:8] == block_payload[1][9:8]
+                                                     && block_payload[0][55:48] == block_payload[1][55:48]));
+
     // Checks. They wait until rst_n has been low for 8 cycles: a random start
     // can hold fewer in the reset pipeline, and every reset lasts at least 16.
     // Only assertions read this count.
@@ -609,6 +627,7 @@ module shuf_port_rx_decode (
     always @(posedge clk) begin
         if (rst_n && reset_cycles[3]) begin
             assert (!(record1_seq_valid && record1_row));
+            assert (!(block_use == 2'b11 && &carries_seq && !(block_status[0] && fields_agree)));
             assert (!(record3_row && record4_control != CONTROL_NONE));
             assert (!(stripe_take && !stripe_valid));
         end
