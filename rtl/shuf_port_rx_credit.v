@@ -285,8 +285,14 @@ module shuf_port_rx_credit (
     reg        release_delayed;
     reg  [4:0] drop_rows;
     reg        frozen;
+    reg  [1:0] accept_last;
 
     wire loss_earlier = abort_now && open_rows != 5'd0;
+
+    // A row counts in held from decoder stage 1 and reaches row_write two
+    // cycles later. A receive reset clears the decoder's records in between,
+    // so a row accepted two cycles ago and not written now is taken off held.
+    wire stranded = accept_last[1] && !row_write;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -294,11 +300,13 @@ module shuf_port_rx_credit (
             drop_rows       <= 5'd0;
             release_delayed <= 1'b0;
             frozen          <= 1'b0;
+            accept_last     <= 2'b00;
         end else begin
             drop_rows       <= abort_now ? open_rows : 5'd0;
             release_delayed <= rxq_release;
+            accept_last     <= {accept_last[0], row_accept};
             held            <= held + {8'd0, row_accept} + {8'd0, inject_write}
-                               - {8'd0, release_delayed} - {4'd0, drop_rows};
+                               - {8'd0, release_delayed} - {4'd0, drop_rows} - {8'd0, stranded};
             if (check)
                 frozen <= still_missing || loss;
             else
@@ -322,7 +330,10 @@ module shuf_port_rx_credit (
     reg         link_up_last;
     reg  [3:0]  down_wait;
 
-    wire        credit_event   = frozen || loss || abort_now || insert || link_restart;
+    // settle stays loaded while the link is down. The target reaches the new
+    // session's accounted three cycles after the restart, and a step toward
+    // the old session's target could promise a row that has no room.
+    wire        credit_event   = frozen || loss || abort_now || insert || link_restart || !link_up;
     wire        step           = link_up && settle == 2'd0 && target != limit;
     wire [15:0] limit_distance = target - limit;
     wire        going_down     = link_up_last && !link_up;
@@ -364,6 +375,13 @@ module shuf_port_rx_credit (
     // has not yet dropped and by the lag of rxq_free
     wire [9:0] buffer_rows = 10'd256 - {1'b0, rxq_free};
 
+    // While up, the rows that the limit still allows the peer fit in the
+    // buffer's room. In the first cycle of a session accounted still holds
+    // the old session's count.
+    wire [15:0] credit_ahead = limit - accounted;
+    wire [15:0] credit_room  = 16'd256 - {7'd0, held};
+    wire        overpromise  = link_up && !link_restart && !credit_ahead[15] && credit_ahead > credit_room;
+
     // Checks wait until rst_n has been low for 8 cycles. A random start can
     // hold fewer in the reset pipeline, and every reset lasts at least 16.
     // Only assertions read this count.
@@ -374,12 +392,26 @@ module shuf_port_rx_credit (
             reset_cycles <= reset_cycles + 4'd1;
     end
 
+    // A receive reset clears the decoder, and with it accounted, two cycles
+    // before in_reset rises and the link goes down. Stranded rows and an
+    // excess of the limit are therefore judged against in_reset a little
+    // later. Only assertions read these registers.
+    reg       stranded_last = 1'b0;
+    reg [1:0] overpromise_last = 2'b00;
+
+    always @(posedge clk) begin
+        stranded_last    <= rst_n && stranded;
+        overpromise_last <= {overpromise_last[0], rst_n && overpromise};
+    end
+
     always @(posedge clk) begin
         if (rst_n && reset_cycles[3]) begin
             assert (buffer_rows <= {1'b0, held} + 10'd24);
             assert (!(row_accept && held == 9'd256));
             assert (!(inject_write && held == 9'd256));
             assert (!(release_delayed && held == 9'd0));
+            assert (!(stranded_last && !in_reset));
+            assert (!(row_write && !accept_last[1]));
             assert (!(row_write && (commit_request || abort_request)));
             assert (!(inject_write && (control_now || abort_now)));
             assert (!(resync_load && resync_drop));
@@ -388,6 +420,7 @@ module shuf_port_rx_credit (
             assert (open_rows <= 5'd17);
             assert (!(link_restart && limit != 16'd0));
             assert (!(step && limit_distance[15]));
+            assert (!(overpromise_last[1] && !in_reset));
         end
     end
 
