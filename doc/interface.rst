@@ -570,10 +570,11 @@ marker is written as a frame of one row, together with each marker that the
 discarded frames carried. No row of a later frame is therefore committed ahead
 of a missing marker.
 
-While the end is not up, the check runs on every status block. Every frame that
-the peer sent before that block has arrived, and none was taken while the end
-was down, so a marker still missing was lost. The receiver inserts one missing
-marker for each such status block, into a free row of the receive buffer, and
+While the end is not up, the check runs on every decoder step that holds a
+status block. Every frame that the peer sent before that block has arrived, and
+none was taken while the end was down, so a marker still missing was lost. The
+receiver inserts at most one missing marker for each such step, into a free row
+of the receive buffer, and
 waits for the merge when the buffer is full. It does not go up while a marker
 is missing, so the limit of the next session counts the inserted rows.
 

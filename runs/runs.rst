@@ -137,4 +137,9 @@ S5   scan shift on the routed     51 of 51 chains shift (5,769 s)
 K5   own checks on the routed     flat SS: core_clk setup -88.7 ps (38
      top (T19)                    endpoints); core_clk 585.6 / 129.2 ps (skew
                                   fails); rx and tx trees pass
+S6   scan swap with reset         partition: writer_rst_n kept off the chains;
+     drivers kept off the chains  top: 24 delivery stages kept; floorplan check
+                                  fails on writer_rst_n swapped back
+B8   bench after the link and     56 of 56 items, 1000 in and 1000 final; each
+     register mends               new test failed before its mend; 68 s of runs
 ===  ===========================  ==================================================

@@ -17,95 +17,31 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 *Port partition `shuf_port` after global and detailed placement (run P3),
 187 x 54 um, north pins lane by lane.*
 
-**Status: not signed off.** The RTL of both levels and its testbench are in.
-All twelve bench runs pass, with one row per core cycle in and through the
-final set, and the mutant and coverage checks pass. The port partition is
-routed to GDS at 56.4% utilisation (run P9), with its clock gates sized up
-before the tree (core_clk 199.7 ps against 220 ps) and a hold ECO on the
-routed database that swaps cells on short paths to RVT, so that every
-endpoint keeps 6 ps of hold for flat timing at the top. Its sign-off run ends in SIGNOFF PASS with 26 checks passing, +67.4 ps of setup and +6.0 ps of hold (run P9S). The top is
-placed at 6:1. On the earlier partition's views, its global route had read
--445.6 ps setup and -312.6 ps hold at partition pins (run T11), since the
-router laid the core_clk trunk on M2 at default width; with the trunk's
-clock nets held to M5 to M7 at its wide rule, its horizontal runs lie on M6
-and the partition pins read 265 to 309 ps in a global route of T10C's tree (run T12). The top
-was placed again on P9's views, with its tree (+6.8 ps setup, -39.2 ps hold
-after 14,400 hold buffers, run T12C) and a global route with no overflow
-after 25 extra iterations (run T12G). Its worst paths at global route were
-traced net by net (run T13): logic, and with it whole clock-gated groups,
-spread over several SRAM pair channels, so that data and clock nets cross
-the SRAM row, which blocks M1 to M4, and hold buffers of scan hops sat on
-functional nets. With the scan chains stitched again by clock leaf after the
-tree, the tree's hold repair needs 3,633 buffers instead of 14,400 and ends
-at +0.2 ps (+2.8 ps setup, run T13C), all 51 chains still shift (run S3), and
-a probe route of that tree reads -158.1 ps setup and -63.5 ps hold before
-repair (run T13G; T12's read -315.8 and -127.6 ps). Placed again with each
-SRAM pair channel held to 20% by a soft blockage, the centre channels hold 4
-to 6% instead of 21 to 43%, and after the tree every register path meets
-(+0.87 ps worst), hold is +4.7 ps, and the one miss is chain 49's wire to its
-scan_out port (-253.8 ps, run T14C). With each top chain now ordered from the
-leaf nearest its scan_in port to the leaf nearest its scan_out port, that miss
-is gone: -7.2 ps at one partition pin and +4.7 ps hold after the tree (run
-T15C), and all 51 chains shift (run S4). The SRAM row leaves M6 as the only
-horizontal layer over it, and at the platform's 25% adjustment M6 there was
-full, so the global router took nets round the row on M2 and M3; with M6 at
-full capacity the flow's global route of T15C has no overflow after 10
-iterations and reads -30.5 ps setup (25 endpoints) and -24.3 ps hold (about
-380 endpoints) before any repair (run T15G). Its detailed route was stopped
-by the machine's memory at 80% of the first iteration (44,496 violations
-open, 1 h 31 min), when a scratch test ran beside it (run T15R); run again
-alone, the first iteration ended with 70,392 violations after 1 h 22 min,
-which points to four to five hours for the whole detailed route. The top's global route stage now
-repairs setup and hold itself (`flow/common/grt_repair.tcl`, hold in rounds
-of one pass per short endpoint), and the global router gets less capacity on
-M2 and M3, which took 23% of M2's demand up to M4 and M5. From T15C's tree
-it routes with no overflow and, read with global-route parasitics, meets
-every endpoint at SS and FF (+0.58 ps setup, +2.45 ps hold, 999 hold
-buffers) with the partition pins at 289.2 to 290.6 ps (run T16C). Its
-detailed route ends with no violation after nine iterations, in 4 h 45 min on
-fourteen threads at a peak of 39.9 GB (run T17). The first three iterations
-take 3 h 50 min, and three quarters of what they leave lies in the dense
-logic between the south pins and the final set's SRAMs. The sign-off
-equivalence check on the global-route netlist found 8 SRAM clock pins that
-the tree stage had joined to clock leaves under a gate; the ECO stage now
-moves them to ungated leaves before its hold repair, and on a copy with them
-moved the equivalence, RTL and crossing checks pass (run E1). The tree stage
-still picks such leaves until the tree is built again. Routed, the top misses
-setup by 42.1 ps on 64 endpoints (the final set's sweep enables) and hold by
-15.3 ps before its ECO stage, which sizes and buffers setup misses, swaps Vt
-and adds 49 hold buffers (+5.5 / +3.0 ps by the resizer's estimate). The
-ECO's detailed route first stopped on a scan-enable pin that its kept wire
-meets on a router window's edge (DRT-1231); the route now runs in a session
-of its own with the nets of such pins cleared first, and got through its
-first iterations (5,190, 2,367, 2,271, 58 violations, 2 h 38 min) and ended
-after 3 h 50 min with one M5 spacing violation on the core_clk trunk, a net
-that the ECO did not touch (run T18). Extracted, it misses setup by 7.2 ps on
-2 endpoints and hold by 38.5 ps on 197, the worst at an SRAM's write data:
-the ECO's hold estimate counted the eight moved SRAM clock wires as zero. The
-final stage then wrote the top's GDS, and the sign-off command ran on it in
-groups of checks (run T19): the netlist checks (equivalence, RTL, structure,
-crossings) pass, as do placement, macros, power (366.85 mW, an estimate on
-the SRAM's model), corners, the constraint checks and levels; gate simulation, with
-the partitions as RTL, stopped at 0 ns in every run on a partition's Gray
-step check, which judged a random start before any reset, and passes 24 of
-24 runs once that check waits for its reset, as the others do (an RTL change
-in simulation-only code, after which the partition's whole sign-off run
-passes again, run P9R). Still open on the routed top: hold (-38.5 ps, 197
-endpoints) and setup (-7.2 ps, 2), 583 pins over the slew limit on wires
-that the router took two to three times their span, the trunk's 73 buffers
-with their supply pins on no net (global_connect skips dont_touch cells, so
-grid and IR cannot count them), one trunk net left open in the GDS by the
-ECO's route (LVS), and, flat, core_clk skew of 129.2 ps (insertion 585.6 ps) and a
--88.7 ps setup miss into a partition, and clock slew over 60 ps at TT on 43
-clock pins. The scan shift passes on the routed
-top (51 of 51 chains), and the flat Gray-bus, outline and SLVT checks pass.
-The sign-off DRC check, which runs the deck on 870 windows of the top (about
-five hours on six jobs), and the routing check have not run to their end. The tree stage now keeps SRAM clocks off gated leaves
-and ties the trunk's supplies, and the ECO stage repairs slew first and runs a
-second round; with the RTL change both levels are built again from
-synthesis.
-Every open item stands in `signoff/pending` with its figure, and in the table
-below. The figures are those of the runs named, on the main branch as of the
+**Status: not signed off.** The RTL of both levels changed after the last
+layout of either, and each change has a bench test that failed before it
+(run B8):
+
+- The receive credit stays at the buffer's room across a link restart, and a
+  receive reset during a frame no longer leaves rows of credit unreturned.
+- The frame decoder never lets a frame's commit or abort meet a row write, and
+  checks every status block of a step.
+- Every status block carries the state, limit and seq of its own epoch, and no
+  block leaves before the status word is loaded.
+- A hunting lane slips within a whole block step, and a lane that waits at a
+  marker gives it up before its deskew FIFO can fill.
+- A register access cut by a core reset is answered 0x02, or 0x01 with its
+  true effect.
+- Flops that drive an asynchronous reset stay off the scan chains.
+
+Both levels are to be built again from synthesis on this RTL. Until then the
+routed figures below are those of the earlier RTL: the partition's run P9
+(SIGNOFF PASS in run P9R) and the top's run T19, whose open items stand in
+`signoff/pending`. The top's flow changes after run T19 have not yet been laid
+out either. The tree stage keeps SRAM clock pins off gated leaves and ties the
+trunk's supplies before marking it dont_touch, the ECO stage repairs slew and
+capacitance first and runs a second round (`make top-eco2`), and each top chain
+ends on a buffer at its scan_out port. The record of each layout is in `runs/`,
+and the figures are those of the runs named, on the main branch as of the
 commit that adds this text.
 
 ## Targets and measured results
@@ -115,9 +51,9 @@ on the SRAM's typical-only model are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B5 |
-| Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B5 |
-| Bench runs (Verilator, RTL) | all pass | 12 of 12 | B5 |
+| Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B8 |
+| Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B8 |
+| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B8 |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 75% | X3 |
 | Coverage, lines and branches | 90% | 99.3% and 98.8% (top bench) | C2 |
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps | P9S |
@@ -146,6 +82,29 @@ on the SRAM's typical-only model are estimates.
 
 The SRAM timing in every figure rests on the kit's typical-only model with a
 10% derate, so those figures are estimates.
+
+## Known weaknesses
+
+These were found by tests or by reasoning and are not mended or not covered.
+
+- A decoder stall of 7 or more core cycles while a link is aligned, at 8 words
+  of skew, fills an early lane's deskew FIFO, and the word dropped then moves
+  the block boundary, so the lane loses lock. The resynchronisation pause of
+  interface specification section 5.9 can in principle last that long. No bench
+  run reaches such a stall.
+- The test of a link restart with a full receive buffer covers two of the
+  three ways a link restarts. Status blocks with a bad check for 400 ns are not
+  covered, because the bench's link model breaks at most 255 status blocks in
+  one request.
+- Whether a register write cut by the falling edge of `core_rst_n` was applied
+  cannot be seen at the ports, because the reset clears the register either
+  way. The bench checks the answer and the register's reset value.
+- The bench cannot see a lane's slip count. The relock test checks that the
+  link aligns at the first marker after clean blocks start, which needs every
+  lane locked within the 511 blocks before it.
+- The receive credit's return of rows that a receive reset catches in the
+  decoder rests on the decoder's fixed two-cycle record delay. An assertion
+  fails on any row write without an accept two cycles before.
 
 ## Using the repository
 
