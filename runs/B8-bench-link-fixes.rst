@@ -59,6 +59,16 @@ on the merged RTL, six jobs:
     PASS  bench        56 of 56 items passed, 435 s
             note: the runs took 68 s in all; over 40 s makes gatesim and mutants slow
     PASS  coverage     3 of 3 items passed, 488 s
+    PASS  mutants      2 of 2 items passed, 1636 s
+
+Coverage reaches 99.3% of lines and 98.9% of branches. The mutants are caught
+27 of 30 over all modules and 14 of 20 in control logic, the second at the bar.
+The survivors include four in the mended link logic::
+
+    survivor 5 (all): rtl/shuf_port_rx_decode.v:188: 'link_up && payload[51:48] == session_epoch' stuck at 0
+    survivor 91 (control): rtl/shuf_port_rx_credit.v:336: 'frozen || loss' stuck at 0 in 'frozen || loss || abort_now'
+    survivor 93 (control): rtl/shuf_port_rx_credit.v:148: 'owed != 4'd0' inverted
+    survivor 106 (control): rtl/shuf_port_rx_decode.v:589: 'record2_control != CONTROL_NONE' stuck at 0
 
 The workload run gives 1000 rows in and 1000 through the final set per 1,000
 core cycles. The twelve runs end at 6 to 40 us of simulated time. The
@@ -66,11 +76,14 @@ partition's loopback test (one link and two facing links), the four-state
 reset run and lint pass on the same tree.
 
 ==========================  =============  =============
-Figure                      Before (B7)    After (B8)
+Figure                      Before (B7,    After (B8)
+                            X4)
 ==========================  =============  =============
 Bench runs passing          12 of 12       12 of 12
 Bench items passing         56 of 56       56 of 56
 Rows in / final per kcycle  1000 / 1000    1000 / 1000
+Mutants, all / control      27 / 15 of     27 / 14 of
+                            30 / 20        30 / 20
 All runs, wall time         about 31 s     68 s
 ==========================  =============  =============
 

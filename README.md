@@ -54,8 +54,8 @@ on the SRAM's typical-only model are estimates.
 | Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B8 |
 | Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B8 |
 | Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B8 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 75% | X3 |
-| Coverage, lines and branches | 90% | 99.3% and 98.8% (top bench) | C2 |
+| Mutants caught, all / control | 85% / 70% | 90% / 70% (27 of 30, 14 of 20) | B8 |
+| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B8 |
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps | P9S |
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
