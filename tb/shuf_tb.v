@@ -1690,7 +1690,8 @@ module shuf_tb;
             // of the descrambled CRC-32 is broken, so no later block is hit.
             // Link 4 loses both marker frames, so the next start block finds
             // two missing and resynchronises. Link 5 loses the first, which
-            // the start block of the empty stream's frame must insert.
+            // the start block of the empty stream's frame must insert, or
+            // with +lose_two=5 both, and resynchronises as link 4 does.
             // Neither link may go down. Range 8 goes to link 1, so that the
             // local queue cannot stop the input.
             //
@@ -1700,7 +1701,9 @@ module shuf_tb;
             // moves the empty stream's frame and the next one. The first
             // carries the previous session's epoch and must be ignored
             // (section 5.8), so its marker is lost and the start block of the
-            // next frame must insert it ahead of that frame's rows. Link 6
+            // next frame must insert it ahead of that frame's rows. The status
+            // blocks between the two say aligned, so no status block can
+            // insert the marker first. Link 6
             // gives its first frame the previous epoch too, and exactly its
             // keys must be missing. No frame is aborted, no other link sets
             // its error, and no link goes down.
@@ -1726,6 +1729,7 @@ module shuf_tb;
                     stale_req[5] = stale_done[5] + 8'd1;
                     shift_length[5] = 4'd2;
                     shift_after_marker[5] = 1'b1;
+                    g_link[5].u_link.hush_req = g_link[5].u_link.hush_done + 8'd1;
                 end
                 queue_random_stream(700, 1'b0);
                 queue_random_stream(1, 1'b1);
@@ -1734,7 +1738,7 @@ module shuf_tb;
                 reg_write(CRC_ERRORS, 32'd0);
                 if (k == 0) begin
                     forge_term_req[4] = 8'd2;
-                    forge_term_req[5] = 8'd1;
+                    forge_term_req[5] = $test$plusargs("lose_two=5") ? 8'd2 : 8'd1;
                 end
                 reg_write(LINK_ENABLE, 32'h000000FF);
                 wait_streams(streams + 3, 30000);
@@ -1742,6 +1746,8 @@ module shuf_tb;
                     for (p = 0; p < 8; p = p + 1)
                         if (shift_done[p] != shift_req[p] || stale_done[p] != stale_req[p])
                             fail("frames were not all moved");
+                    if (g_link[5].u_link.hush_done != g_link[5].u_link.hush_req)
+                        fail("status blocks after the ignored frame on link 5 were not forged");
                     if (link_stale_rows[6] == stale_base)
                         fail("the frame of another session on link 6 carried no key");
                     if (u_score.unsettled_missing != link_stale_rows[6] - stale_base) begin
@@ -1761,7 +1767,8 @@ module shuf_tb;
                 // Aborted frames (section 5.9): link 4 the two lost ones and
                 // the frame of the start block that resynchronises, link 5
                 // only the lost one, since the next frame takes its marker
-                reg_expect(CRC_ERRORS, k == 0 ? 32'h00FF0000 : 32'hFFFFFFFF, k == 0 ? 32'h00130000 : 32'd0);
+                reg_expect(CRC_ERRORS, k == 0 ? 32'h00FF0000 : 32'hFFFFFFFF,
+                           k == 0 ? ($test$plusargs("lose_two=5") ? 32'h00330000 : 32'h00130000) : 32'd0);
             end
             reg_write(DEST1, 32'h00000008);
         end
@@ -2279,13 +2286,40 @@ module shuf_tb;
             end
             settle_stream(0, 8'h24);
             link_quick_lock = 8'h00;
+
+            // Limit after an aborted frame. Link 6 takes every range while
+            // the outputs are held. The frame that uses up its credit fails
+            // its CRC-32, and the status blocks after it say aligned, so no
+            // marker check runs and the limit must stand still (section
+            // 5.7). The frame's keys are missing afterwards.
+            reg_write(DEST0, 32'h66666666);
+            reg_write(DEST1, 32'h00000006);
+            ready_mode = 2'd2;
+            wait_links_up(8'hFF, 20000);
+            g_link[6].u_link.freeze_req = g_link[6].u_link.freeze_done + 8'd1;
+            queue_random_stream(600, 1'b1);
+            wait_input_idle(2000, 30000);
+            credit_start = $realtime;
+            while ((g_link[6].u_link.freeze_done != g_link[6].u_link.freeze_req || g_link[6].u_link.freeze_watch)
+                   && $realtime - credit_start < 5000)
+                core_cycles(16);
+            if (g_link[6].u_link.freeze_done != g_link[6].u_link.freeze_req)
+                fail("no frame on link 6 used up the credit");
+            if (g_link[6].u_link.freeze_checked != g_link[6].u_link.FREEZE_BLOCKS) begin
+                $display("ERROR %0t link 6 limit checked in %0d of %0d status blocks", $time,
+                         g_link[6].u_link.freeze_checked, g_link[6].u_link.FREEZE_BLOCKS);
+                fail("limit after the aborted frame on link 6 not checked to the end");
+            end
+            ready_mode = 2'd0;
+            wait_streams(streams + 2, 30000);
+            settle_stream(0, 8'h40);
             reg_write(DEST0, 32'h76543210);
             reg_write(DEST1, 32'h00000008);
 
             // a clean stream afterwards
             wait_links_up(8'hFF, 20000);
             queue_random_stream(600, 1'b1);
-            wait_streams(streams + 2, 30000);
+            wait_streams(streams + 3, 30000);
             settle_stream(2, 8'd0);
         end
     endtask

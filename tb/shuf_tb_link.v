@@ -543,6 +543,10 @@ module shuf_tb_link (
                         carry_payload[63:56] = crc8(carry_payload[55:0]);
                         queue_stale[block_lane][block_slot] = 1'b1;
                         stale_done = stale_done + 1;
+                        if (hush_req != hush_done) begin
+                            hush_active = 1'b1;
+                            hush_starts = 0;
+                        end
                     end
                     shift_active = 1'b1;
                     shift_armed = 1'b0;
@@ -561,6 +565,101 @@ module shuf_tb_link (
             shift_active = 1'b0;
             shift_armed = 1'b0;
             track_frame = 1'b0;
+            hush_active = 1'b0;
+            freeze_armed = 1'b0;
+            freeze_watch = 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Status blocks ignored after a frame of another session
+    // ------------------------------------------------------------------------
+    // With hush_req ahead of hush_done, a frame given the previous epoch is
+    // followed by status blocks forged to say aligned, up to the next start
+    // block of the session. An end that is up ignores them (section 5.6), so
+    // the start block's own marker check is the first to see a marker that
+    // the ignored frame carried.
+    reg [7:0]   hush_req;
+    reg [7:0]   hush_done;
+    reg         hush_active;
+    integer     hush_starts;
+
+    initial begin
+        hush_req = 8'd0;
+        hush_done = 8'd0;
+        hush_active = 1'b0;
+        hush_starts = 0;
+    end
+
+    task hush_block(input [1:0] header, input [63:0] payload, input [63:0] sent_payload);
+        begin
+            if (freeze_watch && is_control(header, sent_payload, 8'h78))
+                freeze_watch = 1'b0;
+            if (freeze_req != freeze_done && is_control(header, sent_payload, 8'h78)
+                && credit_limit - sent_payload[47:32] <= 16'd16)
+                freeze_armed = 1'b1;
+            if (hush_active && is_control(header, sent_payload, 8'h78)) begin
+                hush_starts = hush_starts + 1;
+                if (hush_starts == 2) begin
+                    hush_active = 1'b0;
+                    hush_done = hush_done + 1;
+                end
+            end else if ((hush_active || freeze_armed || freeze_watch) && is_control(header, sent_payload, 8'h1E)
+                         && sent_payload[9:8] == 2'd2) begin
+                forge_change = forged_payload(sent_payload) ^ payload;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Limit held after an aborted frame
+    // ------------------------------------------------------------------------
+    // With freeze_req ahead of freeze_done, the frame that uses up the last
+    // credit that the design advertised gets a broken CRC-32, and the next
+    // FREEZE_BLOCKS status blocks say aligned. The design then aborts the
+    // frame and runs no marker check, so its limit must stand still
+    // (section 5.7) and no frame may start. freeze_checked counts the status
+    // blocks that showed the limit unchanged.
+    //
+    // Status blocks are forged as they arrive, but a frame is judged when
+    // its stripe is complete, after the blocks beside its terminate block.
+    // Forging therefore starts at the start block of every frame that could
+    // reach the limit.
+    localparam FREEZE_BLOCKS = 400;
+
+    reg [7:0]   freeze_req;
+    reg [7:0]   freeze_done;
+    reg         freeze_armed;
+    reg         freeze_watch;
+    reg [15:0]  freeze_limit;
+    reg [15:0]  credit_limit;
+    integer     freeze_checked;
+
+    initial begin
+        freeze_req = 8'd0;
+        freeze_done = 8'd0;
+        freeze_armed = 1'b0;
+        freeze_watch = 1'b0;
+        freeze_limit = 16'd0;
+        credit_limit = 16'd0;
+        freeze_checked = 0;
+    end
+
+    task freeze_status(input [63:0] payload);
+        begin
+            if (payload[9:8] == 2'd2)
+                credit_limit = payload[31:16];
+            if (freeze_watch) begin
+                if (payload[31:16] != freeze_limit) begin
+                    report($sformatf("limit moved from %0d to %0d after an aborted frame with no marker check (payload %h)",
+                                     freeze_limit, payload[31:16], payload));
+                    freeze_watch = 1'b0;
+                end else begin
+                    freeze_checked = freeze_checked + 1;
+                    if (freeze_checked == FREEZE_BLOCKS)
+                        freeze_watch = 1'b0;
+                end
+            end
         end
     endtask
 
@@ -806,8 +905,10 @@ module shuf_tb_link (
             if (header == 2'b10 && block_type == 8'h1E) begin
                 if (crc8(payload[55:0]) != payload[63:56])
                     report("status block check byte");
-                else
+                else begin
                     check_status(payload);
+                    freeze_status(payload);
+                end
                 if (payload[9:8] != 2'd2 && payload[47:16] != 32'd0)
                     report($sformatf("status block not up with nonzero limit or seq (payload %h)", payload));
                 // the epoch counts the sender's restarts (section 5.6)
@@ -834,6 +935,8 @@ module shuf_tb_link (
                 frame_seq = payload[47:32];
                 frame_stale = queue_stale[block_lane][slot];
             end else if (header == 2'b10 && block_type == 8'h87) begin
+                if (!(freeze_req != freeze_done && in_frame && !frame_half && frame_seq + frame_rows[15:0] == credit_limit))
+                    freeze_armed = 1'b0;
                 if (in_frame) begin
                     if (frame_half || payload[12:8] != frame_rows[4:0] || frame_rows == 0)
                         report("terminate row count");
@@ -843,6 +946,16 @@ module shuf_tb_link (
                              !queue_moved[block_lane][slot] && flip_payload(block_lane, slot, 40)) begin
                         // CRC-32 broken in a frame that ends with a marker
                         flip_term_done = flip_term_done + 1;
+                    end else if (freeze_req != freeze_done && !frame_row[frame_rows - 1][127]
+                                 && frame_seq + frame_rows[15:0] == credit_limit && !queue_moved[block_lane][slot]) begin
+                        if ((queue_wr[block_lane] - 1) % 16 != slot)
+                            report("terminate block to break is not the newest of its lane");
+                        forge_block(block_lane, 64'd1 << 40, queue_word[block_lane][slot], queue_bit[block_lane][slot]);
+                        freeze_done = freeze_done + 1;
+                        freeze_armed = 1'b0;
+                        freeze_watch = 1'b1;
+                        freeze_limit = credit_limit;
+                        freeze_checked = 0;
                     end else if (forge_term_req != forge_term_done && frame_row[frame_rows - 1][127]
                                  && !queue_moved[block_lane][slot]) begin
                         // the same with one bit of the descrambled CRC-32, so
@@ -1198,6 +1311,7 @@ module shuf_tb_link (
                                     forge_down_done = forge_down_done + 1;
                                 end
                             end
+                            hush_block(moved ? moved_header : block[1:0], descrambled, descrambled ^ forge_change);
                             if (!moved && forge_change == 64'd0)
                                 behind_block(lane, block[1:0], descrambled);
                             if (forge_change != 64'd0 || forge_history[lane] != 58'd0)
