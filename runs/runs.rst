@@ -58,6 +58,7 @@ T16R shuf       detailed route      n/a        n/a        n/a        0         n
 T17  shuf       detailed route      -42.1      -1,343     -15.3      0         0    T16C routed to its end, 9 iterations, 4 h 45 min
 T18  shuf       ECO route           -7.2       -8.0       -38.5      0         1    T17 after sizing, 49 hold buffers, 8 SRAM clocks moved
 T19  shuf       final, GDS          -7.2       -8.0       -38.5      0         n/r  T18's database; sign-off checks in groups, see record
+P10  shuf_port  global route        +78.7      0          +4.8       0         n/a  RTL of B8, 34,471 cells, 52.0% placed; route not ended
 ==== =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -66,7 +67,7 @@ on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
 380 ps in every run. P6's hold is at the tree stage, and its setup is the
 final stage's report, with extracted parasitics. T10P and T10C are the tree
 stage's own estimates after repair. P9's hold is after its ECO, on extracted
-parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T14G and T14H are probes of T14C with three congestion iterations and overflow left, before repair; T14H's hold is on global-route parasitics. T15C's figures are the tree stage's own estimate after repair. T15G's are the flow's global route (no overflow) read with global-route parasitics in a scratch session, before any repair (the flow repairs nothing at global route). T16A and T16B's figures are the hook's own reading before repair; T16C's are after the global route stage's repair, read with global-route parasitics in a scratch session (every endpoint met at SS and FF; partition pins 289.2 to 290.6 ps). T16R's DRC column holds no count, since no violation report was written; its first iteration's own count is in the stage column. T17's DRC is the detailed router's own count after its last iteration, and its slack is read with extracted parasitics before the ECO stage. T18's DRC is the ECO route's own count, and its slack and hold are read with extracted parasitics of the routed ECO database in a scratch session, after hold repair. T19's slack and hold are the sign-off slack check's on the final database (setup at SS, hold at FF); its DRC column is not read (the sign-off routing check did not run to its end). T5's worst figure is a reset delivery wire; its worst
+parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T14G and T14H are probes of T14C with three congestion iterations and overflow left, before repair; T14H's hold is on global-route parasitics. T15C's figures are the tree stage's own estimate after repair. T15G's are the flow's global route (no overflow) read with global-route parasitics in a scratch session, before any repair (the flow repairs nothing at global route). T16A and T16B's figures are the hook's own reading before repair; T16C's are after the global route stage's repair, read with global-route parasitics in a scratch session (every endpoint met at SS and FF; partition pins 289.2 to 290.6 ps). T16R's DRC column holds no count, since no violation report was written; its first iteration's own count is in the stage column. T17's DRC is the detailed router's own count after its last iteration, and its slack is read with extracted parasitics before the ECO stage. T18's DRC is the ECO route's own count, and its slack and hold are read with extracted parasitics of the routed ECO database in a scratch session, after hold repair. T19's slack and hold are the sign-off slack check's on the final database (setup at SS, hold at FF); its DRC column is not read (the sign-off routing check did not run to its end). P10's figures are the global route stage's own report after its repair. T5's worst figure is a reset delivery wire; its worst
 ``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
 clocks from the tree's estimate. T7's failing endpoints all lie in the
 transmit buffers, behind one shared reset copy; outside them the worst is
@@ -142,4 +143,6 @@ S6   scan swap with reset         partition: writer_rst_n kept off the chains;
                                   fails on writer_rst_n swapped back
 B8   bench after the link and     56 of 56 items, 1000 in and 1000 final; each
      register mends               new test failed before its mend; 68 s of runs
+G2   partition gate simulation    24 of 24 items, synthesised and clock-tree
+     on P10                       netlists of the RTL of B8
 ===  ===========================  ==================================================

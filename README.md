@@ -33,8 +33,12 @@ layout of either, and each change has a bench test that failed before it
   true effect.
 - Flops that drive an asynchronous reset stay off the scan chains.
 
-Both levels are to be built again from synthesis on this RTL. Until then the
-routed figures below are those of the earlier RTL: the partition's run P9
+Both levels are to be built again from synthesis on this RTL. The partition
+has reached global route with no overflow, +78.7 ps of setup and +4.8 ps of
+hold (run P10), and its gate simulation passes 24 of 24 runs on the
+synthesised and clock-tree netlists; its detailed route has not ended. The
+top has been synthesised (105,120 cells) and not placed. Until both are routed,
+the routed figures below are those of the earlier RTL: the partition's run P9
 (SIGNOFF PASS in run P9R) and the top's run T19, whose open items stand in
 `signoff/pending`. The top's flow changes after run T19 have not yet been laid
 out either. The tree stage keeps SRAM clock pins off gated leaves and ties the
