@@ -75,6 +75,26 @@ core cycles. The twelve runs end at 6 to 40 us of simulated time. The
 partition's loopback test (one link and two facing links), the four-state
 reset run and lint pass on the same tree.
 
+Three of those survivors were then answered by checks in existing runs, each
+seen failing with its mutant built in:
+
+- 5, in the filter run: the status blocks between link 5's ignored frame of
+  the previous epoch and the next start block are forged to say aligned, so
+  only that start block can insert the lost marker ("rule 4: distinct key that
+  did not enter this stream").
+- 93, in the filter run with ``+lose_two=5``: link 5 loses both marker frames
+  in the back-to-back round and must resynchronise ("link 5 went down 2
+  times").
+- 91, in the backpressure run: link 6 takes every range with the outputs held,
+  the frame that uses the last credit is aborted and no marker check follows,
+  and the limit must hold for 400 status blocks ("link 6: limit moved from 765
+  to 766 after an aborted frame with no marker check").
+
+Run X5, the same sign-off groups on that bench (seven jobs), passes every
+group with 28 of 30 and 16 of 20 mutants caught, the same coverage, and 64 s
+of runs. Survivors 106 and 107 of the credit logic remain, and 7, 13, 94 and
+100 outside the mended logic.
+
 ==========================  =============  =============
 Figure                      Before (B7,    After (B8)
                             X4)

@@ -145,4 +145,6 @@ B8   bench after the link and     56 of 56 items, 1000 in and 1000 final; each
      register mends               new test failed before its mend; 68 s of runs
 G2   partition gate simulation    24 of 24 items, synthesised and clock-tree
      on P10                       netlists of the RTL of B8
+X5   mutants after checks for     28 of 30 and 16 of 20 caught; 99.3% of lines,
+     B8's survivors               98.9% of branches; 64 s of runs
 ===  ===========================  ==================================================

@@ -58,8 +58,8 @@ on the SRAM's typical-only model are estimates.
 | Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B8 |
 | Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B8 |
 | Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B8 |
-| Mutants caught, all / control | 85% / 70% | 90% / 70% (27 of 30, 14 of 20) | B8 |
-| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B8 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 80% (28 of 30, 16 of 20) | X5 |
+| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | X5 |
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps | P9S |
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
@@ -109,6 +109,12 @@ These were found by tests or by reasoning and are not mended or not covered.
 - The receive credit's return of rows that a receive reset catches in the
   decoder rests on the decoder's fixed two-cycle record delay. An assertion
   fails on any row write without an accept two cycles before.
+- Two mutants of the mended credit logic survive the bench (run X5): the
+  decoder's control flag two records back stuck at 0 in the credit's
+  count of later rows, and one bit of the marker-count comparison in the
+  credit's freeze inverted. Reading the RTL, the first needs a frame with no
+  rows closed two records behind a checked status block, and the second
+  stretches the credit freeze by one check. No test reaches either yet.
 
 ## Using the repository
 
