@@ -31,7 +31,9 @@ layout of either, and each change has a bench test that failed before it
   marker gives it up before its deskew FIFO can fill.
 - A register access cut by a core reset is answered 0x02, or 0x01 with its
   true effect.
-- Flops that drive an asynchronous reset stay off the scan chains.
+
+The scan flow now keeps the flops that drive an asynchronous reset off the
+chains, which the partition's floorplan check holds (run S6).
 
 Both levels are to be built again from synthesis on this RTL. The partition
 has reached global route with no overflow, +78.7 ps of setup and +4.8 ps of
