@@ -27,8 +27,8 @@ Clock tree           setup +131.56 ps at SS, TNS 0
 Global route         no overflow (M2 62.9%, M3 31.4%, M4 36.4%, M5 2.2% of
                      capacity), 234,328 um of wire; setup +78.70 ps, hold +4.83 ps
                      at the worst clock after the stage's repair, TNS 0 for both
-Detailed route       first iteration at 80% with 4,656 violations after 35 min,
-                     11.3 GB; not ended
+Detailed route       11,354 violations after the first iteration (51 min, peak
+                     11.9 GB); stopped in the second iteration at this landing
 ===================  ================================================================
 
 The global route report's worst hold paths per clock read +4.83 to +6.14 ps,
