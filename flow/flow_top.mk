@@ -70,7 +70,8 @@ TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.odb $(TOP_VIEW_FILES) $(TOP_SDC)
 TOP_ECO_INPUTS   := $(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/common/eco_extract.tcl \
                     $(TOP_FLOW_DIR)/common/eco_hold.tcl $(TOP_FLOW_DIR)/common/eco_buffer.tcl \
                     $(TOP_FLOW_DIR)/common/sram_clock.tcl $(TOP_FLOW_DIR)/common/eco_retry.sh \
-                    $(TOP_FLOW_DIR)/common/eco_pins.py $(TOP_FLOW_DIR)/common/eco_route.tcl $(TOP_SDC)
+                    $(TOP_FLOW_DIR)/common/eco_pins.py $(TOP_FLOW_DIR)/common/eco_route.tcl \
+                    $(TOP_FLOW_DIR)/common/wire_fixed.tcl $(TOP_SDC)
 TOP_ECO2_INPUTS  := $(TOP_BUILD)/eco.odb $(wordlist 2,$(words $(TOP_ECO_INPUTS)),$(TOP_ECO_INPUTS))
 TOP_FINAL_INPUTS := $(TOP_BUILD)/eco2.odb $(TOP_VIEW_FILES) $(TOP_VIEW_GDS) $(TOP_SDC)
 
@@ -216,6 +217,7 @@ top-eco-route:
 	  taskset -c $(TOP_CPUS) openroad -python -no_init -no_splash -exit $(TOP_FLOW_DIR)/common/eco_pins.py
 	$(TOP_FLOW_DIR)/common/eco_retry.sh $(TOP_LOGS)/5_6_eco_route.log $(TOP_RESULTS)/5_eco_reroute_pins.txt 4 \
 	  $(TOP_ROUTE_ORFS) ECO_REROUTE_PINS='$(TOP_RESULTS)/5_eco_pins.txt $(TOP_RESULTS)/5_eco_reroute_pins.txt' \
+	  ECO_FIXED_RULES=clock_trunk \
 	  run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 
 # The partition's GDS is merged when its views carry one. Early views have

@@ -11,9 +11,14 @@
 # line: eco_pins.py's list of pins at risk, and eco_retry.sh's list of pins
 # on which an earlier run of this step stopped) lose their wires first and
 # are routed again on the guides that they keep from the global route.
-# Then the fillers go back, and the database is written as 5_eco_buffer.odb.
+# Nets with a non-default rule named in ECO_FIXED_RULES keep their wires
+# fixed through the route, since the router's repair iterations otherwise
+# tear up and rebuild wires that no step of the ECO touched (run T19: a
+# clock trunk net left open). Then the fillers go back, and the database is
+# written as 5_eco_buffer.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/wire_fixed.tcl
 load_design 5_eco_buffer_placed.odb 5_route.sdc
 
 set block [ord::get_db_block]
@@ -66,11 +71,32 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $pins listed pins on [dict size $nets] nets, wires of $destroyed destroyed, $open nets to route"
 
+set fixed [dict create]
+if {[info exists ::env(ECO_FIXED_RULES)]} {
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ni $::env(ECO_FIXED_RULES)} {
+      continue
+    }
+    if {[dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set fixed [$net getName] [list $net [wire_fixed $net]]
+  }
+  if {[dict size $fixed] == 0} {
+    error "eco_route.tcl: no routed net with a rule in ECO_FIXED_RULES ($::env(ECO_FIXED_RULES))"
+  }
+  puts "eco_route: [dict size $fixed] nets of rules $::env(ECO_FIXED_RULES) held fixed"
+}
+
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_buffer_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$drt_args
+dict for {name item} $fixed {
+  wire_restore {*}$item
+}
 if {![design_is_routed]} {
   error "eco_route.tcl: nets left unrouted"
 }
