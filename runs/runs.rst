@@ -147,4 +147,7 @@ G2   partition gate simulation    24 of 24 items, synthesised and clock-tree
      on P10                       netlists of the RTL of B8
 X5   mutants after checks for     28 of 30 and 16 of 20 caught; 99.3% of lines,
      B8's survivors               98.9% of branches; 64 s of runs
+B9   bench check for survivor     107 fails the crc run, RTL passes 12 of 12 runs;
+     107, survivor 106 argued     a resynchronisation pause took link 5 down in
+     equivalent                   the test's first version
 ===  ===========================  ==================================================

@@ -2164,6 +2164,88 @@ module shuf_tb;
         end
     endtask
 
+    // Marker frames of four empty streams on link 5, whose peer loses the
+    // first, third and fourth whole. The second frame's start block inserts
+    // the first marker, and the start block of the next frame follows that
+    // frame's terminate block in the next decoder step. Once the second
+    // frame's two markers are counted it finds two more missing, so it
+    // resynchronises (section 5.9): its own frame is discarded as an aborted
+    // frame, and the two markers are written before any later row. Exactly
+    // that frame's keys are missing, CRC_ERRORS counts that frame alone, and
+    // the link stays up.
+    localparam LOSE_LINK = 5;
+
+    task run_decode_markers;
+        integer     n;
+        reg [119:0] lose_key;
+        begin
+            wait_links_up(8'hFF, 20000);
+            core_cycles(300);
+            reg_write(CRC_ERRORS, 32'd0);
+            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+            decode_restarts = link_restarts[LOSE_LINK];
+            streams = u_score.streams_checked;
+            g_link[LOSE_LINK].u_link.lose_req = g_link[LOSE_LINK].u_link.lose_done + 8'd1;
+            for (n = 0; n < 4; n = n + 1)
+                queue_random_stream(1, 1'b1);
+
+            // The next row for link 5 comes 120 rows later, so that no start
+            // block waits through the resynchronisation. A pause that long
+            // can overflow a deskew FIFO at the largest skew.
+            lose_key = random_key(0);
+            while (destination_of(lose_key) != LOSE_LINK)
+                lose_key = random_key(0);
+            row_queue.push_back(key_row(lose_key, 15'd0, 1'b0));
+            for (n = 0; n < 120; n = n + 1) begin
+                lose_key = random_key(0);
+                while (destination_of(lose_key) == LOSE_LINK)
+                    lose_key = random_key(0);
+                row_queue.push_back(key_row(lose_key, 15'd0, 1'b0));
+            end
+            queue_random_stream(400, 1'b1);
+
+            // keys of the frame that resynchronises
+            decode_wait = 0;
+            while ((g_link[LOSE_LINK].u_link.lose_done != g_link[LOSE_LINK].u_link.lose_req
+                    || g_link[LOSE_LINK].u_link.lose_track) && decode_wait < 5000) begin
+                core_cycles(1);
+                decode_wait = decode_wait + 1;
+            end
+            if (g_link[LOSE_LINK].u_link.lose_done != g_link[LOSE_LINK].u_link.lose_req) begin
+                fail("marker frames on link 5 were not lost");
+            end else begin
+                u_score.discarded.delete();
+                for (n = 0; n < g_link[LOSE_LINK].u_link.lose_rows; n = n + 1)
+                    u_score.discarded[g_link[LOSE_LINK].u_link.lose_keys[n]] = 1'b1;
+                $display("INFO %0t link %0d: three marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
+                         $time, LOSE_LINK, g_link[LOSE_LINK].u_link.lose_rows);
+                if (g_link[LOSE_LINK].u_link.lose_rows == 0)
+                    fail("the frame after the lost markers carried no key");
+            end
+
+            wait_streams(streams + 5, 30000);
+            if (u_score.unsettled_missing != g_link[LOSE_LINK].u_link.lose_rows) begin
+                $display("ERROR %0t %0d keys missing, %0d in the frame of the start block that resynchronises",
+                         $time, u_score.unsettled_missing, g_link[LOSE_LINK].u_link.lose_rows);
+                fail("keys missing other than those of the discarded frame");
+            end
+            reg_read(CRC_ERRORS, value);
+            if (value != 32'd1 << (4 * LOSE_LINK)) begin
+                $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x%h", $time, value, 32'd1 << (4 * LOSE_LINK));
+                fail("CRC_ERRORS does not count exactly the frame of the start block that resynchronises");
+            end
+            reg_read(LINK_ERROR, value);
+            if (value != 32'd1 << LOSE_LINK) begin
+                $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, 32'd1 << LOSE_LINK);
+                fail("LINK_ERROR does not show exactly the link that lost the markers");
+            end
+            settle_stream(0, 8'd1 << LOSE_LINK);
+            if (link_restarts[LOSE_LINK] != decode_restarts)
+                fail("link went down at a start block that resynchronises");
+            u_score.discarded.delete();
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Credit and status blocks
     // ------------------------------------------------------------------------
@@ -2531,6 +2613,7 @@ module shuf_tb;
                 run_crc();
                 run_decode_frames();
                 run_decode_status();
+                run_decode_markers();
             end
             "ring": begin
                 run_ring();
@@ -2547,6 +2630,7 @@ module shuf_tb;
             end
             "decode_frames": run_decode_frames();
             "decode_status": run_decode_status();
+            "decode_markers": run_decode_markers();
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();

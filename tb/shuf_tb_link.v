@@ -891,6 +891,204 @@ module shuf_tb_link (
     endtask
 
     // ------------------------------------------------------------------------
+    // Marker frames lost whole
+    // ------------------------------------------------------------------------
+    // With lose_req ahead of lose_done, the next four frames must each carry
+    // a lone end marker. The first, third and fourth are lost with every
+    // block of theirs, and the second goes out just ahead of the decoder step
+    // of the fifth frame's start block. Until then every block from the
+    // first start block on is replaced by a copy of the status block ahead of
+    // it. The receiver then sees the second frame end in the decoder step right
+    // before the fifth frame's start block, whose marker check then counts
+    // the two markers of the second frame (the lost first one, inserted, and
+    // its own) as they are committed, and finds two more missing. The pairs
+    // of the second frame keep their place within a decoder step, and the
+    // fifth start block's step is the second of its stripe, so no empty
+    // decoder step falls between the two. Later blocks go out late until two
+    // status blocks meet and the first is dropped. The key rows of the fifth
+    // frame are kept in lose_keys.
+    localparam LOSE_IDLE  = 2'd0;
+    localparam LOSE_HOLD  = 2'd1;
+    localparam LOSE_WAIT  = 2'd2;
+    localparam LOSE_DRAIN = 2'd3;
+    localparam LOSE_DEPTH = 64;
+
+    reg [7:0]   lose_req;
+    reg [7:0]   lose_done;
+    reg [119:0] lose_keys [0:15];
+    integer     lose_rows;
+    reg [1:0]   lose_state;
+    reg [63:0]  lose_status;
+    reg         lose_status_up;
+    reg [1:0]   lose_header [0:LOSE_DEPTH-1];
+    reg [63:0]  lose_payload [0:LOSE_DEPTH-1];
+    integer     lose_wr;
+    integer     lose_rd;
+    integer     lose_frame;
+    integer     lose_data;
+    reg         lose_marker;
+    reg         lose_keep;
+    reg         lose_kept_term;
+    integer     lose_pairs;
+    integer     lose_first_lane;
+    integer     lose_start_index;
+    reg         lose_track;
+    reg         lose_half;
+    reg [63:0]  lose_low;
+    reg [1:0]   lose_previous_header;
+    reg [63:0]  lose_previous_payload;
+
+    initial begin
+        lose_req = 8'd0;
+        lose_done = 8'd0;
+        lose_rows = 0;
+        lose_state = LOSE_IDLE;
+        lose_status = 64'd0;
+        lose_status_up = 1'b0;
+        lose_wr = 0;
+        lose_rd = 0;
+        lose_track = 1'b0;
+        lose_previous_header = 2'd0;
+        lose_previous_payload = 64'd0;
+    end
+
+    task lose_push(input [1:0] header, input [63:0] payload);
+        begin
+            if (lose_wr - lose_rd >= LOSE_DEPTH)
+                report("queue of frames sent late overflows");
+            lose_header[lose_wr % LOSE_DEPTH] = header;
+            lose_payload[lose_wr % LOSE_DEPTH] = payload;
+            lose_wr = lose_wr + 1;
+        end
+    endtask
+
+    // key rows of the fifth frame, in the order sent
+    task lose_watch(input [1:0] header, input [63:0] payload);
+        begin
+            if (lose_track && header == 2'b01) begin
+                if (lose_half && !payload[63] && lose_rows < 16) begin
+                    lose_keys[lose_rows] = {payload[55:0], lose_low};
+                    lose_rows = lose_rows + 1;
+                end
+                lose_low = payload;
+                lose_half = !lose_half;
+            end else if (lose_track && header == 2'b10 && payload[7:0] == 8'h87) begin
+                lose_track = 1'b0;
+            end
+        end
+    endtask
+
+    task lose_block(input integer block_lane, input [1:0] header, input [63:0] payload);
+        reg is_status;
+        reg is_start;
+        reg is_term;
+        begin
+            is_status = is_control(header, payload, 8'h1E);
+            is_start = is_control(header, payload, 8'h78);
+            is_term = header == 2'b10 && payload[7:0] == 8'h87;
+            if (!aligned) begin
+                if (lose_state != LOSE_IDLE)
+                    report("alignment lost while frames were held back");
+                lose_state = LOSE_IDLE;
+                lose_status_up = 1'b0;
+                lose_track = 1'b0;
+            end
+            lose_watch(header, payload);
+
+            case (lose_state)
+                LOSE_IDLE: begin
+                    if (is_start && aligned && lose_status_up && lose_req != lose_done) begin
+                        lose_wr = 0;
+                        lose_rd = 0;
+                        lose_frame = 1;
+                        lose_data = 0;
+                        lose_marker = 1'b0;
+                        lose_keep = 1'b0;
+                        lose_rows = 0;
+                        splice_send(header, payload, 2'b10, lose_status);
+                        lose_state = LOSE_HOLD;
+                    end else if (is_status) begin
+                        lose_status = payload;
+                        lose_status_up = payload[9:8] == 2'd2;
+                    end
+                end
+
+                // every block replaced; the second frame kept in whole pairs
+                LOSE_HOLD: begin
+                    splice_send(header, payload, 2'b10, lose_status);
+                    if (is_start) begin
+                        if (lose_data != 2 || !lose_marker)
+                            report($sformatf("frame %0d of those held back is not a lone end marker", lose_frame));
+                        lose_frame = lose_frame + 1;
+                        lose_data = 0;
+                        lose_marker = 1'b0;
+                    end else if (header == 2'b01) begin
+                        lose_data = lose_data + 1;
+                        lose_marker = payload[63];
+                    end
+                    if (is_start && (lose_frame == 2 || lose_frame == 5)) begin
+                        if (block_lane % 2 == 1)
+                            lose_push(lose_previous_header, lose_previous_payload);
+                        if (lose_frame == 2)
+                            lose_pairs = 0;
+                        lose_start_index = lose_wr;
+                        lose_push(header, payload);
+                    end else if (lose_keep) begin
+                        lose_push(header, payload);
+                    end
+                    if (is_start && lose_frame == 2) begin
+                        lose_keep = 1'b1;
+                        lose_kept_term = 1'b0;
+                    end else if (lose_keep && is_term) begin
+                        lose_kept_term = 1'b1;
+                    end
+                    if (lose_keep && block_lane % 2 == 1) begin
+                        lose_pairs = lose_pairs + 1;
+                        if (lose_kept_term)
+                            lose_keep = 1'b0;
+                    end
+                    if (is_start && lose_frame == 5) begin
+                        lose_track = 1'b1;
+                        lose_half = 1'b0;
+                        lose_first_lane = lose_pairs % 2 == 1 ? 0 : 2;
+                        lose_state = LOSE_WAIT;
+                    end
+                end
+
+                // copies until the lane at which the kept pairs begin
+                LOSE_WAIT: begin
+                    lose_push(header, payload);
+                    if (block_lane == lose_first_lane) begin
+                        splice_send(header, payload, lose_header[lose_rd % LOSE_DEPTH], lose_payload[lose_rd % LOSE_DEPTH]);
+                        lose_rd = lose_rd + 1;
+                        lose_done = lose_done + 1;
+                        lose_state = LOSE_DRAIN;
+                    end else begin
+                        splice_send(header, payload, 2'b10, lose_status);
+                    end
+                end
+
+                // late blocks out, one status block dropped where two meet
+                LOSE_DRAIN: begin
+                    lose_push(header, payload);
+                    if (lose_rd > lose_start_index && lose_wr - lose_rd >= 2
+                        && is_control(lose_header[lose_rd % LOSE_DEPTH], lose_payload[lose_rd % LOSE_DEPTH], 8'h1E)
+                        && is_control(lose_header[(lose_rd + 1) % LOSE_DEPTH], lose_payload[(lose_rd + 1) % LOSE_DEPTH], 8'h1E))
+                        lose_rd = lose_rd + 1;
+                    splice_send(header, payload, lose_header[lose_rd % LOSE_DEPTH], lose_payload[lose_rd % LOSE_DEPTH]);
+                    lose_rd = lose_rd + 1;
+                    if (lose_rd == lose_wr)
+                        lose_state = LOSE_IDLE;
+                end
+
+                default: lose_state = LOSE_IDLE;
+            endcase
+            lose_previous_header = header;
+            lose_previous_payload = payload;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Frame parser, one block at a time in stripe order
     // ------------------------------------------------------------------------
     task parse_block(input integer block_lane, input integer slot);
@@ -1292,6 +1490,8 @@ module shuf_tb_link (
                             shift_block(lane, slot, block[1:0], descrambled);
                             if (!moved)
                                 splice_block(lane, block[1:0], descrambled);
+                            if (!moved)
+                                lose_block(lane, block[1:0], descrambled);
                             if (moved) begin
                                 queue_moved[lane][slot] = 1'b1;
                                 forge_change = moved_payload ^ descrambled;

@@ -96,8 +96,10 @@ These were found by tests or by reasoning and are not mended or not covered.
 - A decoder stall of 7 or more core cycles while a link is aligned, at 8 words
   of skew, fills an early lane's deskew FIFO, and the word dropped then moves
   the block boundary, so the lane loses lock. The resynchronisation pause of
-  interface specification section 5.9 can in principle last that long. No bench
-  run reaches such a stall.
+  interface specification section 5.9 lasts that long when a start block
+  arrives within about 12 cycles of a resynchronisation on two missing markers,
+  which took link 5 down in the first version of run B9's test. The bench's
+  runs avoid that timing.
 - The test of a link restart with a full receive buffer covers two of the
   three ways a link restarts. Status blocks with a bad check for 400 ns are not
   covered, because the bench's link model breaks at most 255 status blocks in
@@ -111,12 +113,13 @@ These were found by tests or by reasoning and are not mended or not covered.
 - The receive credit's return of rows that a receive reset catches in the
   decoder rests on the decoder's fixed two-cycle record delay. An assertion
   fails on any row write without an accept two cycles before.
-- Two mutants of the mended credit logic survive the bench (run X5): the
-  decoder's control flag two records back stuck at 0 in the credit's
-  count of later rows, and one bit of the marker-count comparison in the
-  credit's freeze inverted. Reading the RTL, the first needs a frame with no
-  rows closed two records behind a checked status block, and the second
-  stretches the credit freeze by one check. No test reaches either yet.
+- Two mutants of the mended credit logic survived the bench in run X5. One
+  bit of the marker-count comparison is now caught by the `crc` run (run
+  B9). The other, the decoder's control flag two records back stuck at 0 in
+  the credit's count of later rows, changes no output from any state reached
+  after reset (argument in run B9), but the sign-off command's proof does not
+  settle it, so it stays a survivor. The mutant figures above are run X5's
+  until the command runs again on this bench.
 
 ## Using the repository
 
