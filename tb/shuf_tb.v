@@ -2175,7 +2175,7 @@ module shuf_tb;
     // the link stays up.
     localparam LOSE_LINK = 5;
 
-    task run_decode_markers;
+    task run_decode_markers(input spaced);
         integer     n;
         reg [119:0] lose_key;
         begin
@@ -2189,20 +2189,25 @@ module shuf_tb;
             for (n = 0; n < 4; n = n + 1)
                 queue_random_stream(1, 1'b1);
 
-            // The next row for link 5 comes 120 rows later, so that no start
-            // block waits through the resynchronisation. A pause that long
-            // can overflow a deskew FIFO at the largest skew.
-            lose_key = random_key(0);
-            while (destination_of(lose_key) != LOSE_LINK)
+            // Spaced, link 5's next row comes 120 rows later, so that no
+            // start block waits through the resynchronisation. Unspaced, one
+            // can, and a pause that long can overflow a deskew FIFO at the
+            // largest skew (decode_stall, a known miss of the design).
+            if (spaced) begin
                 lose_key = random_key(0);
-            row_queue.push_back(key_row(lose_key, 15'd0, 1'b0));
-            for (n = 0; n < 120; n = n + 1) begin
-                lose_key = random_key(0);
-                while (destination_of(lose_key) == LOSE_LINK)
+                while (destination_of(lose_key) != LOSE_LINK)
                     lose_key = random_key(0);
                 row_queue.push_back(key_row(lose_key, 15'd0, 1'b0));
+                for (n = 0; n < 120; n = n + 1) begin
+                    lose_key = random_key(0);
+                    while (destination_of(lose_key) == LOSE_LINK)
+                        lose_key = random_key(0);
+                    row_queue.push_back(key_row(lose_key, 15'd0, 1'b0));
+                end
+                queue_random_stream(400, 1'b1);
+            end else begin
+                queue_random_stream(600, 1'b1);
             end
-            queue_random_stream(400, 1'b1);
 
             // keys of the frame that resynchronises
             decode_wait = 0;
@@ -2613,7 +2618,7 @@ module shuf_tb;
                 run_crc();
                 run_decode_frames();
                 run_decode_status();
-                run_decode_markers();
+                run_decode_markers(1'b1);
             end
             "ring": begin
                 run_ring();
@@ -2630,7 +2635,8 @@ module shuf_tb;
             end
             "decode_frames": run_decode_frames();
             "decode_status": run_decode_status();
-            "decode_markers": run_decode_markers();
+            "decode_markers": run_decode_markers(1'b1);
+            "decode_stall":  run_decode_markers(1'b0);
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();

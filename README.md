@@ -98,8 +98,9 @@ These were found by tests or by reasoning and are not mended or not covered.
   the block boundary, so the lane loses lock. The resynchronisation pause of
   interface specification section 5.9 lasts that long when a start block
   arrives within about 12 cycles of a resynchronisation on two missing markers,
-  which took link 5 down in the first version of run B9's test. The bench's
-  runs avoid that timing.
+  so the link goes down and frames are lost. The bench's `+test=decode_stall`
+  shows it and fails on this RTL (run B9); it is kept outside the sign-off
+  command's twelve runs, which avoid that timing.
 - The test of a link restart with a full receive buffer covers two of the
   three ways a link restarts. Status blocks with a bad check for 400 ns are not
   covered, because the bench's link model breaks at most 255 status blocks in
