@@ -293,14 +293,20 @@ for {set round 0} {$round < 5} {incr round} {
     [llength $values] [lindex $values 0] [lindex $values end] $latest]
 
   # First each tap is delayed as a whole, so that the median group of its
-  # column meets the target.
+  # column meets the target, but never so far that its latest group passes
+  # the target by more than half a buffer. Unlimited, the taps of two
+  # columns took their latest groups from 509 to 561 ps (run T20), the
+  # tree's widest skew.
   set moved 0
   if {$round == 0} {
     dict for {column groups} $columns {
-      set column_arrival [lindex [lsort -real [lmap group $groups {dict get $arrivals $group}]] [expr {[llength $groups] / 2}]]
+      set column_values [lsort -real [lmap group $groups {dict get $arrivals $group}]]
+      set column_arrival [lindex $column_values [expr {[llength $groups] / 2}]]
       set count [expr {int(floor(($target - $column_arrival) / $step + 0.5))}]
-      utl::info FLW 960 [format "post_cts.tcl: column %d, %d groups, median %.1f ps, %d delay buffers at the tap" \
-        $column [llength $groups] $column_arrival [expr {max(0, $count)}]]
+      set limit [expr {int(floor(($target + $step / 2 - [lindex $column_values end]) / $step))}]
+      set count [expr {min($count, $limit)}]
+      utl::info FLW 960 [format "post_cts.tcl: column %d, %d groups, median %.1f ps, latest %.1f ps, %d delay buffers at the tap" \
+        $column [llength $groups] $column_arrival [lindex $column_values end] [expr {max(0, $count)}]]
       if {$count > 0} {
         delay_ahead clock_tap$column A $count
         incr inserted $count
