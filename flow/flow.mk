@@ -208,5 +208,6 @@ port-check-fails: $(PORT_BUILD)/place.odb
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 port-image: $(PORT_BUILD)/place.png $(PORT_BUILD)/final.png
-$(PORT_BUILD)/%.png: $(PORT_BUILD)/%.odb $(FLOW_DIR)/common/save_image.tcl
-	IMAGE_DB=$< IMAGE_FILE=$@ xvfb-run -a openroad -no_splash -exit $(FLOW_DIR)/common/save_image.tcl
+$(PORT_BUILD)/%.png: $(FLOW_DIR)/common/save_image.tcl
+	test -f $(PORT_BUILD)/$*.odb || { echo "flow.mk: no $(PORT_BUILD)/$*.odb"; exit 1; }
+	IMAGE_DB=$(PORT_BUILD)/$*.odb IMAGE_FILE=$@ xvfb-run -a openroad -no_splash -exit $(FLOW_DIR)/common/save_image.tcl

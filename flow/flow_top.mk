@@ -240,5 +240,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb $(TOP_FLOW_DIR)/common/save_image.tcl
-	IMAGE_DB=$< IMAGE_FILE=$@ xvfb-run -a openroad -no_splash -exit $(TOP_FLOW_DIR)/common/save_image.tcl
+# A picture is drawn from the saved database as it stands. Its stage is not
+# a prerequisite, since a make without the run's thread counts would see
+# changed fingerprints and run the stages again.
+$(TOP_BUILD)/%.png: $(TOP_FLOW_DIR)/common/save_image.tcl
+	test -f $(TOP_BUILD)/$*.odb || { echo "flow_top.mk: no $(TOP_BUILD)/$*.odb"; exit 1; }
+	IMAGE_DB=$(TOP_BUILD)/$*.odb IMAGE_FILE=$@ xvfb-run -a openroad -no_splash -exit $(TOP_FLOW_DIR)/common/save_image.tcl
