@@ -72,14 +72,14 @@ Each check was run by hand (Verilator 5.046 with ``--timescale 1ns/1ps``,
 ``-O0`` C++), on the RTL and on a scratch copy with mutant 107 applied to
 ``u_port5``'s instance only:
 
-=================================  ============  =====================================================
-Run                                RTL           Mutant 107
-=================================  ============  =====================================================
-``+test=decode_markers``           BENCH PASS,   ``shuf_port_rx_credit.v:422`` assertion at 3489 ns
+=================================  ==============  =====================================================
+Run                                RTL             Mutant 107
+=================================  ==============  =====================================================
+``+test=decode_markers``           BENCH PASS,     ``shuf_port_rx_credit.v:422`` assertion at 3489 ns
                                    6 us, 6.3 s
-``+test=crc``                      BENCH PASS,   the same assertion at 22484 ns
+``+test=crc``                      BENCH PASS,     the same assertion at 22484 ns
                                    25 us, 24.4 s
-=================================  ============  =====================================================
+=================================  ==============  =====================================================
 
 The assertion is ``!(step && limit_distance[15])``: the advertised limit steps
 while its target lies below it. Built again with

@@ -17,9 +17,8 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 *Port partition `shuf_port` after global and detailed placement (run P3),
 187 x 54 um, north pins lane by lane.*
 
-**Status: not signed off.** The RTL of both levels changed after the last
-layout of either, and each change has a bench test that failed before it
-(run B8):
+**Status: not signed off.** The RTL of both levels changed after the top's
+last layout, and each change has a bench test that failed before it (run B8):
 
 - The receive credit stays at the buffer's room across a link restart, and a
   receive reset during a frame no longer leaves rows of credit unreturned.
@@ -35,20 +34,21 @@ layout of either, and each change has a bench test that failed before it
 The scan flow now keeps the flops that drive an asynchronous reset off the
 chains, which the partition's floorplan check holds (run S6).
 
-Both levels are to be built again from synthesis on this RTL. The partition
-has reached global route with no overflow, +78.7 ps of setup and +4.8 ps of
-hold (run P10), and its gate simulation passes 24 of 24 runs on the
-synthesised and clock-tree netlists; its detailed route has not ended. The
-top has been synthesised (105,120 cells) and not placed. Until both are routed,
-the routed figures below are those of the earlier RTL: the partition's run P9
-(SIGNOFF PASS in run P9R) and the top's run T19, whose open items stand in
-`signoff/pending`. The top's flow changes after run T19 have not yet been laid
-out either. The tree stage keeps SRAM clock pins off gated leaves and ties the
-trunk's supplies before marking it dont_touch, the ECO stage repairs slew and
-capacitance first and runs a second round (`make top-eco2`), and each top chain
-ends on a buffer at its scan_out port. The record of each layout is in `runs/`,
-and the figures are those of the runs named, on the main branch as of the
-commit that adds this text.
+The partition has been built again from synthesis on this RTL and signed off
+(runs P10 and P11, see the sign-off row below), and its chains shift on the
+routed database. The top has been placed, given its clock tree and globally
+routed with the new partition views (run T20). Its detailed route, the two ECO
+rounds, the final stage and its sign-off have not run on this RTL, so the
+top's routed figures below are those of run T19 on the earlier RTL, whose
+open items stand in `signoff/pending`. Of the top's flow changes after run
+T19, run T20 carries those up to global route: SRAM clock pins off gated
+leaves, the trunk's supplies tied before it is marked dont_touch, and
+column delays at the trunk's taps that stop before a column's latest group
+passes the target. The ECO stage's changes (slew and capacitance repair first,
+a second round, the trunk's wide-rule nets held fixed through the ECO's route)
+and the buffer at each top chain's scan_out port have not run. The record of
+each layout is in `runs/`, and the figures are those of the runs named, on the
+main branch as of the commit that adds this text.
 
 ## Targets and measured results
 
@@ -59,31 +59,31 @@ on the SRAM's typical-only model are estimates.
 |---|---|---|---|
 | Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B8 |
 | Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B8 |
-| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B8 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 80% (28 of 30, 16 of 20) | X5 |
-| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | X5 |
-| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +67.4 ps | P9S |
-| Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO; P6 had +0.2 ps) | P9S |
-| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P9S |
+| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B10 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20) | B10 |
+| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B10 |
+| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +116.2 ps | P11 |
+| Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +5.1 ps at FF (after the hold ECO, which took it from +0.8 ps) | P11 |
+| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P11 |
 | Top gate simulation (sign-off gatesim, synthesised and final netlists) | every run | 24 of 24 runs pass with the Gray check waiting for its reset; all stopped at 0 ns before | T19 |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
 | Top setup / hold, routed (estimate) | >= 0 ps | -7.2 / -38.5 ps (2 and 197 endpoints), sign-off slack check on the final database, hold worst at bank 0's SRAM write data (open); -42.1 / -15.3 ps before the ECO stage; +0.58 / +2.45 ps at global route after that stage's repair | T19, T17, T16C |
-| core_clk insertion / skew, partition alone | 220 / 100 ps | 199.7 / 28.4 ps routed, clock gates sized to ICGx4 before the tree | P9 |
+| core_clk insertion / skew, partition alone | 220 / 100 ps | 199.6 / 27.5 ps routed, at SS | K6 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | 585.6 / 129.2 ps flat at SS on the routed top with the partition's netlist and SPEF (skew open, sinks not yet traced) | T19 |
 | core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
-| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 143.5 / 9.7 ps, tx 163.3 / 9.9 ps, routed | P9 |
+| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 142.8 / 8.2 ps, tx 162.6 / 23.6 ps, routed partition at SS | K6 |
 | Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 701.8 / 53.9 ps at SS and 492.3 / 26.2 ps at FF, flat on the routed top with the partition's netlist; 339.0 / 56.2 ps at SS on the routed partition alone | T19, K2 |
 | SLVT share of cells | <= 25% | 17.1% partition, 3.7% top, 13.1% over the hierarchy, routed | T19 |
-| Partition utilisation (final layout) | 58% | 56.4% routed, 206-row core | P9 |
-| Static IR drop, partition | 0.5% | 0.19% | P4 |
+| Partition utilisation (final layout) | 58% | 56.5% routed, 206-row core | P11 |
+| Static IR drop, partition | 0.5% | 0.21% | P11 |
 | Top outline aspect | 6:1 | 6.000 (1,600.56 x 266.76 um), routed | T19 |
 | Channels between partitions | <= 12 um | 9.04 um, routed | T19 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
 | Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); after the ECO stage's route one M5 spacing violation on the core_clk trunk, and one trunk net open in the GDS by the sign-off LVS check (open); sign-off DRC not ended | T17, T18, T19 |
 | Static IR drop, top | 1.5% | not counted by the sign-off check: the trunk's 73 buffers have no supply net (open); 0.73% by the flow's own report | T19 |
-| Scan chains shift, partition and top | every chain | top 51 of 51 on the routed top, through the partitions' netlist; partition 6 of 6 placed and routed (P6) | T19, S1, S2 |
+| Scan chains shift, partition and top | every chain | top 51 of 51 on the routed top, through the partitions' netlist; partition 6 of 6 on the routed partition | T19, P11 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
-| Partition cells (plan 26,000; the specification's size 52,000) | | 34,201 after synthesis | P3 |
+| Partition cells (plan 26,000; the specification's size 52,000) | | 34,471 after synthesis, 36,018 placed | P10, P11 |
 | Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
 
 The SRAM timing in every figure rests on the kit's typical-only model with a
@@ -119,8 +119,7 @@ These were found by tests or by reasoning and are not mended or not covered.
   B9). The other, the decoder's control flag two records back stuck at 0 in
   the credit's count of later rows, changes no output from any state reached
   after reset (argument in run B9), but the sign-off command's proof does not
-  settle it, so it stays a survivor. The mutant figures above are run X5's
-  until the command runs again on this bench.
+  settle it, so it stays a survivor (run B10).
 
 ## Using the repository
 
