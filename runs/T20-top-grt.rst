@@ -63,8 +63,8 @@ Not run
 =======
 
 The detailed route (about five hours on fourteen threads in run T17), the
-two ECO rounds, the final stage and the top's sign-off did not run in this
-session, so the top's open items in ``signoff/pending`` still describe run
+two ECO rounds, the final stage and the top's sign-off have not run on
+T20, so the top's open items in ``signoff/pending`` still describe run
 T19. The ECO route's new hold on the trunk's wide-rule nets has run only on a
 scratch block.
 
