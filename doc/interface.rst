@@ -429,9 +429,22 @@ from then on and the link is aligned. Alignment is lost when the four lanes do
 not all carry a marker in the same stripe, or when any lane loses lock. The
 deskew FIFOs absorb up to ``DESKEW_DEPTH`` minus 8 words of skew between lanes
 (8 words at a depth of 16, which is 9.6 ns), with one word of ``rx_valid``
-wander. The frame decoder takes two blocks in every core cycle without a stall
-in normal traffic, which is 24% more than a lane delivers, so the deskew FIFOs
-hold no backlog from the decoder.
+wander. The frame decoder takes two blocks in every core cycle in normal
+traffic, which is 24% more than a lane delivers, so the deskew FIFOs hold no
+backlog from the decoder.
+
+The decoder holds the stripes only for a start block that waits for a
+resynchronisation (5.9). It also loses a cycle after a start block that ends an
+open frame and on a step whose two blocks it takes apart, which a peer that
+sends blocks in pairs does not cause. While the decoder holds, each lane writes
+about 0.81 words a core cycle into its FIFO, and at the largest skew an early
+lane's FIFO has room for about five words more. The decoder therefore keeps a
+hold debt: each core cycle in which a stripe waits and no full step is taken
+adds 5, every other cycle takes 1 off, and a start block waits only while the
+debt is at most 15. The debt counts a held cycle as more and a full step as less
+than the 0.81 words that the FIFOs gain and the 0.19 words that they lose, so a
+wait lasts at most four cycles, and a start block waits only while the holds
+before it have left less than four cycles of lane words in the FIFOs.
 
 5.6 Link states and bring-up
 ----------------------------
@@ -563,12 +576,22 @@ A start block that finds more than one marker missing, because several frames
 were lost together with their start blocks, or one missing marker that it
 cannot write, starts a resynchronisation. The start block's own frame is
 discarded as an aborted frame, even when its terminate block has already
-arrived, and so is any frame that the decoder completes before it pauses. The
-remaining data and terminate blocks are ignored, while status blocks still
-change the link state and add lost rows. The next start block waits, and every missing
-marker is written as a frame of one row, together with each marker that the
-discarded frames carried. No row of a later frame is therefore committed ahead
-of a missing marker.
+arrived, and so is any frame that the decoder completes or holds open before
+the resynchronisation reaches it, one core cycle after the check. The remaining
+data and terminate blocks are ignored, while status blocks still change the
+link state and add lost rows, and no block is checked for markers. Every
+missing marker is written as a frame of one row, one every two core cycles
+while the receive buffer has room, together with each end marker among the
+rows of the discarded frames. The next start block waits until the last of
+them is being written, and it goes on three core cycles before that marker's
+commit, so that its own marker check follows the commit. The wait is bounded
+by the hold debt of 5.5: it is at most four core cycles, which covers three
+missing markers when the start block arrives as the resynchronisation begins.
+A start block that cannot wait longer goes on without a marker check. If the
+markers are still not all being written in the next cycle, its frame is
+discarded as an aborted frame, and its rows count as lost at the next sequence
+number. No row of a later frame is therefore committed ahead of a missing
+marker.
 
 While the end is not up, the check runs on every decoder step that holds a
 status block. Every frame that the peer sent before that block has arrived, and

@@ -203,7 +203,8 @@ module shuf_port_rx #(
     wire         later_rows;
     wire         later_check;
     wire [5:0]   ends_written;
-    wire         resync;
+    wire         resync_hold;
+    wire         drop_request;
     wire         frame_ignored;
     wire         rows_lost;
     wire         protocol_error;
@@ -225,7 +226,7 @@ module shuf_port_rx #(
         .own_epoch         (own_epoch),
         .session_epoch     (session_epoch),
         .ends_written      (ends_written),
-        .resync            (resync),
+        .resync_hold       (resync_hold),
         .accounted         (accounted),
         .row_accept        (row_accept),
         .loss              (loss),
@@ -233,6 +234,7 @@ module shuf_port_rx #(
         .row_data          (row_data),
         .commit_request    (commit_request),
         .abort_request     (abort_request),
+        .drop_request      (drop_request),
         .record_control    (record_control),
         .check_start       (check_start),
         .check_up          (check_up),
@@ -273,6 +275,7 @@ module shuf_port_rx #(
         .row_data        (row_data),
         .commit_request  (commit_request),
         .abort_request   (abort_request),
+        .drop_request    (drop_request),
         .record_control  (record_control),
         .check_start     (check_start),
         .check_up        (check_up),
@@ -289,7 +292,7 @@ module shuf_port_rx #(
         .limit_gray      (rx_limit_gray),
         .limit_check     (rx_limit_check),
         .ends_written    (ends_written),
-        .resync          (resync),
+        .resync_hold     (resync_hold),
         .markers_missing (rx_markers_missing),
         .frame_aborted   (frame_aborted),
         .marker_inserted (marker_inserted),

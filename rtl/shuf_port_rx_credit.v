@@ -16,6 +16,7 @@ module shuf_port_rx_credit (
     input  wire [127:0] row_data,
     input  wire         commit_request,
     input  wire         abort_request,
+    input  wire         drop_request,
     input  wire         record_control,
     input  wire         check_start,
     input  wire         check_up,
@@ -34,7 +35,7 @@ module shuf_port_rx_credit (
     output reg  [15:0]  limit_gray,
     output wire         limit_check,
     output reg  [5:0]   ends_written,
-    output reg          resync,
+    output wire         resync_hold,
     output reg          markers_missing,
     output reg          frame_aborted,
     output reg          marker_inserted,
@@ -56,7 +57,8 @@ module shuf_port_rx_credit (
     reg  [1:0]  open_ends;
     reg  [8:0]  held;
     reg  [3:0]  owed;
-    reg  [2:0]  resync_wait;
+    reg         resync;
+    reg  [2:0]  resync_age;
     reg         inject_write;
     reg         inject_status;
     reg         inject_commit;
@@ -68,28 +70,35 @@ module shuf_port_rx_credit (
     wire quiet        = !row_write && !commit_request && !abort_request && !record_control && !later_rows
                         && !inject_busy;
 
-    // Resynchronisation drops the open frame once the records ahead of the
-    // paused decoder have drained
-    wire resync_ready = resync && resync_wait == 3'd0 && quiet;
-    wire resync_abort = resync_ready && open_rows != 5'd0;
+    // A resynchronisation starts at a start block's marker check
+    // (resync_start), and resync_age counts its cycles from 1. The rows that
+    // reach row_write in its first three cycles left the decoder's pair stage
+    // before it saw the resynchronisation, so they belong to frames that it
+    // discards: they are dropped here, and each end marker among them is
+    // owed. In the first cycle the abort of a frame that the start block
+    // ended takes that frame's rows out of the queue. From the second cycle
+    // on, the decoder's commits and aborts concern no row in the queue and
+    // only count as aborted frames, as its drops always do.
+    wire resync_first   = resync && resync_age == 3'd1;
+    wire discard_rows   = resync && resync_age <= 3'd3;
+    wire decoder_quiet  = resync && !resync_first;
+    wire row_kept       = row_write && !discard_rows;
+    wire row_dropped    = row_write && discard_rows;
+    wire marker_dropped = row_dropped && row_data[127];
 
-    // A short frame opened by the start block that began the resynchronisation
-    // is still in the records and can reach its terminate before they drain.
-    // Its commit is taken as an abort, so that no row goes ahead of a missing
-    // marker.
-    wire resync_drop  = resync && commit_request;
-    wire commit_now   = commit_request && !resync;
-    wire abort_event  = abort_request || resync_abort || resync_drop;
+    wire commit_now    = commit_request && !resync;
+    wire abort_event   = abort_request && !decoder_quiet;
+    wire discard_count = (decoder_quiet && (commit_request || abort_request)) || drop_request;
 
     // An open frame is dropped when the link goes down, once the decoder and
     // the injected rows are quiet
     wire down_abort = (!link_up || in_reset) && open_rows != 5'd0
-                      && !row_write && !commit_request && !abort_request && !inject_busy && !resync;
+                      && !row_write && !commit_request && !abort_request && !drop_request && !inject_busy && !resync;
 
     wire control_now = commit_now || inject_commit;
     wire abort_now   = abort_event || down_abort;
-    wire [1:0] writes_now = {1'b0, inject_write} + {1'b0, row_write};
-    wire [1:0] marks_now  = {1'b0, inject_write} + {1'b0, row_write && row_data[127]};
+    wire [1:0] writes_now = {1'b0, inject_write} + {1'b0, row_kept};
+    wire [1:0] marks_now  = {1'b0, inject_write} + {1'b0, row_kept && row_data[127]};
 
     // Markers committed in this cycle
     wire [1:0] ends_step = control_now ? open_ends : 2'd0;
@@ -145,16 +154,34 @@ module shuf_port_rx_credit (
     wire insert_start  = start_check && missing_one && !missing_two && start_free;
     wire insert_status = (status_check || down_check) && missing_one && status_free;
     wire resync_start  = start_check && missing_one && !insert_start;
-    wire insert_resync = resync_ready && open_rows == 5'd0 && owed != 4'd0 && !held_full;
-    wire insert        = insert_start || insert_status || insert_resync;
     wire can_insert    = (start_check && start_free) || ((status_check || down_check) && status_free);
     wire still_missing = missing_two || (missing_one && !can_insert);
 
-    // The count for a resynchronisation is taken from registers a cycle later
+    // The count for a resynchronisation is taken from registers in its first
+    // cycle. Its markers are written and committed one a cycle, each as a
+    // frame of one row, while the queue has room; the decoder's events only
+    // count by then, so nothing else goes to the queue. The next insert may
+    // start in the cycle of the last one's commit.
     reg  [5:0]  distance_last;
     reg  [2:0]  committed_last;
-    reg         resync_load;
-    wire [5:0]  missing = distance_last - {3'd0, committed_last};
+    wire        skid_load;
+    wire [5:0]  missing       = distance_last - {3'd0, committed_last};
+    wire [3:0]  missing_count = missing[5] ? 4'd0 : missing[4] ? 4'd15 : missing[3:0];
+    wire [3:0]  owed_now      = resync_first ? missing_count : owed;
+    wire        insert_room   = !held_full && !inject_write && !skid_valid;
+    wire        insert_resync = resync && owed_now != 4'd0 && insert_room && (decoder_quiet || !skid_load);
+    wire [4:0]  owed_sum      = {1'b0, owed_now} - {4'd0, insert_resync} + {4'd0, marker_dropped};
+    wire [3:0]  owed_next     = owed_sum[4] ? 4'd15 : owed_sum[3:0];
+    wire        insert        = insert_start || insert_status || insert_resync;
+
+    // The decoder's waiting start block may go once the last marker's
+    // insert has started and no discarded row is left to add one. Its marker
+    // check comes three cycles later, after that marker's commit, and the
+    // resynchronisation ends by then. From the third cycle on the decoder's
+    // events only count, so this is owed_next == 0 taken from registers
+    // alone, which keeps the decoder's stripe take short.
+    assign resync_hold = resync && !(resync_age >= 3'd3 && !marker_dropped
+                                     && (owed == 4'd0 || (owed == 4'd1 && insert_room)));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -163,9 +190,8 @@ module shuf_port_rx_credit (
             inject_status   <= 1'b0;
             inject_commit   <= 1'b0;
             resync          <= 1'b0;
-            resync_load     <= 1'b0;
+            resync_age      <= 3'd0;
             owed            <= 4'd0;
-            resync_wait     <= 3'd4;
             markers_missing <= 1'b1;
         end else begin
             ends_step_last <= ends_step;
@@ -173,27 +199,23 @@ module shuf_port_rx_credit (
             inject_status  <= insert_status || insert_resync;
             inject_commit  <= inject_write && inject_status;
 
-            // Resynchronisation
+            // Resynchronisation: it lasts at least five cycles, so that the
+            // decoder's records of the discarded frames have left, and ends
+            // once every owed marker's insert has started
             distance_last  <= check_distance;
             committed_last <= {1'b0, ends_step_last} + {1'b0, ends_step};
-            resync_load    <= resync_start;
-            if (!resync)
-                resync_wait <= 3'd4;
-            else if (resync_wait != 3'd0)
-                resync_wait <= resync_wait - 3'd1;
             if (!link_up) begin
-                resync <= 1'b0;
-                owed   <= 4'd0;
+                resync     <= 1'b0;
+                resync_age <= 3'd0;
+                owed       <= 4'd0;
             end else if (resync_start) begin
-                resync <= 1'b1;
-            end else if (resync_load) begin
-                owed <= missing[5] ? 4'd0 : missing[4] ? 4'd15 : missing[3:0];
+                resync     <= 1'b1;
+                resync_age <= 3'd1;
             end else if (resync) begin
-                if (resync_abort || resync_drop)
-                    owed <= owed + {2'd0, open_ends};
-                else if (insert_resync)
-                    owed <= owed - 4'd1;
-                else if (resync_ready && owed == 4'd0)
+                owed <= owed_next;
+                if (resync_age != 3'd7)
+                    resync_age <= resync_age + 3'd1;
+                if (resync_age >= 3'd5 && owed_next == 4'd0)
                     resync <= 1'b0;
             end
             if (link_up)
@@ -214,7 +236,7 @@ module shuf_port_rx_credit (
     reg  [127:0] out_data;
 
     always @(*) begin
-        if (row_write)
+        if (row_kept)
             event_kind = EVENT_WRITE;
         else if (commit_now)
             event_kind = EVENT_COMMIT;
@@ -238,7 +260,7 @@ module shuf_port_rx_credit (
         end
     end
 
-    wire skid_load = (skid_valid || inject_write || inject_commit) && event_kind != EVENT_NONE;
+    assign skid_load = (skid_valid || inject_write || inject_commit) && event_kind != EVENT_NONE;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -268,7 +290,7 @@ module shuf_port_rx_credit (
             rxq_valid       <= out_kind == EVENT_WRITE;
             rxq_commit      <= out_kind == EVENT_COMMIT;
             rxq_abort       <= out_kind == EVENT_ABORT;
-            frame_aborted   <= abort_now;
+            frame_aborted   <= abort_now || discard_count;
             marker_inserted <= insert;
             open_at_down    <= down_abort;
         end
@@ -306,11 +328,12 @@ module shuf_port_rx_credit (
             release_delayed <= rxq_release;
             accept_last     <= {accept_last[0], row_accept};
             held            <= held + {8'd0, row_accept} + {8'd0, inject_write}
-                               - {8'd0, release_delayed} - {4'd0, drop_rows} - {8'd0, stranded};
+                               - {8'd0, release_delayed} - {4'd0, drop_rows} - {8'd0, stranded}
+                               - {8'd0, row_dropped};
             if (check)
                 frozen <= still_missing || loss;
             else
-                frozen <= frozen || loss_earlier || loss;
+                frozen <= frozen || loss_earlier || loss || row_dropped;
         end
     end
 
@@ -414,7 +437,10 @@ module shuf_port_rx_credit (
             assert (!(row_write && !accept_last[1]));
             assert (!(row_write && (commit_request || abort_request)));
             assert (!(inject_write && (control_now || abort_now)));
-            assert (!(resync_load && resync_drop));
+            assert (!(resync && row_kept));
+            assert (!(resync && resync_age >= 3'd3 && (resync_hold != (owed_next != 4'd0))));
+            assert (!(resync_first && commit_request));
+            assert (!(resync && !resync_first && open_rows != 5'd0 && !inject_commit));
             assert (!(inject_commit && event_kind != EVENT_NONE));
             assert (!(skid_valid && (inject_write || inject_commit) && event_kind != EVENT_NONE));
             assert (open_rows <= 5'd17);

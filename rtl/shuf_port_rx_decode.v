@@ -20,7 +20,7 @@ module shuf_port_rx_decode (
     input  wire [3:0]   own_epoch,
     input  wire [3:0]   session_epoch,
     input  wire [5:0]   ends_written,
-    input  wire         resync,
+    input  wire         resync_hold,
 
     output reg  [15:0]  accounted,
     output wire         row_accept,
@@ -30,6 +30,7 @@ module shuf_port_rx_decode (
     output wire [127:0] row_data,
     output wire         commit_request,
     output wire         abort_request,
+    output wire         drop_request,
     output wire         record_control,
     output wire         check_start,
     output wire         check_up,
@@ -54,6 +55,7 @@ module shuf_port_rx_decode (
     localparam [1:0] CONTROL_NONE  = 2'd0;
     localparam [1:0] CONTROL_TERM  = 2'd1;
     localparam [1:0] CONTROL_ABORT = 2'd2;
+    localparam [1:0] CONTROL_DROP  = 2'd3;
     localparam [1:0] STATE_UP      = 2'd2;
     localparam [31:0] POLY         = 32'h04C1_1DB7;
 
@@ -92,12 +94,15 @@ module shuf_port_rx_decode (
     // on state and epochs. These cases arise only when a terminate is lost,
     // blocks come in an unusual order or the peer changes state, so the extra
     // cycle costs nothing in normal traffic.
-    // While the receive queue replaces several missing end markers the open
-    // frame is dropped, and the next start block waits until they are in.
+    // While the receive queue replaces several missing end markers
+    // (resync_hold), the open frame is dropped and counted as aborted, no
+    // block is checked for markers, and the next start block waits until
+    // the markers are in. The wait is bounded by the hold debt below.
     wire same_count = part ? stripe_same_count[1] : stripe_same_count[0];
     wire same_state = part ? stripe_same_state[1] : stripe_same_state[0];
-    wire open_now   = open && link_up && !resync;
-    wire pause      = resync && (block_start[0] || block_start[1]);
+    wire open_now   = open && link_up && !resync_hold;
+    wire hold_room;
+    wire pause      = resync_hold && (block_start[0] || block_start[1]) && hold_room;
     wire active     = stripe_valid && !pause && !reopened;
     wire split      = stripe_valid && !skip_first
                       && ((block_data[0] && (block_start[1] || block_status[1]))
@@ -140,7 +145,7 @@ module shuf_port_rx_decode (
         pair_high           = block_payload[1];
         pair_low            = low;
         pair_first          = 1'b0;
-        pair_control        = CONTROL_NONE;
+        pair_control        = (open && link_up && resync_hold) ? CONTROL_DROP : CONTROL_NONE;
         pair_crc            = block_payload[1][63:32];
         pair_count_ok       = 1'b0;
         pair_seq_valid      = 1'b0;
@@ -194,7 +199,7 @@ module shuf_port_rx_decode (
                         rows_next        = 5'd0;
                         pair_seq_valid   = 1'b1;
                         pair_seq         = payload[47:32];
-                        pair_check_start = 1'b1;
+                        pair_check_start = !resync_hold;
                         pair_check_up    = 1'b0;
                         pair_check_down  = 1'b0;
                         pair_ends        = payload[15:10];
@@ -217,6 +222,7 @@ module shuf_port_rx_decode (
                         pair_seq_valid = 1'b1;
                         pair_seq       = payload[47:32];
                     end
+                    pair_check_up       = pair_check_up && !resync_hold;
                     if (open_next) begin
                         pair_control = CONTROL_ABORT;
                         open_next    = 1'b0;
@@ -259,6 +265,33 @@ module shuf_port_rx_decode (
 
     always @(posedge clk) begin
         low <= low_next;
+    end
+
+    // Hold debt. While the decoder holds a stripe the lanes keep writing, 0.81
+    // words a core cycle, into their deskew FIFOs, and an early lane at the
+    // largest skew has room for only about five words more (interface
+    // specification 5.5). A cycle without a full step while a stripe waits
+    // (a pause, the gap after a reopened frame, the first half of a split
+    // step) adds 5 to the debt, and every other cycle takes 1 off, which
+    // drains no faster than the FIFOs do (0.19 words a cycle). A pause is
+    // allowed only while the debt is at most 15, so it lasts at most four
+    // cycles from an empty debt, and the debt of all holds together never
+    // stands for more than 4 cycles of lane words.
+    localparam [4:0] DEBT_STEP  = 5'd5;
+    localparam [4:0] DEBT_LIMIT = 5'd15;
+
+    reg  [4:0] debt;
+    wire       held_cycle = stripe_valid && !(active && !split);
+
+    assign hold_room = debt <= DEBT_LIMIT;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            debt <= 5'd0;
+        else if (held_cycle)
+            debt <= (debt > 5'd31 - DEBT_STEP) ? 5'd31 : debt + DEBT_STEP;
+        else if (debt != 5'd0)
+            debt <= debt - 5'd1;
     end
 
     // ------------------------------------------------------------------------
@@ -581,6 +614,7 @@ module shuf_port_rx_decode (
     assign row_data       = {record3_high, record3_low};
     assign commit_request = record4_control == CONTROL_TERM && frame_good;
     assign abort_request  = record4_control == CONTROL_ABORT || (record4_control == CONTROL_TERM && !frame_good);
+    assign drop_request   = record4_control == CONTROL_DROP;
     assign record_control = record3_control != CONTROL_NONE;
     assign check_start    = record3_check_start;
     assign check_up       = record3_check_up;
