@@ -587,9 +587,8 @@ them is being written, and it goes on three core cycles before that marker's
 commit, so that its own marker check follows the commit. The wait is bounded
 by the hold debt of 5.5: it is at most four core cycles, which covers three
 missing markers when the start block arrives as the resynchronisation begins.
-A start block that cannot wait longer goes on without a marker check. If the
-markers are still not all being written in the next cycle, its frame is
-discarded as an aborted frame, and its rows count as lost at the next sequence
+A start block that cannot wait longer is ignored with its frame, as one of
+another session is (5.8), and its rows count as lost at the next sequence
 number. No row of a later frame is therefore committed ahead of a missing
 marker.
 

@@ -97,7 +97,8 @@ module shuf_port_rx_decode (
     // While the receive queue replaces several missing end markers
     // (resync_hold), the open frame is dropped and counted as aborted, no
     // block is checked for markers, and the next start block waits until
-    // the markers are in. The wait is bounded by the hold debt below.
+    // the markers are in. The wait is bounded by the hold debt below, and a
+    // start block that goes on before the markers are in is ignored.
     wire same_count = part ? stripe_same_count[1] : stripe_same_count[0];
     wire same_state = part ? stripe_same_state[1] : stripe_same_state[0];
     wire open_now   = open && link_up && !resync_hold;
@@ -189,17 +190,18 @@ module shuf_port_rx_decode (
                     end
 
                 // Start: sequence and marker check, then the frame opens;
-                // one of another session, or while down, is dropped
+                // one of another session, while down, or one that goes on
+                // during a resynchronisation is dropped
                 end else if (block_start[step]) begin
                     if (open_next)
                         pair_control = CONTROL_ABORT;
-                    if (link_up && payload[51:48] == session_epoch) begin
+                    if (link_up && payload[51:48] == session_epoch && !resync_hold) begin
                         open_next        = 1'b1;
                         half_next        = 1'b0;
                         rows_next        = 5'd0;
                         pair_seq_valid   = 1'b1;
                         pair_seq         = payload[47:32];
-                        pair_check_start = !resync_hold;
+                        pair_check_start = 1'b1;
                         pair_check_up    = 1'b0;
                         pair_check_down  = 1'b0;
                         pair_ends        = payload[15:10];
