@@ -158,7 +158,7 @@ module shuf_port_rx_credit (
     wire still_missing = missing_two || (missing_one && !can_insert);
 
     // The count for a resynchronisation is taken from registers in its first
-    // cycle. Its markers are written and committed one a cycle, each as a
+    // cycle. Its markers are written and committed one every two cycles, each as a
     // frame of one row, while the queue has room; the decoder's events only
     // count by then, so nothing else goes to the queue. The next insert may
     // start in the cycle of the last one's commit.
