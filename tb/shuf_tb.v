@@ -31,6 +31,9 @@ module shuf_tb;
     localparam real RING_RESET_NS = 160.0;
     localparam real LINK_RESET_NS = 19.5;
 
+    // Largest lane skew of section 5.5 at a deskew depth of 16, in words
+    localparam integer LARGEST_SKEW = 8;
+
     // ------------------------------------------------------------------------
     // Run options
     // ------------------------------------------------------------------------
@@ -909,7 +912,7 @@ module shuf_tb;
         integer ppm;
         begin
             if (!$value$plusargs("max_skew=%d", max_skew))
-                max_skew = 8;
+                max_skew = LARGEST_SKEW;
             core_period_fs = $rtoi(period_ns * 1.0e6 + 0.5);
             core_phase_fs = next_random(0) % core_period_fs;
             ring_period_fs = 64'd10000000;
@@ -2164,74 +2167,112 @@ module shuf_tb;
         end
     endtask
 
-    // Marker frames of four empty streams on link 5, whose peer loses the
-    // first, third and fourth whole. The second frame's start block inserts
-    // the first marker, and the start block of the next frame follows that
-    // frame's terminate block in the next decoder step. Once the second
-    // frame's two markers are counted it finds two more missing, so it
-    // resynchronises (section 5.9): its own frame is discarded as an aborted
-    // frame, and the two markers are written before any later row. Exactly
-    // that frame's keys are missing, CRC_ERRORS counts that frame alone, and
-    // the link stays up.
-    localparam LOSE_LINK = 5;
+    // Marker frames of empty streams on link 5, whose peer loses all but the
+    // second whole. The second frame's start block inserts the first marker,
+    // and the start block of the next frame follows that frame's terminate
+    // block in the next decoder step. Once the second frame's two markers are
+    // counted it finds the others missing, so it resynchronises (section
+    // 5.9): its own frame is discarded as an aborted frame, and the markers
+    // are written before any later row. CRC_ERRORS counts that frame alone,
+    // LINK_ERROR shows link 5 alone, and the link stays up.
+    //
+    // There are four marker frames, so two markers are missing. Spaced, link
+    // 5's next row comes 120 rows later, so no start block waits through the
+    // resynchronisation. Followed, the next frame's start block reaches the
+    // decoder as the resynchronisation begins, waits for the two markers,
+    // and its frame is committed. Exactly the keys of the discarded frame are
+    // missing. A wait held for every marker would overflow the deskew FIFO of
+    // the link's lane at 0 words of skew, since another lane is at the
+    // largest skew.
+    localparam LOSE_LINK        = 5;
+    localparam MARKERS_SPACED   = 0;
+    localparam MARKERS_FOLLOWED = 1;
 
-    task run_decode_markers(input spaced);
+    task queue_link_keys(input integer link, input on_link, input integer count);
         integer     n;
-        reg [119:0] lose_key;
+        reg [119:0] key;
+        begin
+            for (n = 0; n < count; n = n + 1) begin
+                key = random_key(0);
+                while ((destination_of(key) == link) != on_link)
+                    key = random_key(0);
+                row_queue.push_back(key_row(key, 15'd0, 1'b0));
+            end
+        end
+    endtask
+
+    task run_decode_markers(input integer mode);
+        integer n;
+        integer lost_keys;
+        integer skew_low;
+        integer skew_high;
         begin
             wait_links_up(8'hFF, 20000);
             core_cycles(300);
             reg_write(CRC_ERRORS, 32'd0);
             reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+
+            // one lane of the link at 0 and one at the largest skew
+            skew_low = 255;
+            skew_high = 0;
+            for (n = 0; n < 4; n = n + 1) begin
+                if (lane_skew[LOSE_LINK][8*n +: 8] < skew_low)
+                    skew_low = lane_skew[LOSE_LINK][8*n +: 8];
+                if (lane_skew[LOSE_LINK][8*n +: 8] > skew_high)
+                    skew_high = lane_skew[LOSE_LINK][8*n +: 8];
+            end
+            if (skew_low != 0 || skew_high != LARGEST_SKEW) begin
+                $display("ERROR %0t link %0d lane skews 0x%h, not 0 to %0d words", $time, LOSE_LINK, lane_skew[LOSE_LINK], LARGEST_SKEW);
+                fail("lanes of the link that loses the markers do not span the largest skew");
+            end
+
             decode_restarts = link_restarts[LOSE_LINK];
             streams = u_score.streams_checked;
+            g_link[LOSE_LINK].u_link.lose_frames = 4;
+            g_link[LOSE_LINK].u_link.lose_follow = mode != MARKERS_SPACED;
             g_link[LOSE_LINK].u_link.lose_req = g_link[LOSE_LINK].u_link.lose_done + 8'd1;
             for (n = 0; n < 4; n = n + 1)
                 queue_random_stream(1, 1'b1);
-
-            // Spaced, link 5's next row comes 120 rows later, so that no
-            // start block waits through the resynchronisation. Unspaced, one
-            // can, and a pause that long can overflow a deskew FIFO at the
-            // largest skew (decode_stall, a known miss of the design).
-            if (spaced) begin
-                lose_key = random_key(0);
-                while (destination_of(lose_key) != LOSE_LINK)
-                    lose_key = random_key(0);
-                row_queue.push_back(key_row(lose_key, 15'd0, 1'b0));
-                for (n = 0; n < 120; n = n + 1) begin
-                    lose_key = random_key(0);
-                    while (destination_of(lose_key) == LOSE_LINK)
-                        lose_key = random_key(0);
-                    row_queue.push_back(key_row(lose_key, 15'd0, 1'b0));
-                end
+            queue_link_keys(LOSE_LINK, 1'b1, 1);
+            if (mode == MARKERS_SPACED) begin
+                queue_link_keys(LOSE_LINK, 1'b0, 120);
                 queue_random_stream(400, 1'b1);
             end else begin
+                queue_link_keys(LOSE_LINK, 1'b0, 8);
                 queue_random_stream(600, 1'b1);
             end
 
             // keys of the frame that resynchronises
             decode_wait = 0;
             while ((g_link[LOSE_LINK].u_link.lose_done != g_link[LOSE_LINK].u_link.lose_req
-                    || g_link[LOSE_LINK].u_link.lose_track) && decode_wait < 5000) begin
+                    || g_link[LOSE_LINK].u_link.lose_track || g_link[LOSE_LINK].u_link.follow_track)
+                   && decode_wait < 5000) begin
                 core_cycles(1);
                 decode_wait = decode_wait + 1;
             end
+            lost_keys = 0;
             if (g_link[LOSE_LINK].u_link.lose_done != g_link[LOSE_LINK].u_link.lose_req) begin
                 fail("marker frames on link 5 were not lost");
             end else begin
                 u_score.discarded.delete();
                 for (n = 0; n < g_link[LOSE_LINK].u_link.lose_rows; n = n + 1)
                     u_score.discarded[g_link[LOSE_LINK].u_link.lose_keys[n]] = 1'b1;
+                lost_keys = g_link[LOSE_LINK].u_link.lose_rows;
                 $display("INFO %0t link %0d: three marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
                          $time, LOSE_LINK, g_link[LOSE_LINK].u_link.lose_rows);
                 if (g_link[LOSE_LINK].u_link.lose_rows == 0)
                     fail("the frame after the lost markers carried no key");
+                if (mode != MARKERS_SPACED) begin
+                    $display("INFO %0t link %0d: the frame after it, of %0d key rows, starts two stripes later",
+                             $time, LOSE_LINK, g_link[LOSE_LINK].u_link.follow_rows);
+                    if (g_link[LOSE_LINK].u_link.follow_rows == 0)
+                        fail("the frame after the resynchronising one carried no key");
+                end
             end
 
             wait_streams(streams + 5, 30000);
-            if (u_score.unsettled_missing != g_link[LOSE_LINK].u_link.lose_rows) begin
-                $display("ERROR %0t %0d keys missing, %0d in the frame of the start block that resynchronises",
-                         $time, u_score.unsettled_missing, g_link[LOSE_LINK].u_link.lose_rows);
+            if (u_score.unsettled_missing != lost_keys) begin
+                $display("ERROR %0t %0d keys missing, %0d in the frame of the start block that resynchronises", $time, u_score.unsettled_missing, lost_keys);
                 fail("keys missing other than those of the discarded frame");
             end
             reg_read(CRC_ERRORS, value);
@@ -2618,7 +2659,8 @@ module shuf_tb;
                 run_crc();
                 run_decode_frames();
                 run_decode_status();
-                run_decode_markers(1'b1);
+                run_decode_markers(MARKERS_SPACED);
+                run_decode_markers(MARKERS_FOLLOWED);
             end
             "ring": begin
                 run_ring();
@@ -2635,8 +2677,8 @@ module shuf_tb;
             end
             "decode_frames": run_decode_frames();
             "decode_status": run_decode_status();
-            "decode_markers": run_decode_markers(1'b1);
-            "decode_stall":  run_decode_markers(1'b0);
+            "decode_markers": run_decode_markers(MARKERS_SPACED);
+            "decode_stall":  run_decode_markers(MARKERS_FOLLOWED);
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();

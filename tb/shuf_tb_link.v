@@ -893,20 +893,30 @@ module shuf_tb_link (
     // ------------------------------------------------------------------------
     // Marker frames lost whole
     // ------------------------------------------------------------------------
-    // With lose_req ahead of lose_done, the next four frames must each carry
-    // a lone end marker. The first, third and fourth are lost with every
-    // block of theirs, and the second goes out just ahead of the decoder step
-    // of the fifth frame's start block. Until then every block from the
-    // first start block on is replaced by a copy of the status block ahead of
-    // it. The receiver then sees the second frame end in the decoder step right
-    // before the fifth frame's start block, whose marker check then counts
-    // the two markers of the second frame (the lost first one, inserted, and
-    // its own) as they are committed, and finds two more missing. The pairs
-    // of the second frame keep their place within a decoder step, and the
-    // fifth start block's step is the second of its stripe, so no empty
-    // decoder step falls between the two. Later blocks go out late until two
-    // status blocks meet and the first is dropped. The key rows of the fifth
-    // frame are kept in lose_keys.
+    // With lose_req ahead of lose_done, the next lose_frames frames (four
+    // unless set) must each carry a lone end marker. The second is kept and
+    // the others are lost with every block of theirs, and the kept one goes
+    // out just ahead of the decoder step of the next frame's start block, the
+    // one that resynchronises. Until then every block from the first start
+    // block on is replaced by a copy of the status block ahead of it. The
+    // receiver then sees the second frame end in the decoder step right
+    // before that start block, whose marker check then counts the two markers
+    // of the second frame (the lost first one, inserted, and its own) as they
+    // are committed, and finds the others missing. The pairs of the second
+    // frame keep their place within a decoder step, and the resynchronising
+    // start block's step is the second of its stripe, so no empty decoder
+    // step falls between the two. Later blocks go out late until two status
+    // blocks meet and the first is dropped. The key rows of the
+    // resynchronising frame are kept in lose_keys.
+    //
+    // With lose_follow the resynchronising frame is held back as well, up to
+    // the start block of the frame after it, which then goes out as the last
+    // block of the second stripe after the resynchronising start block's
+    // stripe, behind copies of the status block ahead of it. That start block
+    // reaches the decoder four or five core cycles after the resynchronising
+    // one, as the resynchronisation begins, so it must wait. Its key rows are
+    // kept in follow_keys. An alignment marker between the two would delay
+    // it past the wait, so one is reported.
     localparam LOSE_IDLE  = 2'd0;
     localparam LOSE_HOLD  = 2'd1;
     localparam LOSE_WAIT  = 2'd2;
@@ -915,8 +925,12 @@ module shuf_tb_link (
 
     reg [7:0]   lose_req;
     reg [7:0]   lose_done;
+    integer     lose_frames;
+    reg         lose_follow;
     reg [119:0] lose_keys [0:15];
     integer     lose_rows;
+    reg [119:0] follow_keys [0:15];
+    integer     follow_rows;
     reg [1:0]   lose_state;
     reg [63:0]  lose_status;
     reg         lose_status_up;
@@ -932,16 +946,32 @@ module shuf_tb_link (
     integer     lose_pairs;
     integer     lose_first_lane;
     integer     lose_start_index;
+    integer     lose_drop_from;
     reg         lose_track;
     reg         lose_half;
     reg [63:0]  lose_low;
     reg [1:0]   lose_previous_header;
     reg [63:0]  lose_previous_payload;
+    reg         follow_keep;
+    reg         follow_term;
+    reg         follow_status_seen;
+    reg [63:0]  follow_status;
+    integer     follow_index;
+    integer     follow_padding;
+    reg         follow_track;
+    reg         follow_half;
+    reg [63:0]  follow_low;
 
     initial begin
         lose_req = 8'd0;
         lose_done = 8'd0;
+        lose_frames = 4;
+        lose_follow = 1'b0;
         lose_rows = 0;
+        follow_rows = 0;
+        follow_keep = 1'b0;
+        follow_track = 1'b0;
+        follow_index = 0;
         lose_state = LOSE_IDLE;
         lose_status = 64'd0;
         lose_status_up = 1'b0;
@@ -962,7 +992,8 @@ module shuf_tb_link (
         end
     endtask
 
-    // key rows of the fifth frame, in the order sent
+    // key rows of the resynchronising frame and of the one after it, in
+    // the order sent
     task lose_watch(input [1:0] header, input [63:0] payload);
         begin
             if (lose_track && header == 2'b01) begin
@@ -975,13 +1006,35 @@ module shuf_tb_link (
             end else if (lose_track && header == 2'b10 && payload[7:0] == 8'h87) begin
                 lose_track = 1'b0;
             end
+
+            if (follow_track && header == 2'b01) begin
+                if (follow_half && !payload[63] && follow_rows < 16) begin
+                    follow_keys[follow_rows] = {payload[55:0], follow_low};
+                    follow_rows = follow_rows + 1;
+                end
+                follow_low = payload;
+                follow_half = !follow_half;
+            end else if (follow_track && header == 2'b10 && payload[7:0] == 8'h87) begin
+                follow_track = 1'b0;
+            end
+        end
+    endtask
+
+    // An alignment marker while the resynchronising start block is out and
+    // the one after it is not
+    task lose_marker_between(input integer marker_lane);
+        begin
+            if (marker_lane == 0 && lose_follow && lose_state == LOSE_DRAIN
+                && lose_rd > lose_start_index && lose_rd <= follow_index)
+                report("alignment marker between the resynchronising start block and the next one");
         end
     endtask
 
     task lose_block(input integer block_lane, input [1:0] header, input [63:0] payload);
-        reg is_status;
-        reg is_start;
-        reg is_term;
+        reg     is_status;
+        reg     is_start;
+        reg     is_term;
+        integer padding;
         begin
             is_status = is_control(header, payload, 8'h1E);
             is_start = is_control(header, payload, 8'h78);
@@ -992,6 +1045,8 @@ module shuf_tb_link (
                 lose_state = LOSE_IDLE;
                 lose_status_up = 1'b0;
                 lose_track = 1'b0;
+                follow_keep = 1'b0;
+                follow_track = 1'b0;
             end
             lose_watch(header, payload);
 
@@ -1005,6 +1060,11 @@ module shuf_tb_link (
                         lose_marker = 1'b0;
                         lose_keep = 1'b0;
                         lose_rows = 0;
+                        follow_rows = 0;
+                        follow_keep = 1'b0;
+                        follow_index = 0;
+                        if (lose_frames < 3)
+                            report("fewer than three marker frames to lose");
                         splice_send(header, payload, 2'b10, lose_status);
                         lose_state = LOSE_HOLD;
                     end else if (is_status) begin
@@ -1017,7 +1077,7 @@ module shuf_tb_link (
                 LOSE_HOLD: begin
                     splice_send(header, payload, 2'b10, lose_status);
                     if (is_start) begin
-                        if (lose_data != 2 || !lose_marker)
+                        if (lose_frame <= lose_frames && (lose_data != 2 || !lose_marker))
                             report($sformatf("frame %0d of those held back is not a lone end marker", lose_frame));
                         lose_frame = lose_frame + 1;
                         lose_data = 0;
@@ -1026,15 +1086,22 @@ module shuf_tb_link (
                         lose_data = lose_data + 1;
                         lose_marker = payload[63];
                     end
-                    if (is_start && (lose_frame == 2 || lose_frame == 5)) begin
+                    if (is_start && (lose_frame == 2 || lose_frame == lose_frames + 1)) begin
                         if (block_lane % 2 == 1)
                             lose_push(lose_previous_header, lose_previous_payload);
                         if (lose_frame == 2)
                             lose_pairs = 0;
                         lose_start_index = lose_wr;
                         lose_push(header, payload);
-                    end else if (lose_keep) begin
+                    end else if (lose_keep || (follow_keep && !follow_term)) begin
                         lose_push(header, payload);
+                        if (follow_keep && is_term)
+                            follow_term = 1'b1;
+                    end else if (follow_keep && is_status) begin
+                        follow_status = payload;
+                        follow_status_seen = 1'b1;
+                    end else if (follow_keep && !is_start) begin
+                        report("block other than a status block between the resynchronising frame and the next");
                     end
                     if (is_start && lose_frame == 2) begin
                         lose_keep = 1'b1;
@@ -1047,10 +1114,34 @@ module shuf_tb_link (
                         if (lose_kept_term)
                             lose_keep = 1'b0;
                     end
-                    if (is_start && lose_frame == 5) begin
+                    if (is_start && lose_frame == lose_frames + 1) begin
                         lose_track = 1'b1;
                         lose_half = 1'b0;
                         lose_first_lane = lose_pairs % 2 == 1 ? 0 : 2;
+                        lose_drop_from = lose_start_index;
+                        if (lose_follow) begin
+                            follow_keep = 1'b1;
+                            follow_term = 1'b0;
+                            follow_status_seen = 1'b0;
+                        end else begin
+                            lose_state = LOSE_WAIT;
+                        end
+                    end
+
+                    // Queue index i goes out on lane (lose_first_lane + i) % 4
+                    if (is_start && lose_frame == lose_frames + 2) begin
+                        follow_padding = ((lose_first_lane + lose_start_index) / 4 + 2) * 4 + 3 - (lose_first_lane + lose_wr);
+                        if (!follow_status_seen || follow_padding < 0)
+                            report($sformatf("the resynchronising frame of %0d blocks cannot be followed two stripes later",
+                                             lose_wr - lose_start_index));
+                        for (padding = 0; padding < follow_padding; padding = padding + 1)
+                            lose_push(2'b10, follow_status);
+                        follow_index = lose_wr;
+                        lose_push(header, payload);
+                        follow_keep = 1'b0;
+                        follow_track = 1'b1;
+                        follow_half = 1'b0;
+                        lose_drop_from = follow_index;
                         lose_state = LOSE_WAIT;
                     end
                 end
@@ -1071,7 +1162,7 @@ module shuf_tb_link (
                 // late blocks out, one status block dropped where two meet
                 LOSE_DRAIN: begin
                     lose_push(header, payload);
-                    if (lose_rd > lose_start_index && lose_wr - lose_rd >= 2
+                    if (lose_rd > lose_drop_from && lose_wr - lose_rd >= 2
                         && is_control(lose_header[lose_rd % LOSE_DEPTH], lose_payload[lose_rd % LOSE_DEPTH], 8'h1E)
                         && is_control(lose_header[(lose_rd + 1) % LOSE_DEPTH], lose_payload[(lose_rd + 1) % LOSE_DEPTH], 8'h1E))
                         lose_rd = lose_rd + 1;
@@ -1480,6 +1571,7 @@ module shuf_tb_link (
                             queue_marker[lane][slot] = 1'b1;
                             queue_payload[lane][slot] = payload_raw;
                             relock_marker(lane, word_index);
+                            lose_marker_between(lane);
                         end else begin
                             scramble_window = {payload_raw, history[lane]};
                             descrambled = scramble_window[121:58] ^ scramble_window[82:19] ^ scramble_window[63:0];
