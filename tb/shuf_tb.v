@@ -2176,17 +2176,21 @@ module shuf_tb;
     // are written before any later row. CRC_ERRORS counts that frame alone,
     // LINK_ERROR shows link 5 alone, and the link stays up.
     //
-    // There are four marker frames, so two markers are missing. Spaced, link
+    // Spaced, there are four marker frames, two markers are missing, and link
     // 5's next row comes 120 rows later, so no start block waits through the
     // resynchronisation. Followed, the next frame's start block reaches the
     // decoder as the resynchronisation begins, waits for the two markers,
-    // and its frame is committed. Exactly the keys of the discarded frame are
-    // missing. A wait held for every marker would overflow the deskew FIFO of
-    // the link's lane at 0 words of skew, since another lane is at the
-    // largest skew.
+    // and its frame is committed. Bounded, there are eight marker frames, so
+    // six markers are missing, more than the four-cycle wait covers (section
+    // 5.5). That start block is ignored with its frame, which is not an
+    // aborted frame, and the next row comes 120 rows later. Exactly the keys
+    // of the discarded and ignored frames are missing. A wait held for every
+    // marker would overflow the deskew FIFO of the link's lane at 0 words of
+    // skew, since another lane is at the largest skew.
     localparam LOSE_LINK        = 5;
     localparam MARKERS_SPACED   = 0;
     localparam MARKERS_FOLLOWED = 1;
+    localparam MARKERS_BOUNDED  = 2;
 
     task queue_link_keys(input integer link, input on_link, input integer count);
         integer     n;
@@ -2203,10 +2207,12 @@ module shuf_tb;
 
     task run_decode_markers(input integer mode);
         integer n;
+        integer frames;
         integer lost_keys;
         integer skew_low;
         integer skew_high;
         begin
+            frames = mode == MARKERS_BOUNDED ? 8 : 4;
             wait_links_up(8'hFF, 20000);
             core_cycles(300);
             reg_write(CRC_ERRORS, 32'd0);
@@ -2228,21 +2234,26 @@ module shuf_tb;
 
             decode_restarts = link_restarts[LOSE_LINK];
             streams = u_score.streams_checked;
-            g_link[LOSE_LINK].u_link.lose_frames = 4;
+            g_link[LOSE_LINK].u_link.lose_frames = frames;
             g_link[LOSE_LINK].u_link.lose_follow = mode != MARKERS_SPACED;
             g_link[LOSE_LINK].u_link.lose_req = g_link[LOSE_LINK].u_link.lose_done + 8'd1;
-            for (n = 0; n < 4; n = n + 1)
+            for (n = 0; n < frames; n = n + 1)
                 queue_random_stream(1, 1'b1);
             queue_link_keys(LOSE_LINK, 1'b1, 1);
             if (mode == MARKERS_SPACED) begin
                 queue_link_keys(LOSE_LINK, 1'b0, 120);
                 queue_random_stream(400, 1'b1);
-            end else begin
+            end else if (mode == MARKERS_FOLLOWED) begin
                 queue_link_keys(LOSE_LINK, 1'b0, 8);
                 queue_random_stream(600, 1'b1);
+            end else begin
+                queue_link_keys(LOSE_LINK, 1'b0, 8);
+                queue_link_keys(LOSE_LINK, 1'b1, 1);
+                queue_link_keys(LOSE_LINK, 1'b0, 120);
+                queue_random_stream(400, 1'b1);
             end
 
-            // keys of the frame that resynchronises
+            // keys of the discarded and ignored frames
             decode_wait = 0;
             while ((g_link[LOSE_LINK].u_link.lose_done != g_link[LOSE_LINK].u_link.lose_req
                     || g_link[LOSE_LINK].u_link.lose_track || g_link[LOSE_LINK].u_link.follow_track)
@@ -2258,8 +2269,8 @@ module shuf_tb;
                 for (n = 0; n < g_link[LOSE_LINK].u_link.lose_rows; n = n + 1)
                     u_score.discarded[g_link[LOSE_LINK].u_link.lose_keys[n]] = 1'b1;
                 lost_keys = g_link[LOSE_LINK].u_link.lose_rows;
-                $display("INFO %0t link %0d: three marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
-                         $time, LOSE_LINK, g_link[LOSE_LINK].u_link.lose_rows);
+                $display("INFO %0t link %0d: %0d marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
+                         $time, LOSE_LINK, frames - 1, g_link[LOSE_LINK].u_link.lose_rows);
                 if (g_link[LOSE_LINK].u_link.lose_rows == 0)
                     fail("the frame after the lost markers carried no key");
                 if (mode != MARKERS_SPACED) begin
@@ -2268,12 +2279,17 @@ module shuf_tb;
                     if (g_link[LOSE_LINK].u_link.follow_rows == 0)
                         fail("the frame after the resynchronising one carried no key");
                 end
+                if (mode == MARKERS_BOUNDED) begin
+                    for (n = 0; n < g_link[LOSE_LINK].u_link.follow_rows; n = n + 1)
+                        u_score.discarded[g_link[LOSE_LINK].u_link.follow_keys[n]] = 1'b1;
+                    lost_keys = lost_keys + g_link[LOSE_LINK].u_link.follow_rows;
+                end
             end
 
-            wait_streams(streams + 5, 30000);
+            wait_streams(streams + frames + 1, 30000);
             if (u_score.unsettled_missing != lost_keys) begin
-                $display("ERROR %0t %0d keys missing, %0d in the frame of the start block that resynchronises", $time, u_score.unsettled_missing, lost_keys);
-                fail("keys missing other than those of the discarded frame");
+                $display("ERROR %0t %0d keys missing, %0d in the discarded and ignored frames", $time, u_score.unsettled_missing, lost_keys);
+                fail("keys missing other than those of the discarded and ignored frames");
             end
             reg_read(CRC_ERRORS, value);
             if (value != 32'd1 << (4 * LOSE_LINK)) begin
@@ -2661,6 +2677,7 @@ module shuf_tb;
                 run_decode_status();
                 run_decode_markers(MARKERS_SPACED);
                 run_decode_markers(MARKERS_FOLLOWED);
+                run_decode_markers(MARKERS_BOUNDED);
             end
             "ring": begin
                 run_ring();
@@ -2679,6 +2696,7 @@ module shuf_tb;
             "decode_status": run_decode_status();
             "decode_markers": run_decode_markers(MARKERS_SPACED);
             "decode_stall":  run_decode_markers(MARKERS_FOLLOWED);
+            "decode_bound":  run_decode_markers(MARKERS_BOUNDED);
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();
