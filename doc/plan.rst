@@ -480,7 +480,12 @@ blocks for an unbounded time before it pauses. A frame that completes or is
 still open in that time is discarded, and its markers join the count owed.
 After the pause, rows and terminate blocks are ignored and the next start block
 waits. Status blocks still change the link state and add lost rows. Each owed
-marker is written as a frame of one row when a row is free. A status block
+marker is written as a frame of one row when a row is free. The RTL bounds the
+wait (interface specification 5.5) and ignores a start block that goes on
+before the markers are in. The model does not reach that case: a rule that
+lets the held start block go left both state counts unchanged and its cover
+unhit (run M4), so no reachable state has a start block waiting for a
+resynchronisation, and the bench alone covers the wait and its bound. A status block
 leaves a missing marker to a later check when another block follows it closely,
 a marker is still being written, or the buffer is full. When B goes down from
 up, its transmit domain holds its copy of the limit at 0 at once. The core's

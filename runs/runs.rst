@@ -161,4 +161,10 @@ S7   scan shift on the routed     6 of 6 chains shift (256 s)
      partition (P11)
 K6   own checks on P11 alone      core_clk 199.6 / 27.5 ps, rx 142.8 / 8.2 ps, tx
                                   162.6 / 23.6 ps; Gray buses pass at SS and FF
+U2   decoder holds bounded,       before: holds of 9 to 11 cycles drop words on 7
+     unspaced and bounded marker  of 7 seeds, crc fails; after: waits of 1 and 4
+     loss at 8 words of skew      cycles, no word dropped, 14 runs pass
+M4   link model with a rule that  state counts unchanged (6,544,990 and
+     lets the held start block    19,754,040), cover not hit; rule not kept
+     go
 ===  ===========================  ==================================================

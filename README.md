@@ -93,14 +93,15 @@ The SRAM timing in every figure rests on the kit's typical-only model with a
 
 These were found by tests or by reasoning and are not mended or not covered.
 
-- A decoder stall of 7 or more core cycles while a link is aligned, at 8 words
-  of skew, fills an early lane's deskew FIFO, and the word dropped then moves
-  the block boundary, so the lane loses lock. The resynchronisation pause of
-  interface specification section 5.9 lasts that long when a start block
-  arrives within about 12 cycles of a resynchronisation on two missing markers,
-  so the link goes down and frames are lost. The bench's `+test=decode_stall`
-  shows it and fails on this RTL (run B9); it is kept outside the sign-off
-  command's twelve runs, which avoid that timing.
+- The bound on the decoder's holds (interface specification 5.5) rests on the
+  room that the bench found in an early lane's deskew FIFO at 8 words of skew:
+  the writer's level peaked at 11 of 16 words outside any hold, and a stall of
+  7 cycles overflowed it (runs U2 and B9). No proof covers it.
+- The bench cannot see the decoder's wait. With two markers missing, the start
+  block in the `crc` run waits one cycle; a one-cycle shift in stripe timing
+  would let it through with no wait, and the run would still pass. The link
+  model never reaches a start block that waits for a resynchronisation (run
+  M4), so only the bench covers the wait and its bound.
 - The test of a link restart with a full receive buffer covers two of the
   three ways a link restarts. Status blocks with a bad check for 400 ns are not
   covered, because the bench's link model breaks at most 255 status blocks in
