@@ -349,8 +349,10 @@ module shuf_tb;
     reg  [7:0]   stale_req [0:7];
     reg  [3:0]   shift_length [0:7];
     reg  [7:0]   shift_after_marker;
+    reg  [7:0]   hush_req [0:7];
     wire [7:0]   shift_done [0:7];
     wire [7:0]   stale_done [0:7];
+    wire [7:0]   hush_done [0:7];
     wire [31:0]  link_stale_rows [0:7];
     wire [31:0]  link_key_rows [0:7];
     wire [31:0]  link_end_markers [0:7];
@@ -422,6 +424,8 @@ module shuf_tb;
                 .shift_done       (shift_done[port_index]),
                 .stale_done       (stale_done[port_index]),
                 .stale_key_rows   (link_stale_rows[port_index]),
+                .hush_req         (hush_req[port_index]),
+                .hush_done        (hush_done[port_index]),
                 .quick_lock       (link_quick_lock[port_index]),
                 .epoch_check      (link_epoch_check[port_index]),
                 .room_check       (link_room_check[port_index]),
@@ -1732,7 +1736,7 @@ module shuf_tb;
                     stale_req[5] = stale_done[5] + 8'd1;
                     shift_length[5] = 4'd2;
                     shift_after_marker[5] = 1'b1;
-                    g_link[5].u_link.hush_req = g_link[5].u_link.hush_done + 8'd1;
+                    hush_req[5] = hush_done[5] + 8'd1;
                 end
                 queue_random_stream(700, 1'b0);
                 queue_random_stream(1, 1'b1);
@@ -1749,7 +1753,7 @@ module shuf_tb;
                     for (p = 0; p < 8; p = p + 1)
                         if (shift_done[p] != shift_req[p] || stale_done[p] != stale_req[p])
                             fail("frames were not all moved");
-                    if (g_link[5].u_link.hush_done != g_link[5].u_link.hush_req)
+                    if (hush_done[5] != hush_req[5])
                         fail("status blocks after the ignored frame on link 5 were not forged");
                     if (link_stale_rows[6] == stale_base)
                         fail("the frame of another session on link 6 carried no key");
@@ -2308,6 +2312,64 @@ module shuf_tb;
         end
     endtask
 
+    // The marker of an empty stream lost on every link at once. Each link's
+    // peer gives the empty stream's frame, a lone end marker, the previous
+    // session's epoch, so the receiver ignores it (section 5.8), and forges
+    // the status blocks after it to say aligned, which an end that is up
+    // ignores (section 5.6). The first start block of the next stream is then
+    // the first marker check to find the marker missing, and must write it as
+    // the first row of its own frame (section 5.9), or that frame's keys leave
+    // within the empty stream. No key is missing and no frame is aborted, but
+    // every link sets its error, and no link goes down.
+    reg [31:0] ignored_base [0:7];
+
+    task run_decode_start;
+        begin
+            wait_links_up(8'hFF, 20000);
+            core_cycles(300);
+            reg_write(CRC_ERRORS, 32'd0);
+            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+
+            // first frame of every link ignored, status blocks forged
+            for (p = 0; p < 8; p = p + 1) begin
+                filter_base[p] = link_restarts[p];
+                ignored_base[p] = link_stale_rows[p];
+                shift_req[p] = shift_done[p] + 8'd1;
+                stale_req[p] = stale_done[p] + 8'd1;
+                hush_req[p] = hush_done[p] + 8'd1;
+            end
+
+            // The next stream opens with a key for each link, since no status
+            // block may insert the marker. A link without an early frame
+            // would hold the empty stream at the merge until the local queue
+            // stopped the input.
+            streams = u_score.streams_checked;
+            queue_random_stream(1, 1'b1);
+            for (p = 0; p < 8; p = p + 1)
+                queue_link_keys(p, 1'b1, 1);
+            queue_random_stream(200, 1'b1);
+            wait_streams(streams + 2, 30000);
+
+            for (p = 0; p < 8; p = p + 1) begin
+                if (shift_done[p] != shift_req[p] || stale_done[p] != stale_req[p] || hush_done[p] != hush_req[p]) begin
+                    $display("ERROR %0t link %0d: frames moved %0d of %0d, given the previous epoch %0d of %0d, followed by aligned %0d of %0d",
+                             $time, p, shift_done[p], shift_req[p], stale_done[p], stale_req[p], hush_done[p], hush_req[p]);
+                    fail("the empty stream's frame was not ignored on every link");
+                end
+                if (link_stale_rows[p] != ignored_base[p])
+                    fail("an ignored frame carried a key");
+            end
+            if (u_score.unsettled_missing != 0) begin
+                $display("ERROR %0t %0d keys missing after a lost marker that a start block must insert", $time, u_score.unsettled_missing);
+                fail("keys missing after the empty stream");
+            end
+            reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'd0);
+            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'h000000FF);
+            settle_stream(1, 8'hFF);
+            check_no_restart(8'hFF);
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Credit and status blocks
     // ------------------------------------------------------------------------
@@ -2606,6 +2668,7 @@ module shuf_tb;
             forge_term_req[k] = 8'd0;
             shift_req[k] = 8'd0;
             stale_req[k] = 8'd0;
+            hush_req[k] = 8'd0;
             shift_length[k] = 4'd1;
         end
         shift_after_marker = 8'h00;
@@ -2678,6 +2741,7 @@ module shuf_tb;
                 run_decode_markers(MARKERS_SPACED);
                 run_decode_markers(MARKERS_FOLLOWED);
                 run_decode_markers(MARKERS_BOUNDED);
+                run_decode_start();
             end
             "ring": begin
                 run_ring();
@@ -2697,6 +2761,7 @@ module shuf_tb;
             "decode_markers": run_decode_markers(MARKERS_SPACED);
             "decode_stall":  run_decode_markers(MARKERS_FOLLOWED);
             "decode_bound":  run_decode_markers(MARKERS_BOUNDED);
+            "decode_start":  run_decode_start();
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();

@@ -49,6 +49,10 @@ module shuf_tb_link (
     output reg  [7:0]   stale_done,
     output reg  [31:0]  stale_key_rows,
 
+    // status blocks after a stale frame forged to say aligned
+    input  wire [7:0]   hush_req,
+    output reg  [7:0]   hush_done,
+
     // random words on every lane from garble's rise until the first marker
     // after its fall, and each lane's bits late by its bit_delay field
     input  wire         garble,
@@ -579,13 +583,10 @@ module shuf_tb_link (
     // block of the session. An end that is up ignores them (section 5.6), so
     // the start block's own marker check is the first to see a marker that
     // the ignored frame carried.
-    reg [7:0]   hush_req;
-    reg [7:0]   hush_done;
     reg         hush_active;
     integer     hush_starts;
 
     initial begin
-        hush_req = 8'd0;
         hush_done = 8'd0;
         hush_active = 1'b0;
         hush_starts = 0;
