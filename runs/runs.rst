@@ -167,8 +167,10 @@ U2   decoder holds bounded,       before: holds of 9 to 11 cycles drop words on 
 M4   link model with a rule that  state counts unchanged (6,544,990 and
      lets the held start block    19,754,040), cover not hit; rule not kept
      go
-B11  sign-off bench groups with  56 of 56 items, 1000 in and 1000 final; mutants
+B11  sign-off bench groups with   56 of 56 items, 1000 in and 1000 final; mutants
      the bounded-hold tests       28 of 30 and 17 of 20 (a new control survivor:
                                   port 2's start-block marker check stuck at 0);
                                   99.3% of lines, 98.9% of branches; 66 s of runs
+B12  start-block marker check on  decode_start and crc fail with the check held at
+     every link                   0 in any one port; RTL passes 12 of 12 runs
 ===  ===========================  ==================================================
