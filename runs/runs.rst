@@ -61,6 +61,7 @@ T19  shuf       final, GDS          -7.2       -8.0       -38.5      0         n
 P10  shuf_port  global route        +78.7      0          +4.8       0         n/a  RTL of B8, 34,471 cells, 52.0% placed; route not ended
 P11  shuf_port  routed, final       +116.2     0          +5.1       0         0    P10 routed, hold ECO by Vt swap, 56.5% of 10,302 um2
 T20  shuf       global route        +1.1       0          +1.6       0         n/a  RTL of B8, P11 views, tap delays limited; after repair
+P12  shuf_port  routed, final       +47.6      0          +6.0       0         0    RTL of U2, hold ECO by Vt swap, 36,058 cells, 57%
 ==== =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -69,7 +70,7 @@ on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
 380 ps in every run. P6's hold is at the tree stage, and its setup is the
 final stage's report, with extracted parasitics. T10P and T10C are the tree
 stage's own estimates after repair. P9's hold is after its ECO, on extracted
-parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T14G and T14H are probes of T14C with three congestion iterations and overflow left, before repair; T14H's hold is on global-route parasitics. T15C's figures are the tree stage's own estimate after repair. T15G's are the flow's global route (no overflow) read with global-route parasitics in a scratch session, before any repair (the flow repairs nothing at global route). T16A and T16B's figures are the hook's own reading before repair; T16C's are after the global route stage's repair, read with global-route parasitics in a scratch session (every endpoint met at SS and FF; partition pins 289.2 to 290.6 ps). T16R's DRC column holds no count, since no violation report was written; its first iteration's own count is in the stage column. T17's DRC is the detailed router's own count after its last iteration, and its slack is read with extracted parasitics before the ECO stage. T18's DRC is the ECO route's own count, and its slack and hold are read with extracted parasitics of the routed ECO database in a scratch session, after hold repair. T19's slack and hold are the sign-off slack check's on the final database (setup at SS, hold at FF); its DRC column is not read (the sign-off routing check did not run to its end). P10's figures are the global route stage's own report after its repair. P11's figures are its sign-off run's (setup at SS, hold at FF, after the hold ECO). T20's are the global route stage's own reading after its repair. T5's worst figure is a reset delivery wire; its worst
+parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T14G and T14H are probes of T14C with three congestion iterations and overflow left, before repair; T14H's hold is on global-route parasitics. T15C's figures are the tree stage's own estimate after repair. T15G's are the flow's global route (no overflow) read with global-route parasitics in a scratch session, before any repair (the flow repairs nothing at global route). T16A and T16B's figures are the hook's own reading before repair; T16C's are after the global route stage's repair, read with global-route parasitics in a scratch session (every endpoint met at SS and FF; partition pins 289.2 to 290.6 ps). T16R's DRC column holds no count, since no violation report was written; its first iteration's own count is in the stage column. T17's DRC is the detailed router's own count after its last iteration, and its slack is read with extracted parasitics before the ECO stage. T18's DRC is the ECO route's own count, and its slack and hold are read with extracted parasitics of the routed ECO database in a scratch session, after hold repair. T19's slack and hold are the sign-off slack check's on the final database (setup at SS, hold at FF); its DRC column is not read (the sign-off routing check did not run to its end). P10's figures are the global route stage's own report after its repair. P11's and P12's figures are their sign-off runs' (setup at SS, hold at FF, after the hold ECO). T20's are the global route stage's own reading after its repair. T5's worst figure is a reset delivery wire; its worst
 ``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
 clocks from the tree's estimate. T7's failing endpoints all lie in the
 transmit buffers, behind one shared reset copy; outside them the worst is
@@ -173,4 +174,11 @@ B11  sign-off bench groups with   56 of 56 items, 1000 in and 1000 final; mutant
                                   99.3% of lines, 98.9% of branches; 66 s of runs
 B12  start-block marker check on  decode_start and crc fail with the check held at
      every link                   0 in any one port; RTL passes 12 of 12 runs
+P12  partition sign-off on P12    SIGNOFF PASS, 26 checks, recorded; setup +47.6 ps,
+                                  hold +6.0 ps, drc 0, gatesim 24 of 24, mutants
+                                  86.7% / 70%
+S8   scan shift on the routed     6 of 6 chains shift (302 s)
+     partition (P12)
+K7   own checks on P12 alone      core_clk 201.2 / 28.5 ps, rx 146.9 / 17.7 ps, tx
+                                  166.0 / 23.0 ps; Gray buses pass at SS and FF
 ===  ===========================  ==================================================

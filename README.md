@@ -17,9 +17,14 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 *Port partition `shuf_port` after global and detailed placement (run P3),
 187 x 54 um, north pins lane by lane.*
 
-**Status: not signed off.** The RTL of both levels changed after the top's
-last layout, and each change has a bench test that failed before it (run B8):
+**Status: not signed off.** The partition's RTL changed after the top's last
+layout, and each change has a bench test that failed before it (runs B8 and
+U2):
 
+- The frame decoder's holds are bounded by a hold debt (interface
+  specification 5.5), and a resynchronisation writes its missing markers
+  without stopping the lanes, so an early lane's deskew FIFO no longer
+  overflows at the largest skew (5.9).
 - The receive credit stays at the buffer's room across a link restart, and a
   receive reset during a frame no longer leaves rows of credit unreturned.
 - The frame decoder never lets a frame's commit or abort meet a row write, and
@@ -31,22 +36,24 @@ last layout, and each change has a bench test that failed before it (run B8):
 - A register access cut by a core reset is answered 0x02, or 0x01 with its
   true effect.
 
-The scan flow now keeps the flops that drive an asynchronous reset off the
-chains, which the partition's floorplan check holds (run S6).
+The scan flow keeps the flops that drive an asynchronous reset off the chains,
+which the partition's floorplan check holds (run S6).
 
 The partition has been built again from synthesis on this RTL and signed off
-(runs P10 and P11, see the sign-off row below), and its chains shift on the
-routed database. The top has been placed, given its clock tree and globally
-routed with the new partition views (run T20). Its detailed route, the two ECO
-rounds, the final stage and its sign-off have not run on this RTL, so the
-top's routed figures below are those of run T19 on the earlier RTL, whose
-open items stand in `signoff/pending`. Of the top's flow changes after run
-T19, run T20 carries those up to global route: SRAM clock pins off gated
-leaves, the trunk's supplies tied before it is marked dont_touch, and
+(runs P12 and P12S, see the sign-off row below), and its chains shift on the
+routed database (run S8). The top has been synthesised on this RTL and placed
+with the new partition views (run T21); its clock tree, routing, ECO rounds,
+final stage and sign-off have not run on this RTL, so the top's routed figures
+below are those of run T19 on an earlier RTL, whose open items stand in
+`signoff/pending`. Of the top's flow changes after run T19, run T20 carried
+those up to global route on the RTL before the bounded holds: SRAM clock pins
+off gated leaves, the trunk's supplies tied before it is marked dont_touch, and
 column delays at the trunk's taps that stop before a column's latest group
 passes the target. The ECO stage's changes (slew and capacitance repair first,
 a second round, the trunk's wide-rule nets held fixed through the ECO's route)
-and the buffer at each top chain's scan_out port have not run. The record of
+and the buffer at each top chain's scan_out port have not run. Every ECO is a
+scripted stage of the flow and runs again on each layout, so no ECO script or
+metal change of an earlier layout stands outside it. The record of
 each layout is in `runs/`, and the figures are those of the runs named, on the
 main branch as of the commit that adds this text.
 
@@ -59,31 +66,31 @@ on the SRAM's typical-only model are estimates.
 |---|---|---|---|
 | Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B8 |
 | Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B8 |
-| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B10 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20) | B10 |
-| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B10 |
-| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +116.2 ps | P11 |
-| Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +5.1 ps at FF (after the hold ECO, which took it from +0.8 ps) | P11 |
-| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P11 |
+| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B11 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20) at the top; 86.7% / 70% (26 of 30, 14 of 20) in the partition's sign-off | B11, P12 |
+| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B11 |
+| Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +47.6 ps | P12 |
+| Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO, which took the flow's reading from -0.8 ps) | P12 |
+| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P12 |
 | Top gate simulation (sign-off gatesim, synthesised and final netlists) | every run | 24 of 24 runs pass with the Gray check waiting for its reset; all stopped at 0 ns before | T19 |
 | core_clk setup at SS, top, placed | >= -50 ps (placed) | +9.4 ps worst, TNS 0, every path (the merge's grant into a receive buffer's SRAM enable); -154.0 ps in T7, all in the transmit buffers' reset, since fixed | T9, T7 |
 | Top setup / hold, routed (estimate) | >= 0 ps | -7.2 / -38.5 ps (2 and 197 endpoints), sign-off slack check on the final database, hold worst at bank 0's SRAM write data (open); -42.1 / -15.3 ps before the ECO stage; +0.58 / +2.45 ps at global route after that stage's repair | T19, T17, T16C |
-| core_clk insertion / skew, partition alone | 220 / 100 ps | 199.6 / 27.5 ps routed, at SS | K6 |
+| core_clk insertion / skew, partition alone | 220 / 100 ps | 201.2 / 28.5 ps routed, at SS | K7 |
 | core_clk insertion / skew through the hierarchy | 600 / 100 ps | 585.6 / 129.2 ps flat at SS on the routed top with the partition's netlist and SPEF (skew open, sinks not yet traced) | T19 |
 | core_clk to a partition pin (plan) | 300 ps | 289.2 to 290.6 ps at SS with global-route parasitics (not routed in detail); 325.2 ps by the tree stage's own trunk model | T16C, T15C |
-| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 142.8 / 8.2 ps, tx 162.6 / 23.6 ps, routed partition at SS | K6 |
-| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 701.8 / 53.9 ps at SS and 492.3 / 26.2 ps at FF, flat on the routed top with the partition's netlist; 339.0 / 56.2 ps at SS on the routed partition alone | T19, K2 |
+| rx_clk and tx_clk insertion / skew | 350 / 80 ps | rx 146.9 / 17.7 ps, tx 166.0 / 23.0 ps, routed partition at SS | K7 |
+| Gray and synchronised buses, launch to first stage / spread | 800 / 200 ps | 701.8 / 53.9 ps at SS and 492.3 / 26.2 ps at FF, flat on the routed top with an earlier partition's netlist; 325.4 / 40.9 ps at SS and 192.5 / 19.5 ps at FF on the routed partition alone | T19, K7 |
 | SLVT share of cells | <= 25% | 17.1% partition, 3.7% top, 13.1% over the hierarchy, routed | T19 |
-| Partition utilisation (final layout) | 58% | 56.5% routed, 206-row core | P11 |
-| Static IR drop, partition | 0.5% | 0.21% | P11 |
+| Partition utilisation (final layout) | 58% | 56.6% routed (5,826 of 10,302 um2), 206-row core | P12 |
+| Static IR drop, partition | 0.5% | 0.24% | P12 |
 | Top outline aspect | 6:1 | 6.000 (1,600.56 x 266.76 um), routed | T19 |
 | Channels between partitions | <= 12 um | 9.04 um, routed | T19 |
 | Routing layers | partition M5, top M7 | partition M5, checked at placement | P3 |
 | Top detailed route | no violation | none after 9 iterations (4 h 45 min, 14 threads); after the ECO stage's route one M5 spacing violation on the core_clk trunk, and one trunk net open in the GDS by the sign-off LVS check (open); sign-off DRC not ended | T17, T18, T19 |
 | Static IR drop, top | 1.5% | not counted by the sign-off check: the trunk's 73 buffers have no supply net (open); 0.73% by the flow's own report | T19 |
-| Scan chains shift, partition and top | every chain | top 51 of 51 on the routed top, through the partitions' netlist; partition 6 of 6 on the routed partition | T19, P11 |
+| Scan chains shift, partition and top | every chain | top 51 of 51 on the routed top, through an earlier partition's netlist; partition 6 of 6 on the routed partition | T19, S8 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
-| Partition cells (plan 26,000; the specification's size 52,000) | | 34,471 after synthesis, 36,018 placed | P10, P11 |
+| Partition cells (plan 26,000; the specification's size 52,000) | | 34,512 after synthesis, 36,058 placed | P12 |
 | Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
 
 The SRAM timing in every figure rests on the kit's typical-only model with a
