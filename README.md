@@ -40,7 +40,7 @@ The scan flow keeps the flops that drive an asynchronous reset off the chains,
 which the partition's floorplan check holds (run S6).
 
 The partition has been built again from synthesis on this RTL and signed off
-(runs P12 and P12S, see the sign-off row below), and its chains shift on the
+(run P12, see the sign-off row below), and its chains shift on the
 routed database (run S8). The top has been synthesised on this RTL and placed
 with the new partition views (run T21); its clock tree, routing, ECO rounds,
 final stage and sign-off have not run on this RTL, so the top's routed figures
