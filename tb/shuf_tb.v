@@ -2178,7 +2178,7 @@ module shuf_tb;
     // counted it finds the others missing, so it resynchronises (section
     // 5.9): its own frame is discarded as an aborted frame, and the markers
     // are written before any later row. CRC_ERRORS counts that frame alone,
-    // LINK_ERROR shows link 5 alone, and the link stays up.
+    // LINK_ERROR shows the link alone, and the link stays up.
     //
     // Spaced, there are four marker frames, two markers are missing, and link
     // 5's next row comes 120 rows later, so no start block waits through the
@@ -2191,10 +2191,21 @@ module shuf_tb;
     // of the discarded and ignored frames are missing. A wait held for every
     // marker would overflow the deskew FIFO of the link's lane at 0 words of
     // skew, since another lane is at the largest skew.
+    //
+    // Two cases run on link 0. Three missing is the followed case with five
+    // marker frames, the most that the four-cycle wait covers, so the next
+    // frame is committed. Open keeps the first frame instead, of one key
+    // row, and loses its terminate block and the marker frame after it. The
+    // next start block ends the open frame and finds one marker missing,
+    // which it cannot write, so it resynchronises. Both frames are aborted,
+    // the open frame's row is never committed, and the marker goes ahead of
+    // every later row.
     localparam LOSE_LINK        = 5;
     localparam MARKERS_SPACED   = 0;
     localparam MARKERS_FOLLOWED = 1;
     localparam MARKERS_BOUNDED  = 2;
+    localparam MARKERS_THREE    = 3;
+    localparam MARKERS_OPEN     = 4;
 
     task queue_link_keys(input integer link, input on_link, input integer count);
         integer     n;
@@ -2209,104 +2220,185 @@ module shuf_tb;
         end
     endtask
 
-    task run_decode_markers(input integer mode);
+    // Link model controls for the marker losses, on links 0 and 5
+    reg         lose_pending;
+    reg         lose_tracking;
+    integer     lose_row_count;
+    integer     follow_row_count;
+    integer     open_row_count;
+    reg [119:0] lose_key_copy [0:15];
+    reg [119:0] follow_key_copy [0:15];
+    reg [119:0] open_key_copy [0:15];
+
+    task lose_arm(input integer link, input integer frames, input follow, input open);
+        begin
+            case (link)
+                0: begin
+                    g_link[0].u_link.lose_frames = frames;
+                    g_link[0].u_link.lose_follow = follow;
+                    g_link[0].u_link.lose_open = open;
+                    g_link[0].u_link.lose_req = g_link[0].u_link.lose_done + 8'd1;
+                end
+                5: begin
+                    g_link[5].u_link.lose_frames = frames;
+                    g_link[5].u_link.lose_follow = follow;
+                    g_link[5].u_link.lose_open = open;
+                    g_link[5].u_link.lose_req = g_link[5].u_link.lose_done + 8'd1;
+                end
+                default: fail("no marker loss on this link");
+            endcase
+        end
+    endtask
+
+    task lose_read(input integer link);
+        integer n;
+        begin
+            case (link)
+                0: begin
+                    lose_pending = g_link[0].u_link.lose_done != g_link[0].u_link.lose_req;
+                    lose_tracking = g_link[0].u_link.lose_track || g_link[0].u_link.follow_track;
+                    lose_row_count = g_link[0].u_link.lose_rows;
+                    follow_row_count = g_link[0].u_link.follow_rows;
+                    open_row_count = g_link[0].u_link.open_rows;
+                    for (n = 0; n < 16; n = n + 1) begin
+                        lose_key_copy[n] = g_link[0].u_link.lose_keys[n];
+                        follow_key_copy[n] = g_link[0].u_link.follow_keys[n];
+                        open_key_copy[n] = g_link[0].u_link.open_keys[n];
+                    end
+                end
+                default: begin
+                    lose_pending = g_link[5].u_link.lose_done != g_link[5].u_link.lose_req;
+                    lose_tracking = g_link[5].u_link.lose_track || g_link[5].u_link.follow_track;
+                    lose_row_count = g_link[5].u_link.lose_rows;
+                    follow_row_count = g_link[5].u_link.follow_rows;
+                    open_row_count = g_link[5].u_link.open_rows;
+                    for (n = 0; n < 16; n = n + 1) begin
+                        lose_key_copy[n] = g_link[5].u_link.lose_keys[n];
+                        follow_key_copy[n] = g_link[5].u_link.follow_keys[n];
+                        open_key_copy[n] = g_link[5].u_link.open_keys[n];
+                    end
+                end
+            endcase
+        end
+    endtask
+
+    task run_decode_markers(input integer link, input integer mode);
         integer n;
         integer frames;
         integer lost_keys;
+        integer aborted;
         integer skew_low;
         integer skew_high;
+        reg     followed;
         begin
-            frames = mode == MARKERS_BOUNDED ? 8 : 4;
+            frames = mode == MARKERS_BOUNDED ? 8 : mode == MARKERS_THREE ? 5 : mode == MARKERS_OPEN ? 2 : 4;
+            followed = mode == MARKERS_FOLLOWED || mode == MARKERS_BOUNDED || mode == MARKERS_THREE;
             wait_links_up(8'hFF, 20000);
             core_cycles(300);
             reg_write(CRC_ERRORS, 32'd0);
             reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
 
-            // one lane of the link at 0 and one at the largest skew
+            // one lane of link 5 at 0 and one at the largest skew
             skew_low = 255;
             skew_high = 0;
             for (n = 0; n < 4; n = n + 1) begin
-                if (lane_skew[LOSE_LINK][8*n +: 8] < skew_low)
-                    skew_low = lane_skew[LOSE_LINK][8*n +: 8];
-                if (lane_skew[LOSE_LINK][8*n +: 8] > skew_high)
-                    skew_high = lane_skew[LOSE_LINK][8*n +: 8];
+                if (lane_skew[link][8*n +: 8] < skew_low)
+                    skew_low = lane_skew[link][8*n +: 8];
+                if (lane_skew[link][8*n +: 8] > skew_high)
+                    skew_high = lane_skew[link][8*n +: 8];
             end
-            if (skew_low != 0 || skew_high != LARGEST_SKEW) begin
-                $display("ERROR %0t link %0d lane skews 0x%h, not 0 to %0d words", $time, LOSE_LINK, lane_skew[LOSE_LINK], LARGEST_SKEW);
+            if (link == LOSE_LINK && (skew_low != 0 || skew_high != LARGEST_SKEW)) begin
+                $display("ERROR %0t link %0d lane skews 0x%h, not 0 to %0d words", $time, link, lane_skew[link], LARGEST_SKEW);
                 fail("lanes of the link that loses the markers do not span the largest skew");
             end
 
-            decode_restarts = link_restarts[LOSE_LINK];
+            decode_restarts = link_restarts[link];
             streams = u_score.streams_checked;
-            g_link[LOSE_LINK].u_link.lose_frames = frames;
-            g_link[LOSE_LINK].u_link.lose_follow = mode != MARKERS_SPACED;
-            g_link[LOSE_LINK].u_link.lose_req = g_link[LOSE_LINK].u_link.lose_done + 8'd1;
-            for (n = 0; n < frames; n = n + 1)
+            lose_arm(link, frames, followed, mode == MARKERS_OPEN);
+            if (mode == MARKERS_OPEN) begin
+                queue_link_keys(link, 1'b1, 1);
+                queue_link_keys(link, 1'b0, 20);
                 queue_random_stream(1, 1'b1);
-            queue_link_keys(LOSE_LINK, 1'b1, 1);
-            if (mode == MARKERS_SPACED) begin
-                queue_link_keys(LOSE_LINK, 1'b0, 120);
-                queue_random_stream(400, 1'b1);
-            end else if (mode == MARKERS_FOLLOWED) begin
-                queue_link_keys(LOSE_LINK, 1'b0, 8);
-                queue_random_stream(600, 1'b1);
             end else begin
-                queue_link_keys(LOSE_LINK, 1'b0, 8);
-                queue_link_keys(LOSE_LINK, 1'b1, 1);
-                queue_link_keys(LOSE_LINK, 1'b0, 120);
+                for (n = 0; n < frames; n = n + 1)
+                    queue_random_stream(1, 1'b1);
+            end
+            queue_link_keys(link, 1'b1, 1);
+            if (mode == MARKERS_SPACED || mode == MARKERS_OPEN) begin
+                queue_link_keys(link, 1'b0, 120);
                 queue_random_stream(400, 1'b1);
+            end else if (mode == MARKERS_BOUNDED) begin
+                queue_link_keys(link, 1'b0, 8);
+                queue_link_keys(link, 1'b1, 1);
+                queue_link_keys(link, 1'b0, 120);
+                queue_random_stream(400, 1'b1);
+            end else begin
+                queue_link_keys(link, 1'b0, 8);
+                queue_random_stream(600, 1'b1);
             end
 
             // keys of the discarded and ignored frames
             decode_wait = 0;
-            while ((g_link[LOSE_LINK].u_link.lose_done != g_link[LOSE_LINK].u_link.lose_req
-                    || g_link[LOSE_LINK].u_link.lose_track || g_link[LOSE_LINK].u_link.follow_track)
-                   && decode_wait < 5000) begin
+            lose_read(link);
+            while ((lose_pending || lose_tracking) && decode_wait < 5000) begin
                 core_cycles(1);
                 decode_wait = decode_wait + 1;
+                lose_read(link);
             end
             lost_keys = 0;
-            if (g_link[LOSE_LINK].u_link.lose_done != g_link[LOSE_LINK].u_link.lose_req) begin
-                fail("marker frames on link 5 were not lost");
+            if (lose_pending) begin
+                $display("ERROR %0t marker frames on link %0d were not lost", $time, link);
+                fail("marker frames were not lost");
             end else begin
                 u_score.discarded.delete();
-                for (n = 0; n < g_link[LOSE_LINK].u_link.lose_rows; n = n + 1)
-                    u_score.discarded[g_link[LOSE_LINK].u_link.lose_keys[n]] = 1'b1;
-                lost_keys = g_link[LOSE_LINK].u_link.lose_rows;
-                $display("INFO %0t link %0d: %0d marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
-                         $time, LOSE_LINK, frames - 1, g_link[LOSE_LINK].u_link.lose_rows);
-                if (g_link[LOSE_LINK].u_link.lose_rows == 0)
+                for (n = 0; n < lose_row_count; n = n + 1)
+                    u_score.discarded[lose_key_copy[n]] = 1'b1;
+                lost_keys = lose_row_count;
+                if (mode == MARKERS_OPEN) begin
+                    $display("INFO %0t link %0d: a frame of %0d key rows lost its terminate block, a marker frame was lost, and the next frame of %0d key rows ends it",
+                             $time, link, open_row_count, lose_row_count);
+                    if (open_row_count == 0)
+                        fail("the frame left open carried no key");
+                    for (n = 0; n < open_row_count; n = n + 1)
+                        u_score.discarded[open_key_copy[n]] = 1'b1;
+                    lost_keys = lost_keys + open_row_count;
+                end else begin
+                    $display("INFO %0t link %0d: %0d marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
+                             $time, link, frames - 1, lose_row_count);
+                end
+                if (lose_row_count == 0)
                     fail("the frame after the lost markers carried no key");
-                if (mode != MARKERS_SPACED) begin
+                if (followed) begin
                     $display("INFO %0t link %0d: the frame after it, of %0d key rows, starts two stripes later",
-                             $time, LOSE_LINK, g_link[LOSE_LINK].u_link.follow_rows);
-                    if (g_link[LOSE_LINK].u_link.follow_rows == 0)
+                             $time, link, follow_row_count);
+                    if (follow_row_count == 0)
                         fail("the frame after the resynchronising one carried no key");
                 end
                 if (mode == MARKERS_BOUNDED) begin
-                    for (n = 0; n < g_link[LOSE_LINK].u_link.follow_rows; n = n + 1)
-                        u_score.discarded[g_link[LOSE_LINK].u_link.follow_keys[n]] = 1'b1;
-                    lost_keys = lost_keys + g_link[LOSE_LINK].u_link.follow_rows;
+                    for (n = 0; n < follow_row_count; n = n + 1)
+                        u_score.discarded[follow_key_copy[n]] = 1'b1;
+                    lost_keys = lost_keys + follow_row_count;
                 end
             end
 
-            wait_streams(streams + frames + 1, 30000);
+            aborted = mode == MARKERS_OPEN ? 2 : 1;
+            wait_streams(streams + (mode == MARKERS_OPEN ? 2 : frames + 1), 30000);
             if (u_score.unsettled_missing != lost_keys) begin
                 $display("ERROR %0t %0d keys missing, %0d in the discarded and ignored frames", $time, u_score.unsettled_missing, lost_keys);
                 fail("keys missing other than those of the discarded and ignored frames");
             end
             reg_read(CRC_ERRORS, value);
-            if (value != 32'd1 << (4 * LOSE_LINK)) begin
-                $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x%h", $time, value, 32'd1 << (4 * LOSE_LINK));
-                fail("CRC_ERRORS does not count exactly the frame of the start block that resynchronises");
+            if (value != aborted << (4 * link)) begin
+                $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x%h", $time, value, aborted << (4 * link));
+                fail("CRC_ERRORS does not count exactly the aborted and discarded frames");
             end
             reg_read(LINK_ERROR, value);
-            if (value != 32'd1 << LOSE_LINK) begin
-                $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, 32'd1 << LOSE_LINK);
+            if (value != 32'd1 << link) begin
+                $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, 32'd1 << link);
                 fail("LINK_ERROR does not show exactly the link that lost the markers");
             end
-            settle_stream(0, 8'd1 << LOSE_LINK);
-            if (link_restarts[LOSE_LINK] != decode_restarts)
+            settle_stream(0, 8'd1 << link);
+            if (link_restarts[link] != decode_restarts)
                 fail("link went down at a start block that resynchronises");
             u_score.discarded.delete();
         end
@@ -2738,10 +2830,12 @@ module shuf_tb;
                 run_crc();
                 run_decode_frames();
                 run_decode_status();
-                run_decode_markers(MARKERS_SPACED);
-                run_decode_markers(MARKERS_FOLLOWED);
-                run_decode_markers(MARKERS_BOUNDED);
+                run_decode_markers(LOSE_LINK, MARKERS_SPACED);
+                run_decode_markers(LOSE_LINK, MARKERS_FOLLOWED);
+                run_decode_markers(LOSE_LINK, MARKERS_BOUNDED);
                 run_decode_start();
+                run_decode_markers(0, MARKERS_OPEN);
+                run_decode_markers(0, MARKERS_THREE);
             end
             "ring": begin
                 run_ring();
@@ -2758,9 +2852,11 @@ module shuf_tb;
             end
             "decode_frames": run_decode_frames();
             "decode_status": run_decode_status();
-            "decode_markers": run_decode_markers(MARKERS_SPACED);
-            "decode_stall":  run_decode_markers(MARKERS_FOLLOWED);
-            "decode_bound":  run_decode_markers(MARKERS_BOUNDED);
+            "decode_markers": run_decode_markers(LOSE_LINK, MARKERS_SPACED);
+            "decode_stall":  run_decode_markers(LOSE_LINK, MARKERS_FOLLOWED);
+            "decode_bound":  run_decode_markers(LOSE_LINK, MARKERS_BOUNDED);
+            "decode_three":  run_decode_markers(0, MARKERS_THREE);
+            "decode_open":   run_decode_markers(0, MARKERS_OPEN);
             "decode_start":  run_decode_start();
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();

@@ -918,6 +918,12 @@ module shuf_tb_link (
     // one, as the resynchronisation begins, so it must wait. Its key rows are
     // kept in follow_keys. An alignment marker between the two would delay
     // it past the wait, so one is reported.
+    //
+    // With lose_open the first frame is kept instead, carries key rows and
+    // loses its terminate block, and the frames after it are lost up to the
+    // next start block. The kept blocks go out directly ahead of that start
+    // block, so that it ends the open frame. The kept key rows are in
+    // open_keys.
     localparam LOSE_IDLE  = 2'd0;
     localparam LOSE_HOLD  = 2'd1;
     localparam LOSE_WAIT  = 2'd2;
@@ -928,6 +934,7 @@ module shuf_tb_link (
     reg [7:0]   lose_done;
     integer     lose_frames;
     reg         lose_follow;
+    reg         lose_open;
     reg [119:0] lose_keys [0:15];
     integer     lose_rows;
     reg [119:0] follow_keys [0:15];
@@ -962,12 +969,18 @@ module shuf_tb_link (
     reg         follow_track;
     reg         follow_half;
     reg [63:0]  follow_low;
+    reg [119:0] open_keys [0:15];
+    integer     open_rows;
+    reg         open_half;
+    reg [63:0]  open_low;
 
     initial begin
         lose_req = 8'd0;
         lose_done = 8'd0;
         lose_frames = 4;
         lose_follow = 1'b0;
+        lose_open = 1'b0;
+        open_rows = 0;
         lose_rows = 0;
         follow_rows = 0;
         follow_keep = 1'b0;
@@ -1064,8 +1077,18 @@ module shuf_tb_link (
                         follow_rows = 0;
                         follow_keep = 1'b0;
                         follow_index = 0;
-                        if (lose_frames < 3)
-                            report("fewer than three marker frames to lose");
+                        open_rows = 0;
+                        open_half = 1'b0;
+                        if (lose_frames < (lose_open ? 2 : 3))
+                            report("too few marker frames to lose");
+                        if (lose_open) begin
+                            if (block_lane % 2 == 1)
+                                lose_push(lose_previous_header, lose_previous_payload);
+                            lose_push(header, payload);
+                            lose_keep = 1'b1;
+                            lose_kept_term = 1'b0;
+                            lose_pairs = 0;
+                        end
                         splice_send(header, payload, 2'b10, lose_status);
                         lose_state = LOSE_HOLD;
                     end else if (is_status) begin
@@ -1074,11 +1097,21 @@ module shuf_tb_link (
                     end
                 end
 
-                // every block replaced; the second frame kept in whole pairs
+                // every block replaced; the kept frame in whole pairs
                 LOSE_HOLD: begin
                     splice_send(header, payload, 2'b10, lose_status);
+                    if (lose_open && lose_keep && header == 2'b01) begin
+                        if (open_half && open_rows < 16) begin
+                            if (payload[63])
+                                report("the frame kept open carries an end marker");
+                            open_keys[open_rows] = {payload[55:0], open_low};
+                            open_rows = open_rows + 1;
+                        end
+                        open_low = payload;
+                        open_half = !open_half;
+                    end
                     if (is_start) begin
-                        if (lose_frame <= lose_frames && (lose_data != 2 || !lose_marker))
+                        if (lose_frame <= lose_frames && !(lose_open && lose_frame == 1) && (lose_data != 2 || !lose_marker))
                             report($sformatf("frame %0d of those held back is not a lone end marker", lose_frame));
                         lose_frame = lose_frame + 1;
                         lose_data = 0;
@@ -1087,13 +1120,18 @@ module shuf_tb_link (
                         lose_data = lose_data + 1;
                         lose_marker = payload[63];
                     end
-                    if (is_start && (lose_frame == 2 || lose_frame == lose_frames + 1)) begin
+                    if (is_start && lose_open && lose_frame == lose_frames + 1) begin
+                        lose_start_index = lose_wr;
+                        lose_push(header, payload);
+                    end else if (is_start && ((lose_frame == 2 && !lose_open) || lose_frame == lose_frames + 1)) begin
                         if (block_lane % 2 == 1)
                             lose_push(lose_previous_header, lose_previous_payload);
                         if (lose_frame == 2)
                             lose_pairs = 0;
                         lose_start_index = lose_wr;
                         lose_push(header, payload);
+                    end else if (lose_open && lose_keep && is_term) begin
+                        lose_keep = 1'b0;
                     end else if (lose_keep || (follow_keep && !follow_term)) begin
                         lose_push(header, payload);
                         if (follow_keep && is_term)
@@ -1104,7 +1142,7 @@ module shuf_tb_link (
                     end else if (follow_keep && !is_start) begin
                         report("block other than a status block between the resynchronising frame and the next");
                     end
-                    if (is_start && lose_frame == 2) begin
+                    if (is_start && lose_frame == 2 && !lose_open) begin
                         lose_keep = 1'b1;
                         lose_kept_term = 1'b0;
                     end else if (lose_keep && is_term) begin
