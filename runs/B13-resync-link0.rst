@@ -39,14 +39,14 @@ parameter, with ``+mutant=N`` choosing the change. The copy and the bench were
 built in Verilator with ``--assert`` and run with ``+verilator+seed+1``, not
 through the sign-off command.
 
-=================================  ===============  ===============  ========
-RTL                                ``decode_open``  ``decode_three`` ``crc``
-=================================  ===============  ===============  ========
-as it stands                       pass             pass             pass
-debt bit 0 at 0 in the drain       pass             pass             pass
-``decoder_quiet`` in first cycle   fail             pass             fail
-no insert in the first cycle       pass             pass             pass
-=================================  ===============  ===============  ========
+=================================  ===============  ================  ========
+RTL                                ``decode_open``  ``decode_three``  ``crc``
+=================================  ===============  ================  ========
+as it stands                       pass             pass              pass
+debt bit 0 at 0 in the drain       pass             pass              pass
+``decoder_quiet`` in first cycle   fail             pass              fail
+no insert in the first cycle       pass             pass              pass
+=================================  ===============  ================  ========
 
 With ``decoder_quiet`` in the first cycle the RTL's own assertion stops the
 run, and with ``+verilator+noassert`` the bench's check fails::

@@ -173,7 +173,7 @@ B11  sign-off bench groups with   56 of 56 items, 1000 in and 1000 final; mutant
                                   99.3% of lines, 98.9% of branches; 66 s of runs
 B12  start-block marker check on  decode_start and crc fail with the check held at
      every link                   0 in any one port; RTL passes 12 of 12 runs
-B13  resynchronisation cases    decode_open and crc fail with decoder_quiet in the
-     on link 0                    first cycle; debt and first-insert mutants survive;
-                                  RTL passes 12 of 12 runs
+B13  resynchronisation cases on   decode_open and crc fail with decoder_quiet in the
+     link 0                       first cycle; the debt and first-insert survivors
+                                  survive; RTL passes 12 of 12 runs
 ===  ===========================  ==================================================
