@@ -181,4 +181,7 @@ S8   scan shift on the routed     6 of 6 chains shift (302 s)
      partition (P12)
 K7   own checks on P12 alone      core_clk 201.2 / 28.5 ps, rx 146.9 / 17.7 ps, tx
                                   166.0 / 23.0 ps; Gray buses pass at SS and FF
+B13  resynchronisation cases on   decode_open and crc fail with decoder_quiet in the
+     link 0                       first cycle; the debt and first-insert survivors
+                                  survive; RTL passes 12 of 12 runs
 ===  ===========================  ==================================================
