@@ -109,6 +109,14 @@ These were found by tests or by reasoning and are not mended or not covered.
   would let it through with no wait, and the run would still pass. The link
   model never reaches a start block that waits for a resynchronisation (run
   M4), so only the bench covers the wait and its bound.
+- Two control mutants of the new resynchronisation logic in the partition's
+  sign-off survive the bench: the hold debt's drain test with bit 0 held at 0,
+  and no marker insert in the resynchronisation's first cycle (runs P12 and
+  B13). Each only shifts the wait by a cycle. The bench's start block reaches
+  the decoder in the resynchronisation's second cycle, so with three markers
+  missing it waits three cycles, inside the bound either way; a start block
+  one stripe earlier would reach the boundary. The `crc` run ends at 46.1 us
+  of its 50 us watchdog.
 - The test of a link restart with a full receive buffer covers two of the
   three ways a link restarts. Status blocks with a bad check for 400 ns are not
   covered, because the bench's link model breaks at most 255 status blocks in
