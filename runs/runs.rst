@@ -62,6 +62,7 @@ P10  shuf_port  global route        +78.7      0          +4.8       0         n
 P11  shuf_port  routed, final       +116.2     0          +5.1       0         0    P10 routed, hold ECO by Vt swap, 56.5% of 10,302 um2
 T20  shuf       global route        +1.1       0          +1.6       0         n/a  RTL of B8, P11 views, tap delays limited; after repair
 P12  shuf_port  routed, final       +47.6      0          +6.0       0         0    RTL of U2, hold ECO by Vt swap, 36,058 cells, 57%
+T21  shuf       clock tree          -7.6       n/a        +4.0       n/a       n/a  RTL of U2, P12 views; 3,773 hold buffers; tree estimate
 ==== =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
