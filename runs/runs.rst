@@ -185,4 +185,7 @@ K7   own checks on P12 alone      core_clk 201.2 / 28.5 ps, rx 146.9 / 17.7 ps, 
 B13  resynchronisation cases on   decode_open and crc fail with decoder_quiet in the
      link 0                       first cycle; the debt and first-insert survivors
                                   survive; RTL passes 12 of 12 runs
+B14  sign-off bench groups on     56 of 56 items, 1000 in and 1000 final; mutants
+     B13's bench                  28 of 30 and 18 of 20; 99.3% of lines, 98.9% of
+                                  branches; 77 s of runs
 ===  ===========================  ==================================================

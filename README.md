@@ -64,11 +64,11 @@ on the SRAM's typical-only model are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B8 |
-| Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B8 |
-| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B11 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20) at the top; 86.7% / 70% (26 of 30, 14 of 20) in the partition's sign-off | B11, P12 |
-| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B11 |
+| Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B14 |
+| Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B14 |
+| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B14 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) at the top; 86.7% / 70% (26 of 30, 14 of 20) in the partition's sign-off, on the bench before runs B12 and B13 | B14, P12 |
+| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B14 |
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +47.6 ps | P12 |
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO, which took the flow's reading from -0.8 ps) | P12 |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P12 |
