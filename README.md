@@ -135,7 +135,8 @@ These were found by tests or by reasoning and are not mended or not covered.
   B9). The other, the decoder's control flag two records back stuck at 0 in
   the credit's count of later rows, changes no output from any state reached
   after reset (argument in run B9), but the sign-off command's proof does not
-  settle it, so it stays a survivor (run B10).
+  settle it, so it stayed a survivor (run B10). The draws on the current RTL
+  (runs B11 and B14) do not pick it.
 
 ## Using the repository
 
