@@ -582,9 +582,9 @@ data and terminate blocks are ignored, while status blocks still change the
 link state and add lost rows, and no block is checked for markers. Every
 missing marker is written as a frame of one row, one every two core cycles
 while the receive buffer has room, together with each end marker among the
-rows of the discarded frames. The next start block waits until the last of
-them is being written, and it goes on three core cycles before that marker's
-commit, so that its own marker check follows the commit. The wait is bounded
+rows of the discarded frames. The next start block waits, and it goes on as
+the last of them is taken for writing, so that its own marker check, three
+cycles later, follows that marker's commit. The wait is bounded
 by the hold debt of 5.5: it is at most four core cycles, which covers three
 missing markers when the start block arrives as the resynchronisation begins.
 A start block that cannot wait longer is ignored with its frame, as one of
