@@ -25,6 +25,11 @@ Placement            112,429 cells after detailed placement; 82 minutes, 61 of
 Clock tree           213 delay buffers at the leaves, none at the trunk taps; setup
                      -7.56 ps, hold +4.03 ps by the stage's own estimate after
                      3,773 hold buffers; 123,092 cells; 27 minutes
+Global route         no overflow after 10 extra iterations (M2 12.8%, M4 13.2%,
+                     M6 11.4% of capacity), 2,667,949 um; 33 minutes after 12
+                     minutes of pin access
+Repair at global     before: setup -17.4 ps, hold -26.6 ps (the worst at an SRAM
+route                enable of bank 0); stopped in its first iterations
 ===================  ================================================================
 
 The tree stage's balance rounds end with the partition pins at 324.9 ps, the
@@ -40,6 +45,8 @@ took no delay at their taps::
 Not run
 =======
 
-Global route started after the tree stage; the stages after it (detailed
-route, both ECO rounds, the final stage), the top's sign-off run and the flat
-checks did not run on this build.
+The global route stage was stopped during its repair, at the end of the
+session's working time, so no global route database was saved and the stage
+runs again from the saved tree database. The detailed route, both ECO rounds,
+the final stage, the top's sign-off run and the flat checks did not run on
+this build.

@@ -42,8 +42,10 @@ which the partition's floorplan check holds (run S6).
 The partition has been built again from synthesis on this RTL and signed off
 (run P12, see the sign-off row below), and its chains shift on the
 routed database (run S8). The top has been synthesised on this RTL, placed and
-given its clock tree with the new partition views (run T21); its routing, ECO
-rounds, final stage and sign-off have not run on this RTL, so the top's routed figures
+given its clock tree with the new partition views (run T21), and its global
+route ended without overflow, but that stage's repair was stopped, so it runs
+again. Its detailed route, ECO rounds, final stage and sign-off have not run
+on this RTL, so the top's routed figures
 below are those of run T19 on an earlier RTL, whose open items stand in
 `signoff/pending`. Of the top's flow changes after run T19, run T20 carried
 those up to global route on the RTL before the bounded holds: SRAM clock pins
