@@ -429,22 +429,33 @@ from then on and the link is aligned. Alignment is lost when the four lanes do
 not all carry a marker in the same stripe, or when any lane loses lock. The
 deskew FIFOs absorb up to ``DESKEW_DEPTH`` minus 8 words of skew between lanes
 (8 words at a depth of 16, which is 9.6 ns), with one word of ``rx_valid``
-wander. The frame decoder takes two blocks in every core cycle in normal
-traffic, which is 24% more than a lane delivers, so the deskew FIFOs hold no
-backlog from the decoder.
+wander.
 
-The decoder holds the stripes only for a start block that waits for a
-resynchronisation (5.9). It also loses a cycle after a start block that ends an
-open frame and on a step whose two blocks it takes apart, which a peer that
-sends blocks in pairs does not cause. While the decoder holds, each lane writes
-about 0.81 words a core cycle into its FIFO, and at the largest skew an early
-lane's FIFO has room for about five words more. The decoder therefore keeps a
-hold debt: each core cycle in which a stripe waits and no full step is taken
+The frame decoder takes two blocks in every core cycle, which is 24% more than
+the lanes deliver, so the deskew FIFOs hold no backlog from the decoder in
+normal traffic. A step can begin at any block of a stripe. A step whose two
+blocks cannot share a record, such as a terminate block followed by a start
+block, is taken apart: its first block goes alone, and the next step begins at
+the second block. The decoder thereby falls into the peer's pairs, and a peer
+that sends frames back to back in either block of a step, with any number of
+status blocks between them, costs at most half a cycle after each odd run of
+status blocks.
+
+Three other cases cost the decoder time. A start block that waits for a
+resynchronisation (5.9) holds the stripes, a start block that ends an open frame
+is followed by an empty cycle, and a step is taken apart when a data block is
+followed by a start or status block or a start block by a status block (5.8).
+Each lost cycle adds about 0.81 words to every lane's FIFO, and each full step
+takes 0.19 words off. At the largest skew an early lane's FIFO has room for
+about five words more, so it absorbs six lost cycles in a row, and any number
+while no more than one cycle in six is lost. Only the wait for a
+resynchronisation can last longer than one cycle, and the decoder bounds it by
+a hold debt: each core cycle in which a stripe waits and no full step is taken
 adds 5, every other cycle takes 1 off, and a start block waits only while the
-debt is at most 15. The debt counts a held cycle as more and a full step as less
-than the 0.81 words that the FIFOs gain and the 0.19 words that they lose, so a
-wait lasts at most four cycles, and a start block waits only while the holds
-before it have left less than four cycles of lane words in the FIFOs.
+debt is at most 15. The debt counts a lost cycle as more and a full step as less
+than the words that the FIFOs gain and lose, so a wait lasts at most four
+cycles, and a start block waits only while the holds before it have left less
+than four cycles of lane words in the FIFOs.
 
 5.6 Link states and bring-up
 ----------------------------

@@ -161,8 +161,8 @@ module shuf_port_rx #(
     wire [3:0]   stripe_start;
     wire [3:0]   stripe_term;
     wire [3:0]   stripe_status;
-    wire [1:0]   stripe_same_count;
-    wire [1:0]   stripe_same_state;
+    wire [3:0]   stripe_same_count;
+    wire [3:0]   stripe_same_state;
     wire         stripe_take;
 
     shuf_port_rx_align #(.ADDR(ADDR)) u_align (

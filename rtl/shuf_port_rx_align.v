@@ -24,8 +24,8 @@ module shuf_port_rx_align #(
     output reg  [3:0]            stripe_start,
     output reg  [3:0]            stripe_term,
     output reg  [3:0]            stripe_status,
-    output reg  [1:0]            stripe_same_count,
-    output reg  [1:0]            stripe_same_state,
+    output reg  [3:0]            stripe_same_count,
+    output reg  [3:0]            stripe_same_state,
     input  wire                  stripe_take
 );
 
@@ -52,8 +52,8 @@ module shuf_port_rx_align #(
     reg  [3:0]  is_term;
     reg  [3:0]  is_status;
     reg  [3:0]  guard;
-    reg  [1:0]  same_count;
-    reg  [1:0]  same_state;
+    reg  [3:0]  same_count;
+    reg  [3:0]  same_state;
     integer     lane;
     integer     pair;
 
@@ -80,12 +80,27 @@ module shuf_port_rx_align #(
     end
 
     // Field agreement within each decoder pair
+    // The decoder's steps can begin at any lane, so the pairs are lanes 0 and
+    // 1, lanes 2 and 3, lanes 1 and 2, and the last loaded stripe's lane 3
+    // with lane 0.
+    wire [63:0] pair_first  [0:3];
+    wire [63:0] pair_second [0:3];
+
+    assign pair_first[0]  = lane_payload[63:0];
+    assign pair_second[0] = lane_payload[127:64];
+    assign pair_first[1]  = lane_payload[191:128];
+    assign pair_second[1] = lane_payload[255:192];
+    assign pair_first[2]  = lane_payload[127:64];
+    assign pair_second[2] = lane_payload[191:128];
+    assign pair_first[3]  = stripe_payload[255:192];
+    assign pair_second[3] = lane_payload[63:0];
+
     always @(*) begin
-        for (pair = 0; pair < 2; pair = pair + 1) begin
-            same_count[pair] = lane_payload[128*pair+10 +: 6] == lane_payload[128*pair+74 +: 6]
-                               && lane_payload[128*pair+32 +: 16] == lane_payload[128*pair+96 +: 16];
-            same_state[pair] = lane_payload[128*pair+8 +: 2] == lane_payload[128*pair+72 +: 2]
-                               && lane_payload[128*pair+48 +: 8] == lane_payload[128*pair+112 +: 8];
+        for (pair = 0; pair < 4; pair = pair + 1) begin
+            same_count[pair] = pair_first[pair][15:10] == pair_second[pair][15:10]
+                               && pair_first[pair][47:32] == pair_second[pair][47:32];
+            same_state[pair] = pair_first[pair][9:8] == pair_second[pair][9:8]
+                               && pair_first[pair][55:48] == pair_second[pair][55:48];
         end
     end
 

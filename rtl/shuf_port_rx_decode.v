@@ -13,8 +13,8 @@ module shuf_port_rx_decode (
     input  wire [3:0]   stripe_start,
     input  wire [3:0]   stripe_term,
     input  wire [3:0]   stripe_status,
-    input  wire [1:0]   stripe_same_count,
-    input  wire [1:0]   stripe_same_state,
+    input  wire [3:0]   stripe_same_count,
+    input  wire [3:0]   stripe_same_state,
     output wire         stripe_take,
 
     input  wire [3:0]   own_epoch,
@@ -60,30 +60,79 @@ module shuf_port_rx_decode (
     localparam [31:0] POLY         = 32'h04C1_1DB7;
 
     // ------------------------------------------------------------------------
-    // Pair stage: two blocks of the stripe in each cycle
+    // Pair stage: two blocks in each cycle
     // ------------------------------------------------------------------------
 
-    reg         part;
-    reg         skip_first;
+    // A step begins at any lane of the stripe (position). A step that is
+    // taken apart takes its first block alone, and the next step begins at
+    // the block after it, so the decoder falls into the peer's pairs and
+    // loses no more than that block's slot. From position 3 the stripe's
+    // last block is kept (carry), the stripe is taken, and the step pairs the
+    // carried block with lane 0 of the next stripe.
+
+    reg  [1:0]  position;
+    reg  [63:0] carry_payload;
+    reg  [3:0]  carry_kind;
     reg         reopened;
     reg         open;
     reg         half;
     reg  [4:0]  rows;
     reg  [63:0] low;
 
-    wire [63:0] block_payload [0:1];
-    wire [1:0]  block_data;
-    wire [1:0]  block_start;
-    wire [1:0]  block_term;
-    wire [1:0]  block_status;
+    reg  [63:0] block_payload [0:1];
+    reg  [1:0]  block_data;
+    reg  [1:0]  block_start;
+    reg  [1:0]  block_term;
+    reg  [1:0]  block_status;
+    reg         same_count;
+    reg         same_state;
     wire [1:0]  block_use;
 
-    assign block_payload[0] = part ? stripe_payload[191:128] : stripe_payload[63:0];
-    assign block_payload[1] = part ? stripe_payload[255:192] : stripe_payload[127:64];
-    assign block_data       = part ? stripe_data[3:2]   : stripe_data[1:0];
-    assign block_start      = part ? stripe_start[3:2]  : stripe_start[1:0];
-    assign block_term       = part ? stripe_term[3:2]   : stripe_term[1:0];
-    assign block_status     = part ? stripe_status[3:2] : stripe_status[1:0];
+    always @(*) begin
+        case (position)
+            2'd0: begin
+                block_payload[0] = stripe_payload[63:0];
+                block_payload[1] = stripe_payload[127:64];
+                block_data       = stripe_data[1:0];
+                block_start      = stripe_start[1:0];
+                block_term       = stripe_term[1:0];
+                block_status     = stripe_status[1:0];
+                same_count       = stripe_same_count[0];
+                same_state       = stripe_same_state[0];
+            end
+            2'd1: begin
+                block_payload[0] = stripe_payload[127:64];
+                block_payload[1] = stripe_payload[191:128];
+                block_data       = stripe_data[2:1];
+                block_start      = stripe_start[2:1];
+                block_term       = stripe_term[2:1];
+                block_status     = stripe_status[2:1];
+                same_count       = stripe_same_count[2];
+                same_state       = stripe_same_state[2];
+            end
+            2'd2: begin
+                block_payload[0] = stripe_payload[191:128];
+                block_payload[1] = stripe_payload[255:192];
+                block_data       = stripe_data[3:2];
+                block_start      = stripe_start[3:2];
+                block_term       = stripe_term[3:2];
+                block_status     = stripe_status[3:2];
+                same_count       = stripe_same_count[1];
+                same_state       = stripe_same_state[1];
+            end
+            // carried block and lane 0
+            default: begin
+                block_payload[0] = carry_payload;
+                block_payload[1] = stripe_payload[63:0];
+                block_data       = {stripe_data[0],   carry_kind[0]};
+                block_start      = {stripe_start[0],  carry_kind[1]};
+                block_term       = {stripe_term[0],   carry_kind[2]};
+                block_status     = {stripe_status[0], carry_kind[3]};
+                same_count       = stripe_same_count[3];
+                same_state       = stripe_same_state[3];
+            end
+        endcase
+    end
 
     // A block that carries a sequence number never shares a record with a
     // row, and a start block never shares one with a frame's commit or abort,
@@ -91,28 +140,27 @@ module shuf_port_rx_decode (
     // keeps one sequence number, end count and status, so two such blocks
     // share it only as a status block and a start block with the same
     // sequence number and end count, or as two status blocks that also agree
-    // on state and epochs. These cases arise only when a terminate is lost,
-    // blocks come in an unusual order or the peer changes state, so the extra
-    // cycle costs nothing in normal traffic.
+    // on state and epochs. Other pairs are taken apart, at the cost of one
+    // block's slot.
     // While the receive queue replaces several missing end markers
     // (resync_hold), the open frame is dropped and counted as aborted, no
     // block is checked for markers, and the next start block waits until
     // the markers are in. The wait is bounded by the hold debt below, and a
     // start block that goes on before the markers are in is ignored.
-    wire same_count = part ? stripe_same_count[1] : stripe_same_count[0];
-    wire same_state = part ? stripe_same_state[1] : stripe_same_state[0];
     wire open_now   = open && link_up && !resync_hold;
     wire hold_room;
     wire pause      = resync_hold && (block_start[0] || block_start[1]) && hold_room;
     wire active     = stripe_valid && !pause && !reopened;
-    wire split      = stripe_valid && !skip_first
+    wire split      = stripe_valid
                       && ((block_data[0] && (block_start[1] || block_status[1]))
                           || (block_start[0] && block_status[1])
                           || (block_status[0] && block_status[1] && !(same_count && same_state))
                           || (block_start[1] && !(block_status[0] && !open_now && same_count)));
 
-    assign block_use   = {active && !split, active && !skip_first};
-    assign stripe_take = active && part && !split;
+    wire   carry_load  = active && (position == 2'd1 ? !split : position == 2'd2 && split);
+
+    assign block_use   = {active && !split, active};
+    assign stripe_take = active && (position == 2'd2 || (position == 2'd1 && !split));
 
     reg         open_next;
     reg         half_next;
@@ -245,37 +293,36 @@ module shuf_port_rx_decode (
     // commit or abort.
     always @(posedge clk) begin
         if (!rst_n) begin
-            part       <= 1'b0;
-            skip_first <= 1'b0;
-            open       <= 1'b0;
-            half       <= 1'b0;
-            rows       <= 5'd0;
-            reopened   <= 1'b0;
+            position <= 2'd0;
+            open     <= 1'b0;
+            half     <= 1'b0;
+            rows     <= 5'd0;
+            reopened <= 1'b0;
         end else begin
             open     <= open_next;
             half     <= half_next;
             rows     <= rows_next;
             reopened <= pair_control != CONTROL_NONE && open_next;
-            if (active && split) begin
-                skip_first <= 1'b1;
-            end else if (active) begin
-                skip_first <= 1'b0;
-                part       <= !part;
-            end
+            if (active)
+                position <= position + (split ? 2'd1 : 2'd2);
         end
     end
 
     always @(posedge clk) begin
         low <= low_next;
+        if (carry_load) begin
+            carry_payload <= stripe_payload[255:192];
+            carry_kind    <= {stripe_status[3], stripe_term[3], stripe_start[3], stripe_data[3]};
+        end
     end
 
     // Hold debt. While the decoder holds a stripe the lanes keep writing, 0.81
     // words a core cycle, into their deskew FIFOs, and an early lane at the
     // largest skew has room for only about five words more (interface
     // specification 5.5). A cycle without a full step while a stripe waits
-    // (a pause, the gap after a reopened frame, the first half of a split
-    // step) adds 5 to the debt, and every other cycle takes 1 off, which
-    // drains no faster than the FIFOs do (0.19 words a cycle). A pause is
+    // (a pause, the gap after a reopened frame, a step taken apart) adds 5
+    // to the debt, and every other cycle takes 1 off, which drains no faster
+    // than the FIFOs do (0.19 words a cycle). A pause is
     // allowed only while the debt is at most 15, so it lasts at most four
     // cycles from an empty debt, and the debt of all holds together never
     // stands for more than 4 cycles of lane words.
