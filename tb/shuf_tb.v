@@ -2463,6 +2463,93 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Frames packed back to back on link 0
+    // ------------------------------------------------------------------------
+    // Link 0's peer sends one stream's keys as frames of one row, then of two
+    // rows, back to back, each start block second in its decoder step right
+    // behind the terminate block of the frame before, with two status blocks
+    // about every 150 ns (section 5.4). A frame of one row fills a stripe, and
+    // the decoder must keep up with a stripe every 2.5 ns at the largest skew
+    // with one word of rx_valid wander (section 5.5). The bench cannot see a
+    // deskew FIFO. A word that one drops makes its lane lose lock and takes
+    // the link down, which the link's own status blocks show with the next
+    // epoch. Every key must arrive, no frame may be aborted, no error may be
+    // set, and the link must stay up.
+    localparam PACK_LINK        = 0;
+    localparam PACK_KEYS        = 2100;
+    localparam PACK_ONE_FRAMES  = 1300;
+    localparam PACK_TWO_FRAMES  = 300;
+    localparam real PACK_ONE_NS = 3000.0;
+
+    task run_decode_pairs;
+        begin
+            wait_links_up(8'hFF, 20000);
+            core_cycles(300);
+            reg_write(CRC_ERRORS, 32'd0);
+            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+            for (p = 0; p < 8; p = p + 1)
+                filter_base[p] = link_restarts[p];
+            streams = u_score.streams_checked;
+
+            // packing starts on the idle link
+            g_link[PACK_LINK].u_link.pack_rows = 1;
+            g_link[PACK_LINK].u_link.pack_on = 1'b1;
+            decode_wait = 0;
+            while (!g_link[PACK_LINK].u_link.pack_active && decode_wait < 1000) begin
+                core_cycles(1);
+                decode_wait = decode_wait + 1;
+            end
+            if (!g_link[PACK_LINK].u_link.pack_active)
+                fail("link 0 did not start to pack frames");
+            queue_link_keys(PACK_LINK, 1'b1, PACK_KEYS);
+            queue_random_stream(1, 1'b1);
+
+            // two rows a frame after the first stretch, or after a restart
+            decode_wait = 0;
+            while (g_link[PACK_LINK].u_link.pack_one_frames < PACK_ONE_FRAMES && decode_wait < 20000
+                   && link_restarts[PACK_LINK] == filter_base[PACK_LINK]) begin
+                core_cycles(16);
+                decode_wait = decode_wait + 16;
+            end
+            g_link[PACK_LINK].u_link.pack_rows = 2;
+            wait_streams(streams + 1, 20000);
+            g_link[PACK_LINK].u_link.pack_on = 1'b0;
+            decode_wait = 0;
+            while (g_link[PACK_LINK].u_link.pack_active && decode_wait < 2000) begin
+                core_cycles(1);
+                decode_wait = decode_wait + 1;
+            end
+            if (g_link[PACK_LINK].u_link.pack_active)
+                fail("link 0 still packs frames after the stream");
+
+            $display("INFO %0t link %0d: %0d frames of one row over %0.1f ns, %0d of two rows over %0.1f ns, %0d right behind a terminate block, %0d status blocks",
+                     $time, PACK_LINK,
+                     g_link[PACK_LINK].u_link.pack_one_frames,
+                     g_link[PACK_LINK].u_link.pack_one_last_ns - g_link[PACK_LINK].u_link.pack_one_first_ns,
+                     g_link[PACK_LINK].u_link.pack_two_frames,
+                     g_link[PACK_LINK].u_link.pack_two_last_ns - g_link[PACK_LINK].u_link.pack_two_first_ns,
+                     g_link[PACK_LINK].u_link.pack_joined,
+                     g_link[PACK_LINK].u_link.pack_status_sent);
+            if (g_link[PACK_LINK].u_link.pack_one_frames < PACK_ONE_FRAMES
+                || g_link[PACK_LINK].u_link.pack_one_last_ns - g_link[PACK_LINK].u_link.pack_one_first_ns < PACK_ONE_NS)
+                fail("too few frames of one row");
+            if (g_link[PACK_LINK].u_link.pack_two_frames < PACK_TWO_FRAMES)
+                fail("too few frames of two rows");
+            if (g_link[PACK_LINK].u_link.pack_joined * 20 < (g_link[PACK_LINK].u_link.pack_one_frames + g_link[PACK_LINK].u_link.pack_two_frames) * 19)
+                fail("fewer than 95% of the packed frames start right behind a terminate block");
+
+            if (u_score.unsettled_missing != 0) begin
+                $display("ERROR %0t %0d of %0d keys missing after frames packed on link %0d", $time, u_score.unsettled_missing, PACK_KEYS, PACK_LINK);
+                fail("keys missing after packed frames");
+            end
+            reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'd0);
+            reg_expect(LINK_STATUS, 32'h0000FFFF, 32'h0000FFFF);
+            settle_stream(2, 8'd0);
+            check_no_restart(8'hFF);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Credit and status blocks
     // ------------------------------------------------------------------------
     reg [31:0] credit_routed [0:7];
@@ -2801,11 +2888,14 @@ module shuf_tb;
         join
         ring_cycles(2);
 
-        // Six runs go on with further tests, each of which starts from the
+        // Seven runs go on with further tests, each of which starts from the
         // state that the test before it leaves
         case (test)
             "workload":      run_workload();
-            "repeats":       run_repeats();
+            "repeats": begin
+                run_repeats();
+                run_decode_pairs();
+            end
             "backpressure": begin
                 run_backpressure();
                 run_restart_full();
@@ -2858,6 +2948,7 @@ module shuf_tb;
             "decode_three":  run_decode_markers(0, MARKERS_THREE);
             "decode_open":   run_decode_markers(0, MARKERS_OPEN);
             "decode_start":  run_decode_start();
+            "decode_pairs":  run_decode_pairs();
             "restart_full":  run_restart_full();
             "reset_credit":  run_reset_credit();
             "status_epochs": run_status_epochs();

@@ -1219,6 +1219,283 @@ module shuf_tb_link (
     endtask
 
     // ------------------------------------------------------------------------
+    // Frames packed back to back
+    // ------------------------------------------------------------------------
+    // While pack_on is high this peer takes the link's rows out of the
+    // design's own frames and sends them again as frames of pack_rows rows
+    // (one or two) with no status block between them. Every start block is
+    // the second block of its decoder step, straight after the terminate
+    // block of the frame before, which a peer may do (section 5.4). Two
+    // status blocks go out about every 150 ns, and more while no row is
+    // waiting, so the next start block again falls second in its step. An
+    // end marker always ends its frame.
+    //
+    // The rows wait in a queue, which the link's credit bounds. Status blocks
+    // wait in it too, so a limit reaches the design no earlier than the rows
+    // sent before it. Each status block that goes out is the newest one taken
+    // from the queue, with seq and ends set for the next row, since a copy of
+    // an older one would have its sequence number behind. Packing starts at a
+    // status block that says up. A status block of the design that says
+    // otherwise, or carries another epoch, ends it and is reported, and the
+    // rows still queued are lost. It then starts again in the next session.
+    localparam PACK_DEPTH  = 1024;
+    localparam PACK_BLOCKS = 240;
+
+    reg         pack_on;
+    integer     pack_rows;
+    reg         pack_active;
+    reg         pack_item_status [0:PACK_DEPTH-1];
+    reg [127:0] pack_item [0:PACK_DEPTH-1];
+    reg [15:0]  pack_item_seq [0:PACK_DEPTH-1];
+    reg [5:0]   pack_item_ends [0:PACK_DEPTH-1];
+    integer     pack_wr;
+    integer     pack_rd;
+    integer     pack_queued;
+    integer     pack_lane;
+    reg [3:0]   pack_epoch;
+
+    // blocks taken from the design
+    reg         pack_in_frame;
+    reg         pack_in_half;
+    reg [63:0]  pack_in_low;
+    reg [15:0]  pack_in_seq;
+    reg [5:0]   pack_in_ends;
+
+    // blocks sent
+    reg [63:0]  pack_status;
+    reg [15:0]  pack_seq;
+    reg [5:0]   pack_ends;
+    reg [1:0]   pack_header [0:34];
+    reg [63:0]  pack_payload [0:34];
+    integer     pack_index;
+    integer     pack_length;
+    integer     pack_since_status;
+    reg         pack_after_term;
+
+    // counts for the test
+    integer     pack_one_frames;
+    integer     pack_two_frames;
+    integer     pack_joined;
+    integer     pack_status_sent;
+    integer     pack_rows_sent;
+    integer     pack_ends_sent;
+    integer     pack_stops;
+    real        pack_one_first_ns;
+    real        pack_one_last_ns;
+    real        pack_two_first_ns;
+    real        pack_two_last_ns;
+
+    initial begin
+        pack_on = 1'b0;
+        pack_rows = 1;
+        pack_active = 1'b0;
+        pack_wr = 0;
+        pack_rd = 0;
+        pack_queued = 0;
+        pack_lane = 3;
+        pack_one_frames = 0;
+        pack_two_frames = 0;
+        pack_joined = 0;
+        pack_status_sent = 0;
+        pack_rows_sent = 0;
+        pack_ends_sent = 0;
+        pack_stops = 0;
+        pack_one_first_ns = 0.0;
+        pack_one_last_ns = 0.0;
+        pack_two_first_ns = 0.0;
+        pack_two_last_ns = 0.0;
+    end
+
+    task pack_push(input is_status, input [127:0] item, input [15:0] seq, input [5:0] ends);
+        begin
+            if (pack_wr - pack_rd >= PACK_DEPTH)
+                report("queue of packed rows overflows");
+            pack_item_status[pack_wr % PACK_DEPTH] = is_status;
+            pack_item[pack_wr % PACK_DEPTH] = item;
+            pack_item_seq[pack_wr % PACK_DEPTH] = seq;
+            pack_item_ends[pack_wr % PACK_DEPTH] = ends;
+            pack_wr = pack_wr + 1;
+            if (!is_status)
+                pack_queued = pack_queued + 1;
+        end
+    endtask
+
+    // rows of the design's frames into the queue; a status block replaces
+    // one that no row follows yet
+    task pack_take(input [1:0] header, input [63:0] payload);
+        begin
+            if (is_control(header, payload, 8'h78)) begin
+                pack_in_frame = 1'b1;
+                pack_in_half = 1'b0;
+                pack_in_seq = payload[47:32];
+                pack_in_ends = payload[15:10];
+            end else if (header == 2'b01 && pack_in_frame) begin
+                if (pack_in_half) begin
+                    pack_push(1'b0, {payload, pack_in_low}, pack_in_seq, pack_in_ends);
+                    pack_in_seq = pack_in_seq + 16'd1;
+                end
+                pack_in_low = payload;
+                pack_in_half = !pack_in_half;
+            end else if (header == 2'b10 && payload[7:0] == 8'h87) begin
+                pack_in_frame = 1'b0;
+            end else if (is_control(header, payload, 8'h1E)) begin
+                if (pack_wr != pack_rd && pack_item_status[(pack_wr - 1) % PACK_DEPTH])
+                    pack_wr = pack_wr - 1;
+                pack_push(1'b1, {64'd0, payload}, payload[47:32], payload[15:10]);
+            end
+        end
+    endtask
+
+    // status blocks at the head of the queue become the newest one
+    task pack_head;
+        begin
+            while (pack_wr != pack_rd && pack_item_status[pack_rd % PACK_DEPTH]) begin
+                pack_status = pack_item[pack_rd % PACK_DEPTH][63:0];
+                if (pack_status[47:32] != pack_seq || pack_status[15:10] != pack_ends)
+                    report($sformatf("queued status block with seq %0d and ends %0d where %0d and %0d were due",
+                                     pack_status[47:32], pack_status[15:10], pack_seq, pack_ends));
+                pack_rd = pack_rd + 1;
+            end
+        end
+    endtask
+
+    function [63:0] pack_status_now(input integer unused);
+        reg [63:0] status;
+        begin
+            status = pack_status;
+            status[47:32] = pack_seq;
+            status[15:10] = pack_ends;
+            status[63:56] = crc8(status[55:0]);
+            pack_status_now = status;
+        end
+    endfunction
+
+    // the next frame, from its start block to its terminate block
+    task pack_frame;
+        reg [127:0] row;
+        reg [63:0]  start;
+        reg [31:0]  crc;
+        integer     count;
+        begin
+            start = 64'd0;
+            start[7:0] = 8'h78;
+            start[15:10] = pack_ends;
+            start[47:32] = pack_seq;
+            start[51:48] = pack_epoch;
+            start[63:56] = crc8(start[55:0]);
+            pack_header[0] = 2'b10;
+            pack_payload[0] = start;
+            crc = 32'hFFFFFFFF;
+            count = 0;
+            row = 128'd0;
+            while (count < pack_rows && !row[127] && pack_queued != 0) begin
+                pack_head();
+                row = pack_item[pack_rd % PACK_DEPTH];
+                if (pack_item_seq[pack_rd % PACK_DEPTH] != pack_seq || pack_item_ends[pack_rd % PACK_DEPTH] != pack_ends)
+                    report($sformatf("queued row with seq %0d and ends %0d where %0d and %0d were due",
+                                     pack_item_seq[pack_rd % PACK_DEPTH], pack_item_ends[pack_rd % PACK_DEPTH], pack_seq, pack_ends));
+                pack_rd = pack_rd + 1;
+                pack_queued = pack_queued - 1;
+                pack_header[1 + 2 * count] = 2'b01;
+                pack_payload[1 + 2 * count] = row[63:0];
+                pack_header[2 + 2 * count] = 2'b01;
+                pack_payload[2 + 2 * count] = row[127:64];
+                crc = crc32_step(crc32_step(crc, row[63:0]), row[127:64]);
+                pack_seq = pack_seq + 16'd1;
+                if (row[127]) begin
+                    pack_ends = pack_ends + 6'd1;
+                    pack_ends_sent = pack_ends_sent + 1;
+                end
+                count = count + 1;
+            end
+            pack_header[1 + 2 * count] = 2'b10;
+            pack_payload[1 + 2 * count] = {crc, 19'd0, count[4:0], 8'h87};
+            pack_length = 2 + 2 * count;
+            pack_index = 0;
+            pack_rows_sent = pack_rows_sent + count;
+            if (count == 1 && pack_rows == 1) begin
+                if (pack_one_frames == 0)
+                    pack_one_first_ns = $realtime;
+                pack_one_last_ns = $realtime;
+                pack_one_frames = pack_one_frames + 1;
+            end else if (count == 2) begin
+                if (pack_two_frames == 0)
+                    pack_two_first_ns = $realtime;
+                pack_two_last_ns = $realtime;
+                pack_two_frames = pack_two_frames + 1;
+            end
+        end
+    endtask
+
+    task pack_block(input integer block_lane, input [1:0] header, input [63:0] payload);
+        reg is_status;
+        reg ready;
+        begin
+            is_status = is_control(header, payload, 8'h1E);
+            if (pack_active && (!aligned || (is_status && (payload[9:8] != 2'd2 || payload[51:48] != pack_epoch)))) begin
+                report($sformatf("packed frames stopped by a status block that says state %0d, epoch %0d after %0d (%0d rows queued)",
+                                 payload[9:8], payload[51:48], pack_epoch, pack_queued));
+                pack_active = 1'b0;
+                pack_stops = pack_stops + 1;
+            end
+
+            if (!pack_active) begin
+                // from a status block that says up, which goes out unchanged
+                if (pack_on && aligned && is_status && payload[9:8] == 2'd2) begin
+                    pack_active = 1'b1;
+                    pack_wr = 0;
+                    pack_rd = 0;
+                    pack_queued = 0;
+                    pack_epoch = payload[51:48];
+                    pack_status = payload;
+                    pack_seq = payload[47:32];
+                    pack_ends = payload[15:10];
+                    pack_in_frame = 1'b0;
+                    pack_index = -1;
+                    pack_since_status = 0;
+                    pack_after_term = 1'b0;
+                    pack_lane = block_lane;
+                end
+            end else if (!pack_on && pack_queued == 0 && pack_index < 0 && is_status) begin
+                // drained: this status block goes out unchanged
+                if (payload[47:32] != pack_seq || payload[15:10] != pack_ends)
+                    report($sformatf("status block with seq %0d and ends %0d after packed frames that end at %0d and %0d",
+                                     payload[47:32], payload[15:10], pack_seq, pack_ends));
+                pack_active = 1'b0;
+            end else begin
+                if (block_lane != (pack_lane + 1) % 4)
+                    report("packed blocks out of stripe order");
+                pack_lane = block_lane;
+                pack_take(header, payload);
+                pack_since_status = pack_since_status + 1;
+
+                if (pack_index < 0) begin
+                    pack_head();
+                    ready = pack_queued >= pack_rows || (pack_queued != 0 && pack_item[pack_rd % PACK_DEPTH][127]);
+                    if (block_lane % 2 == 1 && ready && pack_since_status < PACK_BLOCKS) begin
+                        if (pack_after_term)
+                            pack_joined = pack_joined + 1;
+                        pack_frame();
+                    end else begin
+                        splice_send(header, payload, 2'b10, pack_status_now(0));
+                        pack_status_sent = pack_status_sent + 1;
+                        pack_since_status = 0;
+                        pack_after_term = 1'b0;
+                    end
+                end
+                if (pack_index >= 0) begin
+                    splice_send(header, payload, pack_header[pack_index], pack_payload[pack_index]);
+                    pack_index = pack_index + 1;
+                    if (pack_index == pack_length) begin
+                        pack_index = -1;
+                        pack_after_term = 1'b1;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Frame parser, one block at a time in stripe order
     // ------------------------------------------------------------------------
     task parse_block(input integer block_lane, input integer slot);
@@ -1623,6 +1900,8 @@ module shuf_tb_link (
                                 splice_block(lane, block[1:0], descrambled);
                             if (!moved)
                                 lose_block(lane, block[1:0], descrambled);
+                            if (!moved)
+                                pack_block(lane, block[1:0], descrambled);
                             if (moved) begin
                                 queue_moved[lane][slot] = 1'b1;
                                 forge_change = moved_payload ^ descrambled;
