@@ -2698,6 +2698,209 @@ module shuf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Header and marker faults on link 0
+    // ------------------------------------------------------------------------
+    // Each case on link 0 expects exactly the error that it must cause, on
+    // an idle link unless a stream is named. A frame whose blocks all carry
+    // invalid headers is ignored block by block without an error, but the
+    // next status block shows its rows lost, which sets the error (section
+    // 5.8). A status block sent with a data header is a data block outside a
+    // frame. Two bursts of 15 invalid headers on lane 2 must keep lock and
+    // two of 16 must lose it (section 5.5). A marker on lane 3 alone must
+    // cost the alignment. The last two take the link down, which sets its
+    // error.
+    reg [31:0] fault_restarts;
+
+    task fault_arm(input [1:0] mode, input integer lane, input integer count);
+        begin
+            g_link[0].u_link.fault_mode = mode;
+            g_link[0].u_link.fault_lane = lane;
+            g_link[0].u_link.fault_count = count;
+            g_link[0].u_link.fault_req = g_link[0].u_link.fault_done + 8'd1;
+        end
+    endtask
+
+    task fault_wait(input integer timeout_ns);
+        real start;
+        begin
+            start = $realtime;
+            while (g_link[0].u_link.fault_done != g_link[0].u_link.fault_req && $realtime - start < timeout_ns)
+                core_cycles(16);
+            if (g_link[0].u_link.fault_done != g_link[0].u_link.fault_req)
+                fail("fault on link 0 was not injected");
+        end
+    endtask
+
+    task fault_restart_wait(input integer timeout_ns, input string text);
+        real start;
+        begin
+            start = $realtime;
+            while (link_restarts[0] == fault_restarts && $realtime - start < timeout_ns)
+                core_cycles(16);
+            if (link_restarts[0] == fault_restarts)
+                fail(text);
+            wait_links_up(8'hFF, 20000);
+            fault_restarts = link_restarts[0];
+        end
+    endtask
+
+    // LINK_ERROR exactly, no aborted frame and no restart, then cleared
+    task fault_expect(input [7:0] link_error, input string text);
+        begin
+            reg_read(LINK_ERROR, value);
+            if (value != {24'd0, link_error}) begin
+                $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, link_error);
+                fail(text);
+            end
+            reg_expect(CRC_ERRORS, 32'hFFFFFFFF, 32'd0);
+            if (link_restarts[0] != fault_restarts)
+                fail("link 0 went down without a cause");
+            if (value != 32'd0)
+                reg_write(LINK_ERROR, value);
+        end
+    endtask
+
+    task run_link_faults;
+        integer n;
+        begin
+            wait_links_up(8'hFF, 20000);
+            core_cycles(300);
+            reg_write(CRC_ERRORS, 32'd0);
+            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+            fault_restarts = link_restarts[0];
+
+            // rows lost with a frame of invalid headers
+            streams = u_score.streams_checked;
+            fault_arm(g_link[0].u_link.FAULT_FRAME, 0, 0);
+            queue_link_keys(0, 1'b1, 1);
+            queue_link_keys(0, 1'b0, 20);
+            queue_random_stream(300, 1'b1);
+            fault_wait(5000);
+            u_score.discarded.delete();
+            for (n = 0; n < g_link[0].u_link.fault_rows; n = n + 1)
+                u_score.discarded[g_link[0].u_link.fault_keys[n]] = 1'b1;
+            if (g_link[0].u_link.fault_rows == 0)
+                fail("the frame given invalid headers carried no key");
+            wait_streams(streams + 1, 20000);
+            if (u_score.unsettled_missing != g_link[0].u_link.fault_rows) begin
+                $display("ERROR %0t %0d keys missing, %0d in the frame given invalid headers",
+                         $time, u_score.unsettled_missing, g_link[0].u_link.fault_rows);
+                fail("keys missing other than those of the frame given invalid headers");
+            end
+            fault_expect(8'h01, "LINK_ERROR does not show exactly the rows lost on link 0");
+            u_score.unsettled_missing = 32'd0;
+            u_score.discarded.delete();
+
+            // data block outside a frame
+            core_cycles(200);
+            fault_arm(g_link[0].u_link.FAULT_DATA, 0, 0);
+            fault_wait(2000);
+            core_cycles(200);
+            fault_expect(8'h01, "LINK_ERROR does not show exactly the data block outside a frame on link 0");
+
+            // 15 invalid headers in 64 keep lock, 16 lose it
+            fault_arm(g_link[0].u_link.FAULT_BURSTS, 2, 15);
+            fault_wait(4000);
+            core_cycles(500);
+            reg_expect(LINK_STATUS, 32'h00000101, 32'h00000101);
+            fault_expect(8'h00, "link 0 lost lock at 15 invalid headers in 64");
+            fault_arm(g_link[0].u_link.FAULT_BURSTS, 2, 16);
+            fault_wait(4000);
+            fault_restart_wait(3000, "link 0 kept lock at 16 invalid headers in 64");
+            fault_expect(8'h01, "LINK_ERROR does not show exactly the lock lost on link 0");
+
+            // marker on lane 3 alone
+            fault_arm(g_link[0].u_link.FAULT_MARKER, 3, 0);
+            fault_wait(4000);
+            fault_restart_wait(3000, "link 0 stayed aligned with a marker on lane 3 alone");
+            fault_expect(8'h01, "LINK_ERROR does not show exactly the alignment lost on link 0");
+
+            // a clean stream afterwards
+            queue_random_stream(300, 1'b1);
+            wait_streams(u_score.streams_checked + 1, 20000);
+            settle_stream(2, 8'd0);
+        end
+    endtask
+
+    // Three markers missing on link 0, with the next start block sent close
+    // behind the resynchronising one. Placed second in the first decoder
+    // step of the second stripe after it, the start block reaches the
+    // decoder in the cycle in which the resynchronisation begins or in the
+    // one before, as the lane words fall. Before, it opens its frame, which
+    // the resynchronisation discards as aborted (section 5.9). From the
+    // first cycle on, it waits while the three markers are written, four
+    // cycles, which the hold debt allows from zero (section 5.5), and its
+    // frame is committed. The frame is never ignored. The case repeats, at
+    // most five times, until two such frames have been committed, so the
+    // debt left by the first wait must have drained before the second.
+    localparam integer EARLY_ROUNDS = 5;
+
+    task run_decode_early;
+        integer round;
+        integer n;
+        integer aborted;
+        integer committed;
+        begin
+            committed = 0;
+            g_link[0].u_link.follow_lane = 1;
+            for (round = 0; round < EARLY_ROUNDS && committed < 2; round = round + 1) begin
+                wait_links_up(8'hFF, 20000);
+                core_cycles(300);
+                reg_write(CRC_ERRORS, 32'd0);
+                reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+                decode_restarts = link_restarts[0];
+                streams = u_score.streams_checked;
+                lose_arm(0, 5, 1'b1, 1'b0);
+                for (n = 0; n < 5; n = n + 1)
+                    queue_random_stream(1, 1'b1);
+                queue_link_keys(0, 1'b1, 1);
+                queue_link_keys(0, 1'b0, 8);
+                queue_random_stream(150, 1'b1);
+
+                decode_wait = 0;
+                lose_read(0);
+                while ((lose_pending || lose_tracking) && decode_wait < 5000) begin
+                    core_cycles(1);
+                    decode_wait = decode_wait + 1;
+                    lose_read(0);
+                end
+                if (lose_pending)
+                    fail("marker frames on link 0 were not lost");
+                if (lose_row_count == 0 || follow_row_count == 0)
+                    fail("the resynchronising frame or the one after it carried no key");
+                u_score.discarded.delete();
+                for (n = 0; n < lose_row_count; n = n + 1)
+                    u_score.discarded[lose_key_copy[n]] = 1'b1;
+                wait_streams(streams + 6, 30000);
+
+                reg_read(CRC_ERRORS, value);
+                aborted = value[3:0];
+                if (value[31:4] != 28'd0 || (aborted != 1 && aborted != 2)) begin
+                    $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x1 or 0x2", $time, value);
+                    fail("CRC_ERRORS does not count the discarded frames alone");
+                end else if (u_score.unsettled_missing != lose_row_count + (aborted == 2 ? follow_row_count : 0)) begin
+                    $display("ERROR %0t round %0d: %0d keys missing, %0d in the resynchronising frame, %0d in the next, %0d frames aborted",
+                             $time, round, u_score.unsettled_missing, lose_row_count, follow_row_count, aborted);
+                    fail("the frame after a resynchronisation was ignored although its start block could wait");
+                end else begin
+                    $display("INFO %0t round %0d: the frame after the resynchronising one was %0s",
+                             $time, round, aborted == 2 ? "discarded" : "committed");
+                    if (aborted == 1)
+                        committed = committed + 1;
+                end
+                reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'h00000001);
+                settle_stream(0, 8'h01);
+                if (link_restarts[0] != decode_restarts)
+                    fail("link went down at a start block that resynchronises");
+                u_score.discarded.delete();
+            end
+            if (committed < 2)
+                fail("fewer than two frames committed after a start block that waited");
+            g_link[0].u_link.follow_lane = 3;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
     real watchdog_ns;
@@ -2805,7 +3008,11 @@ module shuf_tb;
         // state that the test before it leaves
         case (test)
             "workload":      run_workload();
-            "repeats":       run_repeats();
+            "repeats": begin
+                run_repeats();
+                run_link_faults();
+                run_decode_early();
+            end
             "backpressure": begin
                 run_backpressure();
                 run_restart_full();
@@ -2844,6 +3051,8 @@ module shuf_tb;
             "filter":        run_filter();
 
             // single tests
+            "link_faults":   run_link_faults();
+            "decode_early":  run_decode_early();
             "relock":        run_relock();
             "ring_reset":    run_ring_reset();
             "decode": begin

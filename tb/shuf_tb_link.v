@@ -892,6 +892,158 @@ module shuf_tb_link (
     endtask
 
     // ------------------------------------------------------------------------
+    // Header and marker faults of one link
+    // ------------------------------------------------------------------------
+    // With fault_req ahead of fault_done, fault_mode picks the fault:
+    //   FAULT_FRAME   every block of the next frame gets an invalid header
+    //   FAULT_DATA    the next status block goes out with a data header
+    //   FAULT_BURSTS  lane fault_lane gets two bursts of fault_count invalid
+    //                 headers, from the 8th and the 104th block after its
+    //                 next marker
+    //   FAULT_MARKER  the 200th block after the next marker of lane
+    //                 fault_lane is replaced by that lane's marker
+    // Headers are not scrambled, so only the blocks named change. The two
+    // bursts lie 32 blocks apart modulo 64, and markers come every 512
+    // blocks, so one of them falls whole within one 64-block window of the
+    // receiver's lock count whatever its phase. A marker written in place of
+    // a block leaves the receiver's descrambler one block behind, which
+    // spoils the next block of that lane. The key rows of the frame given
+    // invalid headers are kept in fault_keys.
+    localparam FAULT_FRAME  = 2'd0;
+    localparam FAULT_DATA   = 2'd1;
+    localparam FAULT_BURSTS = 2'd2;
+    localparam FAULT_MARKER = 2'd3;
+
+    reg [7:0]   fault_req;
+    reg [7:0]   fault_done;
+    reg [1:0]   fault_mode;
+    integer     fault_lane;
+    integer     fault_count;
+    reg         fault_active;
+    reg         fault_counting;
+    integer     fault_blocks;
+    reg         fault_status_up;
+    reg [119:0] fault_keys [0:15];
+    integer     fault_rows;
+    reg         fault_half;
+    reg [63:0]  fault_low;
+
+    initial begin
+        fault_req = 8'd0;
+        fault_done = 8'd0;
+        fault_mode = FAULT_FRAME;
+        fault_lane = 0;
+        fault_count = 15;
+        fault_active = 1'b0;
+        fault_counting = 1'b0;
+        fault_blocks = 0;
+        fault_status_up = 1'b0;
+        fault_rows = 0;
+        fault_half = 1'b0;
+        fault_low = 64'd0;
+    end
+
+    // raw payload bits written directly
+    task write_raw_payload(input integer raw_lane, input [63:0] value, input integer last_word, input integer last_bit);
+        integer k;
+        integer position;
+        integer word;
+        reg [31:0] mask;
+        begin
+            for (k = 0; k < 64; k = k + 1) begin
+                position = last_word * 32 + last_bit - (63 - k);
+                word = position / 32;
+                mask = 32'd1 << (position % 32);
+                if (word >= rd_ptr[raw_lane] && word < wr_ptr[raw_lane])
+                    fifo[raw_lane * DEPTH + word % DEPTH] = value[k] ? fifo[raw_lane * DEPTH + word % DEPTH] | mask
+                                                                     : fifo[raw_lane * DEPTH + word % DEPTH] & ~mask;
+                else
+                    report("raw block already read from the lane FIFO");
+            end
+        end
+    endtask
+
+    task fault_block(input integer block_lane, input integer block_slot, input integer last_word, input integer last_bit);
+        reg [1:0]  header;
+        reg [63:0] payload;
+        reg        is_status;
+        reg        is_start;
+        begin
+            header = queue_header[block_lane][block_slot];
+            payload = queue_payload[block_lane][block_slot];
+            is_status = !queue_marker[block_lane][block_slot] && is_control(header, payload, 8'h1E);
+            is_start = !queue_marker[block_lane][block_slot] && is_control(header, payload, 8'h78);
+            if (!aligned) begin
+                fault_active = 1'b0;
+                fault_counting = 1'b0;
+                fault_status_up = 1'b0;
+            end else if (fault_req != fault_done && !queue_moved[block_lane][block_slot]) begin
+                case (fault_mode)
+                    FAULT_FRAME: begin
+                        if (!fault_active && is_start && fault_status_up) begin
+                            fault_active = 1'b1;
+                            fault_rows = 0;
+                            fault_half = 1'b0;
+                        end
+                        if (fault_active) begin
+                            forge_header(block_lane, 2'b01, last_word, last_bit);
+                            if (header == 2'b01) begin
+                                if (fault_half) begin
+                                    if (payload[63])
+                                        report("the frame given invalid headers carries an end marker");
+                                    else if (fault_rows < 16)
+                                        fault_keys[fault_rows] = {payload[55:0], fault_low};
+                                    fault_rows = fault_rows + 1;
+                                end
+                                fault_low = payload;
+                                fault_half = !fault_half;
+                            end else if (header == 2'b10 && payload[7:0] == 8'h87) begin
+                                fault_active = 1'b0;
+                                fault_done = fault_done + 1;
+                            end else if (!is_start) begin
+                                report("block other than a row inside the frame given invalid headers");
+                            end
+                        end
+                    end
+
+                    FAULT_DATA: begin
+                        if (is_status && fault_status_up) begin
+                            forge_header(block_lane, 2'b11, last_word, last_bit);
+                            fault_done = fault_done + 1;
+                        end
+                    end
+
+                    default: begin
+                        if (block_lane == fault_lane && queue_marker[block_lane][block_slot]) begin
+                            if (fault_counting)
+                                report("marker inside the blocks of a lane fault");
+                            fault_counting = 1'b1;
+                            fault_blocks = 0;
+                        end else if (block_lane == fault_lane && fault_counting) begin
+                            fault_blocks = fault_blocks + 1;
+                            if (fault_mode == FAULT_BURSTS) begin
+                                if ((fault_blocks >= 8 && fault_blocks < 8 + fault_count)
+                                    || (fault_blocks >= 104 && fault_blocks < 104 + fault_count))
+                                    forge_header(block_lane, 2'b01, last_word, last_bit);
+                                if (fault_blocks == 104 + fault_count - 1) begin
+                                    fault_counting = 1'b0;
+                                    fault_done = fault_done + 1;
+                                end
+                            end else if (fault_blocks == 200) begin
+                                write_raw_payload(block_lane, marker_payload(block_lane[1:0]), last_word, last_bit);
+                                fault_counting = 1'b0;
+                                fault_done = fault_done + 1;
+                            end
+                        end
+                    end
+                endcase
+            end
+            if (is_status)
+                fault_status_up = payload[9:8] == 2'd2;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Marker frames lost whole
     // ------------------------------------------------------------------------
     // With lose_req ahead of lose_done, the next lose_frames frames (four
@@ -917,7 +1069,12 @@ module shuf_tb_link (
     // reaches the decoder four or five core cycles after the resynchronising
     // one, as the resynchronisation begins, so it must wait. Its key rows are
     // kept in follow_keys. An alignment marker between the two would delay
-    // it past the wait, so one is reported.
+    // it past the wait, so one is reported. With follow_lane at 1 the start
+    // block goes out two blocks earlier, second in the first decoder step of
+    // that stripe, beside a copy of the status block, so that it reaches
+    // the decoder one step sooner. A start block straight after the
+    // terminate block would cost a step taken apart, whose hold debt
+    // shortens the wait.
     //
     // With lose_open the first frame is kept instead, carries key rows and
     // loses its terminate block, and the frames after it are lost up to the
@@ -966,6 +1123,7 @@ module shuf_tb_link (
     reg [63:0]  follow_status;
     integer     follow_index;
     integer     follow_padding;
+    integer     follow_lane;
     reg         follow_track;
     reg         follow_half;
     reg [63:0]  follow_low;
@@ -986,6 +1144,7 @@ module shuf_tb_link (
         follow_keep = 1'b0;
         follow_track = 1'b0;
         follow_index = 0;
+        follow_lane = 3;
         lose_state = LOSE_IDLE;
         lose_status = 64'd0;
         lose_status_up = 1'b0;
@@ -1169,7 +1328,7 @@ module shuf_tb_link (
 
                     // Queue index i goes out on lane (lose_first_lane + i) % 4
                     if (is_start && lose_frame == lose_frames + 2) begin
-                        follow_padding = ((lose_first_lane + lose_start_index) / 4 + 2) * 4 + 3 - (lose_first_lane + lose_wr);
+                        follow_padding = ((lose_first_lane + lose_start_index) / 4 + 2) * 4 + follow_lane - (lose_first_lane + lose_wr);
                         if (!follow_status_seen || follow_padding < 0)
                             report($sformatf("the resynchronising frame of %0d blocks cannot be followed two stripes later",
                                              lose_wr - lose_start_index));
@@ -1648,6 +1807,7 @@ module shuf_tb_link (
                             if (forge_change != 64'd0 || forge_history[lane] != 58'd0)
                                 forge_block(lane, forge_change, word_index, 31 - remaining);
                         end
+                        fault_block(lane, slot, word_index, 31 - remaining);
                         if (queue_wr[lane] - queue_rd[lane] < 16)
                             queue_wr[lane] = queue_wr[lane] + 1;
                     end
