@@ -3097,7 +3097,8 @@ module shuf_tb;
             "workload":      run_workload();
             "repeats": begin
                 run_repeats();
-                run_decode_pairs();
+                run_link_faults();
+                run_decode_early();
             end
             "backpressure": begin
                 run_backpressure();
@@ -3105,8 +3106,7 @@ module shuf_tb;
             end
             "local": begin
                 run_local();
-                run_link_faults();
-                run_decode_early();
+                run_decode_pairs();
             end
             "streams": begin
                 // link 7 late from bring-up on
