@@ -2465,21 +2465,43 @@ module shuf_tb;
     // ------------------------------------------------------------------------
     // Frames packed back to back on link 0
     // ------------------------------------------------------------------------
-    // Link 0's peer sends one stream's keys as frames of one row, then of two
-    // rows, back to back, each start block second in its decoder step right
-    // behind the terminate block of the frame before, with two status blocks
-    // about every 150 ns (section 5.4). A frame of one row fills a stripe, and
-    // the decoder must keep up with a stripe every 2.5 ns at the largest skew
-    // with one word of rx_valid wander (section 5.5). The bench cannot see a
-    // deskew FIFO. A word that one drops makes its lane lose lock and takes
-    // the link down, which the link's own status blocks show with the next
-    // epoch. Every key must arrive, no frame may be aborted, no error may be
-    // set, and the link must stay up.
-    localparam PACK_LINK        = 0;
-    localparam PACK_KEYS        = 2100;
-    localparam PACK_ONE_FRAMES  = 1300;
-    localparam PACK_TWO_FRAMES  = 300;
-    localparam real PACK_ONE_NS = 3000.0;
+    // Link 0's peer sends one stream's keys as frames of one row, then of two,
+    // three and 16 rows, each right behind the terminate block of the frame
+    // before (section 5.4). Runs of one, two and three status blocks between
+    // them put start blocks both first and second in their decoder steps. A
+    // frame of one row fills a stripe, and the decoder must keep up with a
+    // stripe every 2.5 ns at the largest skew with one word of rx_valid
+    // wander (section 5.5). The bench cannot see a deskew FIFO. A word that
+    // one drops makes its lane lose lock and takes the link down, which the
+    // link's own status blocks show with the next epoch. Every key must
+    // arrive, no frame may be aborted, no error may be set, and the link must
+    // stay up.
+    localparam PACK_LINK          = 0;
+    localparam PACK_KEYS          = 3000;
+    localparam PACK_ONE_FRAMES    = 1300;
+    localparam PACK_TWO_FRAMES    = 350;
+    localparam PACK_THREE_FRAMES  = 150;
+    localparam PACK_LONG_FRAMES   = 25;
+    localparam PACK_FIRST_STARTS  = 500;
+    localparam PACK_SECOND_STARTS = 40;
+    localparam real PACK_ONE_NS   = 3000.0;
+
+    integer pack_size;
+    integer pack_total;
+    integer pack_total_joined;
+
+    // frames of the given size until the count is reached, or after a restart
+    task pack_stretch(input integer rows, input integer frames);
+        begin
+            g_link[PACK_LINK].u_link.pack_rows = rows;
+            decode_wait = 0;
+            while (g_link[PACK_LINK].u_link.pack_frames[rows] < frames && decode_wait < 20000
+                   && link_restarts[PACK_LINK] == filter_base[PACK_LINK]) begin
+                core_cycles(16);
+                decode_wait = decode_wait + 16;
+            end
+        end
+    endtask
 
     task run_decode_pairs;
         begin
@@ -2504,14 +2526,10 @@ module shuf_tb;
             queue_link_keys(PACK_LINK, 1'b1, PACK_KEYS);
             queue_random_stream(1, 1'b1);
 
-            // two rows a frame after the first stretch, or after a restart
-            decode_wait = 0;
-            while (g_link[PACK_LINK].u_link.pack_one_frames < PACK_ONE_FRAMES && decode_wait < 20000
-                   && link_restarts[PACK_LINK] == filter_base[PACK_LINK]) begin
-                core_cycles(16);
-                decode_wait = decode_wait + 16;
-            end
-            g_link[PACK_LINK].u_link.pack_rows = 2;
+            pack_stretch(1, PACK_ONE_FRAMES);
+            pack_stretch(2, PACK_TWO_FRAMES);
+            pack_stretch(3, PACK_THREE_FRAMES);
+            g_link[PACK_LINK].u_link.pack_rows = 16;
             wait_streams(streams + 1, 20000);
             g_link[PACK_LINK].u_link.pack_on = 1'b0;
             decode_wait = 0;
@@ -2522,21 +2540,45 @@ module shuf_tb;
             if (g_link[PACK_LINK].u_link.pack_active)
                 fail("link 0 still packs frames after the stream");
 
-            $display("INFO %0t link %0d: %0d frames of one row over %0.1f ns, %0d of two rows over %0.1f ns, %0d right behind a terminate block, %0d status blocks",
-                     $time, PACK_LINK,
-                     g_link[PACK_LINK].u_link.pack_one_frames,
-                     g_link[PACK_LINK].u_link.pack_one_last_ns - g_link[PACK_LINK].u_link.pack_one_first_ns,
-                     g_link[PACK_LINK].u_link.pack_two_frames,
-                     g_link[PACK_LINK].u_link.pack_two_last_ns - g_link[PACK_LINK].u_link.pack_two_first_ns,
-                     g_link[PACK_LINK].u_link.pack_joined,
-                     g_link[PACK_LINK].u_link.pack_status_sent);
-            if (g_link[PACK_LINK].u_link.pack_one_frames < PACK_ONE_FRAMES
-                || g_link[PACK_LINK].u_link.pack_one_last_ns - g_link[PACK_LINK].u_link.pack_one_first_ns < PACK_ONE_NS)
+            // stretches
+            pack_total = 0;
+            pack_total_joined = 0;
+            for (pack_size = 1; pack_size <= 16; pack_size = pack_size + 1) begin
+                if (pack_size <= 3 || pack_size == 16)
+                    $display("INFO %0t link %0d: %0d frames of %0d row%0s over %0.1f ns, %0d right behind a terminate block",
+                             $time, PACK_LINK, g_link[PACK_LINK].u_link.pack_frames[pack_size], pack_size, pack_size == 1 ? "" : "s",
+                             g_link[PACK_LINK].u_link.pack_last_ns[pack_size] - g_link[PACK_LINK].u_link.pack_first_ns[pack_size],
+                             g_link[PACK_LINK].u_link.pack_joined[pack_size]);
+                if (g_link[PACK_LINK].u_link.pack_joined[pack_size] * 3 < g_link[PACK_LINK].u_link.pack_frames[pack_size] * 2)
+                    fail($sformatf("fewer than two thirds of the %0d-row frames start right behind a terminate block", pack_size));
+                pack_total = pack_total + g_link[PACK_LINK].u_link.pack_frames[pack_size];
+                pack_total_joined = pack_total_joined + g_link[PACK_LINK].u_link.pack_joined[pack_size];
+            end
+            if (g_link[PACK_LINK].u_link.pack_frames[1] < PACK_ONE_FRAMES
+                || g_link[PACK_LINK].u_link.pack_last_ns[1] - g_link[PACK_LINK].u_link.pack_first_ns[1] < PACK_ONE_NS)
                 fail("too few frames of one row");
-            if (g_link[PACK_LINK].u_link.pack_two_frames < PACK_TWO_FRAMES)
+            if (g_link[PACK_LINK].u_link.pack_frames[2] < PACK_TWO_FRAMES)
                 fail("too few frames of two rows");
-            if (g_link[PACK_LINK].u_link.pack_joined * 20 < (g_link[PACK_LINK].u_link.pack_one_frames + g_link[PACK_LINK].u_link.pack_two_frames) * 19)
-                fail("fewer than 95% of the packed frames start right behind a terminate block");
+            if (g_link[PACK_LINK].u_link.pack_frames[3] < PACK_THREE_FRAMES)
+                fail("too few frames of three rows");
+            if (g_link[PACK_LINK].u_link.pack_frames[16] < PACK_LONG_FRAMES)
+                fail("too few frames of 16 rows");
+            if (pack_total_joined * 10 < pack_total * 9)
+                fail("fewer than 90% of the packed frames start right behind a terminate block");
+
+            // decoder phases
+            $display("INFO %0t link %0d: start blocks first in their step %0d, second behind a status block %0d; status runs of one %0d, two %0d, three %0d, more %0d",
+                     $time, PACK_LINK,
+                     g_link[PACK_LINK].u_link.pack_start_first,
+                     g_link[PACK_LINK].u_link.pack_start_second,
+                     g_link[PACK_LINK].u_link.pack_run_sizes[1],
+                     g_link[PACK_LINK].u_link.pack_run_sizes[2],
+                     g_link[PACK_LINK].u_link.pack_run_sizes[3],
+                     g_link[PACK_LINK].u_link.pack_run_sizes[4]);
+            if (g_link[PACK_LINK].u_link.pack_start_first < PACK_FIRST_STARTS)
+                fail("too few start blocks first in their decoder step");
+            if (g_link[PACK_LINK].u_link.pack_start_second < PACK_SECOND_STARTS)
+                fail("too few start blocks second in their decoder step");
 
             if (u_score.unsettled_missing != 0) begin
                 $display("ERROR %0t %0d of %0d keys missing after frames packed on link %0d", $time, u_score.unsettled_missing, PACK_KEYS, PACK_LINK);

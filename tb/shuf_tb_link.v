@@ -1223,12 +1223,19 @@ module shuf_tb_link (
     // ------------------------------------------------------------------------
     // While pack_on is high this peer takes the link's rows out of the
     // design's own frames and sends them again as frames of pack_rows rows
-    // (one or two) with no status block between them. Every start block is
-    // the second block of its decoder step, straight after the terminate
-    // block of the frame before, which a peer may do (section 5.4). Two
-    // status blocks go out about every 150 ns, and more while no row is
-    // waiting, so the next start block again falls second in its step. An
-    // end marker always ends its frame.
+    // (1 to 16) straight after the terminate block of the frame before, which
+    // a peer may do (section 5.4). A frame may start in any lane. A run of
+    // status blocks goes out after 16 frames or 240 blocks. Every fourth run
+    // moves the next start block to lane 0 or 2 and the next one back to
+    // lane 1 or 3, each by one or three blocks in turn, and the other runs
+    // are two blocks. Three quarters of the frames thus start in lane 1 or 3,
+    // which a decoder that pairs lanes 0 and 1 must take apart from the
+    // terminate block before. When too few rows wait, status blocks go out
+    // until six frames' worth have gathered, so that the frames of 16 rows
+    // also go back to back, or until no row has come for 64 blocks. The
+    // second limit is needed because the design's credit can be less than
+    // six frames of 16 rows while its receive buffer is full. An end marker
+    // always ends its frame.
     //
     // The rows wait in a queue, which the link's credit bounds. Status blocks
     // wait in it too, so a limit reaches the design no earlier than the rows
@@ -1238,8 +1245,21 @@ module shuf_tb_link (
     // status block that says up. A status block of the design that says
     // otherwise, or carries another epoch, ends it and is reported, and the
     // rows still queued are lost. It then starts again in the next session.
+    //
+    // The bench cannot see the decoder's steps, so it follows them here by
+    // the rule of section 5.5 to count where each start block falls. A step
+    // is taken to begin in lane 0 or 2 when packing starts, and the first
+    // terminate block that a start block follows settles the phase.
     localparam PACK_DEPTH  = 1024;
     localparam PACK_BLOCKS = 240;
+    localparam PACK_FRAMES = 16;
+    localparam PACK_GATHER = 6;
+    localparam PACK_QUIET  = 64;
+
+    localparam PACK_DATA   = 0;
+    localparam PACK_START  = 1;
+    localparam PACK_TERM   = 2;
+    localparam PACK_STATUS = 3;
 
     reg         pack_on;
     integer     pack_rows;
@@ -1251,6 +1271,8 @@ module shuf_tb_link (
     integer     pack_wr;
     integer     pack_rd;
     integer     pack_queued;
+    integer     pack_quiet;
+    integer     pack_marks;
     integer     pack_lane;
     reg [3:0]   pack_epoch;
 
@@ -1270,20 +1292,31 @@ module shuf_tb_link (
     integer     pack_index;
     integer     pack_length;
     integer     pack_since_status;
+    integer     pack_frames_since_status;
+    reg         pack_waiting;
+    integer     pack_run_left;
+    integer     pack_run_length;
+    integer     pack_runs;
+    integer     pack_odd_runs;
     reg         pack_after_term;
 
+    // decoder steps
+    integer     pack_kind;
+    reg         pack_step_open;
+
     // counts for the test
-    integer     pack_one_frames;
-    integer     pack_two_frames;
-    integer     pack_joined;
+    integer     pack_frames [1:16];
+    integer     pack_joined [1:16];
+    real        pack_first_ns [1:16];
+    real        pack_last_ns [1:16];
+    integer     pack_run_sizes [1:4];
+    integer     pack_start_first;
+    integer     pack_start_second;
     integer     pack_status_sent;
     integer     pack_rows_sent;
     integer     pack_ends_sent;
     integer     pack_stops;
-    real        pack_one_first_ns;
-    real        pack_one_last_ns;
-    real        pack_two_first_ns;
-    real        pack_two_last_ns;
+    integer     pack_count;
 
     initial begin
         pack_on = 1'b0;
@@ -1292,18 +1325,24 @@ module shuf_tb_link (
         pack_wr = 0;
         pack_rd = 0;
         pack_queued = 0;
+        pack_marks = 0;
         pack_lane = 3;
-        pack_one_frames = 0;
-        pack_two_frames = 0;
-        pack_joined = 0;
+        pack_runs = 0;
+        pack_odd_runs = 0;
+        for (pack_count = 1; pack_count <= 16; pack_count = pack_count + 1) begin
+            pack_frames[pack_count] = 0;
+            pack_joined[pack_count] = 0;
+            pack_first_ns[pack_count] = 0.0;
+            pack_last_ns[pack_count] = 0.0;
+        end
+        for (pack_count = 1; pack_count <= 4; pack_count = pack_count + 1)
+            pack_run_sizes[pack_count] = 0;
+        pack_start_first = 0;
+        pack_start_second = 0;
         pack_status_sent = 0;
         pack_rows_sent = 0;
         pack_ends_sent = 0;
         pack_stops = 0;
-        pack_one_first_ns = 0.0;
-        pack_one_last_ns = 0.0;
-        pack_two_first_ns = 0.0;
-        pack_two_last_ns = 0.0;
     end
 
     task pack_push(input is_status, input [127:0] item, input [15:0] seq, input [5:0] ends);
@@ -1317,6 +1356,10 @@ module shuf_tb_link (
             pack_wr = pack_wr + 1;
             if (!is_status)
                 pack_queued = pack_queued + 1;
+            if (!is_status)
+                pack_quiet = 0;
+            if (!is_status && item[127])
+                pack_marks = pack_marks + 1;
         end
     endtask
 
@@ -1370,6 +1413,32 @@ module shuf_tb_link (
         end
     endfunction
 
+    // one block out, and the decoder step that it falls in
+    task pack_send(input [1:0] header, input [63:0] payload, input [1:0] out_header, input [63:0] out_payload);
+        integer kind;
+        reg     apart;
+        begin
+            if (out_header == 2'b01)
+                kind = PACK_DATA;
+            else if (out_payload[7:0] == 8'h78)
+                kind = PACK_START;
+            else if (out_payload[7:0] == 8'h87)
+                kind = PACK_TERM;
+            else
+                kind = PACK_STATUS;
+            apart = (pack_kind == PACK_DATA && (kind == PACK_START || kind == PACK_STATUS))
+                    || (pack_kind == PACK_START && kind == PACK_STATUS)
+                    || (pack_kind == PACK_TERM && kind == PACK_START);
+            if (kind == PACK_START && pack_step_open && !apart)
+                pack_start_second = pack_start_second + 1;
+            else if (kind == PACK_START)
+                pack_start_first = pack_start_first + 1;
+            pack_step_open = !pack_step_open || apart;
+            pack_kind = kind;
+            splice_send(header, payload, out_header, out_payload);
+        end
+    endtask
+
     // the next frame, from its start block to its terminate block
     task pack_frame;
         reg [127:0] row;
@@ -1405,6 +1474,7 @@ module shuf_tb_link (
                 if (row[127]) begin
                     pack_ends = pack_ends + 6'd1;
                     pack_ends_sent = pack_ends_sent + 1;
+                    pack_marks = pack_marks - 1;
                 end
                 count = count + 1;
             end
@@ -1413,17 +1483,21 @@ module shuf_tb_link (
             pack_length = 2 + 2 * count;
             pack_index = 0;
             pack_rows_sent = pack_rows_sent + count;
-            if (count == 1 && pack_rows == 1) begin
-                if (pack_one_frames == 0)
-                    pack_one_first_ns = $realtime;
-                pack_one_last_ns = $realtime;
-                pack_one_frames = pack_one_frames + 1;
-            end else if (count == 2) begin
-                if (pack_two_frames == 0)
-                    pack_two_first_ns = $realtime;
-                pack_two_last_ns = $realtime;
-                pack_two_frames = pack_two_frames + 1;
+
+            // full frames of the stretch
+            if (count == pack_rows) begin
+                if (pack_frames[count] == 0)
+                    pack_first_ns[count] = $realtime;
+                pack_last_ns[count] = $realtime;
+                pack_frames[count] = pack_frames[count] + 1;
+                if (pack_after_term)
+                    pack_joined[count] = pack_joined[count] + 1;
             end
+            if (pack_run_length > 4)
+                pack_run_length = 4;
+            if (pack_run_length != 0)
+                pack_run_sizes[pack_run_length] = pack_run_sizes[pack_run_length] + 1;
+            pack_run_length = 0;
         end
     endtask
 
@@ -1446,6 +1520,8 @@ module shuf_tb_link (
                     pack_wr = 0;
                     pack_rd = 0;
                     pack_queued = 0;
+                    pack_quiet = 0;
+                    pack_marks = 0;
                     pack_epoch = payload[51:48];
                     pack_status = payload;
                     pack_seq = payload[47:32];
@@ -1453,8 +1529,14 @@ module shuf_tb_link (
                     pack_in_frame = 1'b0;
                     pack_index = -1;
                     pack_since_status = 0;
+                    pack_frames_since_status = 0;
+                    pack_waiting = 1'b0;
+                    pack_run_left = 0;
+                    pack_run_length = 0;
                     pack_after_term = 1'b0;
                     pack_lane = block_lane;
+                    pack_kind = PACK_STATUS;
+                    pack_step_open = block_lane % 2 == 0;
                 end
             end else if (!pack_on && pack_queued == 0 && pack_index < 0 && is_status) begin
                 // drained: this status block goes out unchanged
@@ -1468,23 +1550,39 @@ module shuf_tb_link (
                 pack_lane = block_lane;
                 pack_take(header, payload);
                 pack_since_status = pack_since_status + 1;
+                pack_quiet = pack_quiet + 1;
 
                 if (pack_index < 0) begin
                     pack_head();
-                    ready = pack_queued >= pack_rows || (pack_queued != 0 && pack_item[pack_rd % PACK_DEPTH][127]);
-                    if (block_lane % 2 == 1 && ready && pack_since_status < PACK_BLOCKS) begin
-                        if (pack_after_term)
-                            pack_joined = pack_joined + 1;
+                    ready = pack_marks != 0 || pack_queued >= PACK_GATHER * pack_rows
+                            || (pack_queued >= pack_rows && (!pack_waiting || pack_quiet >= PACK_QUIET));
+                    if (pack_run_left == 0 && (pack_since_status >= PACK_BLOCKS || pack_frames_since_status >= PACK_FRAMES)) begin
+                        pack_run_left = 2;
+                        if ((block_lane + (pack_runs % 4 == 0 ? 0 : 1)) % 2 == 1) begin
+                            pack_run_left = pack_odd_runs % 2 == 0 ? 1 : 3;
+                            pack_odd_runs = pack_odd_runs + 1;
+                        end
+                        pack_runs = pack_runs + 1;
+                    end
+                    if (pack_run_left == 0 && ready) begin
                         pack_frame();
+                        pack_frames_since_status = pack_frames_since_status + 1;
+                        pack_waiting = 1'b0;
                     end else begin
-                        splice_send(header, payload, 2'b10, pack_status_now(0));
+                        pack_send(header, payload, 2'b10, pack_status_now(0));
                         pack_status_sent = pack_status_sent + 1;
                         pack_since_status = 0;
+                        pack_frames_since_status = 0;
                         pack_after_term = 1'b0;
+                        pack_run_length = pack_run_length + 1;
+                        if (pack_run_left != 0)
+                            pack_run_left = pack_run_left - 1;
+                        else
+                            pack_waiting = 1'b1;
                     end
                 end
                 if (pack_index >= 0) begin
-                    splice_send(header, payload, pack_header[pack_index], pack_payload[pack_index]);
+                    pack_send(header, payload, pack_header[pack_index], pack_payload[pack_index]);
                     pack_index = pack_index + 1;
                     if (pack_index == pack_length) begin
                         pack_index = -1;
