@@ -24,7 +24,7 @@ Bench test
 ==========
 
 ``run_decode_pairs`` runs alone as ``+test=decode_pairs`` and at the end of the
-``repeats`` run. It sends one stream of 3,000 keys, all routed to link 0, and
+``local`` run. It sends one stream of 3,000 keys, all routed to link 0, and
 its end marker. Link 0's loopback model takes the rows out of the design's own
 frames and sends them again in four stretches, each frame right behind the
 terminate block of the one before:
@@ -78,7 +78,7 @@ probe on link 0's deskew FIFOs, with the bench before this change, showed the
 drops directly on the RTL of 5cf64b2 and none on the current RTL.
 
 The sign-off allows a bench at most twelve runs, and both design files already
-list twelve. The test therefore runs after the ``repeats`` test, and the lists
+list twelve. The test therefore runs after the ``local`` test, and the lists
 of runs are unchanged.
 
 Results
@@ -141,16 +141,25 @@ and 15 rows in place of 16, one start block fell second in its step::
     ERROR 10315.0 ns test decode_pairs: too few frames of 16 rows
     ERROR 10315.0 ns test decode_pairs: too few start blocks second in their decoder step
 
-Alone, ``decode_pairs`` ends at 11 us and took 2.0 s. The ``repeats`` run
-ends at 15 us, well inside its 50 us watchdog, and took 3.9 s at a load of
-about 8, against 2.5 s for the bench before this change. The other runs took
-1.9 to 9.7 s.
+The test was first run after the ``repeats`` test, where the table's
+``repeats`` row comes from. With the bench's link fault cases added after
+``repeats``, it moved to the end of the ``local`` run. On that bench, built
+with ``--assert``, the twelve runs pass on the RTL of 37af012, ``local`` ends at
+22 us (13 us before), and on the RTL of 5cf64b2 ``local`` fails::
+
+    ERROR 13916.0 ns link 0: packed frames stopped by a status block that says state 0, epoch 1 after 0 (16 rows queued)
+    ERROR 23270.0 ns 73 of 3000 keys missing after frames packed on link 0
+    BENCH FAIL
+
+Alone, ``decode_pairs`` ends at 11 us and took 2.0 s. After ``repeats`` it
+ended that run at 15 us. On the merged bench the twelve runs took 3.4 to 9.5 s
+side by side, ``local`` 7.6 s.
 
 Not run
 =======
 
-The sign-off command, its mutants, coverage and gate simulations were not run,
-and the other eleven runs were not run on the RTL of 5cf64b2. Only link 0
+The sign-off command, its mutants, coverage and gate simulations were not run
+for this record, and the other eleven runs were not run on the RTL of 5cf64b2. Only link 0
 packs frames. The phase counts come from the model's reading of the
 specification, not from the decoder, so they show what the stream offered
 rather than what the decoder did. Only the frames of one row test the
