@@ -2223,6 +2223,7 @@ module shuf_tb;
     // Link model controls for the marker losses, on links 0 and 5
     reg         lose_pending;
     reg         lose_tracking;
+    reg         lose_spoiled;
     integer     lose_row_count;
     integer     follow_row_count;
     integer     open_row_count;
@@ -2257,6 +2258,7 @@ module shuf_tb;
                 0: begin
                     lose_pending = g_link[0].u_link.lose_done != g_link[0].u_link.lose_req;
                     lose_tracking = g_link[0].u_link.lose_track || g_link[0].u_link.follow_track;
+                    lose_spoiled = g_link[0].u_link.lose_spoiled;
                     lose_row_count = g_link[0].u_link.lose_rows;
                     follow_row_count = g_link[0].u_link.follow_rows;
                     open_row_count = g_link[0].u_link.open_rows;
@@ -2269,6 +2271,7 @@ module shuf_tb;
                 default: begin
                     lose_pending = g_link[5].u_link.lose_done != g_link[5].u_link.lose_req;
                     lose_tracking = g_link[5].u_link.lose_track || g_link[5].u_link.follow_track;
+                    lose_spoiled = g_link[5].u_link.lose_spoiled;
                     lose_row_count = g_link[5].u_link.lose_rows;
                     follow_row_count = g_link[5].u_link.follow_rows;
                     open_row_count = g_link[5].u_link.open_rows;
@@ -2282,125 +2285,154 @@ module shuf_tb;
         end
     endtask
 
+    // A round that an alignment marker spoils is checked only for what any
+    // timing of the late blocks must give, and the case runs again on a later
+    // frame. The run fails when no round of the four is clean.
+    localparam integer MARKER_ROUNDS = 4;
+
     task run_decode_markers(input integer link, input integer mode);
         integer n;
+        integer round;
         integer frames;
         integer lost_keys;
         integer aborted;
         integer skew_low;
         integer skew_high;
         reg     followed;
+        reg     clean;
         begin
             frames = mode == MARKERS_BOUNDED ? 8 : mode == MARKERS_THREE ? 5 : mode == MARKERS_OPEN ? 2 : 4;
             followed = mode == MARKERS_FOLLOWED || mode == MARKERS_BOUNDED || mode == MARKERS_THREE;
-            wait_links_up(8'hFF, 20000);
-            core_cycles(300);
-            reg_write(CRC_ERRORS, 32'd0);
-            reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
+            clean = 1'b0;
+            for (round = 0; round < MARKER_ROUNDS && !clean; round = round + 1) begin
+                wait_links_up(8'hFF, 20000);
+                core_cycles(300);
+                reg_write(CRC_ERRORS, 32'd0);
+                reg_expect(LINK_ERROR, 32'hFFFFFFFF, 32'd0);
 
-            // one lane of link 5 at 0 and one at the largest skew
-            skew_low = 255;
-            skew_high = 0;
-            for (n = 0; n < 4; n = n + 1) begin
-                if (lane_skew[link][8*n +: 8] < skew_low)
-                    skew_low = lane_skew[link][8*n +: 8];
-                if (lane_skew[link][8*n +: 8] > skew_high)
-                    skew_high = lane_skew[link][8*n +: 8];
-            end
-            if (link == LOSE_LINK && (skew_low != 0 || skew_high != LARGEST_SKEW)) begin
-                $display("ERROR %0t link %0d lane skews 0x%h, not 0 to %0d words", $time, link, lane_skew[link], LARGEST_SKEW);
-                fail("lanes of the link that loses the markers do not span the largest skew");
-            end
+                // one lane of link 5 at 0 and one at the largest skew
+                skew_low = 255;
+                skew_high = 0;
+                for (n = 0; n < 4; n = n + 1) begin
+                    if (lane_skew[link][8*n +: 8] < skew_low)
+                        skew_low = lane_skew[link][8*n +: 8];
+                    if (lane_skew[link][8*n +: 8] > skew_high)
+                        skew_high = lane_skew[link][8*n +: 8];
+                end
+                if (link == LOSE_LINK && (skew_low != 0 || skew_high != LARGEST_SKEW)) begin
+                    $display("ERROR %0t link %0d lane skews 0x%h, not 0 to %0d words", $time, link, lane_skew[link], LARGEST_SKEW);
+                    fail("lanes of the link that loses the markers do not span the largest skew");
+                end
 
-            decode_restarts = link_restarts[link];
-            streams = u_score.streams_checked;
-            lose_arm(link, frames, followed, mode == MARKERS_OPEN);
-            if (mode == MARKERS_OPEN) begin
-                queue_link_keys(link, 1'b1, 1);
-                queue_link_keys(link, 1'b0, 20);
-                queue_random_stream(1, 1'b1);
-            end else begin
-                for (n = 0; n < frames; n = n + 1)
-                    queue_random_stream(1, 1'b1);
-            end
-            queue_link_keys(link, 1'b1, 1);
-            if (mode == MARKERS_SPACED || mode == MARKERS_OPEN) begin
-                queue_link_keys(link, 1'b0, 120);
-                queue_random_stream(400, 1'b1);
-            end else if (mode == MARKERS_BOUNDED) begin
-                queue_link_keys(link, 1'b0, 8);
-                queue_link_keys(link, 1'b1, 1);
-                queue_link_keys(link, 1'b0, 120);
-                queue_random_stream(400, 1'b1);
-            end else begin
-                queue_link_keys(link, 1'b0, 8);
-                queue_random_stream(600, 1'b1);
-            end
-
-            // keys of the discarded and ignored frames
-            decode_wait = 0;
-            lose_read(link);
-            while ((lose_pending || lose_tracking) && decode_wait < 5000) begin
-                core_cycles(1);
-                decode_wait = decode_wait + 1;
-                lose_read(link);
-            end
-            lost_keys = 0;
-            if (lose_pending) begin
-                $display("ERROR %0t marker frames on link %0d were not lost", $time, link);
-                fail("marker frames were not lost");
-            end else begin
-                u_score.discarded.delete();
-                for (n = 0; n < lose_row_count; n = n + 1)
-                    u_score.discarded[lose_key_copy[n]] = 1'b1;
-                lost_keys = lose_row_count;
+                decode_restarts = link_restarts[link];
+                streams = u_score.streams_checked;
+                lose_arm(link, frames, followed, mode == MARKERS_OPEN);
                 if (mode == MARKERS_OPEN) begin
-                    $display("INFO %0t link %0d: a frame of %0d key rows lost its terminate block, a marker frame was lost, and the next frame of %0d key rows ends it",
-                             $time, link, open_row_count, lose_row_count);
-                    if (open_row_count == 0)
-                        fail("the frame left open carried no key");
-                    for (n = 0; n < open_row_count; n = n + 1)
-                        u_score.discarded[open_key_copy[n]] = 1'b1;
-                    lost_keys = lost_keys + open_row_count;
+                    queue_link_keys(link, 1'b1, 1);
+                    queue_link_keys(link, 1'b0, 20);
+                    queue_random_stream(1, 1'b1);
                 end else begin
-                    $display("INFO %0t link %0d: %0d marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
-                             $time, link, frames - 1, lose_row_count);
+                    for (n = 0; n < frames; n = n + 1)
+                        queue_random_stream(1, 1'b1);
                 end
-                if (lose_row_count == 0)
-                    fail("the frame after the lost markers carried no key");
-                if (followed) begin
-                    $display("INFO %0t link %0d: the frame after it, of %0d key rows, starts two stripes later",
-                             $time, link, follow_row_count);
-                    if (follow_row_count == 0)
-                        fail("the frame after the resynchronising one carried no key");
+                queue_link_keys(link, 1'b1, 1);
+                if (mode == MARKERS_SPACED || mode == MARKERS_OPEN) begin
+                    queue_link_keys(link, 1'b0, 120);
+                    queue_random_stream(400, 1'b1);
+                end else if (mode == MARKERS_BOUNDED) begin
+                    queue_link_keys(link, 1'b0, 8);
+                    queue_link_keys(link, 1'b1, 1);
+                    queue_link_keys(link, 1'b0, 120);
+                    queue_random_stream(400, 1'b1);
+                end else begin
+                    queue_link_keys(link, 1'b0, 8);
+                    queue_random_stream(600, 1'b1);
                 end
-                if (mode == MARKERS_BOUNDED) begin
-                    for (n = 0; n < follow_row_count; n = n + 1)
-                        u_score.discarded[follow_key_copy[n]] = 1'b1;
-                    lost_keys = lost_keys + follow_row_count;
-                end
-            end
 
-            aborted = mode == MARKERS_OPEN ? 2 : 1;
-            wait_streams(streams + (mode == MARKERS_OPEN ? 2 : frames + 1), 30000);
-            if (u_score.unsettled_missing != lost_keys) begin
-                $display("ERROR %0t %0d keys missing, %0d in the discarded and ignored frames", $time, u_score.unsettled_missing, lost_keys);
-                fail("keys missing other than those of the discarded and ignored frames");
+                // keys of the discarded and ignored frames
+                decode_wait = 0;
+                lose_read(link);
+                while ((lose_pending || lose_tracking) && decode_wait < 5000) begin
+                    core_cycles(1);
+                    decode_wait = decode_wait + 1;
+                    lose_read(link);
+                end
+                lost_keys = 0;
+                if (lose_pending) begin
+                    $display("ERROR %0t marker frames on link %0d were not lost", $time, link);
+                    fail("marker frames were not lost");
+                end else begin
+                    u_score.discarded.delete();
+                    for (n = 0; n < lose_row_count; n = n + 1)
+                        u_score.discarded[lose_key_copy[n]] = 1'b1;
+                    lost_keys = lose_row_count;
+                    if (mode == MARKERS_OPEN) begin
+                        $display("INFO %0t link %0d round %0d: a frame of %0d key rows lost its terminate block, a marker frame was lost, and the next frame of %0d key rows ends it",
+                                 $time, link, round, open_row_count, lose_row_count);
+                        if (open_row_count == 0)
+                            fail("the frame left open carried no key");
+                        for (n = 0; n < open_row_count; n = n + 1)
+                            u_score.discarded[open_key_copy[n]] = 1'b1;
+                        lost_keys = lost_keys + open_row_count;
+                    end else begin
+                        $display("INFO %0t link %0d round %0d: %0d marker frames lost, the next frame of %0d key rows follows the second in the next decoder step",
+                                 $time, link, round, frames - 1, lose_row_count);
+                    end
+                    if (lose_row_count == 0)
+                        fail("the frame after the lost markers carried no key");
+                    if (followed) begin
+                        $display("INFO %0t link %0d: the frame after it, of %0d key rows, starts two stripes later",
+                                 $time, link, follow_row_count);
+                        if (follow_row_count == 0)
+                            fail("the frame after the resynchronising one carried no key");
+                    end
+                    if (mode == MARKERS_BOUNDED && !lose_spoiled) begin
+                        for (n = 0; n < follow_row_count; n = n + 1)
+                            u_score.discarded[follow_key_copy[n]] = 1'b1;
+                        lost_keys = lost_keys + follow_row_count;
+                    end
+                end
+                clean = !lose_spoiled;
+
+                aborted = mode == MARKERS_OPEN ? 2 : 1;
+                wait_streams(streams + (mode == MARKERS_OPEN ? 2 : frames + 1), 30000);
+                reg_read(CRC_ERRORS, value);
+                if (clean) begin
+                    if (u_score.unsettled_missing != lost_keys) begin
+                        $display("ERROR %0t %0d keys missing, %0d in the discarded and ignored frames", $time, u_score.unsettled_missing, lost_keys);
+                        fail("keys missing other than those of the discarded and ignored frames");
+                    end
+                    if (value != aborted << (4 * link)) begin
+                        $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x%h", $time, value, aborted << (4 * link));
+                        fail("CRC_ERRORS does not count exactly the aborted and discarded frames");
+                    end
+                end else begin
+                    // the next frame committed, ignored or discarded
+                    $display("INFO %0t link %0d round %0d: spoiled by an alignment marker, %0d keys missing, CRC_ERRORS 0x%h",
+                             $time, link, round, u_score.unsettled_missing, value);
+                    if (value != aborted << (4 * link) && value != (aborted + 1) << (4 * link)) begin
+                        $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x%h or one more", $time, value, aborted << (4 * link));
+                        fail("CRC_ERRORS does not count the aborted and discarded frames of a spoiled round");
+                    end
+                    if (u_score.unsettled_missing != lost_keys
+                        && !(followed && u_score.unsettled_missing == lost_keys + follow_row_count)) begin
+                        $display("ERROR %0t %0d keys missing, %0d in the resynchronising frame, %0d in the next", $time,
+                                 u_score.unsettled_missing, lost_keys, follow_row_count);
+                        fail("keys missing other than those of the discarded and ignored frames in a spoiled round");
+                    end
+                end
+                reg_read(LINK_ERROR, value);
+                if (value != 32'd1 << link) begin
+                    $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, 32'd1 << link);
+                    fail("LINK_ERROR does not show exactly the link that lost the markers");
+                end
+                settle_stream(0, 8'd1 << link);
+                if (link_restarts[link] != decode_restarts)
+                    fail("link went down at a start block that resynchronises");
+                u_score.discarded.delete();
             end
-            reg_read(CRC_ERRORS, value);
-            if (value != aborted << (4 * link)) begin
-                $display("ERROR %0t CRC_ERRORS 0x%h, expected 0x%h", $time, value, aborted << (4 * link));
-                fail("CRC_ERRORS does not count exactly the aborted and discarded frames");
-            end
-            reg_read(LINK_ERROR, value);
-            if (value != 32'd1 << link) begin
-                $display("ERROR %0t LINK_ERROR 0x%h, expected 0x%h", $time, value, 32'd1 << link);
-                fail("LINK_ERROR does not show exactly the link that lost the markers");
-            end
-            settle_stream(0, 8'd1 << link);
-            if (link_restarts[link] != decode_restarts)
-                fail("link went down at a start block that resynchronises");
-            u_score.discarded.delete();
+            if (!clean)
+                fail($sformatf("no round of %0d on link %0d free of alignment markers", MARKER_ROUNDS, link));
         end
     endtask
 
@@ -3163,6 +3195,9 @@ module shuf_tb;
             "reset_all": begin
                 run_reset_all();
                 run_relock();
+
+                // here to leave crc room for a marker case run again
+                run_decode_markers(0, MARKERS_THREE);
             end
             "reset_full":    run_reset_full();
             "crc": begin
@@ -3174,7 +3209,6 @@ module shuf_tb;
                 run_decode_markers(LOSE_LINK, MARKERS_BOUNDED);
                 run_decode_start();
                 run_decode_markers(0, MARKERS_OPEN);
-                run_decode_markers(0, MARKERS_THREE);
             end
             "ring": begin
                 run_ring();

@@ -1068,13 +1068,18 @@ module shuf_tb_link (
     // stripe, behind copies of the status block ahead of it. That start block
     // reaches the decoder four or five core cycles after the resynchronising
     // one, as the resynchronisation begins, so it must wait. Its key rows are
-    // kept in follow_keys. An alignment marker between the two would delay
-    // it past the wait, so one is reported. With follow_lane at 1 the start
-    // block goes out two blocks earlier, second in the first decoder step of
-    // that stripe, beside a copy of the status block, so that it reaches
-    // the decoder one step sooner. A start block straight after the
+    // kept in follow_keys. With follow_lane at 1 the start block goes out
+    // two blocks earlier, second in the first decoder step of that stripe,
+    // beside a copy of the status block, so that it reaches the decoder one
+    // step sooner. A start block straight after the
     // terminate block would cost a step taken apart, whose hold debt
     // shortens the wait.
+    //
+    // An alignment marker among the late blocks, from the first kept block
+    // to the last start block of the case, moves the blocks after it by a
+    // stripe. One between the resynchronising start block and the next
+    // delays that start block past the wait. Either sets lose_spoiled, and
+    // the bench must then run the case again on a later frame.
     //
     // With lose_open the first frame is kept instead, carries key rows and
     // loses its terminate block, and the frames after it are lost up to the
@@ -1092,6 +1097,7 @@ module shuf_tb_link (
     integer     lose_frames;
     reg         lose_follow;
     reg         lose_open;
+    reg         lose_spoiled;
     reg [119:0] lose_keys [0:15];
     integer     lose_rows;
     reg [119:0] follow_keys [0:15];
@@ -1138,6 +1144,7 @@ module shuf_tb_link (
         lose_frames = 4;
         lose_follow = 1'b0;
         lose_open = 1'b0;
+        lose_spoiled = 1'b0;
         open_rows = 0;
         lose_rows = 0;
         follow_rows = 0;
@@ -1193,13 +1200,18 @@ module shuf_tb_link (
         end
     endtask
 
-    // An alignment marker while the resynchronising start block is out and
-    // the one after it is not
+    // alignment marker among the late blocks
     task lose_marker_between(input integer marker_lane);
         begin
-            if (marker_lane == 0 && lose_follow && lose_state == LOSE_DRAIN
-                && lose_rd > lose_start_index && lose_rd <= follow_index)
-                report("alignment marker between the resynchronising start block and the next one");
+            if (marker_lane == 0 && lose_state == LOSE_DRAIN && !lose_spoiled
+                && lose_rd <= (lose_follow ? follow_index : lose_start_index)) begin
+                lose_spoiled = 1'b1;
+                if (lose_follow && lose_rd > lose_start_index)
+                    $display("INFO %0t link %0d: alignment marker between the resynchronising start block and the next one, case spoiled",
+                             $time, port);
+                else
+                    $display("INFO %0t link %0d: alignment marker among the blocks sent late, case spoiled", $time, port);
+            end
         end
     endtask
 
@@ -1233,6 +1245,7 @@ module shuf_tb_link (
                         lose_marker = 1'b0;
                         lose_keep = 1'b0;
                         lose_rows = 0;
+                        lose_spoiled = 1'b0;
                         follow_rows = 0;
                         follow_keep = 1'b0;
                         follow_index = 0;
