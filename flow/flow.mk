@@ -19,6 +19,7 @@ PORT_RTL_DIR ?= $(PROJECT_ROOT)/rtl
 PORT_BUILD   := $(PROJECT_ROOT)/build/shuf_port
 PORT_WORK    := $(PORT_BUILD)/orfs
 PORT_RESULTS := $(PORT_WORK)/results/asap7/shuf_port/base
+PORT_LOGS    := $(PORT_WORK)/logs/asap7/shuf_port/base
 PORT_CONFIG  := $(FLOW_DIR)/shuf_port/config.mk
 
 # The platform sets these after the design's own settings, so they are given
@@ -60,7 +61,11 @@ PORT_CTS_INPUTS := $(PORT_BUILD)/place.odb $(PORT_BUILD)/place.sdc $(FLOW_DIR)/s
                      $(PROJECT_ROOT)/constraints/shuf_port_func.sdc
 PORT_GRT_INPUTS := $(PORT_BUILD)/cts.odb $(PORT_BUILD)/cts.sdc $(FLOW_DIR)/shuf_port/grt_layers.tcl
 PORT_ROUTE_INPUTS := $(PORT_BUILD)/grt.odb $(PORT_BUILD)/grt.sdc
-PORT_ECO_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/eco_hold.tcl
+PORT_ECO_INPUTS := $(PORT_BUILD)/route.odb $(PORT_BUILD)/route.sdc $(FLOW_DIR)/common/eco_extract.tcl \
+                     $(FLOW_DIR)/common/eco_hold.tcl $(FLOW_DIR)/common/eco_buffer.tcl \
+                     $(FLOW_DIR)/common/sram_clock.tcl $(FLOW_DIR)/common/eco_pins.py \
+                     $(FLOW_DIR)/common/eco_retry.sh $(FLOW_DIR)/common/eco_route.tcl \
+                     $(FLOW_DIR)/common/wire_fixed.tcl
 PORT_FINAL_INPUTS := $(PORT_BUILD)/eco.odb $(PORT_BUILD)/route.sdc
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-check-fails \
@@ -159,16 +164,32 @@ $(PORT_BUILD)/route.odb: $(PORT_BUILD)/route.inputs
 # The last hold misses are mended on the extracted routed database by Vt
 # swap, which moves no cell and no wire. Every endpoint is held to 6 ps at
 # both corners, since hold inside the block reads a few ps worse in flat
-# timing at the top.
-PORT_ECO_SETTINGS := ECO_HOLD_MARGIN=6 ECO_SETUP_KEEP=5
+# timing at the top. Nets still over the slew limit at either corner are
+# then buffered or their drivers upsized, and only the nets so touched are
+# routed again: the fast corner's higher pin capacitance put 28 pins of one
+# 104-pin net 11 ps over the 320 ps limit (run P13). The margin is small, so
+# that the step touches only the nets near the limit.
+PORT_ECO_SETTINGS := ECO_HOLD_MARGIN=6 ECO_SETUP_KEEP=5 ECO_SLEW_MARGIN=5
 
 $(PORT_BUILD)/eco.odb: $(PORT_BUILD)/eco.inputs
-	rm -f $(PORT_RESULTS)/5_eco.odb $(PORT_RESULTS)/5_eco.spef
+	rm -f $(addprefix $(PORT_RESULTS)/,5_eco.odb 5_eco.spef 5_eco_buffer_placed.odb 5_eco_buffer.odb \
+	  5_eco_pins.txt 5_eco_reroute_pins.txt)
 	cp $(PORT_BUILD)/route.odb $(PORT_RESULTS)/5_route.odb
 	cp $(PORT_BUILD)/route.sdc $(PORT_RESULTS)/5_route.sdc
 	$(PORT_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(PORT_ORFS) $(PORT_ECO_SETTINGS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(PORT_RESULTS)/5_eco.odb $@
+	$(PORT_ORFS) $(PORT_ECO_SETTINGS) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_5_eco_buffer
+	test -f $(PORT_RESULTS)/5_eco_buffer.odb || $(MAKE) --no-print-directory port-eco-route
+	cp $(PORT_RESULTS)/5_eco_buffer.odb $@
+
+# The ECO's detailed route, on the database that eco_buffer.tcl leaves
+.PHONY: port-eco-route
+port-eco-route:
+	ECO_PINS_DB=$(PORT_RESULTS)/5_eco_buffer_placed.odb ECO_PINS_OUT=$(PORT_RESULTS)/5_eco_pins.txt \
+	  openroad -python -no_init -no_splash -exit $(FLOW_DIR)/common/eco_pins.py
+	$(FLOW_DIR)/common/eco_retry.sh $(PORT_LOGS)/5_6_eco_route.log $(PORT_RESULTS)/5_eco_reroute_pins.txt 4 \
+	  $(PORT_ORFS) ECO_REROUTE_PINS='$(PORT_RESULTS)/5_eco_pins.txt $(PORT_RESULTS)/5_eco_reroute_pins.txt' \
+	  run RUN_SCRIPT=$(FLOW_DIR)/common/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 
 # KLayout splits a DEF path whose first or last segment is shorter than half
 # its width, and loses a piece of it (nine M2 wires of run P9). Read as
