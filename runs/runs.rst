@@ -63,6 +63,8 @@ P11  shuf_port  routed, final       +116.2     0          +5.1       0         0
 T20  shuf       global route        +1.1       0          +1.6       0         n/a  RTL of B8, P11 views, tap delays limited; after repair
 P12  shuf_port  routed, final       +47.6      0          +6.0       0         0    RTL of U2, hold ECO by Vt swap, 36,058 cells, 57%
 T21  shuf       global route        -17.4      n/a        -26.6      0         n/a  RTL of U2, P12 views; before repair, repair stopped
+P13  shuf_port  routed, hold ECO    +79.3      0          +6.0       0         0    RTL of U3, 35,103 synth cells; FF slew fails sign-off
+T22  shuf       clock tree          -3.9       n/a        -1.1       n/a       n/a  RTL of U3, P13's first views; global route stopped
 ==== =========  ==================  =========  =========  =========  ========  ===  =================================
 
 P1 and P2 ran on one copy of the RTL. P3 ran on the RTL of the commit that
@@ -71,7 +73,7 @@ on ``core_clk``. The lane clocks have more than 575 ps and ``tx_clk`` more than
 380 ps in every run. P6's hold is at the tree stage, and its setup is the
 final stage's report, with extracted parasitics. T10P and T10C are the tree
 stage's own estimates after repair. P9's hold is after its ECO, on extracted
-parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T14G and T14H are probes of T14C with three congestion iterations and overflow left, before repair; T14H's hold is on global-route parasitics. T15C's figures are the tree stage's own estimate after repair. T15G's are the flow's global route (no overflow) read with global-route parasitics in a scratch session, before any repair (the flow repairs nothing at global route). T16A and T16B's figures are the hook's own reading before repair; T16C's are after the global route stage's repair, read with global-route parasitics in a scratch session (every endpoint met at SS and FF; partition pins 289.2 to 290.6 ps). T16R's DRC column holds no count, since no violation report was written; its first iteration's own count is in the stage column. T17's DRC is the detailed router's own count after its last iteration, and its slack is read with extracted parasitics before the ECO stage. T18's DRC is the ECO route's own count, and its slack and hold are read with extracted parasitics of the routed ECO database in a scratch session, after hold repair. T19's slack and hold are the sign-off slack check's on the final database (setup at SS, hold at FF); its DRC column is not read (the sign-off routing check did not run to its end). P10's figures are the global route stage's own report after its repair. P11's and P12's figures are their sign-off runs' (setup at SS, hold at FF, after the hold ECO). T20's are the global route stage's own reading after its repair, and T21's its reading before repair. T5's worst figure is a reset delivery wire; its worst
+parasitics, and T11's figures are global-route estimates before repair. T12C's figures are the tree stage's own estimate after repair; T12G's are global-route estimates before repair, from a route of T12C with three congestion iterations. T13C's figures are the tree stage's own estimate after repair, on T12's placement; T13G's are global-route estimates from a probe of T13C with three congestion iterations and overflow left, before repair. T14C's figures are the tree stage's own estimate after repair; its worst register endpoint has +0.87 ps, and the worst figure is the scan_out[49] port wire. T14G and T14H are probes of T14C with three congestion iterations and overflow left, before repair; T14H's hold is on global-route parasitics. T15C's figures are the tree stage's own estimate after repair. T15G's are the flow's global route (no overflow) read with global-route parasitics in a scratch session, before any repair (the flow repairs nothing at global route). T16A and T16B's figures are the hook's own reading before repair; T16C's are after the global route stage's repair, read with global-route parasitics in a scratch session (every endpoint met at SS and FF; partition pins 289.2 to 290.6 ps). T16R's DRC column holds no count, since no violation report was written; its first iteration's own count is in the stage column. T17's DRC is the detailed router's own count after its last iteration, and its slack is read with extracted parasitics before the ECO stage. T18's DRC is the ECO route's own count, and its slack and hold are read with extracted parasitics of the routed ECO database in a scratch session, after hold repair. T19's slack and hold are the sign-off slack check's on the final database (setup at SS, hold at FF); its DRC column is not read (the sign-off routing check did not run to its end). P10's figures are the global route stage's own report after its repair. P11's and P12's figures are their sign-off runs' (setup at SS, hold at FF, after the hold ECO). T20's are the global route stage's own reading after its repair, and T21's its reading before repair. P13's are the hold ECO's own reading with extracted parasitics, before its sign-off run, which failed on slew at FF. T22's are the tree stage's own estimate after repair. T5's worst figure is a reset delivery wire; its worst
 ``core_clk`` register endpoint has +48.6 ps. T5C's slack is with propagated
 clocks from the tree's estimate. T7's failing endpoints all lie in the
 transmit buffers, behind one shared reset copy; outside them the worst is
@@ -188,4 +190,16 @@ B13  resynchronisation cases on   decode_open and crc fail with decoder_quiet in
 B14  sign-off bench groups on     56 of 56 items, 1000 in and 1000 final; mutants
      B13's bench                  28 of 30 and 18 of 20; 99.3% of lines, 98.9% of
                                   branches; 77 s of runs
+U3   decoder steps at any block,  before: link 0 restarts 1 to 4 times and keys are
+     packed frames of one to 16   lost on every seed; after: no word dropped, 12
+     rows at 8 words of skew      runs pass
+B15  packed frames on link 0      the local run fails on the RTL before U3 (73 of
+                                  3,000 keys missing) and passes on U3's
+B16  partition survivors on       7 of 9 hand-made mutants caught by the repeats
+     link 0                       run; 2 not reachable at the ports
+P13  partition sign-off on P13,   electrical fails (slew at FF, 28 pins, 331.5 ps);
+     stopped                      12 other checks pass, the rest not run
+B18  sign-off bench groups on     56 of 56 items; mutants 27 of 30 and 17 of 20;
+     B16's bench                  coverage not judged: the crc run's marker case
+                                  is not constructed in the coverage build
 ===  ===========================  ==================================================
