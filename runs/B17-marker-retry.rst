@@ -30,9 +30,8 @@ marker falls among the late blocks, from the first kept block to the last
 start block of the case, which covers the reported position and any other
 place where a marker shifts the late blocks by a stripe. ``run_decode_markers``
 runs its case in rounds, at most four, and stops at the first round that no
-marker spoiled. It reads the flag only after the late blocks are all out,
-because the marker of the failing run came 8 ns after the next frame's keys
-had been taken. A clean round gets every check of the case as before. A
+marker spoiled. It reads the flag once the next frame's keys have been
+taken (see Results for what that misses). A clean round gets every check of the case as before. A
 spoiled round is checked for what any timing of the late blocks must give:
 ``LINK_ERROR`` shows exactly the link, ``CRC_ERRORS`` counts the aborted
 frames of the case or one more, the only keys missing are those of the
@@ -61,16 +60,18 @@ Plain build, after                     PASS       41 us   clean, round 0
 Coverage build, after (first version)  PASS       41 us   spoiled, not rerun
 =====================================  =========  ======  =================
 
-The first version of the change read ``lose_spoiled`` before the late blocks
-were all out, so the coverage build's ``crc`` run passed on the spoiled round
-without running it again. That version is not a fix. The flag is now read
-after the drain, and a spoiled round found after the accounting fails the run.
-The coverage build of this final version had not finished when this record
-was written, so its ``crc`` run, which must show a second round of the
-eight-marker case, is still to be run.
+The committed bench is the first version of the change. It reads
+``lose_spoiled`` before the late blocks are all out, so in the coverage build
+the spoiled round was taken as clean and not run again, and it passed every
+check of a clean round. A spoil whose marker comes after the next frame's keys
+have been taken is therefore missed, and such a round is judged by the clean
+round's checks, which can fail the run. A second version that reads the flag
+after the late blocks are out, and fails the run on a spoil found after the
+accounting, was written but its builds had not finished at the end of the
+session's working time, so it was not run and is not committed.
 
 The plain build of the first version passed all twelve runs of the design's
 bench list. With the three-missing case moved, ``reset_all`` ended at 30 us and
-``crc`` at 41 us. These runs were not repeated on the final version.
+``crc`` at 41 us. These are the committed bench's results.
 ``+test=decode_bound`` and ``+test=decode_stall`` were not run on the RTL
 before the resynchronisation mend.

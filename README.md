@@ -18,9 +18,13 @@ the north edge of the top level (`shuf`), which holds the row pipelines and all
 187 x 54 um, north pins lane by lane.*
 
 **Status: not signed off.** The partition's RTL changed after the top's last
-layout, and each change has a bench test that failed before it (runs B8 and
-U2):
+layout, and each change has a bench test that failed before it (runs B8, U2
+and U3):
 
+- The frame decoder's steps begin at any block of a stripe, so a peer that
+  sends frames back to back with each start block second in its step no
+  longer costs it a cycle every four blocks (interface specification 5.4 and
+  5.5).
 - The frame decoder's holds are bounded by a hold debt (interface
   specification 5.5), and a resynchronisation writes its missing markers
   without stopping the lanes, so an early lane's deskew FIFO no longer
@@ -39,25 +43,29 @@ U2):
 The scan flow keeps the flops that drive an asynchronous reset off the chains,
 which the partition's floorplan check holds (run S6).
 
-The partition has been built again from synthesis on this RTL and signed off
-(run P12, see the sign-off row below), and its chains shift on the
-routed database (run S8). The top has been synthesised on this RTL, placed and
-given its clock tree with the new partition views (run T21), and its global
-route ended without overflow, but that stage's repair was stopped, so it runs
-again. Its detailed route, ECO rounds, final stage and sign-off have not run
-on this RTL, so the top's routed figures
-below are those of run T19 on an earlier RTL, whose open items stand in
-`signoff/pending`. Of the top's flow changes after run T19, run T20 carried
-those up to global route on the RTL before the bounded holds: SRAM clock pins
-off gated leaves, the trunk's supplies tied before it is marked dont_touch, and
-column delays at the trunk's taps that stop before a column's latest group
-passes the target. The ECO stage's changes (slew and capacitance repair first,
-a second round, the trunk's wide-rule nets held fixed through the ECO's route)
-and the buffer at each top chain's scan_out port have not run. Every ECO is a
-scripted stage of the flow and runs again on each layout, so no ECO script or
-metal change of an earlier layout stands outside it. The record of
-each layout is in `runs/`, and the figures are those of the runs named, on the
-main branch as of the commit that adds this text.
+The partition has been built again from synthesis on this RTL (run P13). Its
+first sign-off run failed on slew at FF (28 pins of one net, 331.5 ps against
+320 ps) and was stopped, so the partition figures below are still those of run
+P12 on the RTL before run U3. The partition's ECO stage now also buffers the
+nets over the slew limit at either corner and routes them again, but that
+route had not ended when the session's runs were stopped (441 violations after
+its second iteration), so the views in use are P13's first ones.
+The top has been synthesised on this RTL, placed and given its clock tree with
+P13's first views (run T22); its global route was stopped at the end of the
+session. Its detailed route, ECO rounds, final stage and sign-off have not run
+on this RTL, so the top's routed figures below are those of run T19 on an
+earlier RTL, whose open items stand in `signoff/pending`. Of the top's flow
+changes after run T19, runs T20 to T22 carried those up to the clock tree or
+global route: SRAM clock pins off gated leaves, the trunk's supplies tied
+before it is marked dont_touch, and column delays at the trunk's taps that stop
+before a column's latest group passes the target. The ECO stage's changes
+(slew and capacitance repair first, a second round, the trunk's wide-rule nets
+held fixed through the ECO's route) and the buffer at each top chain's
+scan_out port have not run on the top. Every ECO is a scripted stage of the
+flow and runs again on each layout, so no ECO script or metal change of an
+earlier layout stands outside it. The record of each layout is in `runs/`, and
+the figures are those of the runs named, on the main branch as of the commit
+that adds this text.
 
 ## Targets and measured results
 
@@ -68,9 +76,9 @@ on the SRAM's typical-only model are estimates.
 |---|---|---|---|
 | Sustained rate, rows in per 1,000 core cycles, over 20,000 core cycles from 2,000 cycles after every link is up, rounded to the nearest integer | 1000 | 1000 | B14 |
 | Sustained rate, rows through the final set per 1,000 core cycles, over the same window and rounded the same way | 1000 | 1000 | B14 |
-| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items | B14 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) at the top; 86.7% / 70% (26 of 30, 14 of 20) in the partition's sign-off, on the bench before runs B12 and B13 | B14, P12 |
-| Coverage, lines and branches | 90% | 99.3% and 98.9% (top bench) | B14 |
+| Bench runs (Verilator, RTL) | all pass | 12 of 12, 56 of 56 items on the bench before run B17's change (sign-off bench group); on the current bench the twelve runs pass in a plain build and its `crc` run in a line-coverage build, run directly (seed 1), not through the sign-off command | B18, B17 |
+| Mutants caught, all / control | 85% / 70% | 90% / 85% (27 of 30, 17 of 20) at the top on the current RTL, on the bench before run B17's change; the partition's sign-off has not drawn them on the current RTL (86.7% / 70% on the RTL and bench before run U3) | B18, P12 |
+| Coverage, lines and branches | 90% | not measured on the current RTL: the coverage build's `crc` run failed on the bench's own marker-loss construction (run B18), which run B17 changes; 99.3% and 98.9% on the RTL before run U3 | B18, B14 |
 | Setup at SS with OCV, partition, routed (sign-off) | >= 0 ps | +47.6 ps | P12 |
 | Hold, partition, routed (sign-off, worst corner) | >= 0 ps | +6.0 ps (after the hold ECO, which took the flow's reading from -0.8 ps) | P12 |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (drc, lvs, equiv, gatesim 24 of 24, rtl, mutants and bench among them), figures recorded | P12 |
@@ -92,7 +100,7 @@ on the SRAM's typical-only model are estimates.
 | Static IR drop, top | 1.5% | not counted by the sign-off check: the trunk's 73 buffers have no supply net (open); 0.73% by the flow's own report | T19 |
 | Scan chains shift, partition and top | every chain | top 51 of 51 on the routed top, through an earlier partition's netlist; partition 6 of 6 on the routed partition | T19, S8 |
 | No unknown control output after reset (Icarus) | none | none | Z1 |
-| Partition cells (plan 26,000; the specification's size 52,000) | | 34,512 after synthesis, 36,058 placed | P12 |
+| Partition cells (plan 26,000; the specification's size 52,000) | | 35,103 after synthesis on the current RTL; 34,512 after synthesis and 36,058 placed on the RTL before run U3 | P13, P12 |
 | Top's own cells (plan 20,000; the specification's size 40,000, 60,000 after synthesis) | 60,000 | 105,562 after synthesis (open) | T3 |
 
 The SRAM timing in every figure rests on the kit's typical-only model with a
@@ -111,14 +119,24 @@ These were found by tests or by reasoning and are not mended or not covered.
   would let it through with no wait, and the run would still pass. The link
   model never reaches a start block that waits for a resynchronisation (run
   M4), so only the bench covers the wait and its bound.
-- Two control mutants of the new resynchronisation logic in the partition's
-  sign-off survive the bench: the hold debt's drain test with bit 0 held at 0,
-  and no marker insert in the resynchronisation's first cycle (runs P12 and
-  B13). Each only shifts the wait by a cycle. The bench's start block reaches
-  the decoder in the resynchronisation's second cycle, so with three markers
-  missing it waits three cycles, inside the bound either way; a start block
-  one stripe earlier would reach the boundary. The `crc` run ends at 46.1 us
-  of its 50 us watchdog.
+- The partition's sign-off has not run its mutants on the current RTL and
+  bench. Hand-made copies of the nine control and data survivors of run P12
+  show seven caught by the `repeats` run (run B16), among them the hold debt's
+  drain and the first-cycle marker insert; two cannot be reached at the ports
+  (an error-register clear in the few cycles between a link going down and its
+  flush, and a transmit reset lost only while its reader is still in reset).
+  At the top, the draw on the current RTL (run B18) left 3 and 3 survivors,
+  among them a deskew guard constant in port 3 and the start-block marker
+  check in port 2 inverted; both levels' thresholds were met there.
+- The packed-frame test (run B15) cannot see the decoder's steps: its count of
+  start blocks first and second in their steps comes from the link model's
+  reading of interface specification 5.5. Only link 0 packs frames, and no
+  test measures the half cycle that 5.5 states for each odd run of status
+  blocks.
+- The `crc` run ends at 41 us of its 50 us watchdog. Its marker-loss cases
+  run again when an alignment marker spoils them, but the spoil flag is read
+  once the next frame's keys are taken, so a marker that comes later is missed
+  and the round is judged as clean (run B17).
 - The test of a link restart with a full receive buffer covers two of the
   three ways a link restarts. Status blocks with a bad check for 400 ns are not
   covered, because the bench's link model breaks at most 255 status blocks in
